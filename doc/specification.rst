@@ -1,0 +1,298 @@
+Ojai-MPT specification
+======================
+
+Ojai-MPT is the cross-beam monopulse angle tracker of the marine radar
+processor. It keeps up to 256 tracks. For each track in turn it requests a gate
+of 3 x 3 range-Doppler cells across 32 virtual channels (four transmit slots by
+eight receivers) from the range-Doppler map, forms a sum beam and an azimuth
+and an elevation difference beam in each cell, measures the angle offset of the
+strongest cell by monopulse, and updates the track with an alpha-beta filter,
+which also predicts the track's next gate. Reference tracks also update the
+per-channel calibration coefficients. The block is ``ojai_mpt``, flat, on IHP
+SG13G2, with its processing on ``clk_dsp`` at 117.5 MHz and its host port on
+``hclk`` at 50 MHz. Ports, registers and tables are given in the Ojai-MPT
+interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - module
+     - clock
+     - function
+   * - ``ojai_mpt``
+     - both
+     - top level, reset synchronisers, macros of the shared tables
+   * - ``ojai_snap_port``
+     - clk_dsp
+     - port flops and skid buffers of the snapshot and gate-request ports
+   * - ``ojai_snap_ctrl``
+     - clk_dsp
+     - snapshot bank halves, write and read addressing, cut-through start,
+       framing check, calibration re-read
+   * - ``ojai_lane`` (2)
+     - clk_dsp
+     - snapshot and weight macros, read capture flops, 16 x 16 complex
+       multiply
+   * - ``ojai_accumulate`` (2)
+     - clk_dsp
+     - a lane's products added into the three beams of each cell
+   * - ``ojai_weight_former``
+     - clk_dsp
+     - the shared complex multiplier and the job engine that forms weights and
+       runs calibration passes
+   * - ``ojai_merge``
+     - clk_dsp
+     - adds the lanes' beams per cell, normalises each cell, finds the peak
+       cell
+   * - ``ojai_monopulse``
+     - clk_dsp
+     - monopulse products of the peak cell, two radix-4 dividers, scaling
+   * - ``ojai_filter``
+     - clk_dsp
+     - alpha-beta update and prediction, write-back and report forming
+   * - ``ojai_sequencer``
+     - clk_dsp
+     - track scan, state read, steering bin choice, gate contexts, requests
+   * - ``ojai_calibrator``
+     - clk_dsp
+     - centre-cell products of reference gates, phase-error average and
+       coefficient update
+   * - ``ojai_report``
+     - clk_dsp
+     - report FIFO and port
+   * - ``ojai_regs``
+     - clk_dsp
+     - registers, table access arbitration, host accesses
+   * - ``ojai_ahb_slave``
+     - hclk
+     - AHB-Lite slave, address decode, track write buffer
+   * - ``ojai_cdc_handshake``
+     - both
+     - four-phase request and acknowledge with held data
+
+Cells, macros, clock gates and synchronisers stand behind wrappers:
+``ojai_sram_2p_512x32``, ``ojai_sram_2p_256x32``, ``ojai_sram_1p_512x64``,
+``ojai_sram_1p_64x64``, ``ojai_sram_1p_256x64``, ``ojai_clock_gate``,
+``ojai_sync`` and ``ojai_reset_sync``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample
+     - complex, signed 16-bit parts, integer
+   * - steering word, coefficient, weight, phase-error average
+     - complex, signed 16-bit parts with 15 fractional bits
+   * - lane product
+     - complex, signed 33-bit parts, exact
+   * - lane beam of a cell
+     - complex, signed 37-bit parts, exact
+   * - cell beam
+     - complex, signed 38-bit parts, exact
+   * - normalised beam
+     - complex, signed 18-bit parts, and a shift of 0 to 20
+   * - cell power
+     - unsigned 36-bit
+   * - monopulse ratio
+     - signed 16-bit with 12 fractional bits, saturated at +/-32767
+   * - angle, angle offset
+     - signed 16-bit angle units; 32768 units are the half-range of the
+       steering grid
+   * - range, Doppler
+     - unsigned 16-bit bins with 4 fractional bits
+   * - filter gains
+     - unsigned 8-bit, units of 1/256
+
+``>>>`` is an arithmetic shift right (rounding towards minus infinity).
+``sat16(x)`` clamps x to -32768 to 32767. The complex product of two 16-bit
+values with 15 fractional bits is
+
+* ``cmul(a, b).re = sat16((a.re b.re - a.im b.im + 2^14) >>> 15)``
+* ``cmul(a, b).im = sat16((a.re b.im + a.im b.re + 2^14) >>> 15)``
+
+Beamforming
+-----------
+
+Lane l takes channel ``2k + l`` of every beat. It multiplies the sample x by
+the channel's weight w, exactly:
+
+* ``p.re = x.re w.re - x.im w.im``
+* ``p.im = x.re w.im + x.im w.re``
+
+The accumulators add the 16 products of a cell into three beams, with the sign
+of each channel's array half. With receiver ``r = c mod 8`` and transmit slot
+``t = c / 8``, ``s_az = +1`` for r from 0 to 3 and -1 for r from 4 to 7, and
+``s_el = +1`` for t of 0 or 1 and -1 for t of 2 or 3:
+
+* sum: ``S += p``
+* azimuth difference: ``Daz += s_az j p``, where ``j p = (-p.im) + j p.re``
+* elevation difference: ``Del += s_el j p``
+
+The j turns the phase difference between the halves into the real part of
+``D S*``; with real signs that part would be zero at every angle. The merge
+adds the two lanes' beams of each cell.
+
+Normalisation and peak cell
+---------------------------
+
+Each cell's six beam parts (``S``, ``Daz``, ``Del``, real and imaginary) are
+shifted by one common amount. With ``w`` the least two's complement width that
+holds all six, the shift is ``s = max(0, w - 18)`` and each part becomes
+``v >>> s``. The shift is taken from all three beams and not from the sum beam
+alone, because a difference beam can be larger than the sum beam inside the
+main lobe, and would otherwise wrap and reverse the sign of the offset.
+
+The cell power is ``P = S.re^2 + S.im^2`` of the normalised sum beam. The peak
+cell is the cell with the largest key ``(s, P)``, compared by s first and then
+by P. Cells are compared in cell order and a later cell replaces the peak only
+with a strictly larger key, so a tie keeps the earlier cell.
+
+Monopulse
+---------
+
+For the peak cell, with normalised beams,
+
+* ``num_az = Daz.re S.re + Daz.im S.im``, the real part of ``Daz S*``
+* ``num_el = Del.re S.re + Del.im S.im``
+* ``P`` as above.
+
+If P is 0, the zero flag is set and both ratios are 0. Otherwise each ratio is
+``q = sign(num) min(floor(|num| 2^12 / P), 32767)``, computed by a radix-4
+divider (eight iterations of two quotient bits). The offsets are
+
+* ``offset_az = (q_az az_scale) >>> 16``
+* ``offset_el = (q_el el_scale) >>> 16``
+
+with the unsigned scales of ``ANGLE_SCALE``.
+
+Track filter
+------------
+
+The gate of a track is requested from the state read at request time: range
+bin ``R = range[15:4]``, Doppler bin ``F = doppler[15:4]`` and the steering bin
+(from the interface document, Steering table). At the gate's end the filter
+reads the track again; it holds the same state unless the host committed the
+track in between, in which case the write-back is dropped.
+
+Measurements, modulo 2^16, with the peak cell's offsets dr and dd:
+
+* range ``m_r = ((R + dr) mod 4096) << 4``
+* Doppler ``m_d = ((F + dd) mod 4096) << 4``
+* azimuth ``m_az = azimuth centre of the bin + offset_az``
+* elevation ``m_el = elevation centre of the bin + offset_el``
+
+Each residual ``e = m - x`` is taken modulo 2^16 as a signed 16-bit value.
+Residuals are all 0 when the zero flag is set, and the azimuth and elevation
+residuals are 0 for a reference track, whose angles and angle rates are held.
+With the gains of ``FILTER_GAIN`` (alpha_r and beta_r for range, alpha_r alone
+for Doppler, alpha_a and beta_a for both angles), all modulo 2^16:
+
+* position ``x_u = x + ((e alpha) >>> 8)``
+* rate ``v_u = v + ((e beta) >>> 8)``
+* prediction ``x_next = x_u + v_u``
+* Doppler ``d_next = d + ((e_d alpha_r) >>> 8)``
+
+Reference tracks keep azimuth, azimuth rate, elevation and elevation rate
+unchanged. The track is written back with ``x_next``, ``v_u``, ``d_next``, its
+flags unchanged and its update count plus one.
+
+Weights
+-------
+
+For gate m the weight former reads the 16 words of the gate's steering bin and
+the 32 coefficients of channels 0 to 31 in the active bank, and writes
+``w_c = cmul(steer_c, coef_c)`` into the gate's weight slot ``m mod 4``: word
+``16 (m mod 4) + k`` of lane 0's weight macro holds ``w_2k`` and the same word
+of lane 1's holds ``w_2k+1``. Only then is the gate requested.
+
+Calibration
+-----------
+
+A reference gate that is not discarded calibrates when ``CTRL.cal_enable`` is
+1, its weights were formed from the active bank, and its centre cell's power
+is at least ``CAL_THRESHOLD`` (a centre-cell shift above 0 always passes).
+After the gate's 144 beats, the lanes read the centre cell again (the
+calibration slot, 16 cycles) and give the calibrator each channel's product p.
+With the centre cell's shift s0 and normalised sum beam S0, and
+``sigma = S0 >>> 2`` per part, for each channel c of bank b:
+
+* ``pn = sat16(p >>> s0)`` per part
+* ``z = cmul(pn, conj(sigma))``
+* ``avg' = avg + ((z - avg) >>> K)`` per part, with K from ``CAL_CONFIG``
+* ``rot = (32767, -step)`` if ``avg'.im > 0``, ``(32767, +step)`` if
+  ``avg'.im < 0``, and no rotation if it is 0
+* ``coef' = cmul(coef, rot)``
+
+and word ``32 b + c`` is written with ``coef'`` and ``avg'``. A channel whose
+samples lead the sum beam in phase gives ``z.im > 0`` and has its coefficient
+turned back by the step.
+
+A reference track is steered by the bin named in its track word, which the host
+loads with the steering vector of the reference's known direction. The
+reference then lies on its beam's axis, so the phase slope that an angle offset
+would give is not learnt as channel error, and the track's angles are held by
+the filter.
+
+Gate schedule
+-------------
+
+The sequencer scans the tracks in index order from the one after the last
+requested track, wrapping at 255. It takes the first active track and waits
+if that track still has a gate outstanding, so the order of gates is fixed by
+the table alone. A gate needs a free weight slot and a free report place;
+at most four gates are outstanding. Each issued gate ends with exactly one
+completion: its write-back, a dropped write-back, or a discard. The completion
+releases the track, and the weight slot, snapshot half and report place are
+released when they are no longer used.
+
+Weights and calibration passes are jobs of one engine, in the order given in
+the interface document (Contention and ordering). A calibration pass takes at
+most 100 cycles, so it ends before the next reference gate's calibration slot.
+
+A lane reads a word two cycles after the port writes it, so the lanes run cut
+through behind the port. Each gate is 144 multiply cycles, and a reference
+gate adds its 16-cycle calibration slot; each snapshot half is released at the
+end of its own gate. Sustained throughput is one gate every 160 cycles or
+better while at least four tracks are active.
+
+Track update budget
+-------------------
+
+From the last accepted snapshot beat to the first report beat, the update must
+take at most 48 cycles when nothing else contends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port flops to the bank write
+     - 2
+   * - bank read and capture
+     - 2
+   * - multiply to the last product
+     - 3
+   * - accumulate and merge
+     - 4
+   * - normalise
+     - 1
+   * - monopulse products and peak compare
+     - 4
+   * - two divisions in parallel
+     - 9
+   * - scaling
+     - 2
+   * - filter
+     - 10
+   * - report and write-back
+     - 2
+   * - total
+     - 39
