@@ -1,0 +1,537 @@
+Ojai-MPT verification
+=====================
+
+The block is checked against a bit-exact reference model at transaction level,
+``model/ojai_model.py``, written in plain Python 3 with the standard library
+alone. The case generator ``model/gen_cases.py`` builds radar scenes in floating
+point, turns them into 16-bit samples, runs them through the model and writes
+the test cases under ``tests/cases``. The top-level testbench plays the
+range-Doppler map, the host and the report consumer, and compares the block's
+ports with the case files. All block arithmetic in the model is done on
+integers, exactly as the Ojai-MPT specification defines it.
+
+Reference model
+---------------
+
+The model holds the track table (256 tracks of four 32-bit words), the steering
+table (512 words of 64 bits), the calibration table (64 words of 64 bits), the
+registers, the counters, the active-track bitmap, the host's track write buffer,
+the outstanding gate contexts and the pending calibration passes. Table words
+that the host has not written are unknown, and a read of one stops the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - function
+     - model
+   * - host port
+     - register writes with their field masks, ``FRAME_ERRORS`` cleared by a
+       write, the track write buffer committed by word 3, steering and
+       calibration halves, reads of every register and table
+   * - sequencer
+     - round robin over the active bitmap from the track after the last
+       requested one, steering bin from the state read at request, or the
+       reference bin of a reference track
+   * - weights
+     - ``cmul`` of each steering word with the active bank's coefficient, with
+       the bank taken when the weights are formed
+   * - gate
+     - framing check, exact lane products, sum and difference beams, shift
+       from all six parts, peak cell by ``(s, P)``, monopulse ratios with
+       floor and saturation, offsets
+   * - filter
+     - measurements from the peak cell and the bin centres, residuals and
+       alpha-beta update modulo 2^16, held angles of reference tracks,
+       coasting on a zero sum beam, update count, dropped write-back after a
+       host commit
+   * - reports
+     - both beats with the exact bit layout, ``GATE_COUNT``
+   * - calibration
+     - centre-cell products, ``pn``, ``z``, average, rotation and coefficient
+       of every channel of the gate's bank
+   * - resets
+     - ``reset`` returns the clk_dsp state and keeps the tables,
+       ``ahb_reset`` clears the write buffer
+
+A gate is handled as a request (track, state read, bin, weights), then its
+beats (framing, beams, filter, report), then the next request. This gives the
+block's results with up to four gates outstanding, because a track is never
+requested while it has a gate outstanding, and the engine order fixes which
+calibration passes a gate's weights see. Before the weights of gate m are
+formed, the model runs the pending passes of gates up to m - 2 and leaves that
+of gate m - 1 pending. ``finish`` runs the passes still pending, as the block
+does once ``CTRL.enable`` is 0. The results therefore depend neither on the
+map's latency nor on stalls at any port.
+
+Cycle timing, AHB wait states and error responses, the clock-domain crossings
+and the effect of a reset in mid-gate are not modelled. The testbench checks
+these in its own runs.
+
+Scene model
+-----------
+
+A scene is a list of point targets, each with a true range and Doppler in bins,
+an azimuth and an elevation in angle units, an amplitude and a carrier phase.
+Each may move linearly and fluctuate in amplitude from one gate of its track to
+the next. A gate is centred on the requested bins ``R`` and ``F``. The field of
+cell n is the sum over the targets of
+
+* amplitude ``A g(dr_t) g(dd_t)``, with ``dr_t`` and ``dd_t`` the target's
+  distance to the cell in range and Doppler, taken modulo 4096 bins, and the
+  triangular response ``g(x) = max(0, 1 - |x| / 2)``,
+* phase ``phi + pi (r u_az + t u_el) + e_c`` on channel c, with receiver
+  ``r = c mod 8``, transmit slot ``t = c / 8``, direction sines
+  ``u = angle / 32768`` (half-wavelength spacing) and an optional phase error
+  ``e_c`` per channel.
+
+A target can also add -50 degrees to receivers 0 to 3 and +50 degrees to
+receivers 4 to 7, which puts the two azimuth halves 100 degrees apart. Uniform
+noise of a set amplitude from a seeded generator is added to each part, and
+each part is rounded to the nearest integer and clamped to 16 bits.
+
+Steering bin B holds the conjugate steering vector of its centre with
+magnitude 0.5, ``0.5 exp(-j pi (r u_az + t u_el))`` with 15 fractional bits.
+A reference bin holds the exact direction of its reference target instead.
+Calibration coefficients are 1.0 (32767), or values within 4 degrees and 4%
+of it where a case needs coefficients that are not trivial.
+
+Angle scale
+-----------
+
+After steering, channel c of a plane wave at a small offset from the bin
+centre carries the phase ``pi (r du + t dv)``. The azimuth halves (receivers 0
+to 3 and 4 to 7) have array factors of equal magnitude whose phase centres lie
+four receivers apart, so with the +j and -j of the difference beam
+
+``Re(Daz S*) / |S|^2 = tan(2 pi du)``.
+
+The elevation halves (slots 0 and 1, and 2 and 3) lie two slots apart and give
+``tan(pi dv)``. With ``du = d / 32768`` for an offset of d angle units, the
+ratio with 12 fractional bits near the bin centre is
+
+* ``q_az = 4096 tan(2 pi d / 32768)``, about ``0.785 d``,
+* ``q_el = 4096 tan(pi d / 32768)``, about ``0.393 d``.
+
+An offset equal to d, with ``offset = (q scale) >>> 14``, needs
+``az_scale = 2^14 x 4 / pi = 20,861`` (1.273) and
+``el_scale = 2^14 x 8 / pi = 41,722`` (2.546). The cases load
+``ANGLE_SCALE`` with 0xA2FA_517D, so the reported offset equals the true
+offset near the bin centre and grows as the tangent towards the bin's edge.
+
+Test cases
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 9 10 10 51
+
+   * - case
+     - gates
+     - reports
+     - frame errors
+     - map latency
+     - shows
+   * - workload
+     - 72
+     - 72
+     - 0
+     - 20
+     - sustained traffic over six tracks with calibration
+   * - update
+     - 5
+     - 5
+     - 0
+     - 1
+     - isolated gates of one track
+   * - angles
+     - 24
+     - 24
+     - 0
+     - any
+     - sign and slope of the offsets, no wrap, saturation, zero sum beam
+   * - framing
+     - 15
+     - 12
+     - 3
+     - any
+     - discarded gates and their tracks' next turns
+   * - traffic
+     - 32
+     - 32
+     - 0
+     - any
+     - background for the reset, stall, host-write and bank-switch runs
+
+workload
+~~~~~~~~
+
+Six tracks (3, 17, 64, 65, 200 and 250) take 72 gates in 12 rounds with
+``CTRL.cal_enable`` set and a map latency of 20 cycles. Every channel of the
+scene has a phase error within 6 degrees, and channels 11 and 22 have 25 and
+-18 degrees more. Tracks 64 and 200 are reference tracks. Track 64 watches a
+strong beacon through bin 31 and starts with update count 250, which wraps.
+Track 200 watches a weak beacon through bin 30, whose steering words have a
+magnitude of 1/128, so that its centre cell has shift 0 or 1 and its power
+falls on both sides of ``CAL_THRESHOLD`` (0xF000_0000). Four of its twelve
+gates do not calibrate. The other tracks follow moving targets: track 3
+crosses from bin 12 to bin 13, and track 17's range wraps below 0 to 4095.
+Track 65 sits at Doppler bin 4095 while its target moves on into bin 0, and
+its target lies near the elevation edge between bins 3 and 11, so the track
+moves between the two bins. The readback holds every track word and both halves of
+each calibration word that changed.
+
+update
+~~~~~~
+
+One active track (42) and five gates, which the testbench sends one at a time
+with the shortest map latency, so that the update time from the last snapshot
+beat to the first report beat is measured without contention.
+
+angles
+~~~~~~
+
+Tracks 0 to 5 see plane waves at known offsets from their bin centres: +1200
+and -1200 units in azimuth, +2500 and -2500 in elevation, and two in both
+planes with opposite signs. Track 8 sees a target at full scale (32,000, shift
+17) and track 9 one 60 dB below it (amplitude 32, shift 7). Track 6 sees the
+two azimuth halves 100 degrees apart. There ``Daz`` needs 32 bits and ``S`` 31,
+the shift of 14 is taken from ``Daz``, and the ratio is -1.192 (-tan 50
+degrees). A shift taken from ``S`` alone would wrap ``Daz`` and give +0.962.
+Tracks 10 and 11 see halves nearly opposite, 170 degrees apart in azimuth and
+177 degrees in elevation. Their ratios of -11.4 and +38.2 saturate ``q`` at
+-32767 and 32767 and the offsets at -32768 and 32767. The elevation quotient
+of 156,303 is beyond what 16 quotient bits hold.
+Track 7 points at an empty part of the map, so its samples are all zero. Its
+reports have the zero flag, peak cell 0, shift 0 and offsets 0, and the track
+coasts on its rates. The scene has no noise, and each track has two gates.
+
+framing
+~~~~~~~
+
+Tracks 5, 20 (a reference track through bin 29, with calibration enabled) and
+130 take 15 gates, three of them damaged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 66
+
+   * - gate
+     - track
+     - beats
+     - damage
+   * - 3
+     - 5
+     - 143
+     - ``snap_last`` on beat 142
+   * - 7
+     - 20
+     - 144
+     - beat 40 has ``snap_tag`` with bit 7 inverted
+   * - 11
+     - 130
+     - 145
+     - beat 143 has no ``snap_last``, and a 145th beat (data 0) ends the gate
+
+Each damaged gate has no report, no write-back and no calibration pass, and its
+track is requested again in its next turn with the same state.
+``FRAME_ERRORS`` ends at 3 and ``GATE_COUNT`` at 12. The calibration readback
+shows that the discarded reference gate did not calibrate.
+
+traffic
+~~~~~~~
+
+Four tracks (10, 11, 99 and 255, the last of which tests the scan's wrap) take
+32 gates. There is no reference track, and calibration bank 1 holds the same
+coefficients as bank 0, so a switch of ``CTRL.bank_select`` at any time leaves
+every report unchanged. The runs built on this case disturb the block and check
+their own outcomes. They may compare the reports before and after the
+disturbance with this case.
+
+Case files
+----------
+
+Each case is a folder of files for ``$readmemh``, one hexadecimal word a line,
+after a first line ``// generated by model/gen_cases.py from the reference
+model; do not edit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - file
+     - bits
+     - content
+   * - ``meta.hex``
+     - 32
+     - gates, reports, beats, host writes, readback checks, expected
+       ``FRAME_ERRORS``, expected ``GATE_COUNT``, map latency in cycles (0 for
+       any)
+   * - ``host.hex``
+     - 48
+     - AHB writes ``{addr[15:0], data[31:0]}`` before traffic: the steering
+       bins in use, the calibration banks, the tracks, the registers, and
+       ``CTRL`` last
+   * - ``gates.hex``
+     - 64
+     - per gate request in order, the expected ``snap_req_data`` in [31:0]
+       and the number of beats the map returns in [47:32]
+   * - ``beats.hex``
+     - 76
+     - ``{3'b000, snap_last, snap_tag, snap_data}`` of every beat, gate after
+       gate
+   * - ``reports.hex``
+     - 64
+     - expected report beats, two a report
+   * - ``readback.hex``
+     - 48
+     - AHB reads ``{addr[15:0], data[31:0]}`` after the run
+
+A run ends by writing ``CTRL`` with bit 0 cleared and bits 1 and 2 as
+``host.hex`` left them, right after the last listed request is accepted. The
+readback is done once the block is idle.
+
+Self-checks
+-----------
+
+``python3 model/gen_cases.py --check`` runs these checks of the model:
+
+* sign and slope, plane waves from -3000 to +3000 units in each plane; the
+  offset must have the sign of the true offset, grow with it, stay within 1%
+  (and 4 units) of ``4096 tan(...) x scale / 16384``, stay within 2% (and 4
+  units) of the true offset up to 500 units, and leave the other plane within
+  4 units,
+* zero sum beam, all-zero samples give the zero flag, peak cell 0, shift 0
+  and offsets 0,
+* no wrap, the 100-degree split gives a shift taken from ``Daz``, a ratio within
+  1% of -tan 50 degrees, and a positive ratio if the shift came from ``S``
+  alone,
+* saturation, the nearly opposite halves of the angles case give ``q`` of
+  -32767 and 32767 and offsets of -32768 and 32767,
+* calibration, a reference off its grid centre (6000, -7000) steered by a bin
+  of its exact direction, with 20 degrees of phase error on channel 13 and a
+  step of 128; after 200 gates the coefficient of channel 13 must stay within
+  1.5 degrees of -20 degrees from the mean of the others over the last 40.
+
+Regenerating
+------------
+
+``python3 model/gen_cases.py`` rewrites every case folder in about a second.
+The scenes are seeded, so the files are the same on every run and can be
+regenerated and compared with the committed ones. A case is run twice: first
+with all 32 steering bins loaded to find the bins in use, then with only those
+bins in ``host.hex``, which must give the same reports and readback.
+
+Open points
+-----------
+
+The specification leaves these points open. The model takes the plainest
+reading, and the cases avoid depending on it where they can.
+
+* After a reset the scan starts at track 0, as if track 255 had been the last
+  one requested.
+* ``CTRL.cal_enable`` and ``CTRL.bank_select`` are taken when a calibration
+  pass runs, not when its gate ends. The cases keep both constant, and a run
+  ends with ``CTRL`` bits 1 and 2 unchanged.
+* ``conj(sigma)`` is exact, so ``sigma.im`` of -32768 enters ``cmul`` as
+  +32768. The 16-bit ``sigma`` reaches -32768 only for a centre-cell
+  ``S0.im`` from -131,072 to -131,069.
+* When a write-back is dropped, the filter computes from the committed state
+  that it reads at the gate's end, with the ``R``, ``F`` and steering bin of
+  the request, and beat 1 reports that result. No case commits a track in
+  mid-gate.
+* A gate whose beat 143 lacks ``snap_last`` is discarded up to the next beat
+  with ``snap_last``. The framing case sends one extra beat to end it, so the
+  following gates stay in frame.
+* The ratio is ``min(floor(|num| 2^12 / P), 32767)`` for every quotient,
+  including those that eight radix-4 iterations cannot hold.
+* The rotations ``(32767, step)`` and ``(32767, -step)`` have a magnitude below 32768 for every 8-bit
+  step, so each rotation shrinks a coefficient, by 3.0e-5 for a step of 16.
+  At one rotation per reference gate, a coefficient loses about 26% over
+  10,000 rotations. Channels that keep ``avg.im`` at 0 do not rotate and keep
+  their magnitude.
+
+Testbench
+---------
+
+The testbench ``tb/ojai_mpt_tb.sv`` (module ``ojai_mpt_tb``) holds the block
+once, as ``dut``, and plays the range-Doppler map, the report consumer and the
+AHB-Lite host. A run is chosen with ``+test=NAME`` and reads its case from
+``tests/cases`` with ``$readmemh``. ``+period_ns`` sets the clk_dsp period
+(8.51 ns by default). ``hclk`` has a period of 20 ns, and the clocks start at
+7.3 ns (``hclk``) and 1.9 ns (``clk_dsp``), so that at the default period their
+rising edges never coincide. Both resets are low from time 0. ``rst_dsp_n`` is released
+between clock edges and ``ahb_hresetn`` on an ``hclk`` edge, as AHB-Lite
+requires. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` after a
+list of the errors, and a watchdog fails a run that has not ended after 4 ms of
+simulated time. The bench is built with the kit's SRAM models (``FUNCTIONAL``
+defined) and the kit's model of the clock-gate cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - part
+     - behaviour
+   * - map
+     - accepts request m, compares ``snap_req_data`` with word m of
+       ``gates.hex``, and sends the gate's beats once the map latency has
+       passed and the previous gate is complete. A beat is held until it is
+       taken, and ``snap_data``, ``snap_last`` and ``snap_tag`` carry random
+       values while ``snap_valid`` is 0. No request beyond the case's last is
+       accepted.
+   * - consumer
+     - takes report beats and compares each with ``reports.hex``, and
+       ``rpt_last`` with the beat's position
+   * - host
+     - AHB-Lite master of single 32-bit transfers with the address phase of
+       one transfer in the data phase of the last. The next word of an
+       incrementing run goes as SEQ. Idle cycles carry IDLE with random
+       ``ahb_hsel``, ``ahb_haddr`` and ``ahb_hwrite``. ``ahb_hready`` is the
+       slave's own ``ahb_hreadyout``.
+
+The map latency L of a case is the number of ``clk_dsp`` cycles from the edge
+that accepts a request to the first edge on which its first beat can be taken.
+A case that allows any latency runs with L = 1.
+
+A case is run as follows. The host performs ``host.hex`` with pipelined
+writes, ``CTRL`` last, and traffic starts. Once the last listed request has
+been accepted, the host writes ``CTRL`` with bit 0 cleared and bits 1 and 2
+kept. When every report has been taken, the host polls ``STATUS`` until bit 2
+(calibration pass pending) is 0 and then performs ``readback.hex``. A request
+that the block makes after the case's last one stays at the port. The pass of
+that gate then stays pending, which ``STATUS`` bit 1 and the waiting request
+show, and the bench waits 500 cycles instead, since the passes of the listed
+gates come first and take at most 100 cycles each.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 11 75
+
+   * - run
+     - case
+     - checks
+   * - workload
+     - workload
+     - the whole case with ``rpt_ready`` held at 1: requests, report beats,
+       readback, ``FRAME_ERRORS`` and ``GATE_COUNT``; prints the gate cycles
+   * - update
+     - update
+     - the whole case with the map latency at its least (1), each request
+       accepted only 100 cycles after the previous report; prints the update
+       cycles
+   * - angles
+     - angles
+     - the whole case
+   * - framing
+     - framing
+     - the whole case, and for each gate that breaks framing a later request
+       of the same track
+   * - stalls
+     - workload
+     - the whole case with random stalls of 20 to 400 cycles on
+       ``snap_req_ready``, gaps of up to 3 cycles and now and then of 20 to
+       200 cycles in ``snap_valid``, stalls of 1 to 30 and now and then of 100
+       to 800 cycles on ``rpt_ready``, and up to 300 cycles of extra map
+       latency per gate. The comparison by position finds a lost, repeated or
+       reordered report.
+   * - dsp_reset
+     - traffic
+     - ``rst_dsp_n`` alone, asserted once report 4 has given its first beat
+       and is held by ``rpt_ready`` at 0, half way through a gate, and while a
+       read of ``GATE_COUNT`` waits in its data phase. The read must end with
+       ERROR, and so must new register and table accesses (reads and writes,
+       track word 0 included) while the reset lasts. ``rst_dsp_n`` is released
+       between clock edges with an access in the next ``hclk`` cycle, which
+       may end with ERROR or return the ``ID`` value. Then every register
+       must hold its reset value, ``CTRL.enable`` alone must give no request
+       for 800 cycles (the active bits are cleared), and the whole case is run
+       again from ``host.hex``.
+   * - ahb_reset
+     - traffic
+     - ``ahb_hresetn`` alone, twice in traffic, while a read of ``ID`` waits
+       in the first and then in the third cycle of its data phase. The slave must hold
+       ``ahb_hreadyout`` at 1 during the reset. In the first cycle after the
+       release the host writes a calibration word of the unused bank and then
+       reads it back, which must return the new value and never the old
+       read's answer. The word is then restored, and the case must complete
+       unchanged.
+   * - host_track
+     - traffic
+     - the host commits all four words of track 99 while its gate 6 is
+       outstanding, with the gate's beats held until the commit has ended.
+       The range and Doppler move and the angles stay, so the steering bin is
+       kept. The gate's report must have bit 14 set and a beat 1 that the
+       testbench computes from the committed state, the request's bins and the
+       report's peak and offsets. The table must then read the committed words,
+       and the track's next request must carry the committed bins.
+   * - bank_switch
+     - workload
+     - calibration bank 1 is loaded with known words. Once reference gate 14
+       (track 64) is requested, ``CTRL.enable`` is cleared, so that its pass
+       runs as soon as its centre cell is measured, and 40 cycles after its
+       last beat ``CTRL.bank_select`` is set. On the RTL this lands in the
+       middle of the pass. No later gate gets beats, so no later pass can
+       run, and bank 1 must read as loaded.
+   * - bank_traffic
+     - traffic
+     - ``CTRL.bank_select`` toggled four times in traffic. ``STATUS`` bit 0
+       must follow, and every report and the readback must stay as in the
+       case, since both banks hold the same words.
+   * - registers
+     - none
+     - reset values, writable fields and reserved bits, read-only registers,
+       offsets 0x024 to 0xFFF reading 0, ERROR for sizes other than 2 and for
+       addresses from 0x3200, both halves of steering and calibration words,
+       track reads giving the table and never the write buffer, the buffer
+       keeping its words after a commit and cleared by ``ahb_hresetn``,
+       unrequested beats counted once for each ``snap_last``, ``FRAME_ERRORS``
+       saturating at 0xFFFF and cleared by a write
+
+Every run also checks the ports continuously:
+
+* ``snap_req_valid`` and ``rpt_valid`` stay 1, and their data unchanged, until
+  the transfer, and the bench's own snapshot beats obey the same rule,
+* ``snap_ready``, ``snap_req_valid`` and ``rpt_valid`` are 0 at every
+  ``clk_dsp`` edge while ``rst_dsp_n`` is low, and ``ahb_hreadyout`` is 1 at
+  every ``hclk`` edge while ``ahb_hresetn`` is low,
+* an ERROR response is one cycle of ``ahb_hresp`` with ``ahb_hreadyout`` at 0
+  followed by one with both at 1, and the slave never stretches or errs a
+  cycle with no transfer in its data phase,
+* no control output is unknown after reset, nor any data while its valid is 1
+  (in a four-state simulator),
+* once traffic is running, ``STATUS`` bit 1 is set and ``GATE_COUNT`` lies
+  between the reports taken and the gates sent, and once the block is idle
+  ``STATUS`` holds only the active bank,
+* at the end the numbers of requests, beats and report beats equal those of
+  the case.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 64 10
+
+   * - figure
+     - run
+     - measurement
+     - bound
+   * - ``gate_cycles``
+     - workload
+     - mean number of ``clk_dsp`` cycles between the first report beats of
+       report 4 and of the last report (71), over those 67 gates, rounded up.
+       ``rpt_ready`` is held at 1 and the map latency is the case's 20 cycles,
+       so neither the map nor the consumer sets the pace.
+     - 160
+   * - ``update_cycles``
+     - update
+     - largest number of ``clk_dsp`` cycles from the edge on which a gate's
+       beat 143 is taken to the edge on which its report's first beat is
+       taken, with the block otherwise idle
+     - 48
+
+Each is printed as a line ``FIGURE name N``. The RTL gives 150 and 36.
