@@ -218,6 +218,8 @@ module ojai_snap_ctrl (
   assign slot_release_slot = slot_release_slot_q;
 
   // halves, contexts and the remaining pointers
+  integer index;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_busy <= 2'b00;
@@ -231,24 +233,33 @@ module ojai_snap_ctrl (
       sent_ptr <= 3'd0;
       head_ptr <= 3'd0;
     end else begin
-      if (allocate) begin
-        half_busy[free_half] <= 1'b1;
-        ctx_half[frame_index] <= free_half;
-        ctx_started[frame_index] <= 1'b1;
+      for (index = 0; index < 2; index = index + 1) begin
+        if (allocate & (free_half == index)) begin
+          half_busy[index] <= 1'b1;
+        end else if (release_half & (read_half == index)) begin
+          half_busy[index] <= 1'b0;
+        end
       end
-      if (release_half) begin
-        half_busy[read_half] <= 1'b0;
-      end
-      if (broken) begin
-        ctx_discard[frame_index] <= 1'b1;
+
+      for (index = 0; index < 4; index = index + 1) begin
+        if (context_push & (tail_ptr[1:0] == index)) begin
+          ctx_track[index * 8 +: 8] <= context_track;
+          ctx_slot[index * 2 +: 2] <= context_slot;
+          ctx_reference[index] <= context_reference;
+          ctx_discard[index] <= 1'b0;
+          ctx_started[index] <= 1'b0;
+        end else begin
+          if (allocate & (frame_index == index)) begin
+            ctx_half[index] <= free_half;
+            ctx_started[index] <= 1'b1;
+          end
+          if (broken & (frame_index == index)) begin
+            ctx_discard[index] <= 1'b1;
+          end
+        end
       end
 
       if (context_push) begin
-        ctx_track[tail_ptr[1:0] * 8 +: 8] <= context_track;
-        ctx_slot[tail_ptr[1:0] * 2 +: 2] <= context_slot;
-        ctx_reference[tail_ptr[1:0]] <= context_reference;
-        ctx_discard[tail_ptr[1:0]] <= 1'b0;
-        ctx_started[tail_ptr[1:0]] <= 1'b0;
         tail_ptr <= tail_ptr + 3'd1;
       end
       if (request_sent) begin
