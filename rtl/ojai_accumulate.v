@@ -41,23 +41,31 @@ module ojai_accumulate (
   reg [36:0] el_re_q;
   reg [36:0] el_im_q;
 
-  wire [36:0] sum_re_base = first ? 37'd0 : sum_re_q;
-  wire [36:0] sum_im_base = first ? 37'd0 : sum_im_q;
-  wire [36:0] az_re_base = first ? 37'd0 : az_re_q;
-  wire [36:0] az_im_base = first ? 37'd0 : az_im_q;
-  wire [36:0] el_re_base = first ? 37'd0 : el_re_q;
-  wire [36:0] el_im_base = first ? 37'd0 : el_im_q;
+  // the enable is folded into the operands, so an idle cycle adds zero to
+  // the held sum; a turned part adds the ones' complement and a carry
+  wire        clear = add & first;
+  wire [36:0] add_re = add ? value_re : 37'd0;
+  wire [36:0] add_im = add ? value_im : 37'd0;
+  wire        az_flip_re = add & ~az_negative;
+  wire        az_flip_im = add & az_negative;
+  wire        el_flip_re = add & ~el_negative;
+  wire        el_flip_im = add & el_negative;
+
+  wire [36:0] sum_re_base = clear ? 37'd0 : sum_re_q;
+  wire [36:0] sum_im_base = clear ? 37'd0 : sum_im_q;
+  wire [36:0] az_re_base = clear ? 37'd0 : az_re_q;
+  wire [36:0] az_im_base = clear ? 37'd0 : az_im_q;
+  wire [36:0] el_re_base = clear ? 37'd0 : el_re_q;
+  wire [36:0] el_im_base = clear ? 37'd0 : el_im_q;
 
   // j p = -p.im + j p.re, turned by the half's sign
   always @(posedge clk) begin
-    if (add) begin
-      sum_re_q <= sum_re_base + value_re;
-      sum_im_q <= sum_im_base + value_im;
-      az_re_q <= az_negative ? az_re_base + value_im : az_re_base - value_im;
-      az_im_q <= az_negative ? az_im_base - value_re : az_im_base + value_re;
-      el_re_q <= el_negative ? el_re_base + value_im : el_re_base - value_im;
-      el_im_q <= el_negative ? el_im_base - value_re : el_im_base + value_re;
-    end
+    sum_re_q <= sum_re_base + add_re;
+    sum_im_q <= sum_im_base + add_im;
+    az_re_q <= az_re_base + (add_im ^ {37{az_flip_re}}) + {36'd0, az_flip_re};
+    az_im_q <= az_im_base + (add_re ^ {37{az_flip_im}}) + {36'd0, az_flip_im};
+    el_re_q <= el_re_base + (add_im ^ {37{el_flip_re}}) + {36'd0, el_flip_re};
+    el_im_q <= el_im_base + (add_re ^ {37{el_flip_im}}) + {36'd0, el_flip_im};
   end
 
   reg       beam_valid_q;

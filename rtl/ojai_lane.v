@@ -187,43 +187,29 @@ module ojai_lane (
     weight_q <= weight_read_data;
   end
 
-  // each weight part is split into a signed upper and an unsigned lower
-  // byte, so the first stage holds eight 16 x 8 products and the second adds
-  // four of them into each part of p
+  // whole 16 x 16 products in the first stage, their sums in the second
   wire signed [15:0] sample_re = sample_q[15:0];
   wire signed [15:0] sample_im = sample_q[31:16];
-  wire signed [7:0]  weight_re_high = weight_q[15:8];
-  wire signed [8:0]  weight_re_low = {1'b0, weight_q[7:0]};
-  wire signed [7:0]  weight_im_high = weight_q[31:24];
-  wire signed [8:0]  weight_im_low = {1'b0, weight_q[23:16]};
+  wire signed [15:0] weight_re = weight_q[15:0];
+  wire signed [15:0] weight_im = weight_q[31:16];
 
-  reg signed [23:0] re_re_high;
-  reg signed [24:0] re_re_low;
-  reg signed [23:0] im_im_high;
-  reg signed [24:0] im_im_low;
-  reg signed [23:0] re_im_high;
-  reg signed [24:0] re_im_low;
-  reg signed [23:0] im_re_high;
-  reg signed [24:0] im_re_low;
+  reg signed [31:0] re_re;
+  reg signed [31:0] im_im;
+  reg signed [31:0] re_im;
+  reg signed [31:0] im_re;
   reg [32:0] sum_re;
   reg [32:0] sum_im;
   reg [32:0] out_re;
   reg [32:0] out_im;
 
   always @(posedge datapath_clk) begin
-    re_re_high <= sample_re * weight_re_high;
-    re_re_low <= sample_re * weight_re_low;
-    im_im_high <= sample_im * weight_im_high;
-    im_im_low <= sample_im * weight_im_low;
-    re_im_high <= sample_re * weight_im_high;
-    re_im_low <= sample_re * weight_im_low;
-    im_re_high <= sample_im * weight_re_high;
-    im_re_low <= sample_im * weight_re_low;
+    re_re <= sample_re * weight_re;
+    im_im <= sample_im * weight_im;
+    re_im <= sample_re * weight_im;
+    im_re <= sample_im * weight_re;
 
-    sum_re <= {re_re_high[23], re_re_high, 8'd0} + {{8{re_re_low[24]}}, re_re_low}
-            - {im_im_high[23], im_im_high, 8'd0} - {{8{im_im_low[24]}}, im_im_low};
-    sum_im <= {re_im_high[23], re_im_high, 8'd0} + {{8{re_im_low[24]}}, re_im_low}
-            + {im_re_high[23], im_re_high, 8'd0} + {{8{im_re_low[24]}}, im_re_low};
+    sum_re <= {re_re[31], re_re} - {im_im[31], im_im};
+    sum_im <= {re_im[31], re_im} + {im_re[31], im_re};
 
     if (sum_valid) begin
       out_re <= sum_re;

@@ -109,7 +109,7 @@ module ojai_merge (
     end
   end
 
-  // cell beams, and the bits of each part that differ from its sign
+  // cell beams
   wire [37:0] cell_sum_re = {lane0_sum_re[36], lane0_sum_re} + {lane1_sum_re[36], lane1_sum_re};
   wire [37:0] cell_sum_im = {lane0_sum_im[36], lane0_sum_im} + {lane1_sum_im[36], lane1_sum_im};
   wire [37:0] cell_az_re = {lane0_az_re[36], lane0_az_re} + {lane1_az_re[36], lane1_az_re};
@@ -117,20 +117,12 @@ module ojai_merge (
   wire [37:0] cell_el_re = {lane0_el_re[36], lane0_el_re} + {lane1_el_re[36], lane1_el_re};
   wire [37:0] cell_el_im = {lane0_el_im[36], lane0_el_im} + {lane1_el_im[36], lane1_el_im};
 
-  wire [36:17] cell_spread = (cell_sum_re[36:17] ^ {20{cell_sum_re[37]}})
-                           | (cell_sum_im[36:17] ^ {20{cell_sum_im[37]}})
-                           | (cell_az_re[36:17] ^ {20{cell_az_re[37]}})
-                           | (cell_az_im[36:17] ^ {20{cell_az_im[37]}})
-                           | (cell_el_re[36:17] ^ {20{cell_el_re[37]}})
-                           | (cell_el_im[36:17] ^ {20{cell_el_im[37]}});
-
   reg [37:0] add_sum_re;
   reg [37:0] add_sum_im;
   reg [37:0] add_az_re;
   reg [37:0] add_az_im;
   reg [37:0] add_el_re;
   reg [37:0] add_el_im;
-  reg [36:17] add_spread;
 
   always @(posedge clk) begin
     if (beam_valid) begin
@@ -140,9 +132,16 @@ module ojai_merge (
       add_az_im <= cell_az_im;
       add_el_re <= cell_el_re;
       add_el_im <= cell_el_im;
-      add_spread <= cell_spread;
     end
   end
+
+  // bits of each part that differ from its sign
+  wire [36:17] add_spread = (add_sum_re[36:17] ^ {20{add_sum_re[37]}})
+                         | (add_sum_im[36:17] ^ {20{add_sum_im[37]}})
+                         | (add_az_re[36:17] ^ {20{add_az_re[37]}})
+                         | (add_az_im[36:17] ^ {20{add_az_im[37]}})
+                         | (add_el_re[36:17] ^ {20{add_el_re[37]}})
+                         | (add_el_im[36:17] ^ {20{add_el_im[37]}});
 
   // common shift s = max(0, w - 18), w = the highest differing bit + 2
   reg [4:0] shift;

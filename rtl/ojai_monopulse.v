@@ -46,9 +46,8 @@ module ojai_monopulse (
     end
   end
 
-  // a discarded gate passes the same stages with the registers held, so
-  // results leave in gate order
-  wire          load_products = peak_valid & ~peak_discard;
+  // a discarded gate passes the same stages and loads no result, so results
+  // leave in gate order
   wire [LAST:1] load = token_valid[LAST-1:0] & ~token_discard[LAST-1:0];
 
   wire datapath_clk;
@@ -74,34 +73,27 @@ module ojai_monopulse (
 
   reg signed [35:0] product_a;
   reg signed [35:0] product_b;
-  reg [35:0] power;
-  reg [3:0]  gate_cell;
-  reg [4:0]  gate_shift;
-  reg        gate_zero;
 
+  // the products, remainders and low words are read only in the cycle after
+  // they are loaded, so they take a new value on every gated clock
   always @(posedge datapath_clk) begin
-    if (load_products | load[1] | scale) begin
-      product_a <= left_a * right_a;
-    end
-    if (load_products | load[1]) begin
-      product_b <= left_b * $signed(peak_sum_im);
-    end
-    if (load_products) begin
-      power <= peak_power;
-      gate_cell <= peak_cell;
-      gate_shift <= peak_shift;
-      gate_zero <= peak_power == 36'd0;
-    end
+    product_a <= left_a * right_a;
+    product_b <= left_b * $signed(peak_sum_im);
   end
+
+  // the merge holds the peak until its next cell, at least 16 cycles after
+  // peak_valid, so the power, cell and shift are read there to the end
+  wire [35:0] power = peak_power;
+  wire        gate_zero = peak_power == 36'd0;
 
   // numerator as magnitude and sign, azimuth in stage 1, elevation in 2
   wire [36:0] numerator = {product_a[35], product_a} + {product_b[35], product_b};
   wire [35:0] magnitude = numerator[36] ? -numerator[35:0] : numerator[35:0];
 
-  // non-restoring division, two quotient bits per cycle. The remainder lies
-  // in [-power, power) and fits 36 bits signed, so each step is a 36-bit
-  // add or subtract that may wrap; low holds the dividend bits still to
-  // come and takes the quotient bits in behind them.
+  // non-restoring division, two quotient bits per cycle. the remainder stays
+  // in [-power, power), which fits 36 bits signed, so each step is a 36-bit
+  // add or subtract whose carry out is dropped. low holds the dividend bits
+  // still to come and takes the quotient bits in behind them.
   reg        sign_az;
   reg        sign_el;
   reg        over_az;
@@ -126,7 +118,7 @@ module ojai_monopulse (
       sign_az <= numerator[36];
       rem_az <= {4'd0, magnitude[35:4]};
       low_az <= {magnitude[3:0], 12'd0};
-    end else if (|load[9:2]) begin
+    end else begin
       rem_az <= az_second;
       low_az <= {low_az[13:0], ~az_first[35], ~az_second[35]};
     end
@@ -134,7 +126,7 @@ module ojai_monopulse (
       sign_el <= numerator[36];
       rem_el <= {4'd0, magnitude[35:4]};
       low_el <= {magnitude[3:0], 12'd0};
-    end else if (|load[10:3]) begin
+    end else begin
       rem_el <= el_second;
       low_el <= {low_el[13:0], ~el_first[35], ~el_second[35]};
     end
@@ -174,8 +166,8 @@ module ojai_monopulse (
     end
     if (load[12]) begin
       result_offset_el_q <= offset;
-      result_peak_q <= gate_cell;
-      result_shift_q <= gate_shift;
+      result_peak_q <= peak_cell;
+      result_shift_q <= peak_shift;
       result_zero_q <= gate_zero;
     end
   end
