@@ -312,7 +312,8 @@ Registers
      - ``ANGLE_SCALE``
      - RW
      - 0x2000_2000
-     - [15:0] azimuth scale, [31:16] elevation scale, unsigned
+     - [15:0] azimuth scale, [31:16] elevation scale, unsigned with 14
+       fractional bits
    * - 0x018
      - ``CAL_THRESHOLD``
      - RW

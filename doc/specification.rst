@@ -168,10 +168,13 @@ If P is 0, the zero flag is set and both ratios are 0. Otherwise each ratio is
 ``q = sign(num) min(floor(|num| 2^12 / P), 32767)``, computed by a radix-4
 divider (eight iterations of two quotient bits). The offsets are
 
-* ``offset_az = (q_az az_scale) >>> 16``
-* ``offset_el = (q_el el_scale) >>> 16``
+* ``offset_az = sat16((q_az az_scale) >>> 14)``
+* ``offset_el = sat16((q_el el_scale) >>> 14)``
 
-with the unsigned scales of ``ANGLE_SCALE``.
+with the unsigned scales of ``ANGLE_SCALE``, which have 14 fractional bits.
+Half-wavelength spacing needs a gain of about 1.27 in azimuth and 2.55 in
+elevation for an offset of one angle unit per unit of angle, so the scale
+reaches up to 4.
 
 Track filter
 ------------
