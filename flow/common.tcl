@@ -1,0 +1,122 @@
+# shared by the stage scripts; make sets the environment
+source $env(KIT_DIR)/kit.tcl
+source $env(BLOCK_DIR)/setup.tcl
+set design $env(DESIGN)
+set results $env(RESULTS_DIR)
+set reports $env(REPORTS_DIR)
+set sdc_func $env(SDC_FUNC)
+set sdc_shift $env(SDC_SHIFT)
+set timing_corners {slow fast}
+
+proc read_libraries {} {
+    global kit timing_corners
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach lib $kit(libs,$corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+proc read_wire_estimates {} {
+    global kit timing_corners
+    foreach corner $timing_corners { source $::env(KIT_DIR)/rc_$corner.tcl }
+    set_dont_use $kit(dont_use)
+}
+
+# a name in the SDC that matches nothing stops the flow
+proc read_constraints {sdc stage} {
+    set log $::reports/sdc_$stage.log
+    log_begin $log
+    read_sdc $sdc
+    log_end
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set misses [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
+    if {[llength $misses]} { error "constraints match nothing:\n[join $misses \n]" }
+    apply_stage_margins $stage $sdc
+}
+
+proc load_netlist {netlist} {
+    global kit design
+    read_lef $kit(tech_lef)
+    read_lef $kit(cell_lef)
+    foreach lef $kit(macro_lefs) { read_lef $lef }
+    read_libraries
+    read_verilog $netlist
+    link_design $design
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::results/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+}
+
+# every register endpoint and port is timed; in the functional mode scan_en is
+# held at 0, so the scan data pins are idle there and sign-off passes them over
+proc check_constrained {stage {idle {*/SCD}}} {
+    set report $::reports/unconstrained_$stage.txt
+    check_setup -verbose -unconstrained_endpoints -no_clock > $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set endpoints {}
+    set unclocked {}
+    set list ""
+    foreach line $lines {
+        if {[regexp {unconstrained endpoint} $line]} { set list endpoints; continue }
+        if {[regexp {unclocked register|no clock} $line]} { set list unclocked; continue }
+        if {$list eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} continue
+        if {$list eq "endpoints" && [llength $idle] && [string match $idle $pin]} continue
+        lappend $list $pin
+    }
+    if {[llength $endpoints]} { error "[llength $endpoints] unconstrained endpoints, such as [lrange $endpoints 0 4]" }
+    if {[llength $unclocked]} { error "[llength $unclocked] register clock pins without a clock, such as [lrange $unclocked 0 4]" }
+}
+
+# macros fixed inside the core, on the manufacturing grid, apart and in an allowed orientation
+proc check_macros {orientations} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "macro $name is not fixed" }
+        if {[$inst getOrient] ni $orientations} { error "macro $name is in [$inst getOrient]" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
+        foreach {other left bottom right top} $boxes {
+            if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {![llength $boxes]} { error "no macro found" }
+}
+
+# every supply pin on its net, and each net in one piece
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set loose {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+    if {[llength $loose]} { error "[llength $loose] supply pins on no net: [lrange $loose 0 9]" }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file $::reports/grid_$net.rpt
+    }
+}

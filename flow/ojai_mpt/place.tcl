@@ -1,0 +1,53 @@
+source $env(FLOW_DIR)/common.tcl
+source $env(BLOCK_DIR)/scan.tcl
+load_stage 2_3_pdn
+read_constraints $sdc_func placement
+read_wire_estimates
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set density 0.60
+
+# placement for timing, against the placement guard band; the chains are then
+# stitched in the order of the placed flops, so that no later move stretches them
+global_placement -timing_driven -density $density
+stitch_scan_chains
+save_stage 3_1_place_gp
+estimate_parasitics -placement
+
+# port buffers; the mode pins sit under case analysis, which buffer_ports skips
+buffer_ports -buffer_cell sg13g2_buf_4
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# repairs; the mode pins' case analysis is lifted while the limits are
+# repaired, since a constant net keeps all its loads and scan_en needs a tree.
+# Setup repair can leave rebuilt gates that legalisation moves far from their
+# loads, so the limits are repaired once more on the legal placement
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
+repair_design
+set_case_analysis 0 $mode_ports
+repair_timing -setup
+detailed_placement
+unset_case_analysis $mode_ports
+repair_design
+set_case_analysis 0 $mode_ports
+detailed_placement
+check_placement
+global_connect
+
+check_macros {R0 MX}
+check_supplies
+check_constrained placement
+save_stage 3_place
+write_verilog $results/3_place.v
+
+# timing against the guard band, then against the sign-off constraints alone
+source $env(BLOCK_DIR)/report.tcl
+estimate_parasitics -placement
+report_groups place guard_band
+apply_stage_margins route $sdc_func
+report_groups place signoff
+report_summary place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area
