@@ -145,3 +145,7 @@ ci:
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: PASS"; \
 	    else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# placement picture for the documents
+picture: $(RESULTS)/3_place.odb
+	python3 scripts/layout_picture.py $(KIT)/kit.mk $(RESULTS)/3_place.def doc/placement.png

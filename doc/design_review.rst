@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below is a case that
+fails on the plan as first written, with the fix that the specification now
+carries and the test or run that covers it. Findings R1 to R12 come from the
+first review, and S1 to S6 from a second reading of the plan. Test names are
+runs of the top-level testbench (``+test=NAME``) and model self-checks
+(``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With real signs of +1 and -1 per array half, a plane wave gives a
+       purely imaginary ``D S*``, so ``Re(D S*)`` is zero at every angle and
+       the filter never corrects the angle.
+     - high
+     - The difference beams take +j and -j per half, a swap of real and
+       imaginary parts and a negation.
+     - model check of sign and slope; bench run ``angles``
+   * - R2
+     - A calibration pass that re-read the previous gate's peak cell held
+       that snapshot half into the next gate, whose first multiply then
+       slipped to cycle 162 to 164.
+     - high
+     - The map returns the centre cell first, and a reference gate re-reads
+       its own centre cell in its own 16-cycle slot; each half is released
+       at the end of its gate.
+     - bench run ``workload`` (``gate_cycles``)
+   * - R3
+     - With one track and a map that answers in 10 cycles, beat 15 needs
+       channel 31's weight before the weight former has written it, and the
+       update takes about 56 cycles.
+     - medium
+     - A gate is requested only after its 32 weights are written.
+     - bench run ``update`` (``update_cycles``)
+   * - R4
+     - Beams of 38 bits need six 38 x 38 products for the monopulse
+       stage, over 5,500 cells before the dividers.
+     - medium
+     - Each cell's beams are shifted by one common amount down to 18 bits
+       before the products.
+     - bench run ``angles`` against the model at full scale and 60 dB below
+   * - R5
+     - A clk_dsp reset alone in mid-gate lets the map's remaining beats become
+       the start of the next gate, and every later gate is shifted.
+     - high
+     - The map's interface shares ``rst_dsp_n``; every beat carries
+       ``snap_tag`` and the last one ``snap_last``; a gate that breaks framing
+       is discarded and counted; reports end with ``rpt_last``.
+     - bench runs ``dsp_reset`` and ``framing``
+   * - R6
+     - A steering write waiting when ``rst_dsp_n`` falls stalls the bus for the
+       whole reset and then ends OKAY; an AHB reset alone clears the held
+       address and data while the clk_dsp side still writes them.
+     - high
+     - Held address and data have no reset and are captured by the clk_dsp
+       side on the request; a waiting access ends with ERROR once the clk_dsp
+       reset is seen in hclk; new requests wait for the clk_dsp side to be
+       idle after either reset.
+     - bench runs ``dsp_reset`` and ``ahb_reset``
+   * - R7
+     - A transfer in the first cycle after ``ahb_hresetn`` rises is missed by
+       a slave held in reset by a synchroniser, and answered OKAY.
+     - high
+     - The slave's address-phase and response flops take ``ahb_hresetn``
+       directly and insert wait states until the clk_dsp side can take the
+       access.
+     - bench runs ``ahb_reset`` and ``dsp_reset`` (first-cycle accesses)
+   * - R8
+     - A host rewriting an active track with four 32-bit writes is torn by the
+       filter's 128-bit write-back between them.
+     - high
+     - Host track writes fill a 128-bit buffer committed in one cycle; a
+       write-back is dropped when the host committed the track after the
+       gate's state read.
+     - bench run ``host_track``
+   * - R9
+     - A bank swap by copying needs 64 accesses to the single-port table while
+       the calibrator writes, so coefficients of both banks mix.
+     - medium
+     - Two banks of 32 words with a bank-select bit taken at a job boundary.
+     - bench run ``bank_switch``
+   * - R10
+     - Snapshot and steering read data arrive 6.59 to 6.73 ns after the clock
+       at the slow corner; with the synthesis guard band the capture needs
+       7.30 ns of the 6.98 ns left.
+     - medium
+     - Those macros are clocked about 0.5 ns early, as latency on their clock
+       pins before the tree and from an earlier tap after it.
+     - placement runs (these endpoints reported apart)
+   * - R11
+     - Each lane channel of 0.182 mm² held about 6,050 cells, 57% at the
+       floorplan and about 75% after scan, the tree and repair.
+     - medium
+     - The channels hold only port, capture and multiplier logic and the
+       macros' hold cells; accumulators, the snapshot controller and the
+       merge move to the central column.
+     - placement run density map and global-route overflow
+   * - R12
+     - Macro input hold of 0.92 to 1.06 ns at the slow corner needs two delay
+       cells a bit, about 900 cells instead of 500.
+     - medium
+     - Hold repair is budgeted at two delay cells a bit, three on the
+       early-clocked macros, with rows beside each pin-edge halo kept free.
+     - routed run hold report (not yet run)
+   * - S1
+     - A discarded gate, or a write-back dropped for a host commit, ends with
+       no write-back, so its track is never requested again.
+     - high
+     - Every issued request ends in exactly one completion (write-back,
+       dropped write-back or discard), which releases the track.
+     - bench runs ``framing`` and ``host_track``
+   * - S2
+     - A normalising shift taken from the sum beam alone lets a larger
+       difference beam wrap: halves 100 degrees apart give a ratio of +0.99
+       instead of -1.19.
+     - high
+     - The shift is taken from all six beam parts; the ratio saturates; a
+       zero sum beam is flagged.
+     - bench run ``angles``; model check of the no-wrap case
+   * - S3
+     - After ``ahb_hresetn`` alone, an old read still executing on the clk_dsp
+       side raises the acknowledge that the slave takes for a new write.
+     - high
+     - After a reset the slave raises no request until the clk_dsp side is
+       idle: acknowledge low and no captured access.
+     - bench run ``ahb_reset``
+   * - S4
+     - A reference target off its steering bin's centre gives a phase slope
+       that the calibrator learns as channel error, biasing every track.
+     - high
+     - A reference track is steered by a bin that holds its known direction,
+       so it lies on the beam axis, and its angles are held.
+     - model check of calibration on an off-centre reference; bench run
+       ``workload``
+   * - S5
+     - The offset is measured from the steering bin, but the filter's
+       reference angle and the bins' centres were undefined.
+     - medium
+     - Bin centres and the selection rule are specified; the residual is the
+       bin centre plus the offset minus the predicted angle.
+     - bench run ``angles``
+   * - S6
+     - After a bank switch, a gate whose weights came from the old bank
+       updates the new bank with the old bank's error.
+     - high
+     - Each gate carries its bank; its calibration pass is skipped if the
+       active bank differs.
+     - bench run ``bank_switch``
