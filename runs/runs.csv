@@ -4,3 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 03_place_baseline,84141df-dirty,placement,0.960,0.000,-0.463,,,1064871,72529,runs/03_place_baseline.rst
 04_platform_sram_views,84141df-dirty,placement,1.005,0.000,-0.468,,,1063462,72662,runs/04_platform_sram_views.rst
 05_scan_order_and_repair,d668865-dirty,placement,1.296,0.000,-0.554,36,,988699,66510,runs/05_scan_order_and_repair.rst
+06_place_area_reduced,5eac29b,placement,1.302,0.000,-0.448,,,965504,64633,runs/06_place_area_reduced.rst
