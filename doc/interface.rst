@@ -282,15 +282,17 @@ Registers
      - ``CTRL``
      - RW
      - 0x0000_0000
-     - [0] enable, the sequencer issues gates; [1] cal_enable, reference gates
-       update the calibration table; [2] bank_select, the calibration bank to
-       use
+     - [0] enable, the sequencer issues gates; while it is 0 no new gate,
+       weight job or request starts, and a prepared request is held; [1]
+       cal_enable, reference gates update the calibration table; [2]
+       bank_select, the calibration bank to use
    * - 0x004
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - [0] active calibration bank; [1] gates outstanding; [2] calibration
-       pass pending
+     - [0] active calibration bank, as taken at the start of the engine's
+       last job; [1] gates outstanding between request and completion; [2]
+       calibration pass of a requested gate not yet run or skipped
    * - 0x008
      - ``FRAME_ERRORS``
      - RO, write clears

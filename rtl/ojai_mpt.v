@@ -703,6 +703,8 @@ module ojai_mpt (
     .weight_addr(weight_addr),
     .weight_data0(weight_data0),
     .weight_data1(weight_data1),
+    .request_valid(request_valid),
+    .request_ready(request_ready),
     .slot_release(slot_release),
     .slot_release_slot(slot_release_slot),
     .result_valid(result_valid),

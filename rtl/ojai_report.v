@@ -14,11 +14,14 @@ module ojai_report (
   output reg         rpt_last
 );
 
-  reg  [63:0] queue_beat0 [0:3];
+  reg  [56:0] queue_beat0 [0:3];
   reg  [63:0] queue_beat1 [0:3];
   reg  [1:0]  queue_read;
   reg  [1:0]  queue_write;
   reg  [2:0]  queue_count;
+
+  wire [56:0] head_entry = queue_beat0[queue_read];
+  wire [63:0] head_beat0 = {head_entry[56:25], 6'd0, head_entry[24:15], 1'b0, head_entry[14:0]};
 
   // the port takes a new beat when it is empty or its beat is accepted
   wire port_free = !rpt_valid || rpt_ready;
@@ -28,7 +31,7 @@ module ojai_report (
 
   always @(posedge clk) begin
     if (report_push) begin
-      queue_beat0[queue_write] <= report_beat0;
+      queue_beat0[queue_write] <= {report_beat0[63:32], report_beat0[25:16], report_beat0[14:0]};
       queue_beat1[queue_write] <= report_beat1;
     end
   end
@@ -57,7 +60,7 @@ module ojai_report (
         queue_count <= queue_count - 3'd1;
 
       if (load_beat)
-        rpt_data <= send_second ? queue_beat1[queue_read] : queue_beat0[queue_read];
+        rpt_data <= send_second ? queue_beat1[queue_read] : head_beat0;
       if (port_free) begin
         rpt_valid <= load_beat;
         rpt_last <= load_beat && send_second;

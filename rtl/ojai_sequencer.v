@@ -86,14 +86,19 @@ module ojai_sequencer (
         group_first = bit_index[3:0];
   end
 
-  // candidate still has a gate in flight
-  reg candidate_busy;
+  // live contexts of the candidate and of a committed track
+  reg        candidate_busy;
+  reg  [3:0] commit_match;
   integer context_index;
   always @(*) begin
     candidate_busy = 1'b0;
-    for (context_index = 0; context_index < 4; context_index = context_index + 1)
+    commit_match = 4'd0;
+    for (context_index = 0; context_index < 4; context_index = context_index + 1) begin
       if (context_valid[context_index] && (context_track[context_index] == candidate))
         candidate_busy = 1'b1;
+      if (commit_valid && context_valid[context_index] && (context_track[context_index] == commit_track))
+        commit_match[context_index] = 1'b1;
+    end
   end
 
   wire [1:0] allocate_slot = allocate_count[1:0];
@@ -178,9 +183,7 @@ module ojai_sequencer (
       request_count <= 3'd0;
       head_count <= 3'd0;
     end else begin
-      for (context_index = 0; context_index < 4; context_index = context_index + 1)
-        if (commit_valid && context_valid[context_index] && (context_track[context_index] == commit_track))
-          context_dirty[context_index] <= 1'b1;
+      context_dirty <= context_dirty | commit_match;
       if (completion_valid) begin
         context_valid[head_slot] <= 1'b0;
         head_count <= head_count + 3'd1;
@@ -222,7 +225,7 @@ module ojai_sequencer (
   assign job_bin = context_bin[job_slot];
   assign job_reference = context_reference[job_slot];
 
-  assign request_valid = (weight_count != request_count);
+  assign request_valid = (weight_count != request_count) && ctrl_enable;
   assign request_slot = request_pointer;
   assign request_reference = context_reference[request_pointer];
   assign request_data = {context_track[request_pointer], context_doppler[request_pointer], context_range[request_pointer]};
@@ -233,6 +236,6 @@ module ojai_sequencer (
   assign head_reference = context_reference[head_slot];
   assign head_dirty = context_dirty[head_slot];
 
-  assign status_outstanding = (context_valid != 4'd0);
+  assign status_outstanding = (request_count != head_count);
 
 endmodule

@@ -21,6 +21,8 @@ module ojai_weight_former (
   output reg  [31:0] weight_data0,
   output reg  [31:0] weight_data1,
 
+  input  wire        request_valid,
+  input  wire        request_ready,
   input  wire        slot_release,
   input  wire [1:0]  slot_release_slot,
   input  wire        result_valid,
@@ -65,6 +67,7 @@ module ojai_weight_former (
   reg  [2:0] weight_count;
   reg  [2:0] pass_count;
   reg  [1:0] result_count;
+  reg  [2:0] request_count;
   reg  [3:0] slot_busy;
   reg  [3:0] gate_reference;
   reg  [3:0] gate_bank;
@@ -114,7 +117,7 @@ module ojai_weight_former (
   wire weight_allowed = (jobs_ahead[2:1] == 2'b00) && !slot_busy[job_slot];
   wire pass_allowed = (jobs_ahead != 3'd0) && ((jobs_ahead == 3'd2) || !ctrl_enable);
   wire engine_idle = (engine_state == ENGINE_IDLE);
-  wire start_weight = engine_idle && job_valid && weight_allowed;
+  wire start_weight = engine_idle && job_valid && weight_allowed && ctrl_enable;
   wire pass_front = engine_idle && !start_weight && pass_allowed;
 
   // a pass is resolved once its gate is known to be plain, discarded or measured
@@ -130,7 +133,9 @@ module ojai_weight_former (
 
   assign job_ready = start_weight;
   assign status_active_bank = active_bank;
-  assign status_cal_pending = (weight_count != pass_count);
+  // passes of requested gates; a gate held back by CTRL.enable may already have been skipped
+  wire [2:0] passes_behind = request_count - pass_count;
+  assign status_cal_pending = (passes_behind != 3'd0) && (passes_behind <= 3'd4);
   assign pass_bank = gate_bank[pass_slot];
 
   // engine control
@@ -184,7 +189,10 @@ module ojai_weight_former (
       gate_bank <= 4'd0;
       gate_discarded <= 4'd0;
       result_count <= 2'd0;
+      request_count <= 3'd0;
     end else begin
+      if (request_valid && request_ready)
+        request_count <= request_count + 3'd1;
       if (slot_release)
         slot_busy[slot_release_slot] <= 1'b0;
       if (result_valid) begin
