@@ -6,7 +6,7 @@ if {[info exists env(CHECK_SETTINGS)]} { source $env(CHECK_SETTINGS) }
 set results $env(RESULTS_DIR)
 
 # targets
-set target_utilisation {0.48 0.58}
+set target_utilisation {0.52 0.54}
 set target_aspect {1.40 1.60}
 set halo 20.0
 set allowed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -2,12 +2,12 @@ source $env(FLOW_DIR)/common.tcl
 load_netlist $results/1_synth.v
 read_constraints $sdc_func placement
 
-# outline, frozen from the first synthesis of the RTL: 880,786 um2 of macros and
-# 914,318 um2 of logic at 53% give a core of 3,386,990 um2, which at 3:2 is
-# 2,254.0 x 1,502.7 um; on the site and row grid that is 4,696 sites by
-# 398 rows, 2,254.08 x 1,504.44 um (52.9%, 1.498:1)
-set core_width 2254.08
-set core_height 1504.44
+# outline, derived again once the datapath's multipliers were shared: 880,786
+# um2 of macros and 802,980 um2 of logic at 53% give a core of 3,176,917 um2,
+# which at 3:2 is 2,183.0 x 1,455.3 um; on the site and row grid that is 4,548
+# sites by 385 rows, 2,183.04 x 1,455.30 um (53.0%, 1.500:1)
+set core_width 2183.04
+set core_height 1455.30
 set core_left 4.80
 set core_bottom 3.78
 set core_right [expr {$core_left + $core_width}]
