@@ -369,7 +369,6 @@ module ojai_mpt_tb;
   int          beat_gap_left = 0;
   int          send_gate = 0;
   int          send_beat = 0;
-  int          send_index = 0;
   int          beats_sent = 0;
   longint      req_cycle [0:MAX_GATES-1];
   longint      last_beat_cycle [0:MAX_GATES-1];
@@ -381,6 +380,50 @@ module ojai_mpt_tb;
   int          raw_burst_length = 1;
   int          raw_beat = 0;
   bit          raw_active = 0;
+
+  // gates after the case's last one: a copy of the track's last whole gate in the
+  // case, or a single beat with snap_last when the gate before was a reference gate
+  int          n_extra = 0;
+  bit          extra_full [0:15];
+  int          extra_source [0:15];
+  int          extra_report_track [0:15];
+  int          n_extra_reports = 0;
+
+  function automatic bit is_reference(int track);
+    return host_track_known[track] && host_track_words[track][3][17];
+  endfunction
+
+  function automatic void plan_extra(int index, logic [31:0] data);
+    int e;
+    int track;
+    e = index - n_gates;
+    track = int'(data[31:24]);
+    extra_full[e] = !(e > 0 && extra_full[e - 1] && is_reference(int'(req_seen[index - 1][31:24])));
+    extra_source[e] = -1;
+    for (int g = 0; g < n_gates; g++)
+      if (int'(gate_list[g][31:24]) == track && gate_list[g][47:32] == 16'd144)
+        extra_source[e] = g;
+    if (extra_full[e]) begin
+      if (extra_source[e] < 0)
+        fail($sformatf("extra gate for track %0d has no gate of the case to copy", track));
+      extra_report_track[n_extra_reports] = track;
+      n_extra_reports++;
+    end
+  endfunction
+
+  function automatic int gate_beats(int gate);
+    if (gate < n_gates)
+      return int'(gate_list[gate][47:32]);
+    return extra_full[gate - n_gates] ? 144 : 1;
+  endfunction
+
+  function automatic logic [75:0] beat_word(int gate, int beat);
+    if (gate < n_gates)
+      return beat_list[gate_first_beat[gate] + beat];
+    if (extra_full[gate - n_gates])
+      return beat_list[gate_first_beat[extra_source[gate - n_gates]] + beat];
+    return {3'b000, 1'b1, req_seen[gate][31:24], $urandom, $urandom};
+  endfunction
 
   function automatic void check_request(int index, logic [31:0] data);
     logic [31:0] expected;
@@ -406,7 +449,6 @@ module ojai_mpt_tb;
       req_count = 0;
       send_gate = 0;
       send_beat = 0;
-      send_index = 0;
       beats_sent = 0;
       req_stall_left = 0;
       beat_gap_left = 0;
@@ -417,8 +459,11 @@ module ojai_mpt_tb;
     end else begin
       // transfers of this edge
       if (snap_req_valid && snap_req_ready) begin
-        check_request(req_count, snap_req_data);
+        if (req_count < n_gates)
+          check_request(req_count, snap_req_data);
         req_seen[req_count] = snap_req_data;
+        if (req_count >= n_gates)
+          plan_extra(req_count, snap_req_data);
         req_cycle[req_count] = cycle;
         req_count++;
       end
@@ -432,20 +477,19 @@ module ojai_mpt_tb;
             raw_bursts_sent++;
           end
         end else begin
-          send_index++;
           send_beat++;
-          if (send_beat == int'(gate_list[send_gate][47:32])) begin
+          if (send_beat == gate_beats(send_gate)) begin
             last_beat_cycle[send_gate] = cycle;
             send_gate++;
             send_beat = 0;
           end
         end
       end
-      while (send_gate < req_count && send_gate < n_gates && gate_list[send_gate][47:32] == 16'd0)
+      while (send_gate < req_count && gate_beats(send_gate) == 0)
         send_gate++;
 
       // requests
-      accept = req_count < req_allow && req_count < n_gates;
+      accept = req_count < req_allow && req_count < n_gates + n_extra;
       if (req_stalls) begin
         if (req_stall_left > 0) begin
           req_stall_left--;
@@ -467,13 +511,15 @@ module ojai_mpt_tb;
           beat_gap_left--;
         end else if (beat_gaps && $urandom_range(0, 99) < 6) begin
           beat_gap_left = ($urandom_range(0, 24) == 0) ? $urandom_range(20, 200) : $urandom_range(0, 3);
-        end else if (!raw_active && send_gate < req_count && send_gate < n_gates
+        end else if (!raw_active && send_gate < req_count
                      && cycle - req_cycle[send_gate] >= longint'(gate_delay[send_gate] - 1)
                      && !gate_hold[send_gate]) begin
+          logic [75:0] beat;
+          beat = beat_word(send_gate, send_beat);
           snap_valid <= 1'b1;
-          snap_last <= beat_list[send_index][72];
-          snap_tag <= beat_list[send_index][71:64];
-          snap_data <= beat_list[send_index][63:0];
+          snap_last <= beat[72];
+          snap_tag <= beat[71:64];
+          snap_data <= beat[63:0];
         end else if (raw_active || (raw_bursts_sent < raw_bursts_asked && send_gate >= req_count)) begin
           raw_active = 1;
           snap_valid <= 1'b1;
@@ -501,7 +547,16 @@ module ojai_mpt_tb;
     report = index / 2;
     second = index % 2;
     if (report >= n_reports) begin
-      fail($sformatf("report beat %0d (%016h) beyond the case's %0d reports", index, data, n_reports));
+      if (report - n_reports >= n_extra_reports) begin
+        fail($sformatf("report beat %0d (%016h) beyond the case's %0d reports", index, data, n_reports));
+      end else begin
+        if (last !== second)
+          fail($sformatf("report %0d beat %0d: rpt_last %b", report, second, last));
+        if (!second && (int'(data[7:0]) != extra_report_track[report - n_reports]
+                        || data[13] != is_reference(int'(data[7:0])) || data[14]))
+          fail($sformatf("report %0d beat 0: %016h, expected track %0d", report, data,
+                         extra_report_track[report - n_reports]));
+      end
       return;
     end
     if (last !== second)
@@ -840,7 +895,7 @@ module ojai_mpt_tb;
     end
   endtask
 
-  // host writes of the case, pipelined; extra writes go in before the final CTRL write
+  // case writes, pipelined, with any extra writes just before the final CTRL write
   logic [47:0] host_extra [$];
 
   task automatic host_setup();
@@ -885,6 +940,8 @@ module ojai_mpt_tb;
     consumer_on = 0;
     wait_dsp(3);
     req_allow = allow;
+    n_extra = 0;
+    n_extra_reports = 0;
     for (int g = 0; g < MAX_GATES; g++) begin
       gate_hold[g] = 0;
       gate_delay[g] = case_latency + ((extra_latency > 0) ? $urandom_range(0, extra_latency) : 0);
@@ -923,9 +980,9 @@ module ojai_mpt_tb;
     end
   endtask
 
-  // idle: no calibration pass pending. A gate that the block requested after the
-  // case's last one is never answered, and its pass then stays pending; the passes
-  // of the case's gates come before it and take at most 100 cycles each.
+  // idle: no calibration pass pending. A gate that the block requests after the
+  // case's last one is never answered, and its pass then stays pending. The passes
+  // of the case's gates come first and take at most 100 cycles each.
   task automatic wait_idle(bit bank_known = 1);
     logic [1:0]  result;
     logic [31:0] status;
@@ -954,6 +1011,14 @@ module ojai_mpt_tb;
     end
     fail($sformatf("STATUS %08h: a calibration pass stays pending", status));
   endtask
+
+  function automatic logic [31:0] readback_word(int track, int word);
+    for (int i = 0; i < n_readback; i++)
+      if (readback_list[i][47:32] == TRACK_BASE + 16'(16 * track + 4 * word))
+        return readback_list[i][31:0];
+    fail($sformatf("readback.hex has no word %0d of track %0d", word, track));
+    return 32'h0;
+  endfunction
 
   task automatic check_readback(int skip_track = -1);
     int          ids [$];
@@ -996,7 +1061,6 @@ module ojai_mpt_tb;
     end
   endtask
 
-  // a whole case: setup, traffic, stop, readback
   // STATUS and GATE_COUNT while gates are in flight
   task automatic check_in_flight();
     int          taken;
@@ -1016,6 +1080,7 @@ module ojai_mpt_tb;
       fail($sformatf("GATE_COUNT %0d in flight, with %0d reports taken and %0d gates sent", data, taken, sent));
   endtask
 
+  // a whole case: setup, traffic, stop, readback
   task automatic run_whole_case(int extra_latency = 0, int skip_track = -1);
     start_traffic(n_gates, n_gates, extra_latency);
     host_setup();
@@ -1130,6 +1195,40 @@ module ojai_mpt_tb;
     $display("framing: %0d damaged gates, FRAME_ERRORS expected %0d", damaged, meta[5]);
     if (damaged == 0)
       fail("framing case has no damaged gate");
+
+    // four more gates after the case, one of them a single beat with snap_last
+    // that arrives while the reference gate before it is in its calibration slot
+    begin
+      int stalled;
+      int waited;
+      n_extra = 4;
+      req_allow = n_gates + n_extra;
+      stop_written = 0;
+      fork
+        stop_after_last(traffic_epoch, n_gates + n_extra);
+      join_none
+      write_ctrl(ctrl_now | 32'h1);
+      stalled = 0;
+      waited = 0;
+      while (req_count < n_gates + n_extra || rpt_beats < 2 * (n_reports + n_extra_reports)) begin
+        @(negedge clk_dsp);
+        if (snap_valid && !snap_ready)
+          stalled++;
+        if (++waited > 20000) begin
+          fail($sformatf("extra gates: %0d of %0d requests, %0d of %0d report beats", req_count,
+                         n_gates + n_extra, rpt_beats, 2 * (n_reports + n_extra_reports)));
+          finish_run();
+        end
+      end
+      wait_stop();
+      wait_dsp(50);
+      if (n_extra_reports == n_extra)
+        fail("no reference gate among the extra gates");
+      read_expect(REG_FRAME_ERRORS, meta[5] + 32'(n_extra - n_extra_reports));
+      read_expect(REG_GATE_COUNT, meta[6] + 32'(n_extra_reports));
+      $display("extra gates: %0d whole, %0d of one beat, %0d cycles with a beat waiting on snap_ready",
+               n_extra_reports, n_extra - n_extra_reports, stalled);
+    end
   endtask
 
   task automatic test_stalls();
@@ -1268,6 +1367,7 @@ module ojai_mpt_tb;
 
     start_traffic(n_gates, n_gates);
     host_setup();
+    check_in_flight();
 
     for (int round = 0; round < 2; round++) begin
       wait_report_beats(8 + 12 * round);
@@ -1384,6 +1484,76 @@ module ojai_mpt_tb;
     wait_idle();
     check_readback(ht_track);
     check_totals();
+
+    // a commit that clears a track's active bit, then the scan over the tracks left
+    begin
+      int quiet;
+      int pending;
+      int previous;
+      int expected;
+      int waited;
+      bit seen [0:255];
+
+      quiet = int'(gate_list[1][31:24]);
+      if (quiet == ht_track)
+        quiet = int'(gate_list[2][31:24]);
+      pending = snap_req_valid ? int'(snap_req_data[31:24]) : -1;
+      for (int w = 0; w < 4; w++)
+        write_ok(TRACK_BASE + 16'(16 * quiet + 4 * w), (w == 3) ? readback_word(quiet, 3) & ~32'h0001_0000
+                                                                : readback_word(quiet, w));
+      read_expect(TRACK_BASE + 16'(16 * quiet + 12), readback_word(quiet, 3) & ~32'h0001_0000);
+
+      n_extra = 6;
+      req_allow = n_gates + n_extra;
+      stop_written = 0;
+      fork
+        stop_after_last(traffic_epoch, n_gates + n_extra);
+      join_none
+      write_ctrl(ctrl_now | 32'h1);
+      waited = 0;
+      while (req_count < n_gates + n_extra || rpt_beats < 2 * (n_reports + n_extra_reports)) begin
+        @(negedge clk_dsp);
+        if (++waited > 20000) begin
+          fail($sformatf("after the commit: %0d of %0d requests", req_count, n_gates + n_extra));
+          finish_run();
+        end
+      end
+      wait_stop();
+
+      // a request already at the port may still name the track; none after it may
+      previous = int'(req_seen[n_gates - 1][31:24]);
+      for (int t = 0; t < 256; t++)
+        seen[t] = 0;
+      for (int e = 0; e < n_extra; e++) begin
+        logic [31:0] request;
+        logic [31:0] state_range;
+        logic [31:0] state_doppler;
+        int          track;
+        request = req_seen[n_gates + e];
+        track = int'(request[31:24]);
+        if (e == 0 && pending >= 0) begin
+          expected = pending;
+        end else begin
+          expected = -1;
+          for (int step = 1; step <= 256 && expected < 0; step++) begin
+            int candidate;
+            candidate = (previous + step) % 256;
+            if (candidate != quiet && host_track_known[candidate] && host_track_words[candidate][3][16])
+              expected = candidate;
+          end
+        end
+        if (track != expected)
+          fail($sformatf("request %0d after the commit is for track %0d, expected %0d", e, track, expected));
+        state_range = readback_word(track, 0);
+        state_doppler = readback_word(track, 2);
+        if (!seen[track] && track != ht_track && track != quiet
+            && request !== {8'(track), state_doppler[15:4], state_range[15:4]})
+          fail($sformatf("first request of track %0d after the case: %08h", track, request));
+        seen[track] = 1;
+        previous = track;
+      end
+      $display("track %0d made inactive: %0d requests after it, the last for track %0d", quiet, n_extra, previous);
+    end
   endtask
 
   task automatic test_bank_switch();
@@ -1463,6 +1633,7 @@ module ojai_mpt_tb;
     load_case("traffic");
     start_traffic(n_gates, n_gates);
     host_setup();
+    check_in_flight();
     for (int step = 1; step <= 4; step++) begin
       wait_report_beats(12 * step);
       write_ctrl(ctrl_now ^ 32'h4);
