@@ -47,7 +47,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -71,7 +71,8 @@
       "+test=host_track",
       "+test=bank_switch",
       "+test=bank_traffic",
-      "+test=registers"
+      "+test=registers",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",
