@@ -24,8 +24,8 @@ export REPORTS_DIR := $(REPORTS)
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place shift ci-flow early check-floorplan check-floorplan-fails clean FORCE
-all: place
+.PHONY: all kit synth floorplan pdn place shift cts route final eco signoff ci-flow early check-floorplan check-floorplan-fails clean FORCE
+all: final
 
 # a stage is redone when the content of its inputs changes: each stamp holds
 # their hashes and is rewritten only when one differs
@@ -82,10 +82,56 @@ $(RESULTS)/shift.stamp: $(RESULTS)/3_place.odb $(BLOCK)/shift.tcl $(BLOCK)/repor
 $(REPORTS)/shift_summary.txt: $(RESULTS)/shift.stamp
 	$(call run_layout,shift,3_shift)
 
+$(RESULTS)/cts.stamp: $(RESULTS)/3_place.odb $(BLOCK)/cts.tcl $(BLOCK)/taps.tcl $(BLOCK)/report.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/4_cts.odb: $(RESULTS)/cts.stamp
+	$(call run_layout,cts,4_cts)
+
+# routing runs on 8 threads
+$(RESULTS)/route.stamp: $(RESULTS)/4_cts.odb $(BLOCK)/route.tcl $(BLOCK)/report.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/5_route.odb: THREADS := 8
+$(RESULTS)/5_route.odb: $(RESULTS)/route.stamp
+	$(call run_layout,route,5_route)
+
+# the change orders on the routed block; with none open the stage passes the
+# routed block on unchanged
+$(RESULTS)/eco.stamp: $(RESULTS)/5_route.odb $(BLOCK)/eco.tcl $(BLOCK)/report.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/5_2_eco.odb: THREADS := 8
+$(RESULTS)/5_2_eco.odb: $(RESULTS)/eco.stamp
+	$(call run_layout,eco,5_2_eco)
+
+# final database, DEF and GDS, and a picture of the layout
+FINAL_INPUTS := $(RESULTS)/5_2_eco.odb $(BLOCK)/final.tcl $(BLOCK)/report.tcl $(LAYOUT_COMMON)
+$(RESULTS)/final.stamp: $(FINAL_INPUTS) FORCE
+	$(stamp)
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(RESULTS)/final.stamp
+	$(call run_layout,final,6_final)
+PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_VIEWS = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEF="$(KIT_CELL_LEF)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)"
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(FLOW)/merge_gds.py
+	$(KIT_VIEWS) $(PYTHON) $(FLOW)/merge_gds.py $(RESULTS)/6_final.def $@ > $(LOGS)/6_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+doc/layout.png: $(RESULTS)/6_final.def $(FLOW)/picture.tcl
+	$(KIT_VIEWS) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$@ \
+	    openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
+
 floorplan: $(RESULTS)/2_2_scan.odb
 pdn: $(RESULTS)/2_3_pdn.odb
 place: $(RESULTS)/3_place.odb
 shift: $(REPORTS)/shift_summary.txt
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_2_eco.odb
+final: $(RESULTS)/6_final.gds doc/layout.png
+
+# the whole sign-off on a build from nothing, on 8 threads
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(BUILD)/signoff/$(DESIGN)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro or a
@@ -135,9 +181,95 @@ bench:
 function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(DESIGN).function
 
+# own checks
+OWN := $(BUILD)/own_checks
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_STITCH ?= $(LOGS)/3_place.log
+XCHECK_DESIGNS := rtl synthesized
+
+.PHONY: reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+
+# control outputs known after each reset, in the RTL and the synthesized netlist
+reset-xcheck:
+	@mkdir -p $(OWN)
+	@failed=0; for design in $(XCHECK_DESIGNS); do \
+	    case $$design in rtl) files="$(RTL_FILES)";; synthesized) files=$(RESULTS)/1_synth.v;; esac; \
+	    $(RUN_XCHECK) scripts/reset_xcheck.sv $$files $(SIM_MODELS) > $(OWN)/reset_xcheck_$$design.log 2>&1; status=$$?; \
+	    echo "== $$design"; sed -n '/^output /,/^reset_xcheck:/p' $(OWN)/reset_xcheck_$$design.log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^reset_xcheck: PASS" $(OWN)/reset_xcheck_$$design.log; then failed=$$((failed + 1)); fi; done; \
+	if [ $$failed -ne 0 ]; then echo "reset_xcheck: FAIL ($$failed of $(words $(XCHECK_DESIGNS)) designs)"; exit 1; fi; \
+	echo "reset_xcheck: PASS"
+
+# the report's valid flop without its reset must leave rpt_valid unknown
+reset-xcheck-fails:
+	@mkdir -p $(OWN)/no_reset
+	@sed '/^ *rpt_valid <= 1.b0;/d' rtl/ojai_report.v > $(OWN)/no_reset/ojai_report.v
+	@! cmp -s rtl/ojai_report.v $(OWN)/no_reset/ojai_report.v || { echo "reset_xcheck fault not planted"; exit 1; }
+	@if $(RUN_XCHECK) scripts/reset_xcheck.sv $(filter-out rtl/ojai_report.v,$(RTL_FILES)) $(OWN)/no_reset/ojai_report.v \
+	    $(SIM_MODELS) > $(OWN)/reset_xcheck_wrong.log 2>&1; then echo "reset_xcheck passed a flop without reset"; exit 1; fi
+	@grep "^reset_xcheck: FAIL" $(OWN)/reset_xcheck_wrong.log
+	@grep -q "^rpt_valid  *[0-9]*  *[1-9]" $(OWN)/reset_xcheck_wrong.log || { echo "reset_xcheck missed rpt_valid"; exit 1; }
+	@echo "reset_xcheck fails on a flop without reset, as it must"
+
+# every chain shifts zeros, ones and a pattern through its stitched length
+scan-shift-sim: $(SCAN_NETLIST)
+	@mkdir -p $(OWN)
+	python3 scripts/scan_shift_sim.py --stitch $(SCAN_STITCH) --netlist $(SCAN_NETLIST) --log $(OWN)/scan_shift_sim.log \
+	    -- $(RUN_SCAN_SIM) scripts/scan_shift_sim.sv $(SIM_MODELS)
+
+# a scan input tied low in mid-chain must break that chain
+scan-shift-sim-fails: $(SCAN_NETLIST)
+	@mkdir -p $(OWN)/broken_chain
+	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SCAN_NETLIST) > $(OWN)/broken_chain/netlist.v
+	@! cmp -s $(SCAN_NETLIST) $(OWN)/broken_chain/netlist.v || { echo "scan_shift_sim fault not planted"; exit 1; }
+	@if python3 scripts/scan_shift_sim.py --stitch $(SCAN_STITCH) --netlist $(OWN)/broken_chain/netlist.v \
+	    --log $(OWN)/scan_shift_sim_wrong.log -- $(RUN_SCAN_SIM) scripts/scan_shift_sim.sv $(SIM_MODELS) \
+	    > $(OWN)/scan_shift_sim_wrong.txt 2>&1; then echo "scan_shift_sim passed a broken chain"; exit 1; fi
+	@grep "FAIL" $(OWN)/scan_shift_sim_wrong.txt
+	@echo "scan_shift_sim fails on a broken chain, as it must"
+
+# the routed checks read the final database and never start the flow that
+# makes it: without it they fail
+ROUTED_DB ?= $(RESULTS)/6_final.odb
+DRIFT_REPORTS ?= $(REPORTS)
+
+.PHONY: rc-correlation rc-correlation-fails stage-drift stage-drift-fails
+
+# the placement estimate of each long net's wire capacitance against extraction
+rc-correlation:
+	@mkdir -p $(OWN)
+	@RC_DATABASE=$(ROUTED_DB) OWN_DIR=$(OWN) $(RUN_LAYOUT) scripts/rc_correlation.tcl > $(OWN)/rc_correlation.log 2>&1; \
+	    $(LAYOUT_LOG_FILTER) $(OWN)/rc_correlation.log
+	@grep -q "^rc_correlation: PASS" $(OWN)/rc_correlation.log
+
+# estimates at one and a half times the kit's wire capacitance must miss
+rc-correlation-fails:
+	@mkdir -p $(OWN)
+	@if CHECK_SETTINGS=tests/own_checks/wrong_wire_rc.tcl RC_DATABASE=$(ROUTED_DB) OWN_DIR=$(OWN) $(RUN_LAYOUT) \
+	    scripts/rc_correlation.tcl > $(OWN)/rc_correlation_wrong.log 2>&1; then echo "rc_correlation passed wrong estimates"; exit 1; fi
+	@grep "^rc_correlation: FAIL (mean" $(OWN)/rc_correlation_wrong.log || { echo "rc_correlation missed the mean"; exit 1; }
+	@echo "rc_correlation fails on wrong estimates, as it must"
+
+# each stage's slack on the signed-off view's 200 worst endpoints, within its guard band
+stage-drift:
+	@mkdir -p $(OWN)
+	@DRIFT_DATABASE=$(ROUTED_DB) DRIFT_REPORTS=$(DRIFT_REPORTS) OWN_DIR=$(OWN) $(RUN_LAYOUT) scripts/stage_drift.tcl \
+	    > $(OWN)/stage_drift.log 2>&1; $(LAYOUT_LOG_FILTER) $(OWN)/stage_drift.log
+	@grep -q "^stage_drift: PASS" $(OWN)/stage_drift.log
+
+# placement slacks raised by 1 ns, beyond its band of 0.851 ns, must fail
+stage-drift-fails:
+	@mkdir -p $(OWN)/raised_slack
+	@cp $(DRIFT_REPORTS)/*_endpoints.txt $(OWN)/raised_slack/
+	@awk '{ printf "%.4f %s\n", $$1 + 1.0, $$2 }' $(DRIFT_REPORTS)/place_endpoints.txt > $(OWN)/raised_slack/place_endpoints.txt
+	@if DRIFT_DATABASE=$(ROUTED_DB) DRIFT_REPORTS=$(OWN)/raised_slack OWN_DIR=$(OWN) $(RUN_LAYOUT) scripts/stage_drift.tcl \
+	    > $(OWN)/stage_drift_wrong.log 2>&1; then echo "stage_drift passed raised slacks"; exit 1; fi
+	@grep "^stage_drift: FAIL.*over the place band" $(OWN)/stage_drift_wrong.log || { echo "stage_drift missed the placement stage"; exit 1; }
+	@echo "stage_drift fails on raised placement slacks, as it must"
+
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
-CI_STEPS := check-tools model-check cases-check function ci-flow equivalence early
+CI_STEPS := check-tools model-check cases-check function ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -72,6 +72,8 @@ proc check_constrained {stage {idle {*/SCD}}} {
         if {[regexp {unclocked register|no clock} $line]} { set list unclocked; continue }
         if {$list eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} continue
         if {$list eq "endpoints" && [llength $idle] && [string match $idle $pin]} continue
+        # an input that the logic leaves unread (ahb_htrans[0]) ends no path
+        if {$list eq "endpoints" && [llength [get_ports -quiet $pin]] && [llength [get_fanout -from [get_ports $pin] -pin_levels 1]] == 1} continue
         lappend $list $pin
     }
     if {[llength $endpoints]} { error "[llength $endpoints] unconstrained endpoints, such as [lrange $endpoints 0 4]" }
@@ -119,4 +121,29 @@ proc check_supplies {} {
     foreach net {VDD VSS} {
         check_power_grid -net $net -error_file $::reports/grid_$net.rpt
     }
+}
+
+# Every switching port keeps a buffer of its own. Setup repair can hand a
+# port's loads back to the port net, so the missing buffers are put back and
+# all of them are then held.
+proc restore_port_buffers {cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {[$net getSigType] ni {SIGNAL}} continue
+        if {[llength [get_clocks -quiet]] && [lsearch -exact [lmap clock [all_clocks] { get_name [get_property $clock sources] }] $name] >= 0} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match [regsub {_[0-9]+$} $cell _*] [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            set_dont_touch [[[lindex $iterms 0] getInst] getName]
+            continue
+        }
+        if {![llength $iterms]} continue
+        set safe [regsub -all {[\[\]]} $name _]
+        set buffer [insert_buffer -buffer_cell $cell -net $name -buffer_name port_${safe}buffer -net_name port_${safe}net]
+        set_dont_touch [get_full_name $buffer]
+        incr added
+    }
+    puts "port buffers: $added put back"
 }

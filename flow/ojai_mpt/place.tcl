@@ -32,6 +32,7 @@ detailed_placement
 unset_case_analysis $mode_ports
 repair_design
 set_case_analysis 0 $mode_ports
+restore_port_buffers sg13g2_buf_4
 detailed_placement
 check_placement
 global_connect

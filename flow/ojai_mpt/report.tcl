@@ -69,7 +69,7 @@ proc report_summary {stage} {
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getName] in $::kit(fillers)} continue
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         incr cells
     }
@@ -78,4 +78,56 @@ proc report_summary {stage} {
     puts $line
     file delete $::reports/${stage}_summary.txt
     append_text $::reports/${stage}_summary.txt $line
+
+    # every endpoint's setup slack, for the drift from stage to stage
+    set channel [open $::reports/${stage}_endpoints.txt w]
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -endpoint_path_count 1 -group_path_count 1000000] {
+        puts $channel [format "%.4f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    close $channel
+}
+
+# clock arrival at the registers of each interface against the mean of their
+# clock's registers, at each corner
+proc report_interface_clocks {file} {
+    set interfaces {
+        snapshot clk_dsp {snap_valid snap_data[*] snap_last snap_tag[*] snap_ready}
+        gate_request clk_dsp {snap_req_ready snap_req_valid snap_req_data[*]}
+        report clk_dsp {rpt_ready rpt_valid rpt_data[*] rpt_last}
+        ahb hclk {ahb_*}
+    }
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    puts $channel [format "%-13s %-7s %-6s %5s %8s %8s %8s %8s %8s" interface clock corner flops mean clock_mean min max off_mean]
+    foreach {interface clock patterns} $interfaces {
+        set ports [get_ports $patterns]
+        set inputs [lmap port $ports { if {[get_property $port direction] ne "input"} continue; set port }]
+        set outputs [lmap port $ports { if {[get_property $port direction] ne "output"} continue; set port }]
+        set cells {}
+        if {[llength $inputs]} { lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells] }
+        if {[llength $outputs]} { lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells] }
+        set pins {}
+        foreach cell $cells {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+            dict set pins [$inst getName] [get_pins [$inst getName]/CLK]
+        }
+        set all [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+            if {[string match *clock_gate* [get_full_name $pin]]} continue
+            set pin
+        }]
+        foreach corner {slow fast} {
+            set times [lmap pin [dict values $pins] { clock_arrival $pin $corner }]
+            set clock_mean [mean_arrival $all $corner]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set off [expr {max($high - $clock_mean, $clock_mean - $low)}]
+            puts $channel [format "%-13s %-7s %-6s %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $interface $clock $corner \
+                [llength $times] $mean $clock_mean $low $high $off]
+        }
+    }
+    close $channel
+    puts [exec cat $file]
 }

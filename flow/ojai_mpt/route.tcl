@@ -1,7 +1,66 @@
 source $env(FLOW_DIR)/common.tcl
+source $env(BLOCK_DIR)/report.tcl
+source $env(BLOCK_DIR)/taps.tcl
 load_stage 4_cts
+set ::clock_tree_built 1
 read_constraints $sdc_func route
+set_propagated_clock [all_clocks]
 read_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-error "route: the routing stage is not written yet"
+# Metal2 is kept the least full, since crowding it slows detailed routing
+# most; the stock 0.65 on Metal2 and 0.5 on Metal3 left edges over capacity at
+# the lower west corner of the track 0 macro
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# global route; the router writes the congestion report only where edges
+# stay over capacity, and any such edge stops the stage
+set congestion $reports/route_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion
+if {[file exists $congestion]} {
+    set channel [open $congestion]
+    set edges [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    if {$edges} { error "global route: $edges gcell edges over capacity, see $congestion" }
+}
+estimate_parasitics -global_routing
+report_summary global_route
+
+# antennas on the global routes, before the wires are drawn
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement
+global_connect
+
+# detailed route, then fill without decap cells, which break M1.b beside the wires
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+filler_placement $kit(fillers)
+global_connect
+check_placement
+
+set antennas [check_antennas -report_file $reports/route_antenna.rpt]
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set channel [open $reports/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "route: $markers router violations, $antennas antenna violations"
+
+check_macros {R0 MX}
+check_supplies
+
+# extraction drops the router's patches, so the database and DEF are saved first
+save_stage 5_route
+write_verilog $results/5_route.v
+
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+report_groups route signoff
+report_summary route
+report_interface_clocks $reports/route_interface_clocks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+report_design_area
