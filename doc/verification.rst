@@ -86,7 +86,9 @@ cell n is the sum over the targets of
   ``e_c`` per channel.
 
 A target can also add -50 degrees to receivers 0 to 3 and +50 degrees to
-receivers 4 to 7, which puts the two azimuth halves 100 degrees apart. Uniform
+receivers 4 to 7, which puts the two azimuth halves 100 degrees apart, or 180
+degrees to every odd receiver, which cancels all three beams while each
+channel stays strong. Uniform
 noise of a set amplitude from a seeded generator is added to each part, and
 each part is rounded to the nearest integer and clamped to 16 bits.
 
@@ -162,6 +164,13 @@ Test cases
      - 0
      - any
      - background for the reset, stall, host-write and bank-switch runs
+   * - backlog
+     - 48
+     - 46
+     - 2
+     - any
+     - reference gates back to back, a full snapshot bank, a pause with a
+       bank switch, saturation in the calibrator and the shared multiplier
 
 workload
 ~~~~~~~~
@@ -248,6 +257,33 @@ every report unchanged. The runs built on this case disturb the block and check
 their own outcomes. They may compare the reports before and after the
 disturbance with this case.
 
+backlog
+~~~~~~~
+
+Twelve tracks from 128 to 240 take 48 gates, so that every ``snap_tag`` has
+bit 7 set. Ten are reference tracks, and their calibration slots put the
+reader behind the port. Tracks 150 and 166 are plain, and track 158 is a
+reference track on a bin of magnitude 1/128 whose centre cell has shift 0 and
+a power below ``CAL_THRESHOLD`` (0xF000_0000), so that its pass is skipped as
+soon as its centre cell is measured. Gates 18 and 42 (track 175) are two beats
+long, with ``snap_last`` on the second. Such a gate takes a snapshot half while
+track 166's gate is still read behind the calibration slot of track 158, and
+the next gate's first beat must then wait in the port for a free half.
+
+The targets of tracks 128, 133, 141 and 150 lie one bin off the gate centre,
+so that their peak cells are 1, 2, 3 and 6. ``FILTER_GAIN`` (0x2040_0008)
+moves the range and Doppler by at most 1/16 bin a gate, so the peak cell stays.
+Track 222's target has every odd receiver turned by 180 degrees. Its centre
+cell keeps a shift from 6 to 9 while each product is far larger, so ``pn``
+saturates with both signs. Track 207 uses bin 5, whose words are (32767,
+32767) and (-32768, -32768), so that ``cmul`` with the bank's coefficients
+saturates with both signs when its weights are formed.
+
+The case pauses before gate 32. The host clears ``CTRL.enable``, waits until
+every pass has run, and writes ``CTRL`` = 0x7, so that gate 32 and the later
+gates take their weights from bank 1, which holds other coefficients. The
+readback holds both halves of every calibration word that changed.
+
 Case files
 ----------
 
@@ -266,7 +302,8 @@ model; do not edit``.
      - 32
      - gates, reports, beats, host writes, readback checks, expected
        ``FRAME_ERRORS``, expected ``GATE_COUNT``, map latency in cycles (0 for
-       any)
+       any), the gate before which the case pauses (0 for none), and the
+       ``CTRL`` value written after the pause
    * - ``host.hex``
      - 48
      - AHB writes ``{addr[15:0], data[31:0]}`` before traffic: the steering
@@ -289,7 +326,10 @@ model; do not edit``.
 
 A run ends by writing ``CTRL`` with bit 0 cleared and bits 1 and 2 as
 ``host.hex`` left them, right after the last listed request is accepted. The
-readback is done once the block is idle.
+readback is done once the block is idle. A case that pauses before gate P
+clears ``CTRL.enable`` once request P - 1 is accepted and writes the given
+``CTRL`` value once no gate is outstanding and no pass is pending. The model
+runs the pending passes at that point, as it does at the end of a case.
 
 Self-checks
 -----------
@@ -360,11 +400,11 @@ AHB-Lite host. A run is chosen with ``+test=NAME`` and reads its case from
 ``tests/cases`` with ``$readmemh``. ``+period_ns`` sets the clk_dsp period
 (8.51 ns by default). ``hclk`` has a period of 20 ns, and the clocks start at
 7.3 ns (``hclk``) and 1.9 ns (``clk_dsp``), so that at the default period their
-rising edges never coincide. Both resets are low from time 0. ``rst_dsp_n`` is released
-between clock edges and ``ahb_hresetn`` on an ``hclk`` edge, as AHB-Lite
-requires. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` after a
-list of the errors, and a watchdog fails a run that has not ended after 4 ms of
-simulated time. The bench is built with the kit's SRAM models (``FUNCTIONAL``
+rising edges never coincide. Both resets are low from time 0. ``rst_dsp_n`` is
+released between clock edges and ``ahb_hresetn`` on an ``hclk`` edge, as
+AHB-Lite requires. The bench's last line is ``BENCH PASS``, or ``BENCH FAIL``
+after a list of the errors, and a watchdog fails a run that has not ended after
+4 ms of simulated time. The bench is built with the kit's SRAM models (``FUNCTIONAL``
 defined) and the kit's model of the clock-gate cell.
 
 .. list-table::
@@ -387,8 +427,12 @@ defined) and the kit's model of the clock-gate cell.
      - AHB-Lite master of single 32-bit transfers with the address phase of
        one transfer in the data phase of the last. The next word of an
        incrementing run goes as SEQ. Idle cycles carry IDLE with random
-       ``ahb_hsel``, ``ahb_haddr`` and ``ahb_hwrite``. ``ahb_hready`` is the
-       slave's own ``ahb_hreadyout``.
+       ``ahb_hsel``, ``ahb_haddr`` and ``ahb_hwrite``. Some transfers go to a
+       second slave that the bench models, with ``ahb_hsel`` at 0 and 0 to 3
+       wait states. ``ahb_hready`` is that slave's ready in its data phases
+       and the block's ``ahb_hreadyout`` otherwise, so the block sees its own
+       address phases held while ``ahb_hready`` is 0. The case setup sends
+       one such transfer among every seven writes.
 
 The map latency L of a case is the number of ``clk_dsp`` cycles from the edge
 that accepts a request to the first edge on which its first beat can be taken.
@@ -404,6 +448,12 @@ that gate then stays pending, which ``STATUS`` bit 1 and the waiting request
 show, and the bench waits 500 cycles instead, since the passes of the listed
 gates come first and take at most 100 cycles each.
 
+In a case that pauses before gate P, the map holds the beats of gate P - 2
+until ``CTRL.enable`` has been cleared. That gate's pass cannot resolve before
+then, so the weights of gate P cannot start before the pause. The host finds
+the end of the pause by polling ``STATUS`` bits 1 and 2, and checks that no
+request came during it.
+
 Runs
 ~~~~
 
@@ -416,20 +466,31 @@ Runs
      - checks
    * - workload
      - workload
-     - the whole case with ``rpt_ready`` held at 1: requests, report beats,
-       readback, ``FRAME_ERRORS`` and ``GATE_COUNT``; prints the gate cycles
+     - the whole case with ``rpt_ready`` held at 1 (requests, report beats,
+       readback, ``FRAME_ERRORS`` and ``GATE_COUNT``), and prints the gate
+       cycles
    * - update
      - update
      - the whole case with the map latency at its least (1), each request
        accepted only 100 cycles after the previous report; prints the update
-       cycles
+       cycles. Then four more gates, copies of the case's last one, one at a
+       time. The first beat of each report is held until the next gate's
+       report is pushed into the report FIFO, and is then taken one cycle
+       before, on, and one cycle after the push edge (last beat plus the
+       update cycles less 2). Every copy must give its report, and
+       ``GATE_COUNT`` must grow by four.
    * - angles
      - angles
      - the whole case
    * - framing
      - framing
      - the whole case, and for each gate that breaks framing a later request
-       of the same track
+       of the same track. Then ``CTRL.enable`` is set again for four more
+       gates. Each is a copy of its track's last whole gate in the case,
+       except the one after a reference gate, which is a single beat with
+       ``snap_last`` and arrives during that gate's calibration slot. Copies
+       must give a report of the right track, and ``FRAME_ERRORS`` and
+       ``GATE_COUNT`` must grow by the discarded and the reported gates.
    * - stalls
      - workload
      - the whole case with random stalls of 20 to 400 cycles on
@@ -449,12 +510,18 @@ Runs
        may end with ERROR or return the ``ID`` value. Then every register
        must hold its reset value, ``CTRL.enable`` alone must give no request
        for 800 cycles (the active bits are cleared), and the whole case is run
-       again from ``host.hex``.
+       again from ``host.hex``. Last, with ``rst_dsp_n`` low, ``test_mode``
+       is raised: ``snap_ready`` must rise in fewer ``clk_dsp`` edges than
+       after a release of ``rst_dsp_n``, since no synchroniser delays it.
+       With ``test_mode`` at 1 and ``rst_dsp_n`` still low, registers and
+       tables must answer OKAY, a pulse of ``ahb_hresetn`` must leave the
+       track write buffer as written, and a register written then must keep
+       its value once both inputs return to their functional levels.
    * - ahb_reset
      - traffic
      - ``ahb_hresetn`` alone, twice in traffic, while a read of ``ID`` waits
-       in the first and then in the third cycle of its data phase. The slave must hold
-       ``ahb_hreadyout`` at 1 during the reset. In the first cycle after the
+       in the first and then in the third cycle of its data phase. The slave
+       must hold ``ahb_hreadyout`` at 1 during the reset. In the first cycle after the
        release the host writes a calibration word of the unused bank and then
        reads it back, which must return the new value and never the old
        read's answer. The word is then restored, and the case must complete
@@ -466,8 +533,15 @@ Runs
        The range and Doppler move and the angles stay, so the steering bin is
        kept. The gate's report must have bit 14 set and a beat 1 that the
        testbench computes from the committed state, the request's bins and the
-       report's peak and offsets. The table must then read the committed words,
-       and the track's next request must carry the committed bins.
+       report's peak and offsets. The table must then read the committed
+       words, and the track's next request must carry the committed bins.
+       After the readback the host commits track 11 with its active bit
+       cleared and sets ``CTRL.enable`` again for six more gates, copies of
+       each track's last gate in the case. Only a request already waiting at
+       the port may still name track 11. The others must follow the scan
+       order over the tracks left, the first request of each track must
+       carry the bins of its state after the case, and every copy must give a
+       report of its track.
    * - bank_switch
      - workload
      - calibration bank 1 is loaded with known words. Once reference gate 14
@@ -483,13 +557,21 @@ Runs
        case, since both banks hold the same words.
    * - registers
      - none
-     - reset values, writable fields and reserved bits, read-only registers,
-       offsets 0x024 to 0xFFF reading 0, ERROR for sizes other than 2 and for
+     - register writes and reads interleaved with transfers to the second
+       slave, reset values, writable fields and reserved bits, read-only
+       registers, offsets 0x024 to 0xFFF reading 0, ERROR for sizes other
+       than 2 and for
        addresses from 0x3200, both halves of steering and calibration words,
        track reads giving the table and never the write buffer, the buffer
        keeping its words after a commit and cleared by ``ahb_hresetn``,
        unrequested beats counted once for each ``snap_last``, ``FRAME_ERRORS``
        saturating at 0xFFFF and cleared by a write
+   * - backlog
+     - backlog
+     - the whole case with its pause, at the least map latency (1). At least
+       one beat must wait on ``snap_ready``, which happens only while a
+       gate's first beat waits for a free snapshot half in the port's skid
+       entry.
 
 Every run also checks the ports continuously:
 
@@ -497,17 +579,23 @@ Every run also checks the ports continuously:
   the transfer, and the bench's own snapshot beats obey the same rule,
 * ``snap_ready``, ``snap_req_valid`` and ``rpt_valid`` are 0 at every
   ``clk_dsp`` edge while ``rst_dsp_n`` is low, and ``ahb_hreadyout`` is 1 at
-  every ``hclk`` edge while ``ahb_hresetn`` is low,
+  every ``hclk`` edge while ``ahb_hresetn`` is low, both unless ``test_mode``
+  is 1,
+* a gate's beat is held on ``snap_ready`` only while the gate's first beat
+  waits for a free snapshot half. The first two beats then wait in the port's
+  flop and skid entry, so a held beat must be one of the gate's first three.
+  A gate that has its half takes its other beats without a stall,
 * an ERROR response is one cycle of ``ahb_hresp`` with ``ahb_hreadyout`` at 0
-  followed by one with both at 1, and the slave never stretches or errs a
-  cycle with no transfer in its data phase,
+  followed by one with both at 1, and the block never stretches or errs a
+  cycle with no transfer of its own in its data phase,
 * no control output is unknown after reset, nor any data while its valid is 1
-  (in a four-state simulator),
-* once traffic is running, ``STATUS`` bit 1 is set and ``GATE_COUNT`` lies
-  between the reports taken and the gates sent, and once the block is idle
-  ``STATUS`` holds only the active bank,
-* at the end the numbers of requests, beats and report beats equal those of
-  the case.
+  (in a four-state simulator).
+
+A run that takes a whole case also checks that the numbers of requests, beats
+and report beats equal those of the case, and that ``STATUS`` holds only the
+active bank once the block is idle. Most of these runs also read ``STATUS`` and
+``GATE_COUNT`` while traffic runs, when bit 1 must be set and ``GATE_COUNT``
+must lie between the reports taken and the gates sent.
 
 Figures
 ~~~~~~~
@@ -535,3 +623,49 @@ Figures
      - 48
 
 Each is printed as a line ``FIGURE name N``. The RTL gives 150 and 36.
+
+Own checks
+----------
+
+These checks cover what the sign-off does not measure. Each prints its figures
+and a last line that ends in PASS or FAIL, and fails when its input, a report
+it reads or its tool is missing. Each has a second target, named with
+``-fails``, that runs it on a deliberately wrong input and passes only if the
+check fails there. ``make ci`` runs the reset and scan checks, which need no
+routed layout. The other two read the final database and are run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - target
+     - check
+     - wrong input
+   * - ``reset-xcheck``
+     - Four-state simulation of the RTL and of the synthesized netlist with
+       every input idle. ``snap_ready``, ``snap_req_valid``, ``rpt_valid``,
+       ``rpt_last``, ``ahb_hreadyout`` and ``ahb_hresp`` must stay known for
+       300 cycles after each release of either reset, both from time 0 and
+       pulsed alone.
+     - the reset of the ``rpt_valid`` flop removed
+   * - ``scan-shift-sim``
+     - Shift mode (``scan_en`` and ``test_mode`` at 1, both clocks at 40 ns)
+       on the placed netlist. Every chain takes zeros, ones, a pseudo-random
+       pattern and zeros again. Its length, from the first one out, must equal
+       the stitched length that placement reports, and every bit out must
+       equal the bit shifted in that many cycles before.
+     - a scan input tied low at one flop
+   * - ``rc-correlation``
+     - Wire capacitance of every signal and clock net routed over 50 um, from
+       the flow's placement estimate at the typical corner against extraction
+       with the kit's rules. The mean error must lie within 5% and the 95th
+       percentile of its magnitude within 15%. A net that the estimate leaves
+       at zero counts as an error of -100%.
+     - estimates at 1.5 times the kit's wire capacitance
+   * - ``stage-drift``
+     - The final database is timed in the functional mode at the slow corner,
+       with extraction scaled to maximum RC and propagated clocks. On its 200
+       worst endpoints, the slack that each stage reported (placement, after
+       the tree, routed) may exceed this slack by at most the stage's guard
+       band, which is 10%, 5% and 0 of the capturing clock's period.
+     - placement slacks raised by 1 ns
