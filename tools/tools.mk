@@ -69,3 +69,11 @@ SIM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,$(
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 RUN_SIMULATION = poppy sim +define+FUNCTIONAL --top ojai_mpt_tb
+
+# own checks in the simulator, four-state; netlists run on the kit's cell
+# models without their specify blocks
+RUN_XCHECK = poppy sim -nospecify +define+FUNCTIONAL --top reset_xcheck
+RUN_SCAN_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads $(THREADS) --top scan_shift_sim
+
+# the layout tool's own chatter, left out where a check prints its log
+LAYOUT_LOG_FILTER = grep -v '^\[INFO\|^read \|^generated-by: \|^\[WARNING GRT-0281'
