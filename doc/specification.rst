@@ -299,3 +299,183 @@ take at most 48 cycles when nothing else contends.
      - 2
    * - total
      - 39
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 14 30
+
+   * - instance
+     - macro
+     - size, um
+     - use
+   * - ``u_lane0.u_snap``, ``u_lane1.u_snap``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - one sample a word; two halves of 144 words, one gate's share for the
+       lane; written on port B by the snapshot controller, read on port A
+   * - ``u_lane0.u_wgt``, ``u_lane1.u_wgt``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - four weight slots of 16 words; written on port B by the weight
+       former, read on port A by the lane
+   * - ``u_steer``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - 32 steering bins of 16 words
+   * - ``u_cal``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - two banks of 32 coefficients and phase-error averages
+   * - ``u_track0``, ``u_track1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - 256 tracks of 128 bits, one half in each
+
+The wrappers tie A_DLY and B_DLY to 1 and the BIST inputs to 0, and drive the
+bit masks only where a 32-bit host write needs them. Every macro output goes
+straight into a flop, with no logic between.
+
+At the slow corner the snapshot macros give read data 6.59 to 6.73 ns after
+the clock (6.93 ns with the 5% derate) and the steering macro about 6.5 ns.
+With 3% uncertainty (0.255 ns) and the scan flop's 0.34 ns setup, a capture
+flop must see its data by 7.92 ns, which leaves 0.99 ns for wire and skew.
+Under the synthesis guard band (1.28 ns) that is -0.29 ns whatever the RTL
+does. These three macros are therefore clocked about 0.5 ns before their
+capture flops: before the tree as clock latency on their clock pins, and
+after it from an earlier tap of the tree. Their own address and data inputs
+pay for it with 0.5 ns less setup time, which they have to spare.
+
+Address and data hold into the macros is 0.92 to 1.06 ns at the slow corner
+and about 0.4 ns at the fast corner. Hold repair is budgeted at two delay
+cells a bit, three on the early-clocked macros, about 1,200 cells, and three
+rows beside each pin-edge halo are kept free for them until the tree is
+built.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+   * - clk_dsp
+     - ``clk_dsp``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns
+   * - hclk
+     - ``hclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+
+The clocks are asynchronous in every mode. Setup uncertainty is 3% of the
+period and hold uncertainty 50 ps. Cells and nets are derated by 5%, early and
+late. The setup guard bands of the flow's stages are 15% of the period at
+synthesis, 10% at placement, 5% after the tree and none after routing; they are
+applied by the flow as extra uncertainty and are not part of the sign-off
+constraints.
+
+``rst_dsp_n`` is asynchronous and is synchronised in the clk_dsp domain by
+``ojai_reset_sync``. ``ahb_hresetn`` resets the hclk flops directly; AHB-Lite
+releases it synchronously to hclk. Every crossing between the clocks is the
+host handshake (request into clk_dsp, acknowledge, busy and the clk_dsp reset
+state into hclk, each through ``ojai_sync``) with held address, data and read
+data.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+(both at 1, both clocks at 25 MHz). ``test_mode`` holds every internal
+asynchronous reset inactive. Eight scan chains are stitched by placement:
+chains 0 to 6 on clk_dsp and chain 7 on hclk, none ending on a synchroniser's
+first stage. Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``)
+enable the lane datapaths, the weight former, the monopulse stage, the filter
+and the calibrator, and are transparent in shift.
+
+Port budgets count from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input and output delay
+     - left inside, setup
+   * - snapshot and gate request
+     - 5.5 ns of clk_dsp
+     - 2.75 ns
+   * - report
+     - 3.8 ns of clk_dsp
+     - 4.45 ns
+   * - AHB-Lite
+     - 10 ns of hclk
+     - 9.4 ns
+   * - every port in shift
+     - 10 ns of 40 ns
+     - 28.8 ns
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF, and every
+port with a functional budget is registered at the port.
+
+Floorplan
+---------
+
+The outline is derived from the synthesised netlist: 880,786 um² of macros
+and 802,980 um² of logic at 53% give a core of 3,176,917 um², which at 3:2 is
+2,183.0 x 1,455.3 um. On the site and row grid that is 4,548 sites by 385
+rows, a core of 2,183.04 x 1,455.30 um (53.0%, 1.500:1). Macros are placed in
+R0 or MX only, with their pin edges towards the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - column
+     - contents, top to bottom
+   * - west
+     - lane 0 snapshot (R0, on the top edge), lane 0 channel, lane 0 weights
+       (MX) and lane 1 weights (R0) back to back, lane 1 channel, lane 1
+       snapshot (MX, on the bottom edge)
+   * - central
+     - accumulators, snapshot controller and merge on the west side;
+       monopulse, registers, AHB slave and the handshake towards the south
+       edge; pipeline stages of the weight and request paths
+   * - east
+     - steering (R0, top edge), weight-former and calibrator channel,
+       calibration (MX) and track 0 (R0) back to back, sequencer and filter
+       channel, track 1 (MX, bottom edge)
+
+Each lane channel is (1,455.3 - 2 x 219.8 - 2 x 137.0 - 20) / 2, about 361 um
+tall, and holds the lane's port, capture and multiplier logic and its macros'
+hold cells. Macro halos are 20 um. Back-to-back pairs keep a 20 um gap under a
+placement blockage. The snapshot pins (``snap_data[31:0]``, ``snap_valid``,
+``snap_ready``, ``snap_last``, ``snap_tag``) leave the west edge at the lane 0
+channel, ``snap_data[63:32]`` and the gate request at the lane 1 channel, the
+report the east edge at the sequencer and filter channel, and the AHB, clock,
+reset and test pins the central span of the south edge.
+
+Power grid
+----------
+
+Standard cells are fed by Metal1 rails. Metal5 straps run horizontally over the
+logic and over every macro, where they cross the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal1 straps run vertically and
+TopMetal2 straps horizontally; the block's supply pins are the TopMetal2
+straps. Signals use Metal1 to Metal5. The static drop limit is 2% of the supply
+on each rail, at the block level alone.
+
+Known limitations
+-----------------
+
+* Each calibration rotation multiplies a coefficient by ``(32767, +/-step)``,
+  whose magnitude is just below 1, so a coefficient that is rotated often
+  shrinks: about 26% over 10,000 rotations at the default step. Channels that
+  never rotate keep their gain, so the channels' gains drift apart until the
+  host reloads the coefficients.
+* At a map latency of 80 cycles the workload's mean rises to about 161 cycles
+  a gate, because a reference gate's calibration pass and the next gate's
+  weights share the calibration table and the multiplier. At the workload's
+  20 cycles it is 150.
+* The synthesised block is about 56,000 cells, 1.8 times the planned 31,000.
