@@ -471,11 +471,15 @@ Known limitations
 
 * Each calibration rotation multiplies a coefficient by ``(32767, +/-step)``,
   whose magnitude is just below 1, so a coefficient that is rotated often
-  shrinks: about 26% over 10,000 rotations at the default step. Channels that
+  shrinks: about 26% over 10,000 rotations at the default step, by the
+  reference model's arithmetic. Channels that
   never rotate keep their gain, so the channels' gains drift apart until the
   host reloads the coefficients.
-* At a map latency of 80 cycles the workload's mean rises to about 161 cycles
-  a gate, because a reference gate's calibration pass and the next gate's
-  weights share the calibration table and the multiplier. At the workload's
-  20 cycles it is 150.
+* A reference gate's calibration pass and the next gate's weights share the
+  calibration table and the multiplier, so the request of the gate after a
+  reference gate waits for the pass. The workload run, with the map answering
+  in 20 cycles, gives 150 cycles a gate; a map that answers several tens of
+  cycles later can push the mean past 160 when many tracks are reference
+  tracks. This was seen in a unit simulation only and is not part of the
+  bench.
 * The synthesised block is about 56,000 cells, 1.8 times the planned 31,000.
