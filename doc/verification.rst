@@ -277,7 +277,8 @@ Track 222's target has every odd receiver turned by 180 degrees. Its centre
 cell keeps a shift from 6 to 9 while each product is far larger, so ``pn``
 saturates with both signs. Track 207 uses bin 5, whose words are (32767,
 32767) and (-32768, -32768), so that ``cmul`` with the bank's coefficients
-saturates with both signs when its weights are formed.
+saturates with both signs when its weights are formed. The generator stops if
+the case no longer gives these peak cells and saturations.
 
 The case pauses before gate 32. The host clears ``CTRL.enable``, waits until
 every pass has run, and writes ``CTRL`` = 0x7, so that gate 32 and the later
@@ -568,10 +569,11 @@ Runs
        saturating at 0xFFFF and cleared by a write
    * - backlog
      - backlog
-     - the whole case with its pause, at the least map latency (1). At least
-       one beat must wait on ``snap_ready``, which happens only while a
-       gate's first beat waits for a free snapshot half in the port's skid
-       entry.
+     - the whole case with its pause, at the least map latency (1), and one
+       idle cycle after each gate's first beat, so that a first beat that
+       waits for a free snapshot half sits alone in the port's skid entry
+       before the next beat arrives. At least one beat must wait on
+       ``snap_ready``.
 
 Every run also checks the ports continuously:
 

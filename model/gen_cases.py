@@ -42,7 +42,7 @@ def channel_phase(channel, u_az, u_el):
 class Target:
     def __init__(self, range_bin, doppler_bin, azimuth, elevation, amplitude,
                  range_rate=0.0, doppler_rate=0.0, azimuth_rate=0.0, elevation_rate=0.0,
-                 fluctuation=0.0, phase=0.0, split=0.0, split_el=0.0):
+                 fluctuation=0.0, phase=0.0, split=0.0, split_el=0.0, alternate=False):
         self.range_bin = range_bin
         self.doppler_bin = doppler_bin
         self.azimuth = azimuth
@@ -56,6 +56,7 @@ class Target:
         self.phase = phase
         self.split = split
         self.split_el = split_el
+        self.alternate = alternate
 
     def at(self, time):
         amplitude = self.amplitude * (1.0 + self.fluctuation * math.sin(1.7 * time + self.phase))
@@ -89,6 +90,8 @@ class Scene:
                     phase = target.phase + channel_phase(channel, u_az, u_el) + self.channel_errors[channel]
                     phase += -target.split if channel % 8 < 4 else target.split
                     phase += -target.split_el if channel // 8 < 2 else target.split_el
+                    if target.alternate and channel % 2:
+                        phase += math.pi
                     field[cell][channel][0] += gain * math.cos(phase)
                     field[cell][channel][1] += gain * math.sin(phase)
 
@@ -169,7 +172,7 @@ class Case:
     def __init__(self, name, scene, tracks, gates, latency=0, steering=None, banks=None,
                  filter_gain=0x10401040, angle_scale=UNIT_SCALE,
                  cal_threshold=0x1000, cal_config=0x1003, ctrl=0x1, damage=None,
-                 cal_readback=False):
+                 cal_readback=False, pause=None, check=None):
         self.name = name
         self.scene = scene
         self.tracks = tracks
@@ -186,6 +189,8 @@ class Case:
         self.ctrl = ctrl
         self.damage = damage or {}
         self.cal_readback = cal_readback
+        self.pause = pause
+        self.check = check
 
     def host_writes(self, bins):
         writes = []
@@ -221,6 +226,10 @@ def damage_beats(kind, beats):
         beats = beats[:om.GATE_BEATS - 1]
         last, tag, data = beats[-1]
         beats[-1] = (True, tag, data)
+    elif kind == "second_last":
+        beats = beats[:2]
+        last, tag, data = beats[-1]
+        beats[-1] = (True, tag, data)
     elif kind == "wrong_tag":
         last, tag, data = beats[40]
         beats[40] = (last, tag ^ 0x80, data)
@@ -248,6 +257,10 @@ class Run:
         self.results = []
         times = {}
         for index in range(case.gates):
+            # the host clears CTRL.enable, waits until every pass has run and writes CTRL again
+            if case.pause and index == case.pause[0]:
+                self.model.finish()
+                self.model.write(om.REG_CTRL, case.pause[1])
             context = self.model.request()
             if context is None:
                 raise om.ModelError("%s: no request for gate %d" % (case.name, index))
@@ -279,8 +292,10 @@ class Run:
 
     def files(self):
         model = self.model
+        pause = self.case.pause or (0, 0)
         meta = [len(self.gates), len(self.reports) // 2, len(self.beats), len(self.host),
-                len(self.readback), model.frame_errors, model.gate_count, self.case.latency]
+                len(self.readback), model.frame_errors, model.gate_count, self.case.latency,
+                pause[0], pause[1]]
         return {
             "meta.hex": ["%08x" % value for value in meta],
             "host.hex": ["%04x%08x" % write for write in self.host],
@@ -299,6 +314,8 @@ def run_case(build):
     final = Run(build(), bins)
     if final.reports != first.reports or final.readback != first.readback:
         raise om.ModelError("%s depends on unused steering bins" % final.case.name)
+    if final.case.check:
+        final.case.check(final)
     return final
 
 
@@ -425,7 +442,90 @@ def traffic_case():
                 filter_gain=0x10401040)
 
 
-CASES = (workload_case, update_case, angles_case, framing_case, traffic_case)
+# the backlog case: track, kind, steering bin, range and Doppler offset of the target
+BACKLOG_TRACKS = (
+    (128, "reference", 9, -1, -1),
+    (133, "reference", 10, -1, 0),
+    (141, "reference", 13, -1, 1),
+    (150, "plain", 18, 1, -1),
+    (158, "weak", 11, 0, 0),
+    (166, "plain", 21, 0, 0),
+    (175, "reference", 25, 1, 1),
+    (183, "reference", 26, 0, 0),
+    (192, "reference", 2, 0, 0),
+    (207, "reference", 5, 0, 0),
+    (222, "reference", 14, 0, 0),
+    (240, "reference", 29, 0, 0),
+)
+BACKLOG_CORNER_BIN = 5
+BACKLOG_ALTERNATE_TRACK = 222
+
+
+def corner_steering(coefficients):
+    # words at the corners of the 16-bit range, so that cmul with these coefficients saturates
+    words = [om.pack_complex((32767, 32767)) | (om.pack_complex((-32768, -32768)) << 32)] * 16
+    signs = set()
+    for channel in range(om.CHANNELS):
+        steer = om.unpack_complex(words[channel // 2] >> (32 * (channel % 2)))
+        coef = om.unpack_complex(coefficients[channel])
+        for raw in ((steer[0] * coef[0] - steer[1] * coef[1] + (1 << 14)) >> 15,
+                    (steer[0] * coef[1] + steer[1] * coef[0] + (1 << 14)) >> 15):
+            if raw != om.sat16(raw):
+                signs.add(raw > 0)
+    if signs != {False, True}:
+        raise om.ModelError("corner steering saturates only one sign")
+    return words
+
+
+def check_backlog(run):
+    peaks = set()
+    pn_signs = set()
+    for (context, _), report in zip(run.gates, run.results):
+        if report is None:
+            continue
+        peaks.add(report.result.peak.index)
+        centre = report.result.cells[0]
+        if context.reference and centre.shift > 0:
+            for product in report.result.products[0]:
+                for part in product:
+                    value = part >> centre.shift
+                    if value != om.sat16(value):
+                        pn_signs.add(value > 0)
+    if not {1, 2, 3, 6} <= peaks or pn_signs != {False, True}:
+        raise om.ModelError("backlog: peak cells %s, pn saturated with signs %s" % (sorted(peaks), pn_signs))
+
+
+def backlog_case():
+    targets = []
+    tracks = {}
+    steering = grid_steering()
+    coefficients = skewed_coefficients(66)
+    steering[BACKLOG_CORNER_BIN] = corner_steering(coefficients)
+    for index, (track, kind, steer_bin, dr, dd) in enumerate(BACKLOG_TRACKS):
+        range_bin = 150 + 310 * index
+        doppler_bin = 90 + 170 * index
+        azimuth = om.azimuth_centre(steer_bin)
+        elevation = om.elevation_centre(steer_bin)
+        amplitude = 1500.0 + 150.0 * index
+        if kind == "weak":
+            # centre cell with shift 0 and a power below CAL_THRESHOLD, so that its pass is skipped
+            steering[steer_bin] = steering_words(azimuth / 32768.0, elevation / 32768.0, 1.0 / 128.0)
+            amplitude = 4.0
+        targets.append(Target(range_bin + dr, doppler_bin + dd, azimuth, elevation, amplitude,
+                              fluctuation=0.2, phase=0.5 * index,
+                              alternate=(track == BACKLOG_ALTERNATE_TRACK)))
+        tracks[track] = track_words((range_bin << 4) + 8, (doppler_bin << 4) + 8, azimuth, elevation,
+                                    reference_bin=None if kind == "plain" else steer_bin, count=17 * index)
+    scene = Scene(targets, seed=606, noise=1.0, channel_errors=phase_errors(66, 4.0))
+    damage = {18: "second_last", 42: "second_last"}
+    # from gate 32 on, the weights come from bank 1
+    banks = {0: coefficients, 1: skewed_coefficients(67)}
+    return Case("backlog", scene, tracks, gates=48, steering=steering, banks=banks,
+                filter_gain=0x20400008, cal_threshold=0xF0000000, cal_config=0x2002, ctrl=0x3,
+                damage=damage, cal_readback=True, pause=(32, 0x7), check=check_backlog)
+
+
+CASES = (workload_case, update_case, angles_case, framing_case, traffic_case, backlog_case)
 
 
 def write_case(run):

@@ -158,7 +158,7 @@ module ojai_mpt_tb;
   end
 
   // case files
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:9];
   logic [47:0] host_list [0:MAX_HOST-1];
   logic [63:0] gate_list [0:MAX_GATES-1];
   logic [75:0] beat_list [0:MAX_BEATS-1];
@@ -171,6 +171,7 @@ module ojai_mpt_tb;
   int n_reports = 0;
   int n_readback = 0;
   int case_latency = 1;
+  int pause_gate = 0;
   int gate_first_beat [0:MAX_GATES-1];
 
   logic [31:0] case_ctrl;
@@ -203,7 +204,7 @@ module ojai_mpt_tb;
       end
     end
 
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 10; i++)
       meta[i] = '1;
     for (int i = 0; i < MAX_GATES; i++)
       gate_list[i] = '1;
@@ -225,10 +226,15 @@ module ojai_mpt_tb;
     n_host = meta[3];
     n_readback = meta[4];
     case_latency = (meta[7] == 0) ? 1 : int'(meta[7]);
+    pause_gate = int'(meta[8]);
 
     if (n_gates > MAX_GATES || n_reports > MAX_GATES || n_beats > MAX_BEATS
         || n_host > MAX_HOST || n_readback > MAX_HOST) begin
       fail($sformatf("case %s is larger than the bench holds", name));
+      finish_run();
+    end
+    if (meta[9] === '1 || pause_gate == 1 || pause_gate >= n_gates) begin
+      fail($sformatf("case %s: meta.hex has no valid pause words", name));
       finish_run();
     end
 
@@ -366,6 +372,7 @@ module ojai_mpt_tb;
   bit          req_stalls = 0;
   int          req_stall_left = 0;
   bit          beat_gaps = 0;
+  bit          first_beat_gap = 0;
   int          beat_gap_left = 0;
   int          send_gate = 0;
   int          send_beat = 0;
@@ -375,6 +382,7 @@ module ojai_mpt_tb;
   int          gate_delay [0:MAX_GATES-1];
   logic [31:0] req_seen [0:MAX_GATES-1];
   bit          gate_hold [0:MAX_GATES-1];
+  int          beats_held = 0;
   int          raw_bursts_asked = 0;
   int          raw_bursts_sent = 0;
   int          raw_burst_length = 1;
@@ -445,6 +453,11 @@ module ojai_mpt_tb;
 
   always @(posedge clk_dsp) begin : map_model
     bit accept;
+    if (map_on && rst_dsp_n && snap_valid && !snap_ready && !raw_active) begin
+      beats_held++;
+      if (send_beat > 2)
+        fail($sformatf("beat %0d of gate %0d held on snap_ready", send_beat, send_gate));
+    end
     if (!map_on) begin
       req_count = 0;
       send_gate = 0;
@@ -511,6 +524,8 @@ module ojai_mpt_tb;
           beat_gap_left--;
         end else if (beat_gaps && $urandom_range(0, 99) < 6) begin
           beat_gap_left = ($urandom_range(0, 24) == 0) ? $urandom_range(20, 200) : $urandom_range(0, 3);
+        end else if (first_beat_gap && snap_valid && !raw_active && send_beat == 1) begin
+          // one idle cycle after a gate's first beat
         end else if (!raw_active && send_gate < req_count
                      && cycle - req_cycle[send_gate] >= longint'(gate_delay[send_gate] - 1)
                      && !gate_hold[send_gate]) begin
@@ -534,6 +549,7 @@ module ojai_mpt_tb;
   bit          consumer_on = 0;
   int          rpt_policy = 0;
   int          rpt_stall_left = 0;
+  longint      rpt_release = -1;
   int          rpt_beats = 0;
   bit          rpt_stopped = 0;
   longint      rpt_cycle [0:MAX_GATES-1];
@@ -619,6 +635,8 @@ module ojai_mpt_tb;
         end
       end else if (rpt_policy == 2) begin
         ready = !rpt_stopped;
+      end else if (rpt_policy == 3) begin
+        ready = (rpt_beats % 2 == 1) || (cycle + 1 == rpt_release);
       end
       rpt_ready <= ready;
     end
@@ -803,7 +821,7 @@ module ojai_mpt_tb;
 
   // protocol checks
   always @(posedge clk_dsp) begin
-    if (!rst_dsp_n && dsp_edges > 1) begin
+    if (!rst_dsp_n && !test_mode && dsp_edges > 1) begin
       assert (!snap_ready && !snap_req_valid && !rpt_valid)
       else fail($sformatf("in reset: snap_ready %b snap_req_valid %b rpt_valid %b", snap_ready,
                           snap_req_valid, rpt_valid));
@@ -819,7 +837,7 @@ module ojai_mpt_tb;
   end
 
   always @(posedge hclk) begin
-    if (!ahb_hresetn && hclk_edges > 1) begin
+    if (!ahb_hresetn && !test_mode && hclk_edges > 1) begin
       assert (ahb_hreadyout === 1'b1)
       else fail("ahb_hreadyout not 1 in AHB reset");
     end
@@ -1080,11 +1098,39 @@ module ojai_mpt_tb;
       fail($sformatf("GATE_COUNT %0d in flight, with %0d reports taken and %0d gates sent", data, taken, sent));
   endtask
 
+  // a case that pauses before gate P: CTRL.enable is cleared once request P - 1 is
+  // taken. Gate P - 2 is held until then, so that its pass cannot resolve and let
+  // the weights of gate P start before the pause.
+  task automatic pause_case();
+    logic [1:0]  result;
+    logic [31:0] status;
+    wait_requests(pause_gate, 60000);
+    write_ctrl(ctrl_now & ~32'h1);
+    gate_hold[pause_gate - 2] = 0;
+    for (int poll = 0; ; poll++) begin
+      ahb_read(REG_STATUS, status, result);
+      if (send_gate >= pause_gate && result == RESULT_OKAY && status[2:1] == 2'b00)
+        break;
+      if (poll > 400) begin
+        fail($sformatf("pause before gate %0d: STATUS %08h, %0d gates sent", pause_gate, status, send_gate));
+        finish_run();
+      end
+      wait_dsp(20);
+    end
+    if (req_count != pause_gate || snap_req_valid)
+      fail($sformatf("gate requested while CTRL.enable was 0 (%0d requests)", req_count));
+    write_ctrl(meta[9]);
+  endtask
+
   // a whole case: setup, traffic, stop, readback
   task automatic run_whole_case(int extra_latency = 0, int skip_track = -1);
     start_traffic(n_gates, n_gates, extra_latency);
+    if (pause_gate > 0)
+      gate_hold[pause_gate - 2] = 1;
     host_setup();
     check_in_flight();
+    if (pause_gate > 0)
+      pause_case();
     wait_report_beats(2 * n_reports);
     wait_stop();
     wait_dsp(20);
@@ -1154,6 +1200,41 @@ module ojai_mpt_tb;
         worst = latency;
     end
     $display("FIGURE update_cycles %0d", worst);
+
+    // each later gate's report is pushed on the edge that takes the first beat of
+    // the report before it; the edge is swept over the push edge and its neighbours
+    begin
+      int offsets [3] = '{-1, 0, 1};
+      int gate;
+      n_extra = 4;
+      rpt_policy = 3;
+      stop_written = 0;
+      fork
+        stop_after_last(traffic_epoch, n_gates + n_extra);
+      join_none
+      write_ctrl(ctrl_now | 32'h1);
+      for (int e = 0; e < n_extra; e++) begin
+        gate = n_gates + e;
+        req_allow = gate + 1;
+        wait_requests(gate + 1, 2000);
+        while (send_gate <= gate)
+          @(negedge clk_dsp);
+        if (e > 0) begin
+          rpt_release = last_beat_cycle[gate] + worst - 2 + offsets[e - 1];
+          wait_report_beats(2 * (n_reports + e), 400);
+          if (rpt_cycle[n_reports + e - 1] != rpt_release)
+            fail($sformatf("report %0d taken at cycle %0d, released for %0d", n_reports + e - 1,
+                           rpt_cycle[n_reports + e - 1], rpt_release));
+        end
+      end
+      rpt_policy = 0;
+      wait_report_beats(2 * (n_reports + n_extra_reports), 400);
+      wait_stop();
+      wait_dsp(50);
+      read_expect(REG_GATE_COUNT, meta[6] + 32'(n_extra_reports));
+      $display("extra gates: %0d reports, the first beats taken %0d, %0d and %0d cycles from the push",
+               n_extra_reports, offsets[0], offsets[1], offsets[2]);
+    end
   endtask
 
   task automatic test_case(string name);
@@ -1240,6 +1321,19 @@ module ojai_mpt_tb;
     req_stalls = 0;
     beat_gaps = 0;
     rpt_policy = 0;
+  endtask
+
+  task automatic test_backlog();
+    load_case("backlog");
+    beats_held = 0;
+    first_beat_gap = 1;
+    run_whole_case();
+    first_beat_gap = 0;
+
+    // a gate's first beat must have waited for a half, in the port's skid entry
+    $display("backlog: %0d cycles with a beat held on snap_ready", beats_held);
+    if (beats_held == 0)
+      fail("no beat was held: the snapshot halves never backed up");
   endtask
 
   task automatic check_reset_registers();
@@ -1344,6 +1438,66 @@ module ojai_mpt_tb;
 
     // the whole case again
     run_whole_case();
+    check_test_mode();
+  endtask
+
+  // edges from the end of the clk_dsp reset to snap_ready at 1
+  task automatic edges_to_ready(output int edges);
+    edges = 0;
+    while (snap_ready !== 1'b1 && edges < 20) begin
+      @(posedge clk_dsp);
+      edges++;
+    end
+  endtask
+
+  // test_mode holds every internal reset inactive, with no synchroniser delay
+  task automatic check_test_mode();
+    int          normal_edges;
+    int          test_edges;
+    logic [31:0] words [0:3];
+
+    map_on = 0;
+    consumer_on = 0;
+    wait_dsp(20);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b0;
+    wait_dsp(10);
+    #1.3;
+    rst_dsp_n = 1'b1;
+    edges_to_ready(normal_edges);
+    wait_dsp(10);
+
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b0;
+    wait_dsp(10);
+    #1.3;
+    test_mode = 1'b1;
+    edges_to_ready(test_edges);
+    $display("snap_ready %0d edges after the reset ends, %0d after test_mode rises", normal_edges, test_edges);
+    if (test_edges >= normal_edges)
+      fail($sformatf("test_mode did not end the clk_dsp reset at once: snap_ready after %0d edges, %0d after rst_dsp_n",
+                     test_edges, normal_edges));
+
+    // rst_dsp_n and ahb_hresetn low reset nothing while test_mode is 1
+    write_ok(REG_FILTER_GAIN, 32'h0BAD_CAFE);
+    read_expect(REG_FILTER_GAIN, 32'h0BAD_CAFE);
+    words = '{32'h1357_2468, 32'h0F0F_7070, 32'hA5A5_5A5A, 32'h0300_0044};
+    for (int w = 0; w < 3; w++)
+      write_ok(TRACK_BASE + 16'(16 * 9 + 4 * w), words[w]);
+    @(negedge hclk);
+    ahb_reset_request = 1'b1;
+    repeat (3) @(negedge hclk);
+    ahb_reset_request = 1'b0;
+    repeat (2) @(negedge hclk);
+    write_ok(TRACK_BASE + 16'(16 * 9 + 12), words[3]);
+    for (int w = 0; w < 4; w++)
+      read_expect(TRACK_BASE + 16'(16 * 9 + 4 * w), words[w]);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    wait_dsp(5);
+    test_mode = 1'b0;
+    wait_dsp(5);
+    read_expect(REG_FILTER_GAIN, 32'h0BAD_CAFE);
   endtask
 
   task automatic test_ahb_reset();
@@ -1837,6 +1991,7 @@ module ojai_mpt_tb;
       "bank_switch": test_bank_switch();
       "bank_traffic": test_bank_traffic();
       "registers": test_registers();
+      "backlog": test_backlog();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
