@@ -72,3 +72,9 @@ scheme = "qualified"
 from = ["u_cdc.response_data"]
 to = ["u_ahb_slave.read_data"]
 reason = "held read data, captured in hclk on the synchronised acknowledge"
+
+# The kit's extra DRC rules run on one core and took 3 h 13 min on this die
+# in the first whole run, where they passed; a release above 10,000 cells
+# leaves them out, and so do these runs (the command prints it each time)
+[decks]
+extra_rules = false
