@@ -53,6 +53,26 @@ report           clk_dsp    72     3.814        1.639       0.033
 AHB              hclk       224    1.141        0.505       0.012
 ===============  =========  =====  ===========  ==========  ===============
 
-(Final database, extracted, ns.) Not judged here: clock power, and the 0.7 ns
+(Final database, extracted, ns.)
+
+The deep tree came from the buffer spacing. With buffers up to 300 um apart
+and no limit on the cluster span, the same placed netlist (with the port
+buffer and chain-input fixes of run 09) gave a shallower tree with fewer
+buffers and better slack, and the stage now uses it:
+
+==================================  ===================  ===================
+Figure                              160 um, 60 um span   300 um, free span
+==================================  ===================  ===================
+clk_dsp buffers / levels            2,188 / 29           1,393 / 18
+clk_dsp insertion, slow (ns)        3.2 to 4.0           1.7 to 2.5
+Tree WNS / hold                     +0.682 / +0.100      +0.999 / +0.100
+Routed WNS / hold (extracted)       +0.714 / +0.061      +0.919 / +0.067
+Router violations                   0                    0
+Cells / cell area (um2)             67,055 / 1,005,807   66,091 / 995,162
+Worst interface offset (ns)         0.040                0.066
+Snapshot / steering macro lead      0.69-0.71 / 0.61     0.69-0.76 / 0.58
+==================================  ===================  ===================
+
+Not judged here: clock power, and the 0.7 ns
 lead of the snapshot macros, which is more than the planned 0.5 ns and costs
 write setup margin on those macros (+4.0 ns left).

@@ -6,10 +6,11 @@ read_constraints $sdc_func cts
 read_wire_estimates
 
 # trees for clk_dsp and hclk; the library's fanout limit of 8 binds the leaf
-# clusters and every level above them
+# clusters and every level above them. Buffers 160 um apart and clusters of
+# 60 um gave clk_dsp 29 levels and 4 ns of insertion, 300 um gives 18 and 2.5 ns
 set_max_fanout 8 [current_design]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $kit(clock_buffers) \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 160
+    -sink_clustering_size 8 -distance_between_buffers 300
 set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
