@@ -45,8 +45,39 @@ proc wire_caps {nets} {
     return $caps
 }
 
+# two estimates: the placement stages' Steiner estimate, which prices every
+# wire at the one signal value, and the global-route estimate, which prices
+# each layer that the route stage's global route takes at its own value
 estimate_parasitics -placement
 set estimate [wire_caps $nets]
+set estimates [list placement $estimate]
+# the route stage writes its global-route estimate at the slow corner, whose
+# layer values are the nominal ones times the kit's slow wire scale
+proc signal_capacitance {file corner} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "set_wire_rc -corner $corner -signal .*-capacitance (\\S+)" $text -> value]} { error "no signal wire RC in $file" }
+    return $value
+}
+if {$routed} {
+    set file $env(RC_ROUTE_ESTIMATE)
+    if {![file exists $file]} { verdict "FAIL (no global-route estimate $file)" }
+    set scale [expr {[signal_capacitance $env(KIT_DIR)/rc_typ.tcl typ] / [signal_capacitance $env(KIT_DIR)/rc_slow.tcl slow]}]
+    if {[info exists env(CHECK_SETTINGS)]} { set scale [expr {$scale * $::wrong_scale}] }
+    set channel [open $file]
+    set route_estimate {}
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [llength $line] == 0} continue
+        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { verdict "FAIL (unread line in $file: $line)" }
+        dict set route_estimate [lindex $line 0] [expr {[lindex $line 1] * $scale}]
+    }
+    close $channel
+    foreach net $nets {
+        if {![dict exists $route_estimate [$net getName]]} { dict set route_estimate [$net getName] 0.0 }
+    }
+    lappend estimates "global route" $route_estimate
+}
 
 # the routed wires are extracted; a placed database gets a global route
 # instead, which serves while the block is not routed but never passes
@@ -65,20 +96,16 @@ if {$routed} {
 set reference [wire_caps $nets]
 
 # long nets by routed length, or by the span of their pins before routing
-set errors {}
-set worst {}
+set long {}
 foreach net $nets {
     set wire [$net getWire]
     set length [ord::dbu_to_microns [expr {$wire ne "NULL" ? [$wire getLength] : [[$net getTermBBox] dx] + [[$net getTermBBox] dy]}]]
     if {$length <= $min_length} continue
     set name [$net getName]
-    set measured [dict get $reference $name]
-    if {$measured <= 0} { verdict "FAIL (net $name has no $reference_name capacitance)" }
-    set error [expr {100.0 * ([dict get $estimate $name] - $measured) / $measured}]
-    lappend errors $error
-    lappend worst [list $error $name $length [dict get $estimate $name] $measured]
+    if {[dict get $reference $name] <= 0} { verdict "FAIL (net $name has no $reference_name capacitance)" }
+    lappend long $name $length
 }
-if {[llength $errors] < 100} { verdict "FAIL (only [llength $errors] nets over $min_length um)" }
+if {[llength $long] < 200} { verdict "FAIL (only [expr {[llength $long] / 2}] nets over $min_length um)" }
 
 proc statistics {errors} {
     set count [llength $errors]
@@ -88,30 +115,41 @@ proc statistics {errors} {
     list $count $mean $mean_abs [lindex $magnitudes [expr {int(ceil(0.95 * $count)) - 1}]]
 }
 
-# nets that the estimate leaves at no capacitance count as misses of 100%;
+# nets that an estimate leaves at no capacitance count as misses of 100%;
 # the figures without them are printed beside, for the wire model alone
-lassign [statistics $errors] count mean mean_abs p95
-set priced [lmap entry $worst { if {[lindex $entry 3] > 0} { lindex $entry 0 } else continue }]
-set total_estimate [tcl::mathop::+ {*}[lmap entry $worst { lindex $entry 3 }]]
-set total_reference [tcl::mathop::+ {*}[lmap entry $worst { lindex $entry 4 }]]
-
-puts "reference $reference_name, nets over $min_length um: $count, of which [expr {$count - [llength $priced]}] without an estimate"
-puts [format "total wire capacitance: estimate %.1f pF, %s %.1f pF" [expr {$total_estimate * 1e12}] $reference_name [expr {$total_reference * 1e12}]]
-puts [format "error of the estimate: mean %+.1f%% (limit %.0f%%), mean magnitude %.1f%%, p95 %.1f%% (limit %.0f%%)" \
-    $mean $mean_limit $mean_abs $p95 $p95_limit]
-if {[llength $priced] && [llength $priced] < $count} {
-    puts [format "without the nets left unestimated: mean %+.1f%%, mean magnitude %.1f%%, p95 %.1f%%" {*}[lrange [statistics $priced] 1 end]]
-}
-puts "worst nets: error, length um, estimate fF, $reference_name fF"
-foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $worst { lset entry 0 [expr {abs([lindex $entry 0])}]; set entry }]] 0 9] {
-    lassign $entry - name length estimated measured
-    set signed [expr {100.0 * ($estimated - $measured) / $measured}]
-    puts [format "  %+7.1f%% %8.1f %8.2f %8.2f  %s" $signed $length [expr {$estimated * 1e15}] [expr {$measured * 1e15}] $name]
-}
-
 set failures {}
-if {abs($mean) > $mean_limit} { lappend failures [format "mean %+.1f%%" $mean] }
-if {$p95 > $p95_limit} { lappend failures [format "p95 %.1f%%" $p95] }
+foreach {estimate_name estimate} $estimates {
+    set errors {}
+    set worst {}
+    foreach {name length} $long {
+        set measured [dict get $reference $name]
+        set error [expr {100.0 * ([dict get $estimate $name] - $measured) / $measured}]
+        lappend errors $error
+        lappend worst [list $error $name $length [dict get $estimate $name] $measured]
+    }
+    lassign [statistics $errors] count mean mean_abs p95
+    set priced [lmap entry $worst { if {[lindex $entry 3] > 0} { lindex $entry 0 } else continue }]
+    set total_estimate [tcl::mathop::+ {*}[lmap entry $worst { lindex $entry 3 }]]
+    set total_reference [tcl::mathop::+ {*}[lmap entry $worst { lindex $entry 4 }]]
+
+    puts "$estimate_name estimate against $reference_name, nets over $min_length um: $count, of which [expr {$count - [llength $priced]}] without an estimate"
+    puts [format "  total wire capacitance: estimate %.1f pF, %s %.1f pF" [expr {$total_estimate * 1e12}] $reference_name [expr {$total_reference * 1e12}]]
+    puts [format "  error of the estimate: mean %+.1f%% (limit %.0f%%), mean magnitude %.1f%%, p95 %.1f%% (limit %.0f%%)" \
+        $mean $mean_limit $mean_abs $p95 $p95_limit]
+    if {[llength $priced] && [llength $priced] < $count} {
+        puts [format "  without the nets left unestimated: mean %+.1f%%, mean magnitude %.1f%%, p95 %.1f%%" {*}[lrange [statistics $priced] 1 end]]
+    }
+    puts "  worst nets: error, length um, estimate fF, $reference_name fF"
+    foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $worst { lset entry 0 [expr {abs([lindex $entry 0])}]; set entry }]] 0 9] {
+        lassign $entry - name length estimated measured
+        set signed [expr {100.0 * ($estimated - $measured) / $measured}]
+        puts [format "    %+7.1f%% %8.1f %8.2f %8.2f  %s" $signed $length [expr {$estimated * 1e15}] [expr {$measured * 1e15}] $name]
+    }
+    set misses {}
+    if {abs($mean) > $mean_limit} { lappend misses [format "mean %+.1f%%" $mean] }
+    if {$p95 > $p95_limit} { lappend misses [format "p95 %.1f%%" $p95] }
+    if {[llength $misses]} { lappend failures "[join $misses {, }] of the $estimate_name estimate" }
+}
 if {!$routed} { lappend failures "not routed, global-route figures only" }
 if {[llength $failures]} { verdict "FAIL ([join $failures {, }])" }
 verdict PASS

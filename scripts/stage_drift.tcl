@@ -28,37 +28,14 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { incr routed }
 }
 
-# signed-off view: the routed wires extracted at maximum RC, the functional
-# constraints as sign-off reads them, propagated clocks. The rules hold one
-# nominal model, so the SPEF is scaled by the kit's slow wire corner
-proc wire_capacitance {file corner} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp "set_wire_rc -corner $corner -signal .*-capacitance (\\S+)" $text -> value]} { error "no signal wire RC in $file" }
-    return $value
-}
-set rc_scale [expr {[wire_capacitance $env(KIT_DIR)/rc_slow.tcl slow] / [wire_capacitance $env(KIT_DIR)/rc_typ.tcl typ]}]
-
+# signed-off view: the routed wires extracted as the sign-off extracts them,
+# with the kit's one nominal rule set at every corner, the functional
+# constraints as sign-off reads them, propagated clocks
 if {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $kit(rcx_rules)
-    write_spef $scratch/stage_drift_nominal.spef
-    set input [open $scratch/stage_drift_nominal.spef]
-    set output [open $scratch/stage_drift.spef w]
-    set section ""
-    while {[gets $input line] >= 0} {
-        regexp {^\*(CAP|RES|CONN|END)\s*$} $line -> section
-        if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> net total]} {
-            set line "*D_NET $net [expr {$total * $rc_scale}]"
-        } elseif {$section in {CAP RES} && [regexp {^(\d+ .*\s)(\S+)$} $line -> head value]} {
-            set line "$head[expr {$value * $rc_scale}]"
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    set view [format "extracted at %.2f times nominal RC" $rc_scale]
+    write_spef $scratch/stage_drift.spef
+    set view "extracted at nominal RC, as signed off"
 } else {
     source $env(KIT_DIR)/rc_slow.tcl
     set view "global-route estimate, not routed"

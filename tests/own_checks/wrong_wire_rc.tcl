@@ -6,3 +6,5 @@ foreach line [split [read $channel] \n] {
     eval "$head[expr {1.5 * $value}]$tail"
 }
 close $channel
+# and the route stage's global-route estimate at the same factor
+set wrong_scale 1.5
