@@ -24,7 +24,7 @@ export REPORTS_DIR := $(REPORTS)
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place shift cts route final eco signoff ci-flow early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all kit synth floorplan pdn place shift cts route final eco signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails clean FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes: each stamp holds
@@ -128,10 +128,20 @@ eco: $(RESULTS)/5_2_eco.odb
 final: $(RESULTS)/6_final.gds doc/layout.png
 
 # the whole sign-off on a build from nothing, on 8 threads
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# later whole runs are held to; then the project's own layout checks
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(BUILD)/signoff/$(DESIGN)
+	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
+	    $(MAKE) -k own-layout-checks; own=$$?; \
+	    echo "sign-off command exit $$verdict, own checks exit $$own"; [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+
+# the project's own checks of what the sign-off command does not measure,
+# each beside the run that shows it failing on a bad input
+own-layout-checks: check-floorplan check-floorplan-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
+    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro or a
@@ -177,9 +187,10 @@ bench:
 	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=8.51 > $(BUILD)/bench/$$run.log 2>&1; \
 	    printf '%-14s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(BUILD)/bench/$$run.log | tr '\n' ' ')"; done
 
-# the sign-off's functional checks: lock, design description, bench, mutants
+# the sign-off's functional checks: lock, design description, bench, line and
+# branch coverage (from the RTL freeze on), mutants
 function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
 
 # own checks
 OWN := $(BUILD)/own_checks
@@ -238,14 +249,14 @@ DRIFT_REPORTS ?= $(REPORTS)
 # the placement estimate of each long net's wire capacitance against extraction
 rc-correlation:
 	@mkdir -p $(OWN)
-	@RC_DATABASE=$(ROUTED_DB) OWN_DIR=$(OWN) $(RUN_LAYOUT) scripts/rc_correlation.tcl > $(OWN)/rc_correlation.log 2>&1; \
+	@RC_DATABASE=$(ROUTED_DB) RC_ROUTE_ESTIMATE=$(REPORTS)/route_estimate.txt OWN_DIR=$(OWN) $(RUN_LAYOUT) scripts/rc_correlation.tcl > $(OWN)/rc_correlation.log 2>&1; \
 	    $(LAYOUT_LOG_FILTER) $(OWN)/rc_correlation.log
 	@grep -q "^rc_correlation: PASS" $(OWN)/rc_correlation.log
 
 # estimates at one and a half times the kit's wire capacitance must miss
 rc-correlation-fails:
 	@mkdir -p $(OWN)
-	@if CHECK_SETTINGS=tests/own_checks/wrong_wire_rc.tcl RC_DATABASE=$(ROUTED_DB) OWN_DIR=$(OWN) $(RUN_LAYOUT) \
+	@if CHECK_SETTINGS=tests/own_checks/wrong_wire_rc.tcl RC_DATABASE=$(ROUTED_DB) RC_ROUTE_ESTIMATE=$(REPORTS)/route_estimate.txt OWN_DIR=$(OWN) $(RUN_LAYOUT) \
 	    scripts/rc_correlation.tcl > $(OWN)/rc_correlation_wrong.log 2>&1; then echo "rc_correlation passed wrong estimates"; exit 1; fi
 	@grep "^rc_correlation: FAIL (mean" $(OWN)/rc_correlation_wrong.log || { echo "rc_correlation missed the mean"; exit 1; }
 	@echo "rc_correlation fails on wrong estimates, as it must"
