@@ -22,6 +22,29 @@ proc read_wire_estimates {} {
     set_dont_use $kit(dont_use)
 }
 
+# routed timing on extracted wires, as the sign-off reads them: the kit's one
+# nominal extraction, its capacitance scaled at each corner (1.12 at slow,
+# 0.88 at fast) through the SPEF's capacitance unit, resistance unscaled
+proc read_extracted_parasitics {name} {
+    global kit timing_corners
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    set nominal $::results/${name}_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach corner $timing_corners {
+        set unit "*C_UNIT $kit(rc_scale,$corner) PF"
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit scaled]} { error "no capacitance unit of 1 PF in $nominal" }
+        set file $::results/${name}_$corner.spef
+        set channel [open $file w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $file
+    }
+    file delete $nominal
+}
+
 # a name in the SDC that matches nothing stops the flow
 proc read_constraints {sdc stage} {
     set log $::reports/sdc_$stage.log

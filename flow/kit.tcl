@@ -29,10 +29,12 @@ proc macro_view {name kind suffix} {
     error "kit: no $kind view of $name"
 }
 
+# the kit's extraction rules are nominal only; the maximum and minimum wire
+# corners are its capacitance times 1.12 and 0.88, as the sign-off reads them
 set corners {
-    slow {cells slow_1p08V_125C macros slow_1p08V_125C rc 1.11}
+    slow {cells slow_1p08V_125C macros slow_1p08V_125C rc 1.12}
     typ  {cells typ_1p20V_25C   macros typ_1p20V_25C   rc 1.00}
-    fast {cells fast_1p32V_m40C macros fast_1p32V_m55C rc 0.89}
+    fast {cells fast_1p32V_m40C macros fast_1p32V_m55C rc 0.88}
 }
 
 set tech_lef [must_exist $platform/lef/sg13g2_tech.lef]
@@ -76,6 +78,7 @@ dict for {corner views} $corners {
     foreach name $macros { lappend libs [macro_view $name lib _[dict get $views macros].lib] }
     puts $channel "set kit(libs,$corner) [list $libs]"
     puts $channel "set kit(corner_name,$corner) [dict get $views cells]"
+    puts $channel "set kit(rc_scale,$corner) [dict get $views rc]"
 }
 puts $channel "set kit(dont_use) [list $dont_use]"
 puts $channel "set kit(clock_buffers) [list $clock_buffers]"
@@ -89,9 +92,9 @@ puts $channel "set kit(scan_map) [list $scan_map]"
 puts $channel "set kit(rcx_rules) [list [must_exist $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]]"
 close $channel
 
-# wire estimates: the platform's correlated values, scaled by the 11% that the
-# extraction corners lie from nominal (max RC at slow, min RC at fast, where
-# only hold is judged)
+# wire estimates: the platform's correlated values, resistance and
+# capacitance scaled by the 12% that the extraction corners lie from nominal
+# (max RC at slow, min RC at fast, where only hold is judged)
 set rc_lines [regexp -all -inline -line {^set_(?:layer|wire)_rc .*$} [read_text $platform/setRC.tcl]]
 dict for {corner views} $corners {
     set scale [dict get $views rc]

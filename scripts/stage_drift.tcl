@@ -28,14 +28,22 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { incr routed }
 }
 
-# signed-off view: the routed wires extracted as the sign-off extracts them,
-# with the kit's one nominal rule set at every corner, the functional
-# constraints as sign-off reads them, propagated clocks
+# signed-off view: the routed wires extracted as the sign-off reads them at
+# the slow corner (the kit's one nominal rule set, capacitance times its
+# maximum-RC factor through the SPEF's unit, resistance unscaled), the
+# functional constraints as sign-off reads them, propagated clocks
 if {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $kit(rcx_rules)
-    write_spef $scratch/stage_drift.spef
-    set view "extracted at nominal RC, as signed off"
+    write_spef $scratch/stage_drift_nominal.spef
+    set channel [open $scratch/stage_drift_nominal.spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $kit(rc_scale,slow) PF" text]} { verdict "FAIL (no capacitance unit in the SPEF)" }
+    set channel [open $scratch/stage_drift.spef w]
+    puts -nonewline $channel $text
+    close $channel
+    set view "extracted, capacitance at $kit(rc_scale,slow) times nominal, as signed off"
 } else {
     source $env(KIT_DIR)/rc_slow.tcl
     set view "global-route estimate, not routed"

@@ -8,7 +8,7 @@ read_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # the routed block is judged on extracted wires, without guard band
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+read_extracted_parasitics 5_2_eco
 set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
 puts [format "eco: routed setup %.3f hold %.3f" $setup $hold]
@@ -39,6 +39,6 @@ if {$setup >= 0 && $hold >= 0} {
     check_supplies
     save_stage 5_2_eco
 
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+    read_extracted_parasitics 5_2_eco
     report_summary eco
 }

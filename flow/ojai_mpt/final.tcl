@@ -14,7 +14,7 @@ save_stage 6_final
 write_verilog $results/6_final.v
 
 # extracted timing of the final layout, after the files are written
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+read_extracted_parasitics 6_final
 report_groups final signoff
 report_summary final
 report_early_taps $reports/final_early_taps.txt

@@ -70,7 +70,7 @@ check_supplies
 save_stage 5_route
 write_verilog $results/5_route.v
 
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+read_extracted_parasitics 5_route
 report_groups route signoff
 report_summary route
 report_interface_clocks $reports/route_interface_clocks.txt
