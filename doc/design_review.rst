@@ -111,7 +111,8 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - medium
      - Hold repair is budgeted at two delay cells a bit, three on the
        early-clocked macros, with rows beside each pin-edge halo kept free.
-     - routed run hold report (not yet run)
+     - tree-stage hold repair of run 07 (414 hold cells) and the sign-off's
+       hold checks of run 10
    * - S1
      - A discarded gate, or a write-back dropped for a host commit, ends with
        no write-back, so its track is never requested again.

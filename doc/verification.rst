@@ -634,7 +634,8 @@ and a last line that ends in PASS or FAIL, and fails when its input, a report
 it reads or its tool is missing. Each has a second target, named with
 ``-fails``, that runs it on a deliberately wrong input and passes only if the
 check fails there. ``make ci`` runs the reset and scan checks, which need no
-routed layout. The other two read the final database and are run by hand.
+routed layout. ``make signoff`` runs all of them, with their ``-fails``
+targets, after the sign-off command, on the layout that it rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -659,14 +660,17 @@ routed layout. The other two read the final database and are run by hand.
      - a scan input tied low at one flop
    * - ``rc-correlation``
      - Wire capacitance of every signal and clock net routed over 50 um, from
-       the flow's placement estimate at the typical corner against extraction
-       with the kit's rules. The mean error must lie within 5% and the 95th
-       percentile of its magnitude within 15%. A net that the estimate leaves
-       at zero counts as an error of -100%.
+       two estimates at the typical corner against extraction with the kit's
+       rules: the placement stages' Steiner estimate, and the global-route
+       estimate that the route stage writes (at the slow corner, scaled back
+       by the kit's slow wire factor). For each, the mean error must lie
+       within 5% and the 95th percentile of its magnitude within 15%. A net
+       that an estimate leaves at zero counts as an error of -100%.
      - estimates at 1.5 times the kit's wire capacitance
    * - ``stage-drift``
      - The final database is timed in the functional mode at the slow corner,
-       with extraction scaled to maximum RC and propagated clocks. On its 200
+       extracted as the sign-off extracts it (the kit's one nominal rule set
+       at every corner), with propagated clocks. On its 200
        worst endpoints, the slack that each stage reported (placement, after
        the tree, routed) may exceed this slack by at most the stage's guard
        band, which is 10%, 5% and 0 of the capturing clock's period.
