@@ -68,9 +68,12 @@ if {$routed} {
     set channel [open $file]
     set route_estimate {}
     foreach line [split [read $channel] \n] {
-        if {[string match #* $line] || [llength $line] == 0} continue
-        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { verdict "FAIL (unread line in $file: $line)" }
-        dict set route_estimate [lindex $line 0] [expr {[lindex $line 1] * $scale}]
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        # names keep their backslashes, so the line is split by pattern, not as a list
+        if {![regexp {^(\S+) (\S+)$} $line -> name value] || ![string is double -strict $value]} {
+            verdict "FAIL (unread line in $file: $line)"
+        }
+        dict set route_estimate $name [expr {$value * $scale}]
     }
     close $channel
     foreach net $nets {
