@@ -6,6 +6,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 05_scan_order_and_repair,d668865-dirty,placement,1.296,0.000,-0.554,36,,988699,66510,runs/05_scan_order_and_repair.rst
 06_place_area_reduced,5eac29b,placement,1.302,0.000,-0.448,,,965504,64633,runs/06_place_area_reduced.rst
 07_clock_tree,5eac29b-dirty,clock tree,0.708,0.000,0.100,,,1004993,66930,runs/07_clock_tree.rst
+07_clock_tree,3e7f2f1-dirty,routing (tree at 300 um),0.919,0.000,0.067,0,0,995162,66091,runs/07_clock_tree.rst
 08_route_layer_adjustment,5eac29b-dirty,global route (0.65/0.5/0.15),0.258,0.000,,27,,1004559,67080,runs/08_route_layer_adjustment.rst
 08_route_layer_adjustment,5eac29b-dirty,routing,0.859,0.000,0.060,0,0,1005003,66932,runs/08_route_layer_adjustment.rst
-09_signoff_first,3e7f2f1-dirty,sign-off (whole; drc running),0.859,0.000,-0.041,0,0,1005003,66932,runs/09_signoff_first.rst
+09_signoff_first,3e7f2f1-dirty,sign-off (whole; FAIL; drc clean with extra rules),0.859,0.000,-0.041,0,0,1005003,66932,runs/09_signoff_first.rst
+10_signoff_whole,31352ed,sign-off (whole; SIGNOFF PASS),1.017,0.000,0.047,0,0,992540,65738,runs/10_signoff_whole.rst
