@@ -159,3 +159,13 @@ run of this check before this record read the route stage's estimate with
 list commands, which dropped the backslashes of bus names and left 3,744 nets
 unpriced; the reader now splits each line by pattern, and the figures above
 are from that reader.
+
+From a clean checkout
+---------------------
+
+``make signoff`` (without ``--record``) in a fresh clone of commit 2e905cc,
+its build folder empty, from 20:12 to 20:50: SIGNOFF PASS with 30 checks
+passed, ``record`` among them (17 of 17 figures within 2% of
+``runs/signoff.csv``; setup, hold, power and cell area came out the same to
+the printed digit). The own checks gave the same lines as above, so the
+target ended with an error on RC correlation alone.
