@@ -332,7 +332,10 @@ The view lumps a port's wire into its pin, so the driving cell sees all of
 it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
-sign-off.
+sign-off. The GDS passed the kit's DRC rules in the release run and the
+kit's extra rules in a run of their own on the same layout, with the SRAMs
+as the kit's black boxes and no density check (Release 1.0 record of run 14,
+Extra DRC rules).
 
 Known limitations
 -----------------

@@ -104,22 +104,35 @@ gives the release figures with the worst nets and their causes.
 Extra DRC rules
 ---------------
 
-The kit's extra DRC rules ran once on this layout, in their own
-configuration (``signoff/ojai_mpt_drc_extra.toml``, the same limits with
-``extra_rules`` on), with ``--only drc`` and its own output folder, on one
-core, from 23:16 on the build of b2a7dfa, whose DEF equals the release
-build's. The run gave no result::
+The kit's extra DRC rules ran on this layout in their own configuration
+(``signoff/ojai_mpt_drc_extra.toml``, the same limits with ``extra_rules``
+on), with ``--only drc``, its own output folder and one core, on the build
+of b2a7dfa, whose DEF equals the release build's (md5
+919dbc58306ed776cd2b1cf23c92b5ff).
+
+The first run, from 23:16 on 2026-12-22, gave no result::
 
    ERROR drc          2 of 3 items passed, 12096 s
            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
    SIGNOFF FAIL ojai_mpt_drc_extra (not signed off): 0 passed; failed: drc
 
-The GDS items passed (no shape of the database missing from the GDS, no cell
-different), and the rule run ended in the command's time-out, which is not a
-pass. On the layout of run 09 the same rules passed in 193 minutes. The
-configuration now doubles the time-outs (``patience = 2``), and the run must
-be repeated on this layout. Until then the release has no result of the
-kit's extra rules; the main rules passed in the release run itself.
+The GDS items passed, and the rule run ended in the command's time-out,
+which is not a pass. The configuration then set ``patience = 2``, which
+doubles every time-out, and the run was repeated on the same build from a
+clean clone of commit 6e8cd01, from 03:26 on 2026-12-23, in 209 minutes::
+
+   PASS  drc          3 of 3 items passed, 12532 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ojai_mpt_drc_extra (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Its items: no shape of the database missing from the GDS, no cell different
+between the GDS and the database, and 862 rules of the kit's decks run with
+no marker (``drc_violations`` 0). The kit's maximal rule set took 11,144 s
+of it and ended with ``Number of DRC errors for maximum rule set: 0``. The
+verdict is PARTIAL because only ``drc`` was asked for; every other check is
+the release run's above. The SRAMs are the kit's black boxes and are not
+checked inside, and density was not checked, as in the release run.
 
 Not run
 -------

@@ -17,3 +17,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 12_constant_nets,68469cc,routing (final; tie cells split),1.094,0.000,0.044,0,0,996385,66456,runs/12_constant_nets.rst
 13_closure_signoff,b2a7dfa,sign-off (whole; SIGNOFF PASS; rc_correlation pending),0.876,0.000,0.062,0,0,1006664,67816,runs/13_closure_signoff.rst
 14_release,3feb379,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.876,0.000,0.062,0,0,1006664,67816,runs/14_release.rst
+14_release_extra_drc,6e8cd01,drc (kit's extra rules on the release layout; --only drc; PASS),,,,,0,,,runs/14_release.rst

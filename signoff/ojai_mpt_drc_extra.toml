@@ -3,7 +3,7 @@ design = "design.json"
 
 # the extra rules took 193 minutes on one core on the layout of run 09 and
 # ran into the command's 180-minute time-out on the release layout, so the
-# time-outs are doubled
+# time-outs are doubled; the release layout then passed in 209 minutes
 patience = 2
 
 [files]
