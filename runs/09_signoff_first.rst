@@ -44,7 +44,7 @@ Per-check lines, with the failing items::
    FAIL  rtl          7 of 8 items passed, 835 s
            fail sync/ahb_hresetn: the design's JSON says "sync": true, but ahb_hresetn resets registers only asynchronously
    FAIL  mutants      1 of 2 items passed, 842 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see /var/cache/ojai_mpt/build/signoff/ojai_mpt/mutants/mutants.csv
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/ojai_mpt/mutants/mutants.csv
    PASS  ir           2 of 2 items passed, 928 s
    PASS  lvs          14 of 14 items passed, 1319 s
    PASS  drc          ran 862 KLayout rules, no marker, 11560 s

@@ -47,7 +47,7 @@ wire length (sign-off)               3,369,400 um        3,339,630 um
 coverage, lines / branches           100% / 99.6%        100% / 100%
 mutants, default draw                30 of 30, 20 of 20  30 of 30, 20 of 20
 workload gate cycles                 150 (map at 20)     157 (map at 64)
-die area (goal 3,150,000 to          3,207,533 um2       3,207,533 um2
+die area (goal 3,150,000 to          3,207,525 um2       3,207,525 um2
 3,270,000)
 ===================================  ==================  ==================
 

@@ -69,7 +69,7 @@ hold, fast, func and shift (sign-off)    +0.059 ns, lane 1's write data into
 power, workload run, typical             42.72 mW
 static drop VDD / VSS                    0.074% / 0.092%
 synthesized / routed cells               57,640 / 67,816
-cell area / die area                     1,006,664 / 3,207,533 um2
+cell area / die area                     1,006,664 / 3,207,525 um2
 wire length                              3,339,630 um
 workload / update cycles                 157 (map at 64 cycles) / 36
 coverage lines / branches                100% / 100%
