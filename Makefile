@@ -24,7 +24,7 @@ export REPORTS_DIR := $(REPORTS)
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place shift cts route final eco views views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
+.PHONY: all kit synth floorplan pdn place shift cts route final eco views views-update eco1 eco1-sources eco1-views eco1-views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
 .PHONY: gate-cycles-fails steer-turns-fails mutant-proofs mutant-proofs-fails
 all: final
 
@@ -131,30 +131,36 @@ doc/layout.png doc/layout_small.png &: $(RESULTS)/6_final.def $(FLOW)/picture.tc
 	    LAYOUT_PICTURE=doc/layout.png LAYOUT_SMALL_PICTURE=doc/layout_small.png \
 	    openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
 
-# hand-off views of the final routed block: GDS, abstract, netlists, SPEF
-# and Liberty at each corner, and stand-alone constraints of both modes
-VIEWS := $(RESULTS)/views
+# hand-off views of a final routed block: GDS, abstract, netlists, SPEF and
+# Liberty at each corner, and stand-alone constraints of both modes; $(1) is
+# the block's results folder
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+view_files = $(1)/views/$(DESIGN).gds $(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_pg.v \
+    $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).spef $(1)/views/$(DESIGN)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(1)/views/$(DESIGN)_$(mode).sdc)
+VIEWS := $(RESULTS)/views
+VIEW_FILES := $(call view_files,$(RESULTS))
 COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
 
-$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(RESULTS)/views.stamp: $(RESULTS)/6_final.odb $(BLOCK)/views.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(RESULTS)/views.stamp
-	$(call run_layout,views,7_views)
-$(VIEWS)/$(DESIGN)_func.sdc $(RESULTS)/views_liberty.sdc &: $(VIEWS)/$(DESIGN)_slow.spef $(BLOCK)/views_sdc.tcl $(LAYOUT_COMMON)
-	VIEW_MODE=func $(RUN_LAYOUT) $(BLOCK)/views_sdc.tcl > $(LOGS)/7_views_func.log 2>&1 || { tail -20 $(LOGS)/7_views_func.log; exit 1; }
-$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BLOCK)/views_sdc.tcl $(LAYOUT_COMMON)
-	VIEW_MODE=shift $(RUN_LAYOUT) $(BLOCK)/views_sdc.tcl > $(LOGS)/7_views_shift.log 2>&1 || { tail -20 $(LOGS)/7_views_shift.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(RESULTS)/views_liberty.sdc $(BLOCK)/views_liberty.tcl $(BLOCK)/taps.tcl $(LAYOUT_COMMON)
-	VIEW_CORNER=$* $(RUN_LAYOUT) $(BLOCK)/views_liberty.tcl > $(LOGS)/7_views_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_$*.log; exit 1; }
-	@sed -n '/^clock /,$$p' $(LOGS)/7_views_$*.log
+define view_rules
+$(1)/views/$(DESIGN).gds: $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(1)/views.stamp: $(1)/6_final.odb $(BLOCK)/views.tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+$(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_pg.v $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).spef) &: $(1)/views.stamp
+	@mkdir -p $(1)/logs
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports $$(RUN_LAYOUT) $(BLOCK)/views.tcl > $(1)/logs/7_views.log 2>&1 || { tail -20 $(1)/logs/7_views.log; exit 1; }
+$(1)/views/$(DESIGN)_func.sdc $(1)/views_liberty.sdc &: $(1)/views/$(DESIGN)_slow.spef $(BLOCK)/views_sdc.tcl $(LAYOUT_COMMON)
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports VIEW_MODE=func $$(RUN_LAYOUT) $(BLOCK)/views_sdc.tcl > $(1)/logs/7_views_func.log 2>&1 || { tail -20 $(1)/logs/7_views_func.log; exit 1; }
+$(1)/views/$(DESIGN)_shift.sdc: $(1)/views/$(DESIGN)_slow.spef $(BLOCK)/views_sdc.tcl $(LAYOUT_COMMON)
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports VIEW_MODE=shift $$(RUN_LAYOUT) $(BLOCK)/views_sdc.tcl > $(1)/logs/7_views_shift.log 2>&1 || { tail -20 $(1)/logs/7_views_shift.log; exit 1; }
+$(1)/views/$(DESIGN)_%.lib: $(1)/views/$(DESIGN)_%.spef $(1)/views_liberty.sdc $(BLOCK)/views_liberty.tcl $(BLOCK)/taps.tcl $(LAYOUT_COMMON)
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports VIEW_CORNER=$$* $$(RUN_LAYOUT) $(BLOCK)/views_liberty.tcl > $(1)/logs/7_views_$$*.log 2>&1 || { tail -20 $(1)/logs/7_views_$$*.log; exit 1; }
+	@sed -n '/^clock /,$$$$p' $(1)/logs/7_views_$$*.log
+endef
+$(eval $(call view_rules,$(RESULTS)))
 
 views: $(VIEW_FILES)
 
@@ -162,6 +168,59 @@ views: $(VIEW_FILES)
 # the built ones
 views-update: $(COMMITTED_VIEWS)
 views/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Functional ECO 1, the gate schedule, on release 1.0's final database. The
+# patch in eco/ is applied to a copy of the sources, the copy is synthesised
+# for the sign-off's equivalence, and the change is made on the routed block.
+ECO1 := $(DESIGN)_eco1
+ECO1_DIR := $(BUILD)/$(ECO1)
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := eco/gate_schedule.patch
+ECO1_COPIED := rtl tb model tests
+ECO1_INPUTS := $(ECO1_PATCH) $(sort $(shell find $(ECO1_COPIED) -type f))
+ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.v))
+
+$(ECO1_DIR)/src.stamp: $(ECO1_INPUTS) FORCE
+	$(stamp)
+$(ECO1_SRC)/rtl/$(DESIGN).v: $(ECO1_DIR)/src.stamp
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
+eco1-sources: $(ECO1_SRC)/rtl/$(DESIGN).v
+
+$(ECO1_DIR)/synth.stamp: $(ECO1_SRC)/rtl/$(DESIGN).v $(ECO1_DIR)/src.stamp $(CONSTRAINTS) $(SETUP) $(SYNTH_SCRIPT) FORCE
+	$(stamp)
+$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.stamp
+	@mkdir -p $(ECO1_DIR)/logs
+	RTL_FILES="$(ECO1_RTL)" RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports $(RUN_SYNTHESIS) \
+	    > $(ECO1_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/1_synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(ECO1_DIR)/reports/synth_results.txt
+
+# the change on the routed block, on 8 threads
+$(ECO1_DIR)/eco.stamp: $(RESULTS)/6_final.odb $(FLOW)/eco.tcl $(BLOCK)/eco_gate_schedule.tcl $(BLOCK)/constants.tcl \
+    $(BLOCK)/report.tcl $(BLOCK)/taps.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v: THREADS := 8
+$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v &: $(ECO1_DIR)/eco.stamp
+	@mkdir -p $(ECO1_DIR)/logs
+	@echo "eco1: $(ECO1_DIR)/logs/6_eco.log"
+	RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports ECO_START=$(RESULTS)/6_final.odb \
+	    $(RUN_LAYOUT) $(BLOCK)/eco_gate_schedule.tcl > $(ECO1_DIR)/logs/6_eco.log 2>&1 || { grep -n "ERROR\|Error" $(ECO1_DIR)/logs/6_eco.log | tail -5; tail -5 $(ECO1_DIR)/logs/6_eco.log; exit 1; }
+	@grep "^eco: \|^summary" $(ECO1_DIR)/logs/6_eco.log
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def $(FLOW)/merge_gds.py
+	$(KIT_VIEWS) $(PYTHON) $(FLOW)/merge_gds.py $(ECO1_DIR)/6_final.def $@ > $(ECO1_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/logs/6_gds.log; exit 1; }
+	@tail -1 $(ECO1_DIR)/logs/6_gds.log
+$(eval $(call view_rules,$(ECO1_DIR)))
+
+eco1: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/6_final.gds
+eco1-views: $(call view_files,$(ECO1_DIR))
+ECO1_COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),views/eco1/$(DESIGN)_$(corner).lib)
+eco1-views-update: $(ECO1_COMMITTED_VIEWS)
+views/eco1/%: $(ECO1_DIR)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -176,14 +235,19 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png $(REPORTS)/rou
 
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
-# later whole runs are held to; then the project's own layout checks
+# later whole runs are held to; then the project's own layout checks; then the
+# same for the block of functional ECO 1
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final views
+	$(MAKE) final views eco1 eco1-views
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
-	    echo "sign-off command exit $$verdict, own checks exit $$own"; [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+	    signoff run signoff/$(ECO1).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO1); eco_verdict=$$?; \
+	    $(MAKE) -k eco1-own-layout-checks; eco_own=$$?; \
+	    echo "release 1.0: sign-off command exit $$verdict, own checks exit $$own"; \
+	    echo "ECO 1: sign-off command exit $$eco_verdict, own checks exit $$eco_own"; \
+	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$eco_verdict -eq 0 ] && [ $$eco_own -eq 0 ]
 
 # the views' checks (below)
 VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-views-liberty-fails \
@@ -220,7 +284,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(RESULTS) $(KIT)
+	rm -rf $(RESULTS) $(KIT) $(ECO1_DIR)
 
 # reference model: its own checks, and the committed cases as it writes them
 model-check:
@@ -348,6 +412,9 @@ OWN := $(BUILD)/own_checks
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 SCAN_STITCH ?= $(LOGS)/3_place.log
 XCHECK_DESIGNS := rtl synthesized
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(RESULTS)/1_synth.v
+XCHECK_REPORT_RTL = $(filter %/ojai_report.v,$(XCHECK_RTL))
 
 .PHONY: reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
@@ -355,7 +422,7 @@ XCHECK_DESIGNS := rtl synthesized
 reset-xcheck:
 	@mkdir -p $(OWN)
 	@failed=0; for design in $(XCHECK_DESIGNS); do \
-	    case $$design in rtl) files="$(RTL_FILES)";; synthesized) files=$(RESULTS)/1_synth.v;; esac; \
+	    case $$design in rtl) files="$(XCHECK_RTL)";; synthesized) files=$(XCHECK_NETLIST);; esac; \
 	    $(RUN_XCHECK) scripts/reset_xcheck.sv $$files $(SIM_MODELS) > $(OWN)/reset_xcheck_$$design.log 2>&1; status=$$?; \
 	    echo "== $$design"; sed -n '/^output /,/^reset_xcheck:/p' $(OWN)/reset_xcheck_$$design.log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^reset_xcheck: PASS" $(OWN)/reset_xcheck_$$design.log; then failed=$$((failed + 1)); fi; done; \
@@ -365,9 +432,9 @@ reset-xcheck:
 # the report's valid flop without its reset must leave rpt_valid unknown
 reset-xcheck-fails:
 	@mkdir -p $(OWN)/no_reset
-	@sed '/^ *rpt_valid <= 1.b0;/d' rtl/ojai_report.v > $(OWN)/no_reset/ojai_report.v
-	@! cmp -s rtl/ojai_report.v $(OWN)/no_reset/ojai_report.v || { echo "reset_xcheck fault not planted"; exit 1; }
-	@if $(RUN_XCHECK) scripts/reset_xcheck.sv $(filter-out rtl/ojai_report.v,$(RTL_FILES)) $(OWN)/no_reset/ojai_report.v \
+	@sed '/^ *rpt_valid <= 1.b0;/d' $(XCHECK_REPORT_RTL) > $(OWN)/no_reset/ojai_report.v
+	@! cmp -s $(XCHECK_REPORT_RTL) $(OWN)/no_reset/ojai_report.v || { echo "reset_xcheck fault not planted"; exit 1; }
+	@if $(RUN_XCHECK) scripts/reset_xcheck.sv $(filter-out $(XCHECK_REPORT_RTL),$(XCHECK_RTL)) $(OWN)/no_reset/ojai_report.v \
 	    $(SIM_MODELS) > $(OWN)/reset_xcheck_wrong.log 2>&1; then echo "reset_xcheck passed a flop without reset"; exit 1; fi
 	@grep "^reset_xcheck: FAIL" $(OWN)/reset_xcheck_wrong.log
 	@grep -q "^rpt_valid  *[0-9]*  *[1-9]" $(OWN)/reset_xcheck_wrong.log || { echo "reset_xcheck missed rpt_valid"; exit 1; }
@@ -392,7 +459,8 @@ scan-shift-sim-fails: $(SCAN_NETLIST)
 
 # the routed checks read the final database and never start the flow that
 # makes it: without it they fail
-ROUTED_DB ?= $(RESULTS)/6_final.odb
+CHECK_RESULTS ?= $(RESULTS)
+ROUTED_DB ?= $(CHECK_RESULTS)/6_final.odb
 DRIFT_REPORTS ?= $(REPORTS)
 
 .PHONY: rc-correlation rc-correlation-fails rc-trace rc-wiring rc-rules-probe stage-drift stage-drift-fails
@@ -473,9 +541,51 @@ stage-drift-fails:
 	@grep "^stage_drift: FAIL.*over the place band" $(OWN)/stage_drift_wrong.log || { echo "stage_drift missed the placement stage"; exit 1; }
 	@echo "stage_drift fails on raised placement slacks, as it must"
 
+# The project's own checks on the block of ECO 1. The floorplan check's inputs,
+# the floorplan and the placement, are release 1.0's, which the sign-off's
+# frozen check holds the change to, and its constant-net item runs here as
+# check-constants. The scan, RC and drift checks read 1.0's stitching, global
+# route and stage reports.
+ECO1_CHECKS := check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
+    rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
+.PHONY: eco1-own-layout-checks eco1-function eco1-gate-rate-fails eco1-model-check eco1-cases-check
+eco1-own-layout-checks: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/6_final.odb
+	$(MAKE) -k $(ECO1_CHECKS) CHECK_RESULTS=$(ECO1_DIR) OWN=$(ECO1_DIR)/own_checks XCHECK_RTL="$(ECO1_RTL)" \
+	    XCHECK_NETLIST=$(ECO1_DIR)/1_synth.v SCAN_NETLIST=$(ECO1_DIR)/6_final.v
+
+# the sign-off's functional checks on the changed sources
+eco1-function: $(ECO1_SRC)/rtl/$(DESIGN).v
+	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO1).function
+
+# the changed generator's own checks, and its cases as the patch gives them
+eco1-model-check: $(ECO1_SRC)/rtl/$(DESIGN).v
+	cd $(ECO1_SRC) && python3 model/gen_cases.py --check
+
+eco1-cases-check: $(ECO1_SRC)/rtl/$(DESIGN).v
+	@cd $(ECO1_SRC) && find tests/cases -type f | sort | xargs sha256sum > ../cases.sha256
+	cd $(ECO1_SRC) && python3 model/gen_cases.py
+	@cd $(ECO1_SRC) && sha256sum --check --quiet ../cases.sha256 && [ $$(find tests/cases -type f | wc -l) -eq $$(wc -l < ../cases.sha256) ]
+	@echo "cases of ECO 1 as the generator writes them"
+
+# the change's backlog run on the release 1.0 RTL must fail on both gate-rate
+# figures, over 160 cycles a gate
+ECO1_RATE := $(ECO1_DIR)/gate_rate_1.0
+eco1-gate-rate-fails: $(ECO1_SRC)/rtl/$(DESIGN).v
+	@mkdir -p $(ECO1_RATE)
+	@$(RUN_SIMULATION) $(ECO1_SRC)/tb/ojai_mpt_tb.sv $(RTL_FILES) $(SIM_MODELS) +test=backlog +period_ns=8.51 \
+	    > $(ECO1_RATE)/backlog.log 2>&1; \
+	    if grep -q "^BENCH PASS" $(ECO1_RATE)/backlog.log; then echo "backlog run passed on the release 1.0 RTL"; exit 1; fi
+	@for figure in backlog_gate_cycles reference_gate_cycles; do \
+	    cycles=$$(sed -n "s/^FIGURE $$figure //p" $(ECO1_RATE)/backlog.log); \
+	    [ -n "$$cycles" ] || { echo "backlog run printed no $$figure"; exit 1; }; \
+	    [ $$cycles -gt 160 ] || { echo "backlog run gives $$figure $$cycles on the release 1.0 RTL"; exit 1; }; \
+	    echo "backlog run gives $$figure $$cycles on the release 1.0 RTL, over 160 as it must"; done
+	@grep -c "cycles a gate, over 160" $(ECO1_RATE)/backlog.log | grep -qx 2 || { echo "backlog run failed elsewhere"; exit 1; }
+
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
-CI_STEPS := check-tools model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+CI_STEPS := check-tools model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
+    eco1-model-check eco1-cases-check eco1-function eco1-gate-rate-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -489,44 +599,47 @@ picture: $(RESULTS)/3_place.odb
 	python3 scripts/layout_picture.py $(KIT)/kit.mk $(RESULTS)/3_place.def doc/placement.png
 
 # the hand-off views against the final block, each check beside its failing run
-VIEW_OWN := $(OWN)/views
-LIBERTY_CHECK = VIEW_SDC=$(RESULTS)/views_liberty.sdc VIEW_DATABASE=$(ROUTED_DB) $(RUN_LAYOUT) scripts/check_views_liberty.tcl
+VIEW_OWN = $(OWN)/views
+CHECK_VIEWS = $(CHECK_RESULTS)/views
+CHECK_VIEW_FILES = $(call view_files,$(CHECK_RESULTS))
+CHECK_DEF = $(CHECK_RESULTS)/6_final.def
+LIBERTY_CHECK = VIEW_SDC=$(CHECK_RESULTS)/views_liberty.sdc VIEW_DATABASE=$(ROUTED_DB) $(RUN_LAYOUT) scripts/check_views_liberty.tcl
 
 .PHONY: $(VIEW_CHECKS)
 $(VIEW_CHECKS): THREADS := 2
 
 # the abstract's outline and pins against the final DEF
-check-views-lef: $(VIEWS)/$(DESIGN).lef $(RESULTS)/6_final.def
+check-views-lef: $(CHECK_VIEWS)/$(DESIGN).lef $(CHECK_DEF)
 	@mkdir -p $(VIEW_OWN)
-	@$(PYTHON) scripts/check_views_lef.py --lef $< --def $(RESULTS)/6_final.def | tee $(VIEW_OWN)/lef_check.log
+	@$(PYTHON) scripts/check_views_lef.py --lef $< --def $(CHECK_DEF) | tee $(VIEW_OWN)/lef_check.log
 	@grep -q "^lef_check: PASS" $(VIEW_OWN)/lef_check.log
 
 # a signal pin moved along its edge by one Metal2 pitch must fail
-check-views-lef-fails: $(VIEWS)/$(DESIGN).lef $(RESULTS)/6_final.def
+check-views-lef-fails: $(CHECK_VIEWS)/$(DESIGN).lef $(CHECK_DEF)
 	@mkdir -p $(VIEW_OWN)/wrong
 	@pin=$$($(PYTHON) tests/own_checks/wrong_views.py lef $< $(VIEW_OWN)/wrong/moved_pin.lef --step 0.48) || exit 1; \
-	if $(PYTHON) scripts/check_views_lef.py --lef $(VIEW_OWN)/wrong/moved_pin.lef --def $(RESULTS)/6_final.def \
+	if $(PYTHON) scripts/check_views_lef.py --lef $(VIEW_OWN)/wrong/moved_pin.lef --def $(CHECK_DEF) \
 	    > $(VIEW_OWN)/lef_check_wrong.log 2>&1; then echo "lef_check passed a moved pin"; exit 1; fi; \
 	grep -F "  $$pin: position differs" $(VIEW_OWN)/lef_check_wrong.log || { echo "lef_check missed pin $$pin"; exit 1; }
 	@echo "lef_check fails on a moved pin, as it must"
 
 # each corner's Liberty view against the routed block, port by port
-check-views-liberty: $(VIEW_FILES)
+check-views-liberty: $(CHECK_VIEW_FILES)
 	@mkdir -p $(VIEW_OWN)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
-	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef OWN_DIR=$(VIEW_OWN) $(LIBERTY_CHECK) \
+	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_SPEF=$(CHECK_VIEWS)/$(DESIGN)_$$corner.spef OWN_DIR=$(VIEW_OWN) $(LIBERTY_CHECK) \
 	        > $(VIEW_OWN)/liberty_block_$$corner.log 2>&1; \
-	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_$$corner.lib OWN_DIR=$(VIEW_OWN) $(LIBERTY_CHECK) \
+	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_LIBERTY=$(CHECK_VIEWS)/$(DESIGN)_$$corner.lib OWN_DIR=$(VIEW_OWN) $(LIBERTY_CHECK) \
 	        > $(VIEW_OWN)/liberty_$$corner.log 2>&1; \
 	    grep -h "^liberty_check\|^  " $(VIEW_OWN)/liberty_block_$$corner.log $(VIEW_OWN)/liberty_$$corner.log; \
 	    grep -q "^liberty_check $$corner: PASS" $(VIEW_OWN)/liberty_$$corner.log || failed=$$((failed + 1)); done; \
 	if [ $$failed -ne 0 ]; then echo "liberty_check: FAIL ($$failed of $(words $(VIEW_CORNERS)) corners)"; exit 1; fi
 
 # the slow view with one input's setup arcs 30 ps late must fail on that input
-check-views-liberty-fails: $(VIEW_FILES)
+check-views-liberty-fails: $(CHECK_VIEW_FILES)
 	@mkdir -p $(VIEW_OWN)/wrong
-	@pin=$$($(PYTHON) tests/own_checks/wrong_views.py liberty $(VIEWS)/$(DESIGN)_slow.lib $(VIEW_OWN)/wrong/late_setup.lib --step 0.03) || exit 1; \
-	VIEW_SIDE=block VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef OWN_DIR=$(VIEW_OWN)/wrong $(LIBERTY_CHECK) \
+	@pin=$$($(PYTHON) tests/own_checks/wrong_views.py liberty $(CHECK_VIEWS)/$(DESIGN)_slow.lib $(VIEW_OWN)/wrong/late_setup.lib --step 0.03) || exit 1; \
+	VIEW_SIDE=block VIEW_CORNER=slow VIEW_SPEF=$(CHECK_VIEWS)/$(DESIGN)_slow.spef OWN_DIR=$(VIEW_OWN)/wrong $(LIBERTY_CHECK) \
 	    > $(VIEW_OWN)/liberty_block_wrong.log 2>&1 || { tail -5 $(VIEW_OWN)/liberty_block_wrong.log; exit 1; }; \
 	if VIEW_SIDE=model VIEW_CORNER=slow VIEW_LIBERTY=$(VIEW_OWN)/wrong/late_setup.lib OWN_DIR=$(VIEW_OWN)/wrong $(LIBERTY_CHECK) \
 	    > $(VIEW_OWN)/liberty_wrong.log 2>&1; then echo "liberty_check passed late setup arcs"; exit 1; fi; \
@@ -534,21 +647,21 @@ check-views-liberty-fails: $(VIEW_FILES)
 	@echo "liberty_check fails on late setup arcs, as it must"
 
 # each hand-off SDC on the final netlist: every name matched, every endpoint timed
-check-views-sdc: $(VIEW_FILES)
+check-views-sdc: $(CHECK_VIEW_FILES)
 	@mkdir -p $(VIEW_OWN)
 	@failed=0; for mode in $(VIEW_MODES); do \
-	    VIEW_MODE=$$mode VIEW_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v OWN_DIR=$(VIEW_OWN) \
+	    VIEW_MODE=$$mode VIEW_SDC=$(CHECK_VIEWS)/$(DESIGN)_$$mode.sdc VIEW_NETLIST=$(CHECK_VIEWS)/$(DESIGN).v OWN_DIR=$(VIEW_OWN) \
 	        $(RUN_LAYOUT) scripts/check_views_sdc.tcl > $(VIEW_OWN)/sdc_$$mode.log 2>&1; \
 	    grep -h "^sdc_check\|^  " $(VIEW_OWN)/sdc_$$mode.log; \
 	    grep -q "^sdc_check $$mode: PASS" $(VIEW_OWN)/sdc_$$mode.log || failed=$$((failed + 1)); done; \
 	if [ $$failed -ne 0 ]; then echo "sdc_check: FAIL ($$failed of $(words $(VIEW_MODES)) modes)"; exit 1; fi
 
 # the functional SDC with its first port renamed must fail
-check-views-sdc-fails: $(VIEW_FILES)
+check-views-sdc-fails: $(CHECK_VIEW_FILES)
 	@mkdir -p $(VIEW_OWN)/wrong
-	@sed '0,/\[get_ports {\([^}]*\)}\]/s//[get_ports {\1_renamed}]/' $(VIEWS)/$(DESIGN)_func.sdc > $(VIEW_OWN)/wrong/renamed_port.sdc
-	@! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(VIEW_OWN)/wrong/renamed_port.sdc || { echo "sdc_check fault not planted"; exit 1; }
-	@if VIEW_MODE=func VIEW_SDC=$(VIEW_OWN)/wrong/renamed_port.sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v OWN_DIR=$(VIEW_OWN)/wrong \
+	@sed '0,/\[get_ports {\([^}]*\)}\]/s//[get_ports {\1_renamed}]/' $(CHECK_VIEWS)/$(DESIGN)_func.sdc > $(VIEW_OWN)/wrong/renamed_port.sdc
+	@! cmp -s $(CHECK_VIEWS)/$(DESIGN)_func.sdc $(VIEW_OWN)/wrong/renamed_port.sdc || { echo "sdc_check fault not planted"; exit 1; }
+	@if VIEW_MODE=func VIEW_SDC=$(VIEW_OWN)/wrong/renamed_port.sdc VIEW_NETLIST=$(CHECK_VIEWS)/$(DESIGN).v OWN_DIR=$(VIEW_OWN)/wrong \
 	    $(RUN_LAYOUT) scripts/check_views_sdc.tcl > $(VIEW_OWN)/sdc_wrong.log 2>&1; then echo "sdc_check passed a renamed port"; exit 1; fi
 	@grep "^sdc_check func: FAIL (.* match nothing" $(VIEW_OWN)/sdc_wrong.log || { echo "sdc_check missed the renamed port"; exit 1; }
 	@echo "sdc_check fails on a renamed port, as it must"
