@@ -567,6 +567,14 @@ eco1-cases-check: $(ECO1_SRC)/rtl/$(DESIGN).v
 	@cd $(ECO1_SRC) && sha256sum --check --quiet ../cases.sha256 && [ $$(find tests/cases -type f | wc -l) -eq $$(wc -l < ../cases.sha256) ]
 	@echo "cases of ECO 1 as the generator writes them"
 
+# the proofs of the second mutant draw's survivors, on the changed sources
+.PHONY: eco1-mutant-proofs eco1-mutant-proofs-fails
+eco1-mutant-proofs: $(ECO1_SRC)/rtl/$(DESIGN).v
+	@$(ECO1_SRC)/tests/formal/prove_mutants.sh
+
+eco1-mutant-proofs-fails: $(ECO1_SRC)/rtl/$(DESIGN).v
+	@$(ECO1_SRC)/tests/formal/prove_mutants.sh --wrong
+
 # the change's backlog run on the release 1.0 RTL must fail on both gate-rate
 # figures, over 160 cycles a gate
 ECO1_RATE := $(ECO1_DIR)/gate_rate_1.0
@@ -585,7 +593,7 @@ eco1-gate-rate-fails: $(ECO1_SRC)/rtl/$(DESIGN).v
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
 CI_STEPS := check-tools model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
-    eco1-model-check eco1-cases-check eco1-function eco1-gate-rate-fails
+    eco1-model-check eco1-cases-check eco1-function eco1-gate-rate-fails eco1-mutant-proofs eco1-mutant-proofs-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below is a case that
 fails on the plan as first written, with the fix that the specification now
 carries and the test or run that covers it. Findings R1 to R12 come from the
-first review, and S1 to S6 from a second reading of the plan. Test names are
+first review, and S1 to S6 from a second reading of the plan. E1 to E4 come
+from a review of functional ECO 1 (release 1.1), which requests a gate during
+its weight job; that review read only the specification and the change. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -40,8 +42,12 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        channel 31's weight before the weight former has written it, and the
        update takes about 56 cycles.
      - medium
-     - A gate is requested only after its 32 weights are written.
-     - bench run ``update`` (``update_cycles``)
+     - A gate is requested only after its 32 weights are written. Release
+       1.1 requests it 19 cycles sooner, during the weight job, which still
+       leaves two cycles before the lanes read the last weight at the least
+       map latency (specification, Gate schedule).
+     - bench run ``update`` (``update_cycles``), and every run at a map
+       latency of 1
    * - R4
      - Beams of 38 bits need six 38 x 38 products for the monopulse
        stage, over 5,500 cells before the dividers.
@@ -157,3 +163,44 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - Each gate carries its bank; its calibration pass is skipped if the
        active bank differs.
      - bench run ``bank_switch``
+   * - E1
+     - With reference and plain tracks alternating, the snapshot port idles
+       above 57 cycles of map latency, L - 57 cycles before each gate that
+       follows a plain gate (7 cycles at 64), where the interface said it
+       idles only above 64. The mean rate holds up to 73 cycles.
+     - medium
+     - The interface gives both knees, 57 cycles after a plain gate and 73
+       after a reference gate, and that the mean stays at 160 cycles or
+       better up to 64.
+     - bench runs ``backlog`` (``backlog_gate_cycles``, reference and plain
+       tracks mixed) and ``workload`` at 64 cycles
+   * - E2
+     - The specification's rate argument covered only a reference gate
+       between gate m - 2 and gate m. After a plain one, the first beat of
+       gate m comes 168 cycles after the last beat of gate m - 2 at 64
+       cycles of latency, after the lanes have finished the plain gate.
+     - medium
+     - The specification gives the 104 + L cycles and both cases: the lanes
+       wait at most the 16 cycles that a plain gate saves.
+     - bench run ``backlog`` (``backlog_gate_cycles`` and
+       ``reference_gate_cycles``)
+   * - E3
+     - The verification document still gave the release 1.0 figures, and no
+       run measured the worst mix, every gate a calibrating reference gate.
+     - medium
+     - The reference case and its figure, the latency table on both RTL
+       versions, and the backlog run at 64 cycles.
+     - bench run ``backlog``; ``make eco1-gate-rate-fails`` on the release
+       1.0 RTL
+   * - E4
+     - Present in release 1.0. A pass reads each calibration word and writes
+       it back seven cycles later, so a host write to that word in between
+       is lost: a write to word 0 at pass step 3 was overwritten at step 7.
+       Clearing ``CTRL.enable`` alone does not prevent it, since a pending
+       pass still runs.
+     - medium
+     - The interface (Contention and ordering) gives the outcome and the safe
+       order: write the active bank with ``CTRL.enable`` and ``STATUS`` bit 2
+       at 0, or write the other bank and switch. The RTL is unchanged.
+     - no standing test: the directed bench of the review showed it, and no
+       run of the project's bench writes the active bank during a pass

@@ -3,7 +3,38 @@ Integration notes
 
 These notes are for the chip team that places ``ojai_mpt``. Ports, registers
 and tables are in the Ojai-MPT interface document. Figures come from the
-block of commit b2a7dfa (run 13), whose layout the release rebuilds.
+block of commit b2a7dfa (run 13), whose layout release 1.0 rebuilds, unless
+they are named as release 1.1's.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO 1, made on 1.0's final
+database (the record of run 15). Each gate is now requested during its weight
+job, 19 cycles sooner, so the block holds one gate every 160 cycles at any
+share of reference tracks for map latencies up to 64 cycles. Reports, tables,
+registers and every other outcome at the ports are unchanged.
+
+For the chip the change means the following.
+
+* The outline, the pins and the abstract are unchanged: the LEF of release
+  1.1 equals, byte for byte, the committed ``views/ojai_mpt.lef`` of 1.0.
+  Ports, pin order and the supply straps are held by the sign-off's frozen
+  check.
+* The timing views change. The Liberty files of 1.1 are in ``views/eco1/``
+  and differ from 1.0's by at most 0.9 ps at the slow corner, 0.5 ps typical
+  and 0.3 ps fast. The netlist, the SPEF and the flat SDC must be taken from
+  the 1.1 build (``make eco1-views``, into ``build/ojai_mpt_eco1/views/``).
+  The flat SDC of both modes came out equal to 1.0's.
+* Three cells are added in former fill, so the base layers change with the
+  metal: Activ, GatPoly, NWell, pSD, Cont, Metal1 to Metal5 and Via1 to Via4.
+  TopMetal1, TopMetal2 and their vias, which hold only the supply grid, are
+  unchanged. The GDS of 1.1 replaces 1.0's whole.
+* The block has no spare cells, so every later fix, a metal-only one
+  included, needs new cells and changes the base layers too.
+
+Release 1.0 stays buildable: ``make`` rebuilds its database unchanged, and
+``make eco1`` applies the change to it.
 
 Outline and pins
 ----------------
@@ -168,12 +199,14 @@ Range-Doppler map
 The map must return gates in the order of their requests, each as 144 beats
 in the cell order of the interface document, with the requested track in
 ``snap_tag`` on every beat and ``snap_last`` on the last one. The block
-sustains one gate every 160 cycles for a map latency, from the request
-accepted to the first beat, of up to 64 cycles with the workload's share of
-reference tracks (the interface document, Gate request). Above about 38
-cycles a calibrating reference gate leaves the snapshot port idle before the
-gate two after it, so a longer latency or a larger share of reference tracks
-lowers the rate.
+of release 1.1 sustains one gate every 160 cycles for a map latency, from the
+request accepted to the first beat, of up to 64 cycles at any share of
+reference tracks (the interface document, Gate request). A calibrating
+reference gate can leave the snapshot port idle before the gate two after
+it, above about 57 cycles when the gate in between is plain, but up to 64
+cycles the 16 cycles that a plain gate saves cover that wait. Release 1.0
+held the rate up to 64 cycles only with the workload's share of reference
+tracks.
 
 Test and modes
 --------------
@@ -340,8 +373,12 @@ Extra DRC rules).
 Known limitations
 -----------------
 
-* The block's rate depends on the map latency and on the share of reference
-  tracks, as given under Range-Doppler map.
+* Above 64 cycles of map latency the block's rate depends on the latency
+  and on the share of reference tracks, as given under Range-Doppler map.
+* A host write to a calibration word of the active bank can be lost while a
+  calibration pass runs (the interface document, Contention and ordering).
+  Write that bank with ``CTRL.enable`` and ``STATUS`` bit 2 at 0, or write
+  the other bank and switch.
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile

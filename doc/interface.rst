@@ -126,23 +126,24 @@ Gate request
 
 The map returns gates in the order in which they were requested. It may answer
 after any latency, and it may stall within a gate. The block issues a request
-only after that gate's 32 weights are written, and never has more than four
-gates outstanding between request and report.
+while that gate's weights are still being formed, timed so that at any latency
+no weight is read before it is written (specification, Gate schedule), and
+never has more than four gates outstanding between request and report.
 
 The map latency is the number of ``clk_dsp`` cycles from the edge that accepts
 a request to the edge that takes the gate's first beat. The block sustains one
 gate every 160 cycles for map latencies up to 64 cycles, with calibration
-enabled and a share of reference tracks as in the workload of the Ojai-MPT
-verification document (two tracks of six, so that about one gate in four
-calibrates). The testbench's workload run measures this at 64 cycles and gives
-157 cycles a gate.
+enabled and any share of reference tracks, every gated track a reference
+track included.
 
 A longer latency gives the same results at a lower rate. The weights of a gate
 are formed only after the calibration pass of the gate two before it, so a
-calibrating reference gate holds back the request of the gate two after it.
-Above about 38 cycles of latency the snapshot port idles before that gate, for
-one cycle more with each further cycle of latency. A larger share of reference
-tracks slows the block further.
+calibrating reference gate holds back the first beat of the gate two after
+it. The snapshot port then idles before that gate above about 57 cycles of
+latency when the gate in between is plain, and above about 73 cycles when it
+is a reference gate, for one cycle more with each further cycle of latency.
+Up to 64 cycles the 16 cycles that a plain gate saves against a reference gate
+cover the wait, so the mean stays at 160 cycles a gate or better.
 
 Snapshot stream
 ~~~~~~~~~~~~~~~
@@ -449,6 +450,12 @@ Contention and ordering
        former reads is either the old or the new one, so a gate formed during
        a rewrite of its bin can mix old and new words. Rewrite a bin in use
        only with ``CTRL.enable`` at 0, or switch calibration banks instead
+   * - host writes a calibration word of the bank that a pass updates
+     - the pass reads each word and writes it back seven cycles later, so a
+       host write that falls between the two is lost. Write the active bank
+       only with ``CTRL.enable`` at 0 and ``STATUS`` bit 2 (calibration pass
+       pending) at 0, since a pending pass still runs while ``CTRL.enable`` is
+       0, or write the other bank and switch
    * - host writes ``CTRL.bank_select``
      - the weight former takes the new bank at the start of its next job.
        Gates whose weights were formed from the other bank skip their

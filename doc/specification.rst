@@ -214,7 +214,8 @@ For gate m the weight former reads the 16 words of the gate's steering bin and
 the 32 coefficients of channels 0 to 31 in the active bank, and writes
 ``w_c = cmul(steer_c, coef_c)`` into the gate's weight slot ``m mod 4``: word
 ``16 (m mod 4) + k`` of lane 0's weight macro holds ``w_2k`` and the same word
-of lane 1's holds ``w_2k+1``. Only then is the gate requested.
+of lane 1's holds ``w_2k+1``. The gate is requested while its weights are
+still being formed (`Gate schedule`_).
 
 Calibration
 -----------
@@ -283,8 +284,31 @@ most 100 cycles, so it ends before the next reference gate's calibration slot.
 A lane reads a word two cycles after the port writes it, so the lanes run cut
 through behind the port. Each gate is 144 multiply cycles, and a reference
 gate adds its 16-cycle calibration slot; each snapshot half is released at the
-end of its own gate. Sustained throughput is one gate every 160 cycles or
-better while at least four tracks are active.
+end of its own gate.
+
+A weight job reads one channel a cycle from its first cycle J and writes
+weight word k of its slot on cycle J + 8 + 2k, the last on J + 38. The gate is
+requested during the job, and the port accepts the request on cycle J + 21 at
+the earliest. At the least map latency (1 cycle) the first beat is taken on
+J + 22 and the lanes read word k of the slot on J + 25 + k, so word 15 is read
+two cycles after it is written. A longer latency and a stall at either port
+only delay the reads, so the lanes never read a word of the gate before it is
+written.
+
+The weights of gate m wait for the calibration pass of gate m - 2
+(interface document, Contention and ordering). After the last beat of a
+reference gate m - 2, its pass starts 11 cycles later, in its calibration
+slot, the weight job of gate m starts 72 cycles after that, and the request
+is accepted 21 cycles after the job starts: 104 cycles in all. At a map
+latency of L cycles the first beat of gate m therefore comes 104 + L cycles
+after the last beat of gate m - 2. When gate m - 1 is a reference gate, the
+lanes never wait for gate m up to a latency of 73 cycles. When gate m - 1 is
+plain they finish it 16 cycles sooner, and above a latency of about 57 cycles
+they wait for the first beat of gate m, by at most the 16 cycles that the
+plain gate saves against a reference gate. Sustained throughput is
+therefore one gate every 160 cycles or better while at least four tracks are
+active, at any share of reference tracks and for map latencies up to 64
+cycles.
 
 Track update budget
 -------------------
@@ -489,12 +513,4 @@ on each rail, at the block level alone.
 Known limitations
 -----------------
 
-* A reference gate's calibration pass and the weights of the gate two after
-  it share the calibration table and the multiplier, so those weights wait
-  for the pass, and a long map latency then leaves the snapshot port idle.
-  The workload run, with 20 of its 72 gates calibrating, gives 150 cycles a
-  gate up to 38 cycles of map latency and 157 at 64; the mean reaches 160 at
-  72 cycles. With most tracks calibrating it passes 160 sooner: a trial of
-  the backlog case (9 reference tracks of 12) at 64 cycles gave about 164,
-  and that trial is not part of the bench.
 * The synthesised block is about 57,600 cells, 1.9 times the planned 31,000.

@@ -171,6 +171,13 @@ Test cases
      - any
      - reference gates back to back, a full snapshot bank, a pause with a
        bank switch, saturation in the calibrator and the shared multiplier
+   * - reference
+     - 48
+     - 48
+     - 0
+     - 64
+     - every gate a calibrating reference gate, and a calibration pass that
+       reaches the weights of the gate two after it
 
 workload
 ~~~~~~~~
@@ -288,6 +295,31 @@ The case pauses before gate 32. The host clears ``CTRL.enable``, waits until
 every pass has run, and writes ``CTRL`` = 0x7, so that gate 32 and the later
 gates take their weights from bank 1, which holds other coefficients. The
 readback holds both halves of every calibration word that changed.
+
+reference
+~~~~~~~~~
+
+Six reference tracks (12, 45, 81, 119, 154 and 196) take 48 gates in eight
+rounds with ``CTRL.cal_enable`` set, so that every gate is a reference gate.
+Each track watches a beacon through its own bin (3, 12, 17, 22, 28 and 7),
+which holds the beacon's exact direction. Every centre cell has a shift of 13
+or 14, so every pass runs. Every channel has a phase error within 5 degrees,
+and channel 13 has 30 degrees more. ``CAL_CONFIG`` is 0x8002, a step of 128,
+and the 48 passes turn channel 13's coefficient by 10.7 degrees.
+
+Gate 2 is the first gate whose weights follow a pass, that of gate 0. That
+pass turns channel 13's coefficient in bank 0 from (31534, -1568) to
+(31527, -1691), and gate 2's weight of channel 13 is then (3262, 15446)
+instead of (3202, 15459). The generator stops unless report 2 changes when the
+model forms the weights of gate 2 from the coefficients as they stood before
+the pass of gate 0, once on channel 13 alone and once on all 32 channels. On
+channel 13 alone the elevation offset of report 2 moves from -258 to -260
+units. At the default step of 16 the turn of channel 13 alone leaves report 2
+unchanged, which is why the case uses 128. A block whose weights of gate m
+miss the pass of gate m - 2 therefore fails the report comparison at report
+2. With expected reports written from such a model on all 32 channels, the
+backlog run fails at report 2 on the RTL with the change. That was seen once,
+with the files written so by hand, and is not a standing test.
 
 Case files
 ----------
@@ -595,12 +627,16 @@ Runs
        unrequested beats counted once for each ``snap_last``, ``FRAME_ERRORS``
        saturating at 0xFFFF and cleared by a write
    * - backlog
-     - backlog
-     - the whole case with its pause, at the least map latency (1), and one
-       idle cycle after each gate's first beat, so that a first beat that
-       waits for a free snapshot half sits alone in the port's skid entry
-       before the next beat arrives. At least one beat must wait on
-       ``snap_ready``.
+     - backlog, reference
+     - the whole backlog case with its pause, at the least map latency (1),
+       and one idle cycle after each gate's first beat, so that a first beat
+       that waits for a free snapshot half sits alone in the port's skid
+       entry before the next beat arrives. At least one beat must wait on
+       ``snap_ready``. Then, each after both resets as at power-on, the whole
+       backlog case at a map latency of 64 cycles and the whole reference
+       case at its own 64, with ``rpt_ready`` held at 1. The run prints
+       ``backlog_gate_cycles`` and ``reference_gate_cycles`` and fails when
+       either is over 160.
 
 Every run also checks the ports continuously:
 
@@ -631,12 +667,14 @@ Figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 64 10
+   :widths: 16 10 44 10 10 10
 
    * - figure
      - run
      - measurement
      - bound
+     - release 1.0
+     - with the change
    * - ``gate_cycles``
      - workload
      - mean number of ``clk_dsp`` cycles between the first report beats of
@@ -645,56 +683,105 @@ Figures
        the map answers 64 cycles after each request, the top of the range
        over which the interface states the rate.
      - 160
+     - 157
+     - 152
    * - ``update_cycles``
      - update
      - largest number of ``clk_dsp`` cycles from the edge on which a gate's
        beat 143 is taken to the edge on which its report's first beat is
        taken, with the block otherwise idle
      - 48
+     - 36
+     - 36
+   * - ``backlog_gate_cycles``
+     - backlog
+     - mean number of ``clk_dsp`` cycles between the first report beats of
+       reports 4 and 17 of the backlog case at a map latency of 64 cycles,
+       over those 13 gates, rounded up, with ``rpt_ready`` held at 1. Reports
+       0 to 17 are those of gates 0 to 17, so the window lies before gate 18,
+       the case's first discarded gate, and before the pause at gate 32. The
+       run fails if a report up to 17 belongs to another gate.
+     - 160
+     - 163
+     - 159
+   * - ``reference_gate_cycles``
+     - backlog
+     - mean number of ``clk_dsp`` cycles between the first report beats of
+       report 4 and of the last report (47) of the reference case at its map
+       latency of 64 cycles, over those 43 gates, rounded up, as for
+       ``gate_cycles``. Every gate calibrates, so the lanes take 160 cycles
+       for each gate and the figure cannot fall below 160.
+     - 160
+     - 165
+     - 160
 
-Each is printed as a line ``FIGURE name N``. The RTL gives 157 and 36.
+Each is printed as a line ``FIGURE name N``. The release 1.0 column is the
+RTL of commit 3feb379, and the last column that RTL with the change to the gate
+schedule (functional ECO 1). Both come from the simulator with the change's
+bench, and the same bench in Verilator gives the same figures on both. The backlog run
+fails on the release 1.0 RTL on both of its figures and passes with the
+change, and the other eleven runs pass on both.
 
 The gate cycles depend on the map latency through the calibration passes. The
 weights of a gate wait for the pass of the gate two before it, so each
-calibrating reference gate (20 of the case's 72 gates) holds back a request.
-At the case's 20 cycles that wait is hidden behind the gate in between, and
-the lanes set the pace, 144 cycles a gate and 16 more for each reference
-gate's calibration slot. The table gives the figure of the workload run with
-``+map_latency=N`` at other latencies.
+calibrating reference gate (20 of the case's 72 gates) can hold back the first
+beat of the gate two after it. At the case's 20 cycles that wait is hidden
+behind the gate in between, and the lanes set the pace, 144 cycles a gate and
+16 more for each reference gate's calibration slot. The table gives the figure
+of the workload run with ``+map_latency=N`` at other latencies, on the release
+1.0 RTL, whose gates were requested after their last weight, and with the
+change, which requests them 19 cycles sooner, during the weight job.
 
 .. list-table::
    :header-rows: 1
 
    * - map latency, cycles
-     - ``gate_cycles``
+     - release 1.0
+     - with the change
    * - 1
+     - 150
      - 150
    * - 20
      - 150
+     - 150
    * - 38
+     - 150
      - 150
    * - 40
      - 151
+     - 150
    * - 48
      - 153
+     - 150
    * - 56
      - 155
+     - 150
    * - 64
      - 157
+     - 152
    * - 72
      - 160
+     - 154
    * - 76
      - 161
+     - 155
    * - 96
      - 166
+     - 161
    * - 128
      - 176
+     - 170
 
-``make gate-cycles-fails`` shows that the run at 64 cycles binds. It runs the
-workload on a copy of the RTL whose sequencer holds each request back until 16
-cycles after the last weight job, which keeps every result, and passes only if
-the run passes and prints more than 160 gate cycles. It gives 162. The same
-copy gives 150 at the case's 20 cycles.
+``make gate-cycles-fails`` shows that the workload run at 64 cycles binds on
+the release 1.0 RTL. It runs the workload on a copy of that RTL whose
+sequencer holds each request back until 16 cycles after the last weight job,
+which keeps every result, and passes only if the run passes and prints more
+than 160 gate cycles. It gives 162. The same copy gives 150 at the case's 20
+cycles.
+
+``make eco1-gate-rate-fails`` runs the backlog run of the change's bench on
+the release 1.0 RTL and passes only if the run fails with both gate-rate
+figures over 160. It gives 163 and 165.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +1004,21 @@ state. The branch and the grant term of ``finish_now`` were removed for that
 reason, and the write state now always returns to ``STATE_IDLE``.
 The else branch at ``rtl/ojai_sequencer.v:140``, where the sequencer's state
 read waits for the track table, is reached by the bank_traffic run.
+
+Functional ECO 1
+~~~~~~~~~~~~~~~~
+
+Coverage and both mutant draws ran again on the patched copy of ECO 1, with
+its bench. ``signoff run signoff/ojai_mpt_eco1.toml`` (run 15) reached 994 of
+994 lines and 502 of 502 branches, and caught 30 of 30 and 20 of 20 mutants
+in the default draw, with mutant 106 proved equivalent and redrawn as before.
+The same with ``--only mutants --seed 2`` drew the same mutants as on release
+1.0 and caught 28 of 30 and 18 of 20. The survivors are again 16, 21, 104 and
+108, none of them in the changed logic. ``make eco1-mutant-proofs`` runs the
+four proofs on the patched copy and passes, the proof of 21 on the changed
+weight former, and ``make eco1-mutant-proofs-fails`` ends each wrong mutant
+in a counterexample. The patch renames the weight former's request port in
+the proof's observer, and nothing else in the proofs.
 
 Own checks
 ----------

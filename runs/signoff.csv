@@ -14,3 +14,20 @@ ojai_mpt,setup_slack_ns,0.929324
 ojai_mpt,synth_cells,57640
 ojai_mpt,timed_endpoints,30783
 ojai_mpt,wire_length_um,3.33963e+06
+ojai_mpt_eco1,bench_backlog_gate_cycles,159
+ojai_mpt_eco1,bench_gate_cycles,152
+ojai_mpt_eco1,bench_reference_gate_cycles,160
+ojai_mpt_eco1,bench_update_cycles,36
+ojai_mpt_eco1,cell_area_um2,1.0067e+06
+ojai_mpt_eco1,core_area_um2,3.17698e+06
+ojai_mpt_eco1,die_area_um2,3.20753e+06
+ojai_mpt_eco1,excepted_endpoints,744
+ojai_mpt_eco1,exceptions,18
+ojai_mpt_eco1,hold_slack_ns,0.059308
+ojai_mpt_eco1,max_delays_ns,48.51
+ojai_mpt_eco1,period_ns,8.51
+ojai_mpt_eco1,power_mw,43.2845
+ojai_mpt_eco1,setup_slack_ns,0.929297
+ojai_mpt_eco1,synth_cells,57809
+ojai_mpt_eco1,timed_endpoints,30783
+ojai_mpt_eco1,wire_length_um,3.34063e+06
