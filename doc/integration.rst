@@ -368,7 +368,8 @@ own beyond the sessions that read them, and the GDS is judged by the
 sign-off. The GDS passed the kit's DRC rules in the release run and the
 kit's extra rules in a run of their own on the same layout, with the SRAMs
 as the kit's black boxes and no density check (Release 1.0 record of run 14,
-Extra DRC rules).
+Extra DRC rules). The GDS of release 1.1 passed both the same way (Release
+1.1 record of run 16).
 
 Known limitations
 -----------------

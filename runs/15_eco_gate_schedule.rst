@@ -138,7 +138,9 @@ Not checked
 RC correlation stays in ``signoff/pending`` as for release 1.0; the ECO's own
 checks read 1.0's global-route estimate against the ECO's extraction. The
 floorplan check's inputs, the floorplan and the placement, are release 1.0's,
-which the frozen check holds the ECO to. The stage's repair path for added
+which the frozen check holds the ECO to. The stage runs no legaliser, so
+the unchanged cells keep their places without being locked, as the frozen
+placement item shows (0 moved). The stage's repair path for added
 buffers did not run, because nothing needed repair. A host write to a
 calibration word during a pass can be lost, as in release 1.0 (design review,
 E4), and no run tests it.

@@ -113,7 +113,18 @@ The kit's extra DRC rules run on the ECO's layout in their own configuration
 (``signoff/ojai_mpt_eco1_drc_extra.toml``, with ``patience = 2`` as for
 release 1.0), with ``--only drc``, its own output folder and one core, on a
 build whose DEF equals this run's (md5 c5d93970b5731df7ed4cd3f7c358df0d),
-from 08:53 on 2026-12-23. It had not ended when this record was written.
+from 08:53 on 2026-12-23, in 192 minutes::
+
+   PASS  drc          3 of 3 items passed, 11504 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ojai_mpt_eco1_drc_extra (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Its items: no shape of the database missing from the GDS, no cell different
+between the GDS and the database, and 862 rules of the kit's decks run with
+no marker (``drc_violations`` 0, and ``Number of DRC errors for maximum rule
+set: 0`` in the deck's log). The verdict is PARTIAL because only ``drc`` was
+asked for; every other check is this release run's above.
 
 Not run
 -------
