@@ -24,7 +24,7 @@ export REPORTS_DIR := $(REPORTS)
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place shift cts route final eco views views-update eco1 eco1-sources eco1-views eco1-views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
+.PHONY: all kit synth floorplan pdn place shift cts route final eco views views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
 .PHONY: gate-cycles-fails steer-turns-fails mutant-proofs mutant-proofs-fails
 all: final
 
@@ -171,59 +171,6 @@ views/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Functional ECO 1, the gate schedule, on release 1.0's final database. The
-# patch in eco/ is applied to a copy of the sources, the copy is synthesised
-# for the sign-off's equivalence, and the change is made on the routed block.
-ECO1 := $(DESIGN)_eco1
-ECO1_DIR := $(BUILD)/$(ECO1)
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCH := eco/gate_schedule.patch
-ECO1_COPIED := rtl tb model tests
-ECO1_INPUTS := $(ECO1_PATCH) $(sort $(shell find $(ECO1_COPIED) -type f))
-ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.v))
-
-$(ECO1_DIR)/src.stamp: $(ECO1_INPUTS) FORCE
-	$(stamp)
-$(ECO1_SRC)/rtl/$(DESIGN).v: $(ECO1_DIR)/src.stamp
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
-eco1-sources: $(ECO1_SRC)/rtl/$(DESIGN).v
-
-$(ECO1_DIR)/synth.stamp: $(ECO1_SRC)/rtl/$(DESIGN).v $(ECO1_DIR)/src.stamp $(CONSTRAINTS) $(SETUP) $(SYNTH_SCRIPT) FORCE
-	$(stamp)
-$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.stamp
-	@mkdir -p $(ECO1_DIR)/logs
-	RTL_FILES="$(ECO1_RTL)" RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports $(RUN_SYNTHESIS) \
-	    > $(ECO1_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/1_synth.log; exit 1; }
-	@grep -h "^cells\|^area\|^worst" $(ECO1_DIR)/reports/synth_results.txt
-
-# the change on the routed block, on 8 threads
-$(ECO1_DIR)/eco.stamp: $(RESULTS)/6_final.odb $(FLOW)/eco.tcl $(BLOCK)/eco_gate_schedule.tcl $(BLOCK)/constants.tcl \
-    $(BLOCK)/report.tcl $(BLOCK)/taps.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
-$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v: THREADS := 8
-$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v &: $(ECO1_DIR)/eco.stamp
-	@mkdir -p $(ECO1_DIR)/logs
-	@echo "eco1: $(ECO1_DIR)/logs/6_eco.log"
-	RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports ECO_START=$(RESULTS)/6_final.odb \
-	    $(RUN_LAYOUT) $(BLOCK)/eco_gate_schedule.tcl > $(ECO1_DIR)/logs/6_eco.log 2>&1 || { grep -n "ERROR\|Error" $(ECO1_DIR)/logs/6_eco.log | tail -5; tail -5 $(ECO1_DIR)/logs/6_eco.log; exit 1; }
-	@grep "^eco: \|^summary" $(ECO1_DIR)/logs/6_eco.log
-$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def $(FLOW)/merge_gds.py
-	$(KIT_VIEWS) $(PYTHON) $(FLOW)/merge_gds.py $(ECO1_DIR)/6_final.def $@ > $(ECO1_DIR)/logs/6_gds.log 2>&1 \
-	    || { tail -20 $(ECO1_DIR)/logs/6_gds.log; exit 1; }
-	@tail -1 $(ECO1_DIR)/logs/6_gds.log
-$(eval $(call view_rules,$(ECO1_DIR)))
-
-eco1: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/6_final.gds
-eco1-views: $(call view_files,$(ECO1_DIR))
-ECO1_COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),views/eco1/$(DESIGN)_$(corner).lib)
-eco1-views-update: $(ECO1_COMMITTED_VIEWS)
-views/eco1/%: $(ECO1_DIR)/views/%
-	@mkdir -p $(@D)
-	cp $< $@
-
 floorplan: $(RESULTS)/2_2_scan.odb
 pdn: $(RESULTS)/2_3_pdn.odb
 place: $(RESULTS)/3_place.odb
@@ -235,19 +182,15 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png $(REPORTS)/rou
 
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
-# later whole runs are held to; then the project's own layout checks; then the
-# same for the block of functional ECO 1
+# later whole runs are held to; then the project's own layout checks
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final views eco1 eco1-views
+	$(MAKE) final views bench-cases
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
-	    signoff run signoff/$(ECO1).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO1); eco_verdict=$$?; \
-	    $(MAKE) -k eco1-own-layout-checks; eco_own=$$?; \
-	    echo "release 1.0: sign-off command exit $$verdict, own checks exit $$own"; \
-	    echo "ECO 1: sign-off command exit $$eco_verdict, own checks exit $$eco_own"; \
-	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$eco_verdict -eq 0 ] && [ $$eco_own -eq 0 ]
+	    echo "sign-off command exit $$verdict, own checks exit $$own"; \
+	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 
 # the views' checks (below)
 VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-views-liberty-fails \
@@ -284,7 +227,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(RESULTS) $(KIT) $(ECO1_DIR)
+	rm -rf $(RESULTS) $(KIT)
 
 # reference model: its own checks, and the committed cases as it writes them
 model-check:
@@ -303,21 +246,37 @@ model-drift-fails:
 	@grep "^drift one sign *(32767, 0) .*FAIL$$" $(BUILD)/model_drift_cmul.log || { echo "drift check missed the shrink"; exit 1; }
 	@echo "drift check fails on the cmul rotation, as it must"
 
+# The testbench reads its cases from the folder where release 1.1 kept the
+# copy of its patched sources, so each bench run gets a copy of tests/cases there
+BENCH_CASES := $(BUILD)/ojai_mpt_eco1/src/tests/cases
+CASE_FILES := $(sort $(shell find tests/cases -type f))
+
+.PHONY: bench-cases
+$(BUILD)/bench_cases.stamp: $(CASE_FILES) FORCE
+	$(stamp)
+$(BENCH_CASES)/.copied: $(BUILD)/bench_cases.stamp
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(dir $(BENCH_CASES))
+	cp -r tests/cases $(BENCH_CASES)
+	@touch $@
+bench-cases: $(BENCH_CASES)/.copied
+
 # testbench runs in the simulator, one after another
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := tb/ojai_mpt_tb.sv $(RTL_FILES)
 
-bench:
+bench: bench-cases
 	@mkdir -p $(BUILD)/bench
 	@for run in $(BENCH_RUNS); do \
 	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=8.51 > $(BUILD)/bench/$$run.log 2>&1; \
 	    printf '%-14s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(BUILD)/bench/$$run.log | tr '\n' ' ')"; done
 
-# a request held back 16 cycles after its weights keeps every result but must
-# take the workload run's gate cycles over the 160 of the specification
+# a request held back 36 cycles after its weights keeps every result but must
+# take the workload run's gate cycles, and both of the backlog run's, over the
+# 160 of the specification
 SLOW_REQUEST := $(BUILD)/bench/slow_request
 
-gate-cycles-fails:
+gate-cycles-fails: bench-cases
 	@mkdir -p $(SLOW_REQUEST)
 	@sed -f tests/bench/slow_request.sed rtl/ojai_sequencer.v > $(SLOW_REQUEST)/ojai_sequencer.v
 	@! cmp -s rtl/ojai_sequencer.v $(SLOW_REQUEST)/ojai_sequencer.v || { echo "slow request not planted"; exit 1; }
@@ -328,6 +287,14 @@ gate-cycles-fails:
 	    [ -n "$$cycles" ] || { echo "workload run printed no gate cycles"; exit 1; }; \
 	    [ $$cycles -gt 160 ] || { echo "workload run gives $$cycles gate cycles with a slowed request"; exit 1; }; \
 	    echo "workload run gives $$cycles gate cycles with a slowed request, over 160 as it must"
+	@$(RUN_SIMULATION) tb/ojai_mpt_tb.sv $(filter-out rtl/ojai_sequencer.v,$(RTL_FILES)) $(SLOW_REQUEST)/ojai_sequencer.v \
+	    $(SIM_MODELS) +test=backlog +period_ns=8.51 > $(SLOW_REQUEST)/backlog.log 2>&1; \
+	    if grep -q "^BENCH PASS" $(SLOW_REQUEST)/backlog.log; then echo "backlog run passed the slowed request"; exit 1; fi
+	@for figure in backlog_gate_cycles reference_gate_cycles; do \
+	    cycles=$$(sed -n "s/^FIGURE $$figure //p" $(SLOW_REQUEST)/backlog.log); \
+	    [ -n "$$cycles" ] || { echo "backlog run printed no $$figure"; exit 1; }; \
+	    [ $$cycles -gt 160 ] || { echo "backlog run gives $$figure $$cycles with a slowed request"; exit 1; }; \
+	    echo "backlog run gives $$figure $$cycles with a slowed request, over 160 as it must"; done
 
 # the calibrator alone against the model: every table word that 4,400 passes
 # write back, in the simulator and in Verilator
@@ -384,7 +351,7 @@ calibrator-sim-fails: $(CALIBRATOR_VECTORS)/expected.hex
 # for the weight former's reads
 STEER_TURNS := $(BUILD)/bench/steer_turns
 
-steer-turns-fails:
+steer-turns-fails: bench-cases
 	@mkdir -p $(STEER_TURNS)
 	@sed -f tests/bench/steer_turns.sed rtl/ojai_regs.v > $(STEER_TURNS)/ojai_regs.v
 	@! cmp -s rtl/ojai_regs.v $(STEER_TURNS)/ojai_regs.v || { echo "steering turn fault not planted"; exit 1; }
@@ -404,7 +371,7 @@ mutant-proofs-fails:
 
 # the sign-off's functional checks: lock, design description, bench, line and
 # branch coverage (from the RTL freeze on), mutants
-function:
+function: bench-cases
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
 
 # own checks
@@ -541,59 +508,29 @@ stage-drift-fails:
 	@grep "^stage_drift: FAIL.*over the place band" $(OWN)/stage_drift_wrong.log || { echo "stage_drift missed the placement stage"; exit 1; }
 	@echo "stage_drift fails on raised placement slacks, as it must"
 
-# The project's own checks on the block of ECO 1. The floorplan check's inputs,
-# the floorplan and the placement, are release 1.0's, which the sign-off's
-# frozen check holds the change to, and its constant-net item runs here as
-# check-constants. The scan, RC and drift checks read 1.0's stitching, global
-# route and stage reports.
-ECO1_CHECKS := check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
-    rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
-.PHONY: eco1-own-layout-checks eco1-function eco1-gate-rate-fails eco1-model-check eco1-cases-check
-eco1-own-layout-checks: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/6_final.odb
-	$(MAKE) -k $(ECO1_CHECKS) CHECK_RESULTS=$(ECO1_DIR) OWN=$(ECO1_DIR)/own_checks XCHECK_RTL="$(ECO1_RTL)" \
-	    XCHECK_NETLIST=$(ECO1_DIR)/1_synth.v SCAN_NETLIST=$(ECO1_DIR)/6_final.v
+# An earlier release rebuilt from git archive of its tag in a build folder of
+# its own, its final DEF held to the md5 of its release run (runs/releases.txt)
+RELEASE ?= ojai_mpt-1.1
+RELEASE_DIR := $(BUILD)/release/$(RELEASE)
+RELEASE_ROW = $(shell grep "^$(RELEASE) " runs/releases.txt)
 
-# the sign-off's functional checks on the changed sources
-eco1-function: $(ECO1_SRC)/rtl/$(DESIGN).v
-	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO1).function
-
-# the changed generator's own checks, and its cases as the patch gives them
-eco1-model-check: $(ECO1_SRC)/rtl/$(DESIGN).v
-	cd $(ECO1_SRC) && python3 model/gen_cases.py --check
-
-eco1-cases-check: $(ECO1_SRC)/rtl/$(DESIGN).v
-	@cd $(ECO1_SRC) && find tests/cases -type f | sort | xargs sha256sum > ../cases.sha256
-	cd $(ECO1_SRC) && python3 model/gen_cases.py
-	@cd $(ECO1_SRC) && sha256sum --check --quiet ../cases.sha256 && [ $$(find tests/cases -type f | wc -l) -eq $$(wc -l < ../cases.sha256) ]
-	@echo "cases of ECO 1 as the generator writes them"
-
-# the proofs of the second mutant draw's survivors, on the changed sources
-.PHONY: eco1-mutant-proofs eco1-mutant-proofs-fails
-eco1-mutant-proofs: $(ECO1_SRC)/rtl/$(DESIGN).v
-	@$(ECO1_SRC)/tests/formal/prove_mutants.sh
-
-eco1-mutant-proofs-fails: $(ECO1_SRC)/rtl/$(DESIGN).v
-	@$(ECO1_SRC)/tests/formal/prove_mutants.sh --wrong
-
-# the change's backlog run on the release 1.0 RTL must fail on both gate-rate
-# figures, over 160 cycles a gate
-ECO1_RATE := $(ECO1_DIR)/gate_rate_1.0
-eco1-gate-rate-fails: $(ECO1_SRC)/rtl/$(DESIGN).v
-	@mkdir -p $(ECO1_RATE)
-	@$(RUN_SIMULATION) $(ECO1_SRC)/tb/ojai_mpt_tb.sv $(RTL_FILES) $(SIM_MODELS) +test=backlog +period_ns=8.51 \
-	    > $(ECO1_RATE)/backlog.log 2>&1; \
-	    if grep -q "^BENCH PASS" $(ECO1_RATE)/backlog.log; then echo "backlog run passed on the release 1.0 RTL"; exit 1; fi
-	@for figure in backlog_gate_cycles reference_gate_cycles; do \
-	    cycles=$$(sed -n "s/^FIGURE $$figure //p" $(ECO1_RATE)/backlog.log); \
-	    [ -n "$$cycles" ] || { echo "backlog run printed no $$figure"; exit 1; }; \
-	    [ $$cycles -gt 160 ] || { echo "backlog run gives $$figure $$cycles on the release 1.0 RTL"; exit 1; }; \
-	    echo "backlog run gives $$figure $$cycles on the release 1.0 RTL, over 160 as it must"; done
-	@grep -c "cycles a gate, over 160" $(ECO1_RATE)/backlog.log | grep -qx 2 || { echo "backlog run failed elsewhere"; exit 1; }
+.PHONY: release-def
+release-def:
+	@[ -n "$(RELEASE_ROW)" ] || { echo "release $(RELEASE) is not in runs/releases.txt"; exit 1; }
+	@commit=$$(git rev-parse -q --verify "refs/tags/$(RELEASE)^{commit}") || { echo "no tag $(RELEASE) in this clone"; exit 1; }; \
+	    case $$commit in $(word 2,$(RELEASE_ROW))*) ;; *) echo "tag $(RELEASE) is $$commit, not $(word 2,$(RELEASE_ROW))"; exit 1;; esac
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/src
+	git archive --format=tar $(RELEASE) | tar -x -C $(RELEASE_DIR)/src
+	$(MAKE) -C $(RELEASE_DIR)/src $(word 3,$(RELEASE_ROW)) > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
+	@sum=$$(md5sum < $(RELEASE_DIR)/src/$(word 3,$(RELEASE_ROW)) | cut -d' ' -f1); \
+	    echo "$(RELEASE): $(word 3,$(RELEASE_ROW)) md5 $$sum, release run $(word 4,$(RELEASE_ROW))"; \
+	    [ "$$sum" = "$(word 4,$(RELEASE_ROW))" ] || { echo "release-def $(RELEASE): FAIL"; exit 1; }; \
+	    echo "release-def $(RELEASE): PASS"
 
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
-CI_STEPS := check-tools model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
-    eco1-model-check eco1-cases-check eco1-function eco1-gate-rate-fails eco1-mutant-proofs eco1-mutant-proofs-fails
+CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

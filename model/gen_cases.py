@@ -244,9 +244,9 @@ def damage_beats(kind, beats):
 
 
 class Run:
-    def __init__(self, case, bins):
+    def __init__(self, case, bins, model=None):
         self.case = case
-        self.model = om.OjaiMpt()
+        self.model = model or om.OjaiMpt()
         self.host = case.host_writes(bins)
         for address, data in self.host:
             self.model.write(address, data)
@@ -548,7 +548,92 @@ def backlog_case():
                 damage=damage, cal_readback=True, pause=(32, 0x7), check=check_backlog)
 
 
-CASES = (workload_case, update_case, angles_case, framing_case, traffic_case, backlog_case)
+# the reference case: every gate calibrates. Gate 2's weights are the first to
+# read coefficients that a pass turned, those of gate 0, and channel 13 carries
+# the largest phase error, so its coefficient turns furthest
+REFERENCE_TRACKS = (
+    # track, steering bin, beacon azimuth and elevation
+    (12, 3, -5200.0, -17000.0),
+    (45, 12, -11500.0, -6900.0),
+    (81, 17, 21300.0, 9800.0),
+    (119, 22, -3700.0, 14200.0),
+    (154, 28, 3900.0, 23500.0),
+    (196, 7, 29100.0, -22800.0),
+)
+REFERENCE_LAG_GATE = 2
+REFERENCE_LAG_CHANNEL = 13
+
+
+# the model with one gate's weights formed, on the given channels, from the
+# coefficients as they stood before the pass of the gate two before it
+class OlderWeights(om.OjaiMpt):
+    def __init__(self, gate, channels):
+        self.lag_gate = gate
+        self.lag_channels = channels
+        self.older = None
+        self.newer = None
+        super().__init__()
+
+    def run_passes(self, upto):
+        while self.next_pass <= upto:
+            if self.next_pass == self.lag_gate - 2:
+                self.older = [list(word) for word in self.cal]
+            super().run_passes(self.next_pass)
+
+    def request(self):
+        context = super().request()
+        if context is not None and context.index == self.lag_gate:
+            self.newer = [list(word) for word in self.cal]
+            for channel in self.lag_channels:
+                word = self.steer_word(16 * context.steer_bin + channel // 2)
+                steer = om.unpack_complex(word >> (32 * (channel % 2)))
+                coef = om.unpack_complex(self.older[32 * context.bank + channel][0])
+                context.weights[channel] = om.cmul(steer, coef)
+        return context
+
+
+def check_reference(run):
+    for (context, _), report in zip(run.gates, run.results):
+        if report is None or not context.reference or report.result.cells[0].shift == 0:
+            raise om.ModelError("reference: gate %d does not calibrate" % context.index)
+
+    # the pass of gate m - 2 turns the channel, gate m's weight of it reads the turn,
+    # and the report of gate m shows the turn, from that channel alone and from all
+    gate, channel = REFERENCE_LAG_GATE, REFERENCE_LAG_CHANNEL
+    address = 32 * run.gates[gate][0].bank + channel
+    for lag_channels, lag_name in (([channel], "channel %d" % channel), (range(om.CHANNELS), "all channels")):
+        model = OlderWeights(gate, lag_channels)
+        lagging = Run(reference_case(), run.model.steer_bins_used, model)
+        if model.older[address][0] == model.newer[address][0] \
+                or lagging.gates[gate][0].weights[channel] == run.gates[gate][0].weights[channel]:
+            raise om.ModelError("reference: the pass of gate %d does not reach gate %d's weight of channel %d"
+                                % (gate - 2, gate, channel))
+        if lagging.reports[2 * gate:2 * gate + 2] == run.reports[2 * gate:2 * gate + 2]:
+            raise om.ModelError("reference: report %d stays the same with weights one pass older on %s"
+                                % (gate, lag_name))
+
+
+def reference_case():
+    targets = []
+    tracks = {}
+    steering = grid_steering()
+    for index, (track, steer_bin, azimuth, elevation) in enumerate(REFERENCE_TRACKS):
+        range_bin = 230 + 610 * index
+        doppler_bin = 140 + 530 * index
+        steering[steer_bin] = steering_words(azimuth / 32768.0, elevation / 32768.0, 0.5)
+        targets.append(Target(range_bin, doppler_bin, azimuth, elevation, 1800.0 + 250.0 * index,
+                              fluctuation=0.15, phase=0.7 * index))
+        tracks[track] = track_words((range_bin << 4) + 3, (doppler_bin << 4) + 5, int(azimuth), int(elevation),
+                                    reference_bin=steer_bin, count=40 * index)
+    scene = Scene(targets, seed=707, noise=2.0,
+                  channel_errors=phase_errors(77, 5.0, {REFERENCE_LAG_CHANNEL: 30.0}))
+    # step 128: at the default step of 16, channel 13's turn alone leaves report 2 unchanged
+    return Case("reference", scene, tracks, gates=48, latency=64, steering=steering,
+                banks={0: skewed_coefficients(78)}, filter_gain=0x20400010, cal_config=0x8002, ctrl=0x3,
+                cal_readback=True, check=check_reference)
+
+
+CASES = (workload_case, update_case, angles_case, framing_case, traffic_case, backlog_case, reference_case)
 
 
 def write_case(run):

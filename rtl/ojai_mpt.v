@@ -225,7 +225,7 @@ module ojai_mpt (
   wire [1:0]   job_slot;
   wire [4:0]   job_bin;
   wire         job_reference;
-  wire         weight_done;
+  wire         weight_issue;
   wire         completion_valid;
   wire         completion_discard;
   wire         credit_return;
@@ -668,7 +668,7 @@ module ojai_mpt (
     .job_slot(job_slot),
     .job_bin(job_bin),
     .job_reference(job_reference),
-    .weight_done(weight_done),
+    .weight_issue(weight_issue),
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_data(request_data),
@@ -698,7 +698,7 @@ module ojai_mpt (
     .job_slot(job_slot),
     .job_bin(job_bin),
     .job_reference(job_reference),
-    .weight_done(weight_done),
+    .weight_issue(weight_issue),
     .weight_write(weight_write),
     .weight_addr(weight_addr),
     .weight_data0(weight_data0),

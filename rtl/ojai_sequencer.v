@@ -19,7 +19,7 @@ module ojai_sequencer (
   output wire [1:0]   job_slot,
   output wire [4:0]   job_bin,
   output wire         job_reference,
-  input  wire         weight_done,
+  input  wire         weight_issue,
 
   output wire         request_valid,
   input  wire         request_ready,
@@ -200,7 +200,7 @@ module ojai_sequencer (
         form_count <= form_count + 3'd1;
       if (job_ready)
         job_count <= job_count + 3'd1;
-      if (weight_done)
+      if (weight_issue)
         weight_count <= weight_count + 3'd1;
       if (request_taken)
         request_count <= request_count + 3'd1;

@@ -14,7 +14,7 @@ module ojai_weight_former (
   input  wire [1:0]  job_slot,
   input  wire [4:0]  job_bin,
   input  wire        job_reference,
-  output reg         weight_done,
+  output reg         weight_issue,
 
   output reg         weight_write,
   output wire [7:0]  weight_addr,
@@ -147,11 +147,13 @@ module ojai_weight_former (
       active_bank <= 1'b0;
       pass_start <= 1'b0;
       pass_skip <= 1'b0;
-      weight_done <= 1'b0;
+      weight_issue <= 1'b0;
     end else begin
       pass_start <= resolve_run;
       pass_skip <= resolve_skip && !pass_plain && !pass_dropped;
-      weight_done <= weight_last;
+      // the gate is requested while its job still runs: at a map latency of 1
+      // the lanes read weight word 15 two cycles after it is written
+      weight_issue <= weight_reading && (read_index == 6'd17);
 
       if (start_weight || resolve_run || resolve_skip)
         active_bank <= ctrl_bank_select;

@@ -84,11 +84,19 @@ max = 160
 figure = "bench_update_cycles"
 max = 48
 
-# outline at the RTL freeze: the frozen netlist's 880,786 um2 of macros and
-# 802,980 um2 of logic at 53% starting utilisation, about 3:2, with its core
-# ring (3,207,533 um2); the bounds hold utilisation at the floorplan within
-# about one point of 53%
+# the same rate for every share of reference tracks: the backlog case and
+# every gate a calibrating reference gate, at 64 cycles of map latency
+[[goal]]
+figure = "bench_backlog_gate_cycles"
+max = 160
+
+[[goal]]
+figure = "bench_reference_gate_cycles"
+max = 160
+
+# outline: release 1.x's, 3,207,525 um2 at 53% starting utilisation, is the
+# most that the block may take; a new netlist sets its own outline at 53%
+# and about 3:2 at its RTL freeze
 [[goal]]
 figure = "die_area_um2"
-min = 3150000
 max = 3270000

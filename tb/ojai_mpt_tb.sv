@@ -197,7 +197,7 @@ module ojai_mpt_tb;
     string files [6];
     int    total;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {"build/ojai_mpt_eco1/src/tests/cases/", name, "/"};
     files = '{"meta.hex", "host.hex", "gates.hex", "beats.hex", "reports.hex", "readback.hex"};
     foreach (files[i]) begin
       if (!file_exists({folder, files[i]})) begin
@@ -1169,15 +1169,36 @@ module ojai_mpt_tb;
   // the gate two before it, so the map answers at the top of the latency range
   // that the interface gives
   localparam int WORKLOAD_LATENCY = 64;
+  localparam int GATE_CYCLES_LIMIT = 160;
+
+  // the backlog case's window: reports 4 to 17 are those of gates 4 to 17,
+  // before gate 18, its first discarded gate, and before the pause at gate 32
+  localparam int BACKLOG_WINDOW_FIRST = 4;
+  localparam int BACKLOG_WINDOW_LAST = 17;
+
+  // both resets, as at power-on, between the parts of a run
+  task automatic restart();
+    map_on = 0;
+    consumer_on = 0;
+    power_on();
+  endtask
+
+  // mean cycles a gate between the first report beats of two reports, rounded up
+  function automatic int gate_cycles(int first, int last);
+    longint span;
+    int     gates;
+    gates = last - first;
+    span = rpt_cycle[last] - rpt_cycle[first];
+    $display("steady state: %0d gates in %0d cycles", gates, span);
+    return int'((span + gates - 1) / gates);
+  endfunction
 
   // runs
   task automatic test_workload();
-    longint span;
     longint least;
     longint most;
     int     first;
     int     gates;
-    int     mean;
     load_case("workload");
     if (!$value$plusargs("map_latency=%d", case_latency))
       case_latency = WORKLOAD_LATENCY;
@@ -1198,10 +1219,7 @@ module ojai_mpt_tb;
     if (gates < 64) begin
       fail($sformatf("workload has %0d gates in steady state, at least 64 are needed", gates));
     end else begin
-      span = rpt_cycle[n_reports - 1] - rpt_cycle[first];
-      mean = int'((span + gates - 1) / gates);
-      $display("steady state: %0d gates in %0d cycles", gates, span);
-      $display("FIGURE gate_cycles %0d", mean);
+      $display("FIGURE gate_cycles %0d", gate_cycles(first, n_reports - 1));
     end
   endtask
 
@@ -1357,6 +1375,9 @@ module ojai_mpt_tb;
   endtask
 
   task automatic test_backlog();
+    int cycles;
+    int gates;
+    bit whole;
     load_case("backlog");
     beats_held = 0;
     first_beat_gap = 1;
@@ -1367,6 +1388,41 @@ module ojai_mpt_tb;
     $display("backlog: %0d cycles with a beat held on snap_ready", beats_held);
     if (beats_held == 0)
       fail("no beat was held: the snapshot halves never backed up");
+
+    // the same case at the top of the latency range, from power-on
+    restart();
+    load_case("backlog");
+    case_latency = WORKLOAD_LATENCY;
+    $display("backlog: map latency %0d", case_latency);
+    run_whole_case();
+    whole = 1;
+    for (int r = 0; r <= BACKLOG_WINDOW_LAST; r++)
+      if (report_list[2 * r][7:0] != gate_list[r][31:24])
+        whole = 0;
+    if (!whole || pause_gate <= BACKLOG_WINDOW_LAST + 1) begin
+      fail($sformatf("backlog: gates 0 to %0d are not all whole gates before the pause", BACKLOG_WINDOW_LAST));
+    end else begin
+      cycles = gate_cycles(BACKLOG_WINDOW_FIRST, BACKLOG_WINDOW_LAST);
+      $display("FIGURE backlog_gate_cycles %0d", cycles);
+      if (cycles > GATE_CYCLES_LIMIT)
+        fail($sformatf("backlog at map latency %0d: %0d cycles a gate, over %0d", case_latency, cycles,
+                       GATE_CYCLES_LIMIT));
+    end
+
+    // every gate a calibrating reference gate, at the case's 64 cycles
+    restart();
+    load_case("reference");
+    run_whole_case();
+    gates = n_reports - 1 - 4;
+    if (gates < 40) begin
+      fail($sformatf("reference case has %0d gates in steady state, at least 40 are needed", gates));
+    end else begin
+      cycles = gate_cycles(4, n_reports - 1);
+      $display("FIGURE reference_gate_cycles %0d", cycles);
+      if (cycles > GATE_CYCLES_LIMIT)
+        fail($sformatf("reference case at map latency %0d: %0d cycles a gate, over %0d", case_latency, cycles,
+                       GATE_CYCLES_LIMIT));
+    end
   endtask
 
   task automatic check_reset_registers();

@@ -4,8 +4,8 @@ i\
   always @(posedge clk or negedge rst_n)\
     if (!rst_n)\
       request_wait <= 6'd0;\
-    else if (weight_done)\
-      request_wait <= 6'd16;\
+    else if (weight_issue)\
+      request_wait <= 6'd36;\
     else if (request_wait != 6'd0)\
       request_wait <= request_wait - 6'd1;
 s/ctrl_enable;/ctrl_enable \&\& (request_wait == 6'd0);/

@@ -91,7 +91,7 @@ module steer_read_observer (
   ojai_weight_former u_weight_former (
     .*,
     .job_ready(),
-    .weight_done(),
+    .weight_issue(),
     .weight_write(),
     .weight_addr(),
     .weight_data0(),
