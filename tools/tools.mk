@@ -83,3 +83,12 @@ VERILATE_CALIBRATOR = verilator --binary --timing -j 2 -Wno-SPECIFYIGN +define+F
 
 # the layout tool's own chatter, left out where a check prints its log
 LAYOUT_LOG_FILTER = grep -v '^\[INFO\|^read \|^generated-by: \|^\[WARNING GRT-0281'
+
+# synthesis with each unit kept as a module, for the per-unit table
+SYNTH_UNITS_SCRIPT := tools/synth_units.tcl
+RUN_SYNTHESIS_UNITS = gatesyn $(SYNTH_UNITS_SCRIPT)
+
+# unit tests: a unit's own bench, four-state in the simulator on one thread,
+# and two-state in Verilator; each is followed by the bench's top module
+RUN_UNIT_SIM = poppy sim +define+FUNCTIONAL --threads 1 --top
+VERILATE_UNIT = verilator --binary --timing -j 2 -Wno-SPECIFYIGN +define+FUNCTIONAL --top-module
