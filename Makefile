@@ -24,7 +24,7 @@ export REPORTS_DIR := $(REPORTS)
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place shift cts route final eco views views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
+.PHONY: all kit synth units floorplan pdn place shift cts route final eco views views-update signoff own-layout-checks ci-flow early check-floorplan check-floorplan-fails check-constants check-constants-fails clean FORCE
 .PHONY: gate-cycles-fails steer-turns-fails mutant-proofs mutant-proofs-fails
 all: final
 
@@ -62,6 +62,15 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.stamp
 	@grep -h "^cells\|^area\|^worst" $(REPORTS)/synth_results.txt
 
 synth: $(RESULTS)/1_synth.v
+
+# the same synthesis with each unit kept, and the table of cells, flops and
+# area by unit against the plan's estimates
+UNITS := $(RESULTS)/units
+$(UNITS)/synth_units.txt: $(RTL_FILES) $(CONSTRAINTS) $(SETUP) $(SYNTH_UNITS_SCRIPT)
+	@mkdir -p $(UNITS)
+	RESULTS_DIR=$(UNITS) REPORTS_DIR=$(UNITS) $(RUN_SYNTHESIS_UNITS) > $(UNITS)/synth.log 2>&1 || { tail -20 $(UNITS)/synth.log; exit 1; }
+units: $(UNITS)/synth_units.txt
+	@python3 scripts/unit_table.py $< | tee $(UNITS)/unit_table.txt
 
 # layout stages
 LAYOUT_COMMON := $(FLOW)/common.tcl $(SETUP) $(CONSTRAINTS)
@@ -527,6 +536,9 @@ release-def:
 	    echo "$(RELEASE): $(word 3,$(RELEASE_ROW)) md5 $$sum, release run $(word 4,$(RELEASE_ROW))"; \
 	    [ "$$sum" = "$(word 4,$(RELEASE_ROW))" ] || { echo "release-def $(RELEASE): FAIL"; exit 1; }; \
 	    echo "release-def $(RELEASE): PASS"
+
+# unit tests of single units, each beside its failing run
+include $(sort $(wildcard tests/*/unit.mk))
 
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
