@@ -532,9 +532,9 @@ release-def:
 	mkdir -p $(RELEASE_DIR)/src
 	git archive --format=tar $(RELEASE) | tar -x -C $(RELEASE_DIR)/src
 	$(MAKE) -C $(RELEASE_DIR)/src $(word 3,$(RELEASE_ROW)) > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
-	@sum=$$(md5sum < $(RELEASE_DIR)/src/$(word 3,$(RELEASE_ROW)) | cut -d' ' -f1); \
-	    echo "$(RELEASE): $(word 3,$(RELEASE_ROW)) md5 $$sum, release run $(word 4,$(RELEASE_ROW))"; \
-	    [ "$$sum" = "$(word 4,$(RELEASE_ROW))" ] || { echo "release-def $(RELEASE): FAIL"; exit 1; }; \
+	@sum=$$(md5sum < $(RELEASE_DIR)/src/$(word 4,$(RELEASE_ROW)) | cut -d' ' -f1); \
+	    echo "$(RELEASE): $(word 4,$(RELEASE_ROW)) md5 $$sum, release run $(word 5,$(RELEASE_ROW))"; \
+	    [ "$$sum" = "$(word 5,$(RELEASE_ROW))" ] || { echo "release-def $(RELEASE): FAIL"; exit 1; }; \
 	    echo "release-def $(RELEASE): PASS"
 
 # unit tests of single units, each beside its failing run
