@@ -21,3 +21,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 15_eco_gate_schedule,ecee4bf,sign-off of functional ECO 1 (whole; --record; SIGNOFF PASS; rc_correlation pending),0.876,0.000,0.062,0,0,1006698,67819,runs/15_eco_gate_schedule.rst
 16_release_1_1,6a50d0a,sign-off of releases 1.0 and 1.1 (whole; --release; SIGNOFF PASS twice; rc_correlation pending),0.876,0.000,0.062,0,0,1006698,67819,runs/16_release_1_1.rst
 16_release_1_1_extra_drc,065e505,drc (kit's extra rules on the release 1.1 layout; --only drc; PASS),,,,,0,,,runs/16_release_1_1.rst
+17_release_rebuild,681d002,final DEF of releases 1.0 and 1.1 from their tags (md5 equal to runs 14 and 16),,,,,,,,runs/17_release_rebuild.rst
