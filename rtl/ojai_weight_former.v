@@ -118,7 +118,9 @@ module ojai_weight_former (
   wire pass_allowed = (jobs_ahead != 3'd0) && ((jobs_ahead == 3'd2) || !ctrl_enable);
   wire engine_idle = (engine_state == ENGINE_IDLE);
   wire start_weight = engine_idle && job_valid && weight_allowed && ctrl_enable;
-  wire pass_front = engine_idle && !start_weight && pass_allowed;
+  // the calibrator drops pass_ready on the cycle after a skip, so no pass is
+  // resolved on that cycle, or the next one would start on the skipped gate's products
+  wire pass_front = engine_idle && !start_weight && pass_allowed && !pass_skip;
 
   // a pass is resolved once its gate is known to be plain, discarded or measured
   wire pass_plain = !gate_reference[pass_slot];
