@@ -48,3 +48,19 @@ host-cal-sim-fails: $(HOST_CAL_VECTORS)/contended.hex
 	        || { tail -5 $$log; echo "$$run found no overwritten word in case 1"; exit 1; }; \
 	    grep "^host_cal_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
 	@echo "the host calibration test fails when STATUS bit 2 hides the pending pass, as it must"
+
+# a pass resolved on the cycle of a skip's pulse, as in release 1.1, must run
+# the gate of case 2b on the skipped gate's products and fail there
+HOST_CAL_SKIP := $(HOST_CAL)/skip_resolve
+.PHONY: host-cal-skip-fails
+host-cal-skip-fails: $(HOST_CAL_VECTORS)/contended.hex
+	@mkdir -p $(HOST_CAL_SKIP)
+	@sed -f tests/host_cal/skip_resolve.sed rtl/ojai_weight_former.v > $(HOST_CAL_SKIP)/ojai_weight_former.v
+	@! cmp -s rtl/ojai_weight_former.v $(HOST_CAL_SKIP)/ojai_weight_former.v || { echo "skip fault not planted"; exit 1; }
+	$(call host_cal_runs,$(filter-out rtl/ojai_weight_former.v,$(RTL_FILES)) $(HOST_CAL_SKIP)/ojai_weight_former.v,$(HOST_CAL_SKIP)/runs)
+	@for run in simulator verilator; do \
+	    log=$(HOST_CAL_SKIP)/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(HOST_CAL_SKIP)/runs/$$run.exit)" != 0 ] || { echo "$$run passed the skip fault"; exit 1; }; \
+	    grep -m 2 "^ERROR .* case 2b" $$log || { tail -5 $$log; echo "$$run did not fail in case 2b"; exit 1; }; \
+	    grep "^host_cal_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+	@echo "the host calibration test fails when a pass is resolved on a skip's pulse, as it must"
