@@ -38,32 +38,15 @@ module ojai_filter (
   output reg          completion_discard
 );
 
-  localparam STATE_IDLE     = 3'd0;
-  localparam STATE_CAPTURE  = 3'd1;
-  localparam STATE_RESIDUAL = 3'd2;
-  localparam STATE_PRODUCT  = 3'd3;
-  localparam STATE_UPDATE   = 3'd4;
-  localparam STATE_WRITE    = 3'd5;
-
-  reg  [2:0]  state;
+  reg  [6:0]  step;
   reg  [2:0]  fifo_count;
   reg  [1:0]  fifo_read;
   reg  [1:0]  fifo_write;
   reg  [50:0] fifo_entry [0:3];
 
   reg  [127:0] track_state;
-  reg  signed [15:0] residual_range;
-  reg  signed [15:0] residual_doppler;
-  reg  signed [15:0] residual_az;
-  reg  signed [15:0] residual_el;
-  reg  [15:0] gain_range_alpha;
-  reg  [15:0] gain_range_beta;
-  reg  [15:0] gain_doppler;
-  reg  [15:0] gain_az_alpha;
-  reg  [15:0] gain_az_beta;
-  reg  [15:0] gain_el_alpha;
-  reg  [15:0] gain_el_beta;
-  reg  [127:0] next_state;
+  reg  signed [15:0] residual;
+  reg  [23:0] held_gains;
   reg  [55:0] report_header;
   reg         report_dropped;
 
@@ -79,22 +62,28 @@ module ojai_filter (
   wire [15:0] entry_offset_az = head_entry[31:16];
   wire [15:0] entry_offset_el = head_entry[15:0];
 
-  wire entry_ready = (fifo_count != 3'd0) && !completion_valid;
-  wire read_start = (state == STATE_IDLE) && entry_ready && !entry_discard;
-  wire discard_now = (state == STATE_IDLE) && entry_ready && entry_discard;
-  wire write_state = (state == STATE_WRITE);
-  // the track table grants the filter's write at once, so a write state always finishes
-  wire finish_now = write_state;
-  wire pop = discard_now || finish_now;
+  // update steps, one bit each: capture, four residuals, four field updates
+  // overlapping them by one cycle, write
+  wire busy = |step;
+  wire capture_step = step[0];
+  wire [3:0] residual_field = step[4:1];
+  wire [3:0] update_field = step[5:2];
+  wire write_step = step[6];
 
-  assign track_filter_req = read_start || (write_state && !head_dirty);
-  assign track_filter_write = write_state;
+  wire entry_ready = (fifo_count != 3'd0) && !completion_valid;
+  wire read_start = !busy && entry_ready && !entry_discard;
+  wire discard_now = !busy && entry_ready && entry_discard;
+  // the track table grants the filter's write at once, so a write step always finishes
+  wire pop = discard_now || write_step;
+
+  assign track_filter_req = read_start || (write_step && !head_dirty);
+  assign track_filter_write = write_step;
   assign track_filter_addr = entry_track;
-  assign track_filter_wdata = next_state;
+  assign track_filter_wdata = track_state;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
+      step <= 7'd0;
       fifo_count <= 3'd0;
       fifo_read <= 2'd0;
       fifo_write <= 2'd0;
@@ -113,19 +102,9 @@ module ojai_filter (
 
       completion_valid <= pop;
       completion_discard <= discard_now;
-      report_push <= finish_now;
+      report_push <= write_step;
 
-      case (state)
-        STATE_IDLE: begin
-          if (read_start && track_filter_gnt)
-            state <= STATE_CAPTURE;
-        end
-        STATE_CAPTURE: state <= STATE_RESIDUAL;
-        STATE_RESIDUAL: state <= STATE_PRODUCT;
-        STATE_PRODUCT: state <= STATE_UPDATE;
-        STATE_UPDATE: state <= STATE_WRITE;
-        default: state <= STATE_IDLE;
-      endcase
+      step <= {step[5:0], read_start && track_filter_gnt};
     end
   end
 
@@ -137,7 +116,6 @@ module ojai_filter (
   wire [15:0] doppler = track_state[79:64];
   wire [15:0] elevation = track_state[95:80];
   wire [15:0] elevation_rate = track_state[111:96];
-  wire [7:0]  flags = track_state[119:112];
   wire [7:0]  update_count = track_state[127:120];
 
   // cell offsets of the peak
@@ -157,41 +135,56 @@ module ojai_filter (
     endcase
   end
 
-  // measurements and residuals
-  wire [11:0] measured_range_bin = head_range_bin + range_offset;
-  wire [11:0] measured_doppler_bin = head_doppler_bin + doppler_offset;
+  // residual of one field per step, from its captured value
   wire [15:0] azimuth_centre = {head_bin[2:0], 13'd0} + 16'h9000;
   wire [15:0] elevation_centre = {head_bin[4:3], 14'd0} + 16'ha000;
-  wire [15:0] range_error = {measured_range_bin, 4'd0} - range;
-  wire [15:0] doppler_error = {measured_doppler_bin, 4'd0} - doppler;
-  wire [15:0] azimuth_error = azimuth_centre + entry_offset_az - azimuth;
-  wire [15:0] elevation_error = elevation_centre + entry_offset_el - elevation;
-  wire hold_angles = entry_zero || head_reference;
+  wire [15:0] residual_base = residual_field[0] ? {head_range_bin, 4'd0} :
+                              residual_field[1] ? azimuth_centre :
+                              residual_field[2] ? elevation_centre :
+                              {head_doppler_bin, 4'd0};
+  wire [15:0] residual_offset = residual_field[0] ? {range_offset, 4'd0} :
+                                residual_field[1] ? entry_offset_az :
+                                residual_field[2] ? entry_offset_el :
+                                {doppler_offset, 4'd0};
+  wire [15:0] residual_position = residual_field[0] ? range :
+                                  residual_field[1] ? azimuth :
+                                  residual_field[2] ? elevation :
+                                  doppler;
+  wire residual_held = entry_zero || (head_reference && (residual_field[1] || residual_field[2]));
+  wire [15:0] residual_next = residual_held ? 16'd0 : residual_base + residual_offset - residual_position;
 
-  // gain products, (e g) >>> 8
-  wire signed [23:0] product_range_alpha = residual_range * $signed({1'b0, alpha_r});
-  wire signed [23:0] product_range_beta = residual_range * $signed({1'b0, beta_r});
-  wire signed [23:0] product_doppler = residual_doppler * $signed({1'b0, alpha_r});
-  wire signed [23:0] product_az_alpha = residual_az * $signed({1'b0, alpha_a});
-  wire signed [23:0] product_az_beta = residual_az * $signed({1'b0, beta_a});
-  wire signed [23:0] product_el_alpha = residual_el * $signed({1'b0, alpha_a});
-  wire signed [23:0] product_el_beta = residual_el * $signed({1'b0, beta_a});
+  // gains as the range step sees them, held for the later steps
+  wire [7:0] held_alpha_r = held_gains[7:0];
+  wire [7:0] held_alpha_a = held_gains[15:8];
+  wire [7:0] held_beta_a = held_gains[23:16];
+  wire [7:0] alpha_gain = update_field[0] ? alpha_r : (update_field[3] ? held_alpha_r : held_alpha_a);
+  wire [7:0] beta_gain = update_field[0] ? beta_r : (update_field[3] ? 8'd0 : held_beta_a);
 
-  // updates and prediction
-  wire [15:0] range_rate_next = range_rate + gain_range_beta;
-  wire [15:0] range_next = range + gain_range_alpha + range_rate_next;
-  wire [15:0] doppler_next = doppler + gain_doppler;
-  wire [15:0] azimuth_rate_next = azimuth_rate + gain_az_beta;
-  wire [15:0] azimuth_next = head_reference ? azimuth : azimuth + gain_az_alpha + azimuth_rate_next;
-  wire [15:0] elevation_rate_next = elevation_rate + gain_el_beta;
-  wire [15:0] elevation_next = head_reference ? elevation : elevation + gain_el_alpha + elevation_rate_next;
+  // the two shared multipliers, (e g) >>> 8
+  wire signed [8:0]  alpha_operand = {1'b0, alpha_gain};
+  wire signed [8:0]  beta_operand = {1'b0, beta_gain};
+  wire signed [24:0] alpha_product = residual * alpha_operand;
+  wire signed [24:0] beta_product = residual * beta_operand;
+
+  // field update and prediction; Doppler has no rate and a zero beta
+  wire [15:0] position = update_field[0] ? range :
+                         update_field[1] ? azimuth :
+                         update_field[2] ? elevation :
+                         doppler;
+  wire [15:0] rate = update_field[0] ? range_rate :
+                     update_field[1] ? azimuth_rate :
+                     update_field[2] ? elevation_rate :
+                     16'd0;
+  wire angle_held = head_reference && (update_field[1] || update_field[2]);
+  wire [15:0] rate_next = rate + beta_product[23:8];
+  wire [15:0] position_next = angle_held ? position : position + alpha_product[23:8] + rate_next;
 
   assign report_beat0 = {report_header[55:24], 6'd0, report_header[23:14], 1'b0, report_dropped, report_header[13:0]};
-  assign report_beat1 = {next_state[95:80], next_state[47:32], next_state[79:64], next_state[15:0]};
+  assign report_beat1 = {elevation, azimuth, doppler, range};
 
   ojai_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(result_valid || (state != STATE_IDLE)),
+    .enable(result_valid || busy),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -201,35 +194,94 @@ module ojai_filter (
       fifo_entry[fifo_write] <= {result_discard, result_track, result_peak, result_shift, result_zero,
                                  result_offset_az, result_offset_el};
 
-    if (state == STATE_CAPTURE)
+    if (capture_step)
       track_state <= track_rdata;
 
-    if (state == STATE_RESIDUAL) begin
-      residual_range <= entry_zero ? 16'd0 : range_error;
-      residual_doppler <= entry_zero ? 16'd0 : doppler_error;
-      residual_az <= hold_angles ? 16'd0 : azimuth_error;
-      residual_el <= hold_angles ? 16'd0 : elevation_error;
+    if (|residual_field)
+      residual <= residual_next;
+
+    if (update_field[0]) begin
+      held_gains <= {beta_a, alpha_a, alpha_r};
+      track_state[15:0] <= position_next;
+      track_state[31:16] <= rate_next;
+    end
+    if (update_field[1]) begin
+      track_state[47:32] <= position_next;
+      track_state[63:48] <= rate_next;
+    end
+    if (update_field[2]) begin
+      track_state[95:80] <= position_next;
+      track_state[111:96] <= rate_next;
+    end
+    if (update_field[3]) begin
+      track_state[79:64] <= position_next;
+      track_state[127:120] <= update_count + 8'd1;
     end
 
-    if (state == STATE_PRODUCT) begin
-      gain_range_alpha <= product_range_alpha[23:8];
-      gain_range_beta <= product_range_beta[23:8];
-      gain_doppler <= product_doppler[23:8];
-      gain_az_alpha <= product_az_alpha[23:8];
-      gain_az_beta <= product_az_beta[23:8];
-      gain_el_alpha <= product_el_alpha[23:8];
-      gain_el_beta <= product_el_beta[23:8];
-    end
-
-    if (state == STATE_UPDATE) begin
-      next_state <= {update_count + 8'd1, flags, elevation_rate_next, elevation_next, doppler_next,
-                     azimuth_rate_next, azimuth_next, range_rate_next, range_next};
+    if (write_step) begin
       report_header <= {entry_offset_el, entry_offset_az, entry_shift, head_bin, head_reference, entry_zero,
                         entry_peak, entry_track};
-    end
-
-    if (finish_now)
       report_dropped <= head_dirty;
+    end
   end
+
+  // one step at a time, so the residual adder, both multipliers and the update
+  // adders each serve one field per cycle
+  always @(posedge clk)
+    if (rst_n)
+      assert ((step & (step - 7'd1)) == 7'd0);
+
+  // each update takes the residual formed for its field in the cycle before
+  always @(posedge clk)
+    if (rst_n && (|update_field))
+      assert (residual == $past(residual_next) && update_field == $past(residual_field));
+
+  // every product takes the gains of the range step
+  always @(posedge clk)
+    if (rst_n && update_field[1])
+      assert (alpha_gain == $past(alpha_a) && beta_gain == $past(beta_a));
+  always @(posedge clk)
+    if (rst_n && update_field[2])
+      assert (alpha_gain == $past(alpha_a, 2) && beta_gain == $past(beta_a, 2));
+  always @(posedge clk)
+    if (rst_n && update_field[3])
+      assert (alpha_gain == $past(alpha_r, 3) && beta_gain == 8'd0);
+
+  // residuals and updates read the captured word, not an updated field
+  always @(posedge clk)
+    if (rst_n && residual_field[0])
+      assert (residual_position == $past(track_rdata[15:0], 1));
+  always @(posedge clk)
+    if (rst_n && residual_field[1])
+      assert (residual_position == $past(track_rdata[47:32], 2));
+  always @(posedge clk)
+    if (rst_n && residual_field[2])
+      assert (residual_position == $past(track_rdata[95:80], 3));
+  always @(posedge clk)
+    if (rst_n && residual_field[3])
+      assert (residual_position == $past(track_rdata[79:64], 4));
+  always @(posedge clk)
+    if (rst_n && update_field[0])
+      assert ({rate, position} == $past(track_rdata[31:0], 2));
+  always @(posedge clk)
+    if (rst_n && update_field[1])
+      assert ({rate, position} == $past(track_rdata[63:32], 3));
+  always @(posedge clk)
+    if (rst_n && update_field[2])
+      assert ({rate, position} == $past(track_rdata[111:80], 4));
+  always @(posedge clk)
+    if (rst_n && update_field[3])
+      assert ({track_state[127:112], position} == $past({track_rdata[127:112], track_rdata[79:64]}, 5));
+
+  // head fields and the queue entry hold while the update is in flight
+  always @(posedge clk)
+    if (rst_n && busy)
+      assert ({head_range_bin, head_doppler_bin, head_bin, head_reference, head_entry}
+              == $past({head_range_bin, head_doppler_bin, head_bin, head_reference, head_entry}));
+
+  // a full queue takes a new result only in the cycle that pops one
+  always @(posedge clk)
+    if (rst_n && result_valid && (fifo_count == 3'd4))
+      assert (pop);
 
 endmodule
