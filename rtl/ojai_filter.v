@@ -42,15 +42,15 @@ module ojai_filter (
   reg  [2:0]  fifo_count;
   reg  [1:0]  fifo_read;
   reg  [1:0]  fifo_write;
-  reg  [50:0] fifo_entry [0:3];
+  wire [50:0] fifo_entry [0:3];
 
-  reg  [127:0] track_state;
+  reg  [31:0] range_pair;
+  reg  [31:0] azimuth_pair;
+  reg  [31:0] elevation_pair;
+  reg  [31:0] doppler_word;
   reg  signed [15:0] residual;
   reg  [23:0] held_gains;
-  reg  [55:0] report_header;
   reg         report_dropped;
-
-  wire gated_clk;
 
   // result queue
   wire [50:0] head_entry = fifo_entry[fifo_read];
@@ -74,12 +74,16 @@ module ojai_filter (
   wire read_start = !busy && entry_ready && !entry_discard;
   wire discard_now = !busy && entry_ready && entry_discard;
   // the track table grants the filter's write at once, so a write step always finishes
-  wire pop = discard_now || write_step;
+  wire finish_now = discard_now || write_step;
+  // an entry leaves the queue in its completion cycle, where the report beats
+  // still read it. Its context is freed on the same edge, so the queue never
+  // holds more results than there are contexts
+  wire pop = completion_valid;
 
   assign track_filter_req = read_start || (write_step && !head_dirty);
   assign track_filter_write = write_step;
   assign track_filter_addr = entry_track;
-  assign track_filter_wdata = track_state;
+  assign track_filter_wdata = {doppler_word[31:16], elevation_pair, doppler_word[15:0], azimuth_pair, range_pair};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +104,7 @@ module ojai_filter (
       else if (pop && !result_valid)
         fifo_count <= fifo_count - 3'd1;
 
-      completion_valid <= pop;
+      completion_valid <= finish_now;
       completion_discard <= discard_now;
       report_push <= write_step;
 
@@ -109,14 +113,15 @@ module ojai_filter (
   end
 
   // track fields
-  wire [15:0] range = track_state[15:0];
-  wire [15:0] range_rate = track_state[31:16];
-  wire [15:0] azimuth = track_state[47:32];
-  wire [15:0] azimuth_rate = track_state[63:48];
-  wire [15:0] doppler = track_state[79:64];
-  wire [15:0] elevation = track_state[95:80];
-  wire [15:0] elevation_rate = track_state[111:96];
-  wire [7:0]  update_count = track_state[127:120];
+  wire [15:0] range = range_pair[15:0];
+  wire [15:0] range_rate = range_pair[31:16];
+  wire [15:0] azimuth = azimuth_pair[15:0];
+  wire [15:0] azimuth_rate = azimuth_pair[31:16];
+  wire [15:0] doppler = doppler_word[15:0];
+  wire [7:0]  flags = doppler_word[23:16];
+  wire [7:0]  update_count = doppler_word[31:24];
+  wire [15:0] elevation = elevation_pair[15:0];
+  wire [15:0] elevation_rate = elevation_pair[31:16];
 
   // cell offsets of the peak
   reg  [11:0] range_offset;
@@ -179,51 +184,93 @@ module ojai_filter (
   wire [15:0] rate_next = rate + beta_product[23:8];
   wire [15:0] position_next = angle_held ? position : position + alpha_product[23:8] + rate_next;
 
-  assign report_beat0 = {report_header[55:24], 6'd0, report_header[23:14], 1'b0, report_dropped, report_header[13:0]};
+  assign report_beat0 = {entry_offset_el, entry_offset_az, 6'd0, entry_shift, head_bin, 1'b0, report_dropped,
+                        head_reference, entry_zero, entry_peak, entry_track};
   assign report_beat1 = {elevation, azimuth, doppler, range};
 
-  ojai_clock_gate u_clock_gate (
+  // registers, each group on its own clock gate
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : queue_slot
+      wire slot_clk;
+      reg  [50:0] entry;
+      ojai_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(result_valid && (fifo_write == slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+      always @(posedge slot_clk)
+        entry <= {result_discard, result_track, result_peak, result_shift, result_zero,
+                  result_offset_az, result_offset_el};
+      assign fifo_entry[slot] = entry;
+    end
+  endgenerate
+
+  wire range_clk;
+  ojai_clock_gate u_range_gate (
     .clk(clk),
-    .enable(result_valid || busy),
+    .enable(capture_step || update_field[0]),
     .test_enable(scan_en),
-    .gated_clk(gated_clk)
+    .gated_clk(range_clk)
   );
+  always @(posedge range_clk)
+    range_pair <= capture_step ? track_rdata[31:0] : {rate_next, position_next};
 
-  always @(posedge gated_clk) begin
-    if (result_valid)
-      fifo_entry[fifo_write] <= {result_discard, result_track, result_peak, result_shift, result_zero,
-                                 result_offset_az, result_offset_el};
+  wire azimuth_clk;
+  ojai_clock_gate u_azimuth_gate (
+    .clk(clk),
+    .enable(capture_step || update_field[1]),
+    .test_enable(scan_en),
+    .gated_clk(azimuth_clk)
+  );
+  always @(posedge azimuth_clk)
+    azimuth_pair <= capture_step ? track_rdata[63:32] : {rate_next, position_next};
 
-    if (capture_step)
-      track_state <= track_rdata;
+  wire elevation_clk;
+  ojai_clock_gate u_elevation_gate (
+    .clk(clk),
+    .enable(capture_step || update_field[2]),
+    .test_enable(scan_en),
+    .gated_clk(elevation_clk)
+  );
+  always @(posedge elevation_clk)
+    elevation_pair <= capture_step ? track_rdata[111:80] : {rate_next, position_next};
 
-    if (|residual_field)
-      residual <= residual_next;
+  wire doppler_clk;
+  ojai_clock_gate u_doppler_gate (
+    .clk(clk),
+    .enable(capture_step || update_field[3]),
+    .test_enable(scan_en),
+    .gated_clk(doppler_clk)
+  );
+  always @(posedge doppler_clk)
+    doppler_word <= capture_step ? {track_rdata[127:112], track_rdata[79:64]} :
+                                   {update_count + 8'd1, flags, position_next};
 
-    if (update_field[0]) begin
-      held_gains <= {beta_a, alpha_a, alpha_r};
-      track_state[15:0] <= position_next;
-      track_state[31:16] <= rate_next;
-    end
-    if (update_field[1]) begin
-      track_state[47:32] <= position_next;
-      track_state[63:48] <= rate_next;
-    end
-    if (update_field[2]) begin
-      track_state[95:80] <= position_next;
-      track_state[111:96] <= rate_next;
-    end
-    if (update_field[3]) begin
-      track_state[79:64] <= position_next;
-      track_state[127:120] <= update_count + 8'd1;
-    end
+  wire residual_clk;
+  ojai_clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(|residual_field),
+    .test_enable(scan_en),
+    .gated_clk(residual_clk)
+  );
+  always @(posedge residual_clk)
+    residual <= residual_next;
 
-    if (write_step) begin
-      report_header <= {entry_offset_el, entry_offset_az, entry_shift, head_bin, head_reference, entry_zero,
-                        entry_peak, entry_track};
+  wire gain_clk;
+  ojai_clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(update_field[0]),
+    .test_enable(scan_en),
+    .gated_clk(gain_clk)
+  );
+  always @(posedge gain_clk)
+    held_gains <= {beta_a, alpha_a, alpha_r};
+
+  always @(posedge clk)
+    if (write_step)
       report_dropped <= head_dirty;
-    end
-  end
 
   // one step at a time, so the residual adder, both multipliers and the update
   // adders each serve one field per cycle
@@ -271,15 +318,15 @@ module ojai_filter (
       assert ({rate, position} == $past(track_rdata[111:80], 4));
   always @(posedge clk)
     if (rst_n && update_field[3])
-      assert ({track_state[127:112], position} == $past({track_rdata[127:112], track_rdata[79:64]}, 5));
+      assert ({update_count, flags, position} == $past({track_rdata[127:112], track_rdata[79:64]}, 5));
 
-  // head fields and the queue entry hold while the update is in flight
+  // head fields and the queue entry hold from the request to the report
   always @(posedge clk)
-    if (rst_n && busy)
+    if (rst_n && (busy || report_push))
       assert ({head_range_bin, head_doppler_bin, head_bin, head_reference, head_entry}
               == $past({head_range_bin, head_doppler_bin, head_bin, head_reference, head_entry}));
 
-  // a full queue takes a new result only in the cycle that pops one
+  // a full queue takes a new result only in the cycle that frees an entry
   always @(posedge clk)
     if (rst_n && result_valid && (fifo_count == 3'd4))
       assert (pop);
