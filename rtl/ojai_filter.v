@@ -62,8 +62,8 @@ module ojai_filter (
   wire [15:0] entry_offset_az = head_entry[31:16];
   wire [15:0] entry_offset_el = head_entry[15:0];
 
-  // update steps, one bit each: capture, four residuals, four field updates
-  // overlapping them by one cycle, write
+  // update steps: capture, residuals of range, azimuth, elevation and doppler,
+  // each field updated one step after its residual, write
   wire busy = |step;
   wire capture_step = step[0];
   wire [3:0] residual_field = step[4:1];
@@ -158,7 +158,8 @@ module ojai_filter (
   wire residual_held = entry_zero || (head_reference && (residual_field[1] || residual_field[2]));
   wire [15:0] residual_next = residual_held ? 16'd0 : residual_base + residual_offset - residual_position;
 
-  // gains as the range step sees them, held for the later steps
+  // the gains are taken once, in the range step, and held for the later steps
+  // so that a host write during an update reaches none of its products
   wire [7:0] held_alpha_r = held_gains[7:0];
   wire [7:0] held_alpha_a = held_gains[15:8];
   wire [7:0] held_beta_a = held_gains[23:16];
@@ -171,7 +172,7 @@ module ojai_filter (
   wire signed [24:0] alpha_product = residual * alpha_operand;
   wire signed [24:0] beta_product = residual * beta_operand;
 
-  // field update and prediction; Doppler has no rate and a zero beta
+  // field update and prediction, doppler with no rate and a zero beta
   wire [15:0] position = update_field[0] ? range :
                          update_field[1] ? azimuth :
                          update_field[2] ? elevation :
@@ -184,11 +185,12 @@ module ojai_filter (
   wire [15:0] rate_next = rate + beta_product[23:8];
   wire [15:0] position_next = angle_held ? position : position + alpha_product[23:8] + rate_next;
 
+  // the head fields still name this context in its completion cycle
   assign report_beat0 = {entry_offset_el, entry_offset_az, 6'd0, entry_shift, head_bin, 1'b0, report_dropped,
                         head_reference, entry_zero, entry_peak, entry_track};
   assign report_beat1 = {elevation, azimuth, doppler, range};
 
-  // registers, each group on its own clock gate
+  // register groups, each on its own clock gate
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : queue_slot
