@@ -1,0 +1,1 @@
+s/wire chain_load = beam_valid;/wire chain_load = beam_valid | power_valid;/
