@@ -165,7 +165,7 @@ module ojai_merge (
   // input from then on holds the power to the load stage
   reg [35:0] power;
 
-  wire signed [17:0] square_in = norm_valid ? norm_sum_re : (square_valid ? norm_sum_im : 18'd0);
+  wire signed [17:0] square_in = ({18{norm_valid}} & norm_sum_re) | ({18{square_valid}} & norm_sum_im);
   wire signed [35:0] square = square_in * square_in;
   wire        [35:0] square_base = norm_valid ? 36'd0 : power;
 
@@ -174,7 +174,7 @@ module ojai_merge (
   end
 
   assign centre_valid = power_valid & (current_cell == 4'd0);
-  assign centre_shift = shift;
+  assign centre_shift = held_shift;
   assign centre_sum_re = norm_sum_re;
   assign centre_sum_im = norm_sum_im;
   assign centre_power = power;
@@ -192,13 +192,13 @@ module ojai_merge (
   reg [17:0] peak_el_re_q;
   reg [17:0] peak_el_im_q;
 
-  wire larger = {shift, power} > {peak_shift_q, peak_power_q};
+  wire larger = {held_shift, power} > {peak_shift_q, peak_power_q};
   wire replace = load_valid & ((current_cell == 4'd0) | larger);
 
   always @(posedge clk) begin
     if (replace) begin
       peak_cell_q <= current_cell;
-      peak_shift_q <= shift;
+      peak_shift_q <= held_shift;
       peak_power_q <= power;
       peak_sum_re_q <= norm_sum_re;
       peak_sum_im_q <= norm_sum_im;
