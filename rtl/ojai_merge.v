@@ -72,7 +72,7 @@ module ojai_merge (
     end
   end
 
-  // current_cell beams
+  // cell beams
   wire [37:0] cell_sum_re = {lane0_sum_re[36], lane0_sum_re} + {lane1_sum_re[36], lane1_sum_re};
   wire [37:0] cell_sum_im = {lane0_sum_im[36], lane0_sum_im} + {lane1_sum_im[36], lane1_sum_im};
   wire [37:0] cell_az_re = {lane0_az_re[36], lane0_az_re} + {lane1_az_re[36], lane1_az_re};
@@ -80,10 +80,10 @@ module ojai_merge (
   wire [37:0] cell_el_re = {lane0_el_re[36], lane0_el_re} + {lane1_el_re[36], lane1_el_re};
   wire [37:0] cell_el_im = {lane0_el_im[36], lane0_el_im} + {lane1_el_im[36], lane1_el_im};
 
-  // the sum beam is shifted in the add stage, then the difference beams swap
-  // places behind it every cycle, which costs no more than a hold: the
-  // azimuth beam is in front in the power stage, the elevation beam in the
-  // load stage
+  // the sum beam is shifted in the add stage; after that the difference beams
+  // swap places every cycle, which costs no more than a hold, and bring the
+  // azimuth beam to the front in the power stage and the elevation beam in
+  // the load stage
   wire chain_load = beam_valid;
 
   reg [37:0] front_re;
@@ -179,9 +179,10 @@ module ojai_merge (
   assign centre_sum_im = norm_sum_im;
   assign centre_power = power;
 
-  // peak current_cell by (shift, power); only a strictly larger key replaces it. Every
-  // field loads at the one edge so that the next gate's current_cell 0 can't change
-  // any of them within 16 cycles of peak_valid
+  // peak cell by (shift, power); only a strictly larger key replaces it.
+  // every field loads on the same edge, a cycle after the power stage, so
+  // cell 0 of the next gate changes none of them within 16 cycles of
+  // peak_valid
   reg [3:0]  peak_cell_q;
   reg [4:0]  peak_shift_q;
   reg [35:0] peak_power_q;
