@@ -225,18 +225,24 @@ module merge_tb;
     end
   end
 
-  // lockstep with the release 1.1 unit: the same centre outputs in the
-  // centre_valid cycle, the same peak outputs a cycle later
+  // lockstep with the release 1.1 unit: the same centre outputs in every
+  // cycle, and the same peak outputs a cycle later. The power is left out
+  // in the release unit's square stage, where it adds a new square to an old
+  // one, and from a reset to the next cell's power stage, where its squares
+  // can be of two cells
+  reg power_unsettled = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      if (centre_valid !== release_centre_valid) begin
-        report_error("centre_valid differs from release 1.1");
+      if (centre_valid !== release_centre_valid || centre_shift !== release_centre_shift
+          || centre_sum_re !== release_centre_sum_re || centre_sum_im !== release_centre_sum_im) begin
+        report_error("centre outputs differ from release 1.1");
       end
-      if (release_centre_valid === 1'b1) begin
-        if (centre_shift !== release_centre_shift || centre_sum_re !== release_centre_sum_re
-            || centre_sum_im !== release_centre_sum_im || centre_power !== release_centre_power) begin
-          report_error("centre outputs differ from release 1.1");
-        end
+      if (release_unit.power_valid) begin
+        power_unsettled <= 1'b0;
+      end
+      if (centre_power !== release_centre_power && release_unit.square_valid !== 1'b1 && !power_unsettled) begin
+        report_error("centre_power differs from release 1.1");
       end
       release_peak_seen <= release_peak_valid;
       if (peak_valid !== release_peak_seen) begin
@@ -261,6 +267,7 @@ module merge_tb;
       end
     end else begin
       release_peak_seen <= 1'b0;
+      power_unsettled <= 1'b1;
     end
   end
 
