@@ -274,11 +274,17 @@ bench-cases: $(BENCH_CASES)/.copied
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := tb/ojai_mpt_tb.sv $(RTL_FILES)
 
+# a run fails on a non-zero exit, a failed assertion or an error line, as
+# well as without its BENCH PASS
 bench: bench-cases
 	@mkdir -p $(BUILD)/bench
-	@for run in $(BENCH_RUNS); do \
-	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=8.51 > $(BUILD)/bench/$$run.log 2>&1; \
-	    printf '%-14s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(BUILD)/bench/$$run.log | tr '\n' ' ')"; done
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(BUILD)/bench/$$run.log; \
+	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=8.51 > $$log 2>&1; status=$$?; \
+	    printf '%-14s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $$log | tr '\n' ' ')"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|AssertFail\|Assertion failed\|^ERROR\|%Error" $$log; then \
+	        echo "$$run: FAIL"; grep -m 3 "AssertFail\|Assertion failed\|^ERROR\|%Error" $$log; failed=$$((failed + 1)); fi; done; \
+	[ $$failed -eq 0 ] || { echo "bench: FAIL ($$failed runs)"; exit 1; }
 
 # a request held back 36 cycles after its weights keeps every result but must
 # take the workload run's gate cycles, and both of the backlog run's, over the
