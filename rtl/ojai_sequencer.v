@@ -52,7 +52,6 @@ module ojai_sequencer (
   reg  [2:0]   credits;
 
   reg  [2:0]   allocate_count;
-  reg  [2:0]   form_count;
   reg  [2:0]   job_count;
   reg  [2:0]   weight_count;
   reg  [2:0]   request_count;
@@ -68,8 +67,6 @@ module ojai_sequencer (
 
   reg  [11:0]  read_range;
   reg  [11:0]  read_doppler;
-  reg  [2:0]   read_azimuth;
-  reg  [1:0]   read_elevation;
   reg          read_reference;
   reg  [4:0]   read_bin;
 
@@ -107,6 +104,10 @@ module ojai_sequencer (
   wire issue_ready = ctrl_enable && !candidate_busy && (credits != 3'd0) && !context_valid[allocate_slot];
   wire allocate = (scan_state == SCAN_READ) && track_seq_gnt;
   wire request_taken = request_valid && request_ready;
+
+  // a gate is formed two cycles after its allocation
+  wire forming = (scan_state == SCAN_CAPTURE) || (scan_state == SCAN_FORM);
+  wire [2:0] form_count = allocate_count - {2'd0, forming};
 
   assign track_seq_req = (scan_state == SCAN_READ);
   assign track_seq_addr = candidate;
@@ -151,23 +152,33 @@ module ojai_sequencer (
     end
   end
 
+  // the state word loads in every cycle, so the form state must directly
+  // follow the capture
+  wire [2:0] read_azimuth = track_rdata[47:45];
+  wire [1:0] read_elevation = track_rdata[95:94];
+
   always @(posedge clk) begin
-    if (scan_state == SCAN_CAPTURE) begin
-      read_range <= track_rdata[15:4];
-      read_azimuth <= track_rdata[47:45];
-      read_doppler <= track_rdata[79:68];
-      read_elevation <= track_rdata[95:94];
-      read_reference <= track_rdata[113];
-      read_bin <= track_rdata[118:114];
-    end
+    read_range <= track_rdata[15:4];
+    read_doppler <= track_rdata[79:68];
+    read_reference <= track_rdata[113];
+    // steering bin: the reference's own, else the cell holding the predicted angles
+    read_bin <= track_rdata[113] ? track_rdata[118:114] :
+                {~read_elevation[1], read_elevation[0], ~read_azimuth[2], read_azimuth[1:0]};
   end
 
-  // active bits
+  // active bits, set or cleared by row and column
+  wire [15:0] commit_row = commit_valid ? (16'd1 << commit_track[7:4]) : 16'd0;
+  wire [15:0] commit_column = 16'd1 << commit_track[3:0];
+  wire [15:0] set_column = commit_active ? commit_column : 16'd0;
+  wire [15:0] clear_column = commit_active ? 16'd0 : commit_column;
+  integer row;
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       track_active <= 256'd0;
-    else if (commit_valid)
-      track_active[commit_track] <= commit_active;
+    else
+      for (row = 0; row < 16; row = row + 1)
+        if (commit_row[row])
+          track_active[16 * row +: 16] <= (track_active[16 * row +: 16] & ~clear_column) | set_column;
   end
 
   // gate contexts
@@ -177,7 +188,6 @@ module ojai_sequencer (
       context_dirty <= 4'd0;
       credits <= 3'd4;
       allocate_count <= 3'd0;
-      form_count <= 3'd0;
       job_count <= 3'd0;
       weight_count <= 3'd0;
       request_count <= 3'd0;
@@ -196,8 +206,6 @@ module ojai_sequencer (
 
       credits <= credits - {2'd0, allocate} + {2'd0, credit_return} + {2'd0, completion_valid && completion_discard};
 
-      if (scan_state == SCAN_FORM)
-        form_count <= form_count + 3'd1;
       if (job_ready)
         job_count <= job_count + 3'd1;
       if (weight_issue)
@@ -207,15 +215,13 @@ module ojai_sequencer (
     end
   end
 
-  // steering bin: the reference's own, else the cell holding the predicted angles
   always @(posedge clk) begin
     if (allocate)
       context_track[allocate_slot] <= candidate;
     if (scan_state == SCAN_FORM) begin
       context_range[form_count[1:0]] <= read_range;
       context_doppler[form_count[1:0]] <= read_doppler;
-      context_bin[form_count[1:0]] <= read_reference ? read_bin :
-                                      {~read_elevation[1], read_elevation[0], ~read_azimuth[2], read_azimuth[1:0]};
+      context_bin[form_count[1:0]] <= read_bin;
       context_reference[form_count[1:0]] <= read_reference;
     end
   end
@@ -237,5 +243,11 @@ module ojai_sequencer (
   assign head_dirty = context_dirty[head_slot];
 
   assign status_outstanding = (request_count != head_count);
+
+  // form right after capture
+  always @(posedge clk) begin
+    if (rst_n && (scan_state == SCAN_FORM))
+      form_after_capture : assert (($past(scan_state) == SCAN_CAPTURE) && ($past(scan_state, 2) == SCAN_READ));
+  end
 
 endmodule
