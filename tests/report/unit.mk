@@ -43,7 +43,8 @@ report-sim-fails: $(REPORT_VECTORS)/cycles.hex
 	@for run in simulator verilator; do \
 	    log=$(REPORT_SHORT)/runs/$$run.log; echo "== $$run"; \
 	    [ "$$(cat $(REPORT_SHORT)/runs/$$run.exit)" != 0 ] || { echo "$$run passed the short store"; exit 1; }; \
-	    grep -m 1 -B 1 "first_store_room" $$log || { tail -5 $$log; echo "$$run tripped no first_store_room assertion"; exit 1; }; \
+	    grep -q "first_store_room" $$log || { tail -5 $$log; echo "$$run tripped no first_store_room assertion"; exit 1; }; \
+	    grep -m 1 -B 1 "first_store_room" $$log | grep -v "^- "; \
 	done
 	@grep -m 1 "^ERROR cycle .*rpt_data" $(REPORT_SHORT)/runs/simulator.log \
 	    || { echo "simulator saw no rpt_data mismatch"; exit 1; }
