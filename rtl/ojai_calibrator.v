@@ -50,37 +50,36 @@ module ojai_calibrator (
   reg         latest_ok;
   reg  [31:0] held_sigma;
   reg         held_ok;
-  reg  [31:0] normalised [0:31];
+  wire [31:0] normalised [0:31];
 
   reg  [31:0] coef_capture;
   reg  [31:0] average_capture;
+  reg  [8:0]  coef_shear_re;
   reg  [31:0] stage1_average;
   reg  [31:0] stage1_coef;
   reg         stage1_hold;
   reg         stage1_back;
-  reg  [8:0]  stage1_shear_im;
-  reg  [8:0]  coef_shear_re;
+  reg  [8:0]  stage1_shear;
   reg  [31:0] stage2_average;
   reg  [15:0] stage2_first;
   reg  [15:0] stage2_other;
   reg         stage2_back;
   reg         stage2_hold;
-  reg  [31:0] stage3_average;
-  reg  [15:0] stage3_first;
-  reg  [15:0] stage3_other;
-  reg         stage3_back;
   reg  [8:0]  stage3_shear;
-  reg  [4:0]  write_channel;
   reg  [63:0] write_data;
 
-  wire gated_clk;
+  wire pass_clk;
+  wire centre_clk;
+  wire capture_clk;
+  wire rotate_clk;
+  wire write_clk;
 
-  // pass schedule: channel c is read at step 2c, rotated from 2c + 3 and written at 2c + 7
+  // pass schedule: channel c is read at step 2c, rotated at 2c + 3 and written at 2c + 7
   wire read_now = pass_active && !pass_step[0] && !pass_step[6];
   wire rotate_now = pass_active && pass_step[0] && (pass_step >= 7'd3) && (pass_step <= 7'd65);
   wire load_write = pass_active && !pass_step[0] && (pass_step >= 7'd6);
   wire [4:0] read_channel = pass_step[5:1];
-  wire [6:0] write_offset = pass_step - 7'd6;
+  wire [4:0] write_channel = pass_step[5:1] - 5'd3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,17 +113,18 @@ module ojai_calibrator (
 
   assign pass_centre_ok = held_ok;
 
-  // products normalised by the centre cell's shift
+  // products normalised by the centre cell's shift; the bits above the kept
+  // window are compared with the sign before the shift, which keeps the path short
   function [15:0] normalise;
     input [32:0] product;
     input [4:0]  shift;
     reg   [32:0] shifted;
+    reg   [16:0] differ;
     begin
       shifted = $signed(product) >>> shift;
-      if (!shifted[32] && (shifted[31:15] != 17'd0))
-        normalise = 16'h7fff;
-      else if (shifted[32] && (shifted[31:15] != 17'h1ffff))
-        normalise = 16'h8000;
+      differ = product[31:15] ^ {17{product[32]}};
+      if ((differ >> shift) != 17'd0)
+        normalise = product[32] ? 16'h8000 : 16'h7fff;
       else
         normalise = shifted[15:0];
     end
@@ -153,32 +153,88 @@ module ojai_calibrator (
   assign pass_table_addr = {pass_bank, table_write ? write_channel : read_channel};
   assign pass_table_wdata = write_data;
 
+  // a clock gate for each register group in place of hold muxes
   ojai_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(centre_valid || cal_valid || pass_active),
+    .enable(pass_active),
     .test_enable(scan_en),
-    .gated_clk(gated_clk)
+    .gated_clk(pass_clk)
   );
 
-  // centre cell and product buffer
-  always @(posedge gated_clk) begin
-    if (centre_valid) begin
-      latest_shift <= centre_shift;
-      latest_sigma <= {centre_sum_im[17:2], centre_sum_re[17:2]};
-      latest_ok <= (centre_shift != 5'd0) || (centre_power >= {4'd0, cal_threshold});
-    end
-    if (cal_valid) begin
-      if (cal_pair == 4'd0) begin
-        held_sigma <= latest_sigma;
-        held_ok <= latest_ok;
-      end
-      normalised[{cal_pair, 1'b0}] <= {normalise(cal_product0_im, latest_shift), normalise(cal_product0_re, latest_shift)};
-      normalised[{cal_pair, 1'b1}] <= {normalise(cal_product1_im, latest_shift), normalise(cal_product1_re, latest_shift)};
-    end
+  ojai_clock_gate u_centre_gate (
+    .clk(clk),
+    .enable(centre_valid),
+    .test_enable(scan_en),
+    .gated_clk(centre_clk)
+  );
+
+  ojai_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(table_read_last),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  ojai_clock_gate u_rotate_gate (
+    .clk(clk),
+    .enable(rotate_now),
+    .test_enable(scan_en),
+    .gated_clk(rotate_clk)
+  );
+
+  ojai_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(load_write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  // centre cell
+  always @(posedge centre_clk) begin
+    latest_shift <= centre_shift;
+    latest_sigma <= {centre_sum_im[17:2], centre_sum_re[17:2]};
+    latest_ok <= (centre_shift != 5'd0) || (centre_power >= {4'd0, cal_threshold});
   end
 
+  // product store: each pair on its own clock gate, so no flop has a hold mux
+  wire [31:0] even_word = {normalise(cal_product0_im, latest_shift), normalise(cal_product0_re, latest_shift)};
+  wire [31:0] odd_word = {normalise(cal_product1_im, latest_shift), normalise(cal_product1_re, latest_shift)};
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 16; pair = pair + 1) begin : store
+      wire pair_clk;
+
+      ojai_clock_gate u_pair_gate (
+        .clk(clk),
+        .enable(cal_valid && (cal_pair == pair)),
+        .test_enable(scan_en),
+        .gated_clk(pair_clk)
+      );
+
+      reg  [31:0] even_product;
+      reg  [31:0] odd_product;
+
+      always @(posedge pair_clk) begin
+        even_product <= even_word;
+        odd_product <= odd_word;
+      end
+
+      assign normalised[2 * pair] = even_product;
+      assign normalised[2 * pair + 1] = odd_product;
+
+      if (pair == 0) begin : centre_hold
+        always @(posedge pair_clk) begin
+          held_sigma <= latest_sigma;
+          held_ok <= latest_ok;
+        end
+      end
+    end
+  endgenerate
+
   // coefficient turn by two shears: forward, re then im; back, im then re.
-  // One multiplier shears coef.re at step 2c + 2 and coef.im at 2c + 3.
+  // One multiplier shears coef.re at step 2c + 2 and coef.im at 2c + 3, the
+  // other shears the first result at 2c + 5.
   function [8:0] shear;
     input [15:0] part;
     input [7:0]  step;
@@ -209,41 +265,55 @@ module ojai_calibrator (
 
   wire [15:0] shear_part = pass_step[0] ? coef_capture[31:16] : coef_capture[15:0];
   wire [8:0]  part_shear = shear(shear_part, cal_step);
+  wire        turn_back = !next_average_im[15];
+  wire [8:0]  turn_shear = turn_back ? coef_shear_re : part_shear;
   wire [15:0] first = stage1_back ? stage1_coef[31:16] : stage1_coef[15:0];
-  wire [8:0]  first_shear = stage1_hold ? 9'd0 : (stage1_back ? coef_shear_re : stage1_shear_im);
-  wire [16:0] first_sum = {first[15], first} - {{8{first_shear[8]}}, first_shear};
-  wire [16:0] other_sum = {stage3_other[15], stage3_other} + {{8{stage3_shear[8]}}, stage3_shear};
+  wire [16:0] first_sum = {first[15], first} - {{8{stage1_shear[8]}}, stage1_shear};
+  wire [8:0]  second_shear = shear(stage2_first, cal_step);
+  wire [16:0] other_sum = {stage2_other[15], stage2_other} + {{8{stage3_shear[8]}}, stage3_shear};
   wire [15:0] other_turned = saturate(other_sum);
 
   // channel update pipeline
-  always @(posedge gated_clk) begin
-    if (table_read_last) begin
-      coef_capture <= cal_rdata[31:0];
-      average_capture <= cal_rdata[63:32];
-    end
-    if (!pass_step[0])
-      coef_shear_re <= part_shear;
-    if (rotate_now) begin
-      stage1_average <= {next_average_im, next_average_re};
-      stage1_coef <= coef_capture;
-      stage1_hold <= rotate_none;
-      stage1_back <= !next_average_im[15];
-      stage1_shear_im <= part_shear;
-    end
+  always @(posedge capture_clk) begin
+    coef_capture <= cal_rdata[31:0];
+    average_capture <= cal_rdata[63:32];
+  end
+
+  always @(posedge rotate_clk) begin
+    stage1_average <= {next_average_im, next_average_re};
+    stage1_coef <= coef_capture;
+    stage1_hold <= rotate_none;
+    stage1_back <= turn_back;
+    stage1_shear <= rotate_none ? 9'd0 : turn_shear;
+  end
+
+  // stage 1 holds a channel for two steps, so stage 2 still holds channel c
+  // at the write load of step 2c + 6
+  always @(posedge pass_clk) begin
+    coef_shear_re <= part_shear;
     stage2_average <= stage1_average;
     stage2_first <= saturate(first_sum);
     stage2_other <= stage1_back ? stage1_coef[15:0] : stage1_coef[31:16];
     stage2_back <= stage1_back;
     stage2_hold <= stage1_hold;
-    stage3_average <= stage2_average;
-    stage3_first <= stage2_first;
-    stage3_other <= stage2_other;
-    stage3_back <= stage2_back;
-    stage3_shear <= shear(stage2_first, stage2_hold ? 8'd0 : cal_step);
-    if (load_write) begin
-      write_channel <= write_offset[5:1];
-      write_data <= {stage3_average, stage3_back ? {stage3_first, other_turned} : {other_turned, stage3_first}};
-    end
+    stage3_shear <= stage2_hold ? 9'd0 : second_shear;
   end
+
+  always @(posedge write_clk) begin
+    write_data <= {stage2_average, stage2_back ? {stage2_first, other_turned} : {other_turned, stage2_first}};
+  end
+
+  // schedule checks
+  always @(posedge clk)
+    if (rst_n && table_write)
+      assert (pass_step == $past(pass_step) + 7'd1);
+
+  always @(posedge clk)
+    if (rst_n && rotate_now)
+      assert ((coef_capture == $past(coef_capture)) && !$past(pass_step[0]));
+
+  always @(posedge clk)
+    if (rst_n && load_write)
+      assert ((stage2_average == $past(stage2_average)) && (stage2_first == $past(stage2_first)) && (stage2_other == $past(stage2_other)) && (stage2_back == $past(stage2_back)));
 
 endmodule
