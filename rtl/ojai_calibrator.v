@@ -303,17 +303,20 @@ module ojai_calibrator (
     write_data <= {stage2_average, stage2_back ? {stage2_first, other_turned} : {other_turned, stage2_first}};
   end
 
-  // schedule checks
+  // write address one step after its load
   always @(posedge clk)
     if (rst_n && table_write)
-      assert (pass_step == $past(pass_step) + 7'd1);
+      assert (pass_step === $past(pass_step) + 7'd1);
 
+  // coefficient held while both parts are sheared
   always @(posedge clk)
     if (rst_n && rotate_now)
-      assert ((coef_capture == $past(coef_capture)) && !$past(pass_step[0]));
+      assert ((coef_capture === $past(coef_capture)) && !$past(pass_step[0]));
 
+  // stage 2 held over the write load
   always @(posedge clk)
     if (rst_n && load_write)
-      assert ((stage2_average == $past(stage2_average)) && (stage2_first == $past(stage2_first)) && (stage2_other == $past(stage2_other)) && (stage2_back == $past(stage2_back)));
+      assert ((stage2_average === $past(stage2_average)) && (stage2_first === $past(stage2_first))
+              && (stage2_other === $past(stage2_other)) && (stage2_back === $past(stage2_back)));
 
 endmodule
