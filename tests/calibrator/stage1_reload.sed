@@ -1,0 +1,1 @@
+s/\.enable(rotate_now),/.enable(rotate_now || load_write),/

@@ -1,0 +1,44 @@
+# the calibrator against its release 1.1 copy, cycle by cycle, under random
+# and directed slots, passes, skips and resets, in the simulator and in Verilator
+CALIBRATOR_LOCKSTEP := $(BUILD)/calibrator/lockstep
+CALIBRATOR_LOCKSTEP_BENCH := tests/calibrator/calibrator_lockstep_tb.sv tests/calibrator/ojai_calibrator_release.v \
+    rtl/ojai_clock_gate.v
+
+.PHONY: calibrator-lockstep-sim calibrator-lockstep-sim-fails
+
+# $(1) the calibrator's source, $(2) the folder of the logs and exit codes
+define calibrator_lockstep_runs
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(RUN_UNIT_SIM) calibrator_lockstep_tb $(CALIBRATOR_LOCKSTEP_BENCH) $(1) $(SIM_MODELS) \
+	    > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
+	@{ $(VERILATE_UNIT) calibrator_lockstep_tb -Mdir $(abspath $(2))/verilator -o calibrator_lockstep_tb \
+	    $(CALIBRATOR_LOCKSTEP_BENCH) $(1) $(SIM_MODELS) && $(2)/verilator/calibrator_lockstep_tb; } \
+	    > $(2)/verilator.log 2>&1; echo $$? > $(2)/verilator.exit
+endef
+
+calibrator-lockstep-sim:
+	$(call calibrator_lockstep_runs,rtl/ojai_calibrator.v,$(CALIBRATOR_LOCKSTEP)/rtl)
+	@failed=0; for run in simulator verilator; do \
+	    log=$(CALIBRATOR_LOCKSTEP)/rtl/$$run.log; echo "== $$run"; \
+	    grep "^ERROR\|^passes \|^resets \|^calibrator_lockstep:" $$log || tail -5 $$log; \
+	    if [ "$$(cat $(CALIBRATOR_LOCKSTEP)/rtl/$$run.exit)" != 0 ] || ! grep -q "^calibrator_lockstep: PASS" $$log; then \
+	        failed=$$((failed + 1)); fi; done; \
+	[ $$failed -eq 0 ] || { echo "calibrator-lockstep-sim: FAIL ($$failed of 2 runs)"; exit 1; }
+
+# stage 1 reloaded on the write load steps as well: stage 2 changes under the
+# write load, which its assertion must catch
+calibrator-lockstep-sim-fails:
+	@mkdir -p $(CALIBRATOR_LOCKSTEP)/fault
+	@sed -f tests/calibrator/stage1_reload.sed rtl/ojai_calibrator.v > $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v
+	@! cmp -s rtl/ojai_calibrator.v $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v || { echo "stage 1 reload not planted"; exit 1; }
+	$(call calibrator_lockstep_runs,$(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v,$(CALIBRATOR_LOCKSTEP)/fault/runs)
+	@line=$$(grep -n "assert ((stage2_average" $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "no stage 2 assertion in the faulty copy"; exit 1; }; \
+	for run in simulator verilator; do \
+	    log=$(CALIBRATOR_LOCKSTEP)/fault/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(CALIBRATOR_LOCKSTEP)/fault/runs/$$run.exit)" != 0 ] || { echo "$$run passed the stage 1 reload"; exit 1; }; \
+	    grep -m 1 "ojai_calibrator.v:$$line\b" $$log || { tail -5 $$log; echo "$$run did not fail the stage 2 assertion"; exit 1; }; \
+	    grep -m 1 "^calibrator_lockstep: FAIL\|Aborting" $$log || { echo "$$run gave no verdict"; exit 1; }; done; \
+	grep -m 1 "lockstep mismatch in table access" $(CALIBRATOR_LOCKSTEP)/fault/runs/simulator.log \
+	    || { echo "the simulator found no table mismatch"; exit 1; }
+	@echo "the lockstep test fails on the stage 1 reload, as it must"
