@@ -25,20 +25,29 @@ calibrator-lockstep-sim:
 	        failed=$$((failed + 1)); fi; done; \
 	[ $$failed -eq 0 ] || { echo "calibrator-lockstep-sim: FAIL ($$failed of 2 runs)"; exit 1; }
 
-# stage 1 reloaded on the write load steps as well: stage 2 changes under the
-# write load, which its assertion must catch
-calibrator-lockstep-sim-fails:
-	@mkdir -p $(CALIBRATOR_LOCKSTEP)/fault
-	@sed -f tests/calibrator/stage1_reload.sed rtl/ojai_calibrator.v > $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v
-	@! cmp -s rtl/ojai_calibrator.v $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v || { echo "stage 1 reload not planted"; exit 1; }
-	$(call calibrator_lockstep_runs,$(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v,$(CALIBRATOR_LOCKSTEP)/fault/runs)
-	@line=$$(grep -n "assert ((stage2_average" $(CALIBRATOR_LOCKSTEP)/fault/ojai_calibrator.v | cut -d: -f1); \
-	[ -n "$$line" ] || { echo "no stage 2 assertion in the faulty copy"; exit 1; }; \
+# a faulty copy must fail its assertion; $(1) the fault, a sed script in
+# tests/calibrator, $(2) text of the assertion's first line
+define calibrator_lockstep_fault
+	@mkdir -p $(CALIBRATOR_LOCKSTEP)/$(1)
+	@sed -f tests/calibrator/$(1).sed rtl/ojai_calibrator.v > $(CALIBRATOR_LOCKSTEP)/$(1)/ojai_calibrator.v
+	@! cmp -s rtl/ojai_calibrator.v $(CALIBRATOR_LOCKSTEP)/$(1)/ojai_calibrator.v || { echo "$(1) not planted"; exit 1; }
+	$(call calibrator_lockstep_runs,$(CALIBRATOR_LOCKSTEP)/$(1)/ojai_calibrator.v,$(CALIBRATOR_LOCKSTEP)/$(1)/runs)
+	@line=$$(grep -n "$(2)" $(CALIBRATOR_LOCKSTEP)/$(1)/ojai_calibrator.v | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "$(1): no assertion on $(2) in the faulty copy"; exit 1; }; \
 	for run in simulator verilator; do \
-	    log=$(CALIBRATOR_LOCKSTEP)/fault/runs/$$run.log; echo "== $$run"; \
-	    [ "$$(cat $(CALIBRATOR_LOCKSTEP)/fault/runs/$$run.exit)" != 0 ] || { echo "$$run passed the stage 1 reload"; exit 1; }; \
-	    grep -m 1 "ojai_calibrator.v:$$line\b" $$log || { tail -5 $$log; echo "$$run did not fail the stage 2 assertion"; exit 1; }; \
-	    grep -m 1 "^calibrator_lockstep: FAIL\|Aborting" $$log || { echo "$$run gave no verdict"; exit 1; }; done; \
-	grep -m 1 "lockstep mismatch in table access" $(CALIBRATOR_LOCKSTEP)/fault/runs/simulator.log \
+	    log=$(CALIBRATOR_LOCKSTEP)/$(1)/runs/$$run.log; echo "== $(1), $$run"; \
+	    [ "$$(cat $(CALIBRATOR_LOCKSTEP)/$(1)/runs/$$run.exit)" != 0 ] || { echo "$$run passed $(1)"; exit 1; }; \
+	    grep -m 1 "ojai_calibrator.v:$$line\b" $$log || { tail -5 $$log; echo "$$run did not fail the assertion on $(2)"; exit 1; }; \
+	    grep -m 1 "^calibrator_lockstep: FAIL\|Aborting" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+endef
+
+# stage 1 reloaded on the write load steps as well, so that stage 2 changes
+# under the write load; and each other assertion on a fault of its own: a pass
+# step that advances by two, and a table capture reloaded between the shears
+calibrator-lockstep-sim-fails:
+	$(call calibrator_lockstep_fault,stage1_reload,stage2_average ===)
+	@grep -m 1 "lockstep mismatch in table access" $(CALIBRATOR_LOCKSTEP)/stage1_reload/runs/simulator.log \
 	    || { echo "the simulator found no table mismatch"; exit 1; }
-	@echo "the lockstep test fails on the stage 1 reload, as it must"
+	$(call calibrator_lockstep_fault,step_skip,pass_step ===)
+	$(call calibrator_lockstep_fault,capture_reload,coef_capture ===)
+	@echo "the lockstep test fails on each fault, by its assertion, as it must"
