@@ -653,6 +653,7 @@ module ojai_mpt (
   // track side
   ojai_sequencer u_sequencer (
     .clk(clk_dsp),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .ctrl_enable(ctrl_enable),
     .status_outstanding(status_outstanding),
@@ -808,6 +809,7 @@ module ojai_mpt (
 
   ojai_report u_report (
     .clk(clk_dsp),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .report_push(report_push),
     .report_beat0(report_beat0),

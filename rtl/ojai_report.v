@@ -1,6 +1,7 @@
 module ojai_report (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        report_push,
   input  wire [63:0] report_beat0,
@@ -19,8 +20,8 @@ module ojai_report (
   // the head's first beat has moved to the port
   localparam FIRST_PLACES = 3;
 
-  reg  [56:0] first_store [0:FIRST_PLACES-1];
-  reg  [63:0] second_store [0:3];
+  wire [56:0] first_store [0:FIRST_PLACES-1];
+  wire [63:0] second_store [0:3];
   reg  [1:0]  first_read;
   reg  [1:0]  first_write;
   reg  [1:0]  second_read;
@@ -49,14 +50,36 @@ module ojai_report (
         port_next = port_next | second_store[entry];
   end
 
-  always @(posedge clk) begin
-    for (entry = 0; entry < FIRST_PLACES; entry = entry + 1)
-      if (report_push && (first_write == entry[1:0]))
-        first_store[entry] <= {report_beat0[63:32], report_beat0[25:16], report_beat0[14:0]};
-    for (entry = 0; entry < 4; entry = entry + 1)
-      if (report_push && (second_write == entry[1:0]))
-        second_store[entry] <= report_beat1;
-  end
+  // store entries on their own gated clocks
+  genvar place;
+  generate
+    for (place = 0; place < FIRST_PLACES; place = place + 1) begin : first_place
+      wire gated_clk;
+      ojai_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(report_push && (first_write == place)),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+      reg [56:0] beat;
+      always @(posedge gated_clk)
+        beat <= {report_beat0[63:32], report_beat0[25:16], report_beat0[14:0]};
+      assign first_store[place] = beat;
+    end
+    for (place = 0; place < 4; place = place + 1) begin : second_place
+      wire gated_clk;
+      ojai_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(report_push && (second_write == place)),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+      reg [63:0] beat;
+      always @(posedge gated_clk)
+        beat <= report_beat1;
+      assign second_store[place] = beat;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

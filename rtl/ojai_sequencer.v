@@ -1,6 +1,7 @@
 module ojai_sequencer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         ctrl_enable,
   output wire         status_outstanding,
@@ -59,11 +60,11 @@ module ojai_sequencer (
 
   reg  [3:0]   context_valid;
   reg  [3:0]   context_dirty;
-  reg  [7:0]   context_track [0:3];
-  reg  [11:0]  context_range [0:3];
-  reg  [11:0]  context_doppler [0:3];
-  reg  [4:0]   context_bin [0:3];
-  reg  [3:0]   context_reference;
+  wire [7:0]   context_track [0:3];
+  wire [11:0]  context_range [0:3];
+  wire [11:0]  context_doppler [0:3];
+  wire [4:0]   context_bin [0:3];
+  wire [3:0]   context_reference;
 
   reg  [11:0]  read_range;
   reg  [11:0]  read_doppler;
@@ -215,16 +216,33 @@ module ojai_sequencer (
     end
   end
 
-  always @(posedge clk) begin
-    if (allocate)
-      context_track[allocate_slot] <= candidate;
-    if (scan_state == SCAN_FORM) begin
-      context_range[form_count[1:0]] <= read_range;
-      context_doppler[form_count[1:0]] <= read_doppler;
-      context_bin[form_count[1:0]] <= read_bin;
-      context_reference[form_count[1:0]] <= read_reference;
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : context_slot
+      wire track_clk;
+      wire form_clk;
+      ojai_clock_gate u_track_gate (.clk(clk), .enable(allocate && (allocate_slot == slot)), .test_enable(scan_en), .gated_clk(track_clk));
+      ojai_clock_gate u_form_gate (.clk(clk), .enable((scan_state == SCAN_FORM) && (form_count[1:0] == slot)), .test_enable(scan_en), .gated_clk(form_clk));
+      reg [7:0]  track;
+      reg [11:0] range;
+      reg [11:0] doppler;
+      reg [4:0]  bin;
+      reg        reference;
+      always @(posedge track_clk)
+        track <= candidate;
+      always @(posedge form_clk) begin
+        range <= read_range;
+        doppler <= read_doppler;
+        bin <= read_bin;
+        reference <= read_reference;
+      end
+      assign context_track[slot] = track;
+      assign context_range[slot] = range;
+      assign context_doppler[slot] = doppler;
+      assign context_bin[slot] = bin;
+      assign context_reference[slot] = reference;
     end
-  end
+  endgenerate
 
   assign job_valid = (form_count != job_count);
   assign job_slot = job_count[1:0];

@@ -2,7 +2,7 @@
 # in the simulator and in Verilator
 REPORT := $(BUILD)/report
 REPORT_VECTORS := $(REPORT)/vectors
-REPORT_BENCH := tests/report/report_tb.sv tests/report/ojai_report_r11.v
+REPORT_BENCH := tests/report/report_tb.sv tests/report/ojai_report_r11.v rtl/ojai_clock_gate.v $(SIM_MODELS)
 
 .PHONY: report-sim report-sim-fails
 

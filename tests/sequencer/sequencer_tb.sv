@@ -46,6 +46,7 @@ module sequencer_tb;
   ojai_sequencer dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .ctrl_enable        (ctrl_enable),
     .status_outstanding (unit_out.status_outstanding),
     .commit_valid       (commit_valid),

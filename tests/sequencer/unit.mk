@@ -2,7 +2,7 @@
 # in the simulator and in Verilator
 SEQUENCER := $(BUILD)/sequencer
 SEQUENCER_VECTORS := $(SEQUENCER)/vectors
-SEQUENCER_BENCH := tests/sequencer/sequencer_tb.sv tests/sequencer/ojai_sequencer_r11.v
+SEQUENCER_BENCH := tests/sequencer/sequencer_tb.sv tests/sequencer/ojai_sequencer_r11.v rtl/ojai_clock_gate.v $(SIM_MODELS)
 
 .PHONY: sequencer-sim sequencer-sim-fails
 
