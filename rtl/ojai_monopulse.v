@@ -27,157 +27,192 @@ module ojai_monopulse (
   output wire [15:0] result_offset_el
 );
 
-  // stages: 0 azimuth products, 1 elevation products and azimuth
-  // numerator, 2 elevation numerator, 2 to 9 azimuth and 3 to 10 elevation
-  // divider steps, 10 azimuth scaling, 11 elevation scaling and azimuth
-  // offset, 12 elevation offset
-  localparam LAST = 12;
+  // one multiplier and one divider per gate, by cycle after peak_valid:
+  // 0-1 azimuth products, 2 azimuth magnitude, 3-4 elevation products,
+  // 5 elevation magnitude, 3-10 azimuth division, 11 azimuth scaling,
+  // 11-18 elevation division, 19 elevation scaling, 20 result_valid
+  localparam AZ_IM = 5'd1;
+  localparam AZ_MAGNITUDE = 5'd2;
+  localparam AZ_FIRST = 5'd3;
+  localparam EL_RE = 5'd3;
+  localparam EL_IM = 5'd4;
+  localparam EL_MAGNITUDE = 5'd5;
+  localparam EL_FIRST = 5'd11;
+  localparam AZ_SCALE = 5'd11;
+  localparam LAST = 5'd19;
 
-  reg [LAST:0] token_valid;
-  reg [LAST:0] token_discard;
+  reg [4:0] step;
+  reg       discard;
+  reg [2:0] pending;
+  reg       result_valid_q;
+  reg       result_discard_q;
+
+  // a discarded gate can follow a gate by one cycle; it waits in pending and
+  // leaves after that gate's result, so results stay in gate order
+  wire idle = (step == 5'd0) & (pending == 3'd0);
+  wire start = peak_valid & idle;
+  wire queue = peak_valid & ~idle;
+  wire finish = step == LAST;
+  wire drain = (step == 5'd0) & (pending != 3'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_valid <= {(LAST + 1){1'b0}};
-      token_discard <= {(LAST + 1){1'b0}};
+      step <= 5'd0;
+      discard <= 1'b0;
+      pending <= 3'd0;
+      result_valid_q <= 1'b0;
+      result_discard_q <= 1'b0;
     end else begin
-      token_valid <= {token_valid[LAST-1:0], peak_valid};
-      token_discard <= {token_discard[LAST-1:0], peak_discard};
+      if (start) begin
+        step <= 5'd1;
+        discard <= peak_discard;
+      end else if (finish) begin
+        step <= 5'd0;
+      end else if (step != 5'd0) begin
+        step <= step + 5'd1;
+      end
+      pending <= pending + {2'b00, queue} - {2'b00, drain};
+      result_valid_q <= finish | drain;
+      result_discard_q <= drain | (finish & discard);
     end
   end
-
-  // a discarded gate passes the same stages and loads no result, so results
-  // leave in gate order
-  wire [LAST:1] load = token_valid[LAST-1:0] & ~token_discard[LAST-1:0];
 
   wire datapath_clk;
 
   ojai_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(peak_valid | (|token_valid)),
+    .enable(peak_valid | (step != 5'd0)),
     .test_enable(scan_en),
     .gated_clk(datapath_clk)
   );
 
-  // two multipliers take the azimuth products, then the elevation ones a
-  // cycle later, so the elevation divider runs one cycle behind; the first
-  // multiplier also scales both ratios
-  wire        scale_el = load[11];
-  wire        scale = load[10] | load[11];
-  wire [14:0] scale_ratio;
-  wire [15:0] scale_factor = scale_el ? el_scale : az_scale;
+  // schedule
+  wire product_az_re = start;
+  wire product_az_im = step == AZ_IM;
+  wire magnitude_az = step == AZ_MAGNITUDE;
+  wire product_el_re = step == EL_RE;
+  wire product_el_im = step == EL_IM;
+  wire magnitude_el = step == EL_MAGNITUDE;
+  wire first_az = step == AZ_FIRST;
+  wire divide_az = (step >= AZ_FIRST) & (step < AZ_FIRST + 5'd8);
+  wire first_el = step == EL_FIRST;
+  wire divide_el = (step >= EL_FIRST) & (step < EL_FIRST + 5'd8);
+  wire scale_az = step == AZ_SCALE;
+  wire scale_el = step == LAST;
 
-  wire signed [17:0] left_a = scale ? {3'b000, scale_ratio} : (load[1] ? peak_el_re : peak_az_re);
-  wire signed [17:0] right_a = scale ? {2'b00, scale_factor} : peak_sum_re;
-  wire signed [17:0] left_b = load[1] ? peak_el_im : peak_az_im;
+  wire load = ~discard;
 
-  reg signed [35:0] product_a;
-  reg signed [35:0] product_b;
-
-  // the products, remainders and low words are read only in the cycle after
-  // they are loaded, so they take a new value on every gated clock
-  always @(posedge datapath_clk) begin
-    product_a <= left_a * right_a;
-    product_b <= left_b * $signed(peak_sum_im);
-  end
-
-  // the merge holds the peak until its next cell, at least 16 cycles after
-  // peak_valid, so the power, cell and shift are read there to the end
-  wire [35:0] power = peak_power;
-  wire        gate_zero = peak_power == 36'd0;
-
-  // numerator as magnitude and sign, azimuth in stage 1, elevation in 2
-  wire [36:0] numerator = {product_a[35], product_a} + {product_b[35], product_b};
-  wire [35:0] magnitude = numerator[36] ? -numerator[35:0] : numerator[35:0];
-
-  // non-restoring division, two quotient bits per cycle. the remainder stays
-  // in [-power, power), which fits 36 bits signed, so each step is a 36-bit
-  // add or subtract whose carry out is dropped. low holds the dividend bits
-  // still to come and takes the quotient bits in behind them.
+  reg [36:0] acc;
+  reg [35:0] divisor;
   reg        sign_az;
   reg        sign_el;
-  reg        over_az;
-  reg        over_el;
-  reg [35:0] rem_az;
-  reg [35:0] rem_el;
-  reg [15:0] low_az;
-  reg [15:0] low_el;
-
-  wire [35:0] az_first = rem_az[35] ? {rem_az[34:0], low_az[15]} + power : {rem_az[34:0], low_az[15]} - power;
-  wire [35:0] az_second = az_first[35] ? {az_first[34:0], low_az[14]} + power : {az_first[34:0], low_az[14]} - power;
-  wire [35:0] el_first = rem_el[35] ? {rem_el[34:0], low_el[15]} + power : {rem_el[34:0], low_el[15]} - power;
-  wire [35:0] el_second = el_first[35] ? {el_first[34:0], low_el[14]} + power : {el_first[34:0], low_el[14]} - power;
-
-  // the first remainder, |num| >> 4, must lie below the power for the steps
-  // to hold; otherwise the ratio is at least 2^16 and saturates
-  wire [35:0] first_rem = load[2] ? rem_az : rem_el;
-  wire        first_over = first_rem >= power;
-
-  always @(posedge datapath_clk) begin
-    if (load[1]) begin
-      sign_az <= numerator[36];
-      rem_az <= {4'd0, magnitude[35:4]};
-      low_az <= {magnitude[3:0], 12'd0};
-    end else begin
-      rem_az <= az_second;
-      low_az <= {low_az[13:0], ~az_first[35], ~az_second[35]};
-    end
-    if (load[2]) begin
-      sign_el <= numerator[36];
-      rem_el <= {4'd0, magnitude[35:4]};
-      low_el <= {magnitude[3:0], 12'd0};
-    end else begin
-      rem_el <= el_second;
-      low_el <= {low_el[13:0], ~el_first[35], ~el_second[35]};
-    end
-    if (load[2]) begin
-      over_az <= first_over;
-    end
-    if (load[3]) begin
-      over_el <= first_over;
-    end
-  end
-
-  // the sign, the shift and sat16 follow a stage after each scaling
-  wire        saturate_az = over_az | low_az[15];
-  wire        saturate_el = over_el | low_el[15];
-  wire [14:0] limit_az = gate_zero ? 15'd0 : (saturate_az ? 15'h7fff : low_az[14:0]);
-  wire [14:0] limit_el = gate_zero ? 15'd0 : (saturate_el ? 15'h7fff : low_el[14:0]);
-
-  assign scale_ratio = scale_el ? limit_el : limit_az;
-
-  wire [30:0] scaled = product_a[30:0];
-  wire        scaled_sign = load[11] ? sign_az : sign_el;
-  wire [32:0] signed_scaled = scaled_sign ? -{2'b00, scaled} : {2'b00, scaled};
-  wire [18:0] shifted = signed_scaled[32:14];
-  wire        above = ~shifted[18] & (shifted[17:15] != 3'b000);
-  wire        below = shifted[18] & (shifted[17:15] != 3'b111);
-  wire [15:0] offset = above ? 16'h7fff : (below ? 16'h8000 : shifted[15:0]);
-
+  reg [35:0] rem;
+  reg [15:0] low;
   reg [3:0]  result_peak_q;
   reg [4:0]  result_shift_q;
   reg        result_zero_q;
   reg [15:0] result_offset_az_q;
   reg [15:0] result_offset_el_q;
 
+  // multiply-accumulate: the products of a plane add into acc, then acc
+  // turns to its magnitude as ~acc + 1; a scaling adds the scale once more
+  // to the product of the inverted ratio, which gives the signed ratio times
+  // the scale
+  wire magnitude = magnitude_az | magnitude_el;
+  wire accumulate = product_az_im | product_el_im | magnitude;
+  wire imaginary = product_az_im | product_el_im;
+  wire scale = scale_az | scale_el;
+  wire negative = acc[36];
+  wire invert = magnitude & negative;
+  wire sign = scale_az ? sign_az : sign_el;
+  wire [15:0] scale_factor = scale_az ? az_scale : el_scale;
+  wire [14:0] limit = result_zero_q ? 15'd0 : (low[15] ? 15'h7fff : low[14:0]);
+
+  wire [17:0] beam_diff = product_az_re ? peak_az_re : (product_az_im ? peak_az_im : (product_el_re ? peak_el_re : peak_el_im));
+  wire [17:0] beam_sum = imaginary ? peak_sum_im : peak_sum_re;
+  wire [17:0] left = scale ? ({3'b000, limit} ^ {18{sign}}) : (magnitude ? {17'd0, invert} : beam_diff);
+  wire [17:0] right = scale ? {2'b00, scale_factor} : (magnitude ? 18'd1 : beam_sum);
+  wire [36:0] addend = (accumulate ? (acc ^ {37{invert}}) : 37'd0) | ((scale & sign) ? {21'd0, scale_factor} : 37'd0);
+  wire [36:0] mac = $signed(addend) + $signed(left) * $signed(right);
+
+  wire acc_load = product_az_re | product_az_im | magnitude_az | product_el_re | product_el_im | magnitude_el;
+
   always @(posedge datapath_clk) begin
-    if (load[11]) begin
-      result_offset_az_q <= offset;
+    if (acc_load) begin
+      acc <= mac;
     end
-    if (load[12]) begin
-      result_offset_el_q <= offset;
-      result_peak_q <= peak_cell;
-      result_shift_q <= peak_shift;
-      result_zero_q <= gate_zero;
+    if (magnitude_az) begin
+      sign_az <= negative;
+    end
+    if (magnitude_el) begin
+      sign_el <= negative;
     end
   end
 
-  assign result_valid = token_valid[LAST];
-  assign result_discard = token_discard[LAST];
+  // non-restoring division, two quotient bits per cycle, as in release 1.1.
+  // the first step of a plane takes |num| >> 4 from acc and the four low bits
+  // ahead of twelve zeros. a ratio at or above 2^16 leaves the first quotient
+  // bit set, so bit 15 alone tells saturation
+  wire        first = first_az | first_el;
+  wire [35:0] rem_in = first ? {4'd0, acc[35:4]} : rem;
+  wire [15:0] low_in = first ? {acc[3:0], 12'd0} : low;
+  wire [35:0] trial_one = rem_in[35] ? {rem_in[34:0], low_in[15]} + divisor : {rem_in[34:0], low_in[15]} - divisor;
+  wire [35:0] trial_two = trial_one[35] ? {trial_one[34:0], low_in[14]} + divisor : {trial_one[34:0], low_in[14]} - divisor;
+
+  wire divisor_load = start;
+
+  always @(posedge datapath_clk) begin
+    if (divisor_load) begin
+      divisor <= peak_power;
+    end
+    rem <= trial_two;
+    low <= {low_in[13:0], ~trial_one[35], ~trial_two[35]};
+  end
+
+  // offset saturation
+  wire [18:0] shifted = mac[32:14];
+  wire        above = ~shifted[18] & (shifted[17:15] != 3'b000);
+  wire        below = shifted[18] & (shifted[17:15] != 3'b111);
+  wire [15:0] offset = above ? 16'h7fff : (below ? 16'h8000 : shifted[15:0]);
+
+  always @(posedge datapath_clk) begin
+    if (start & ~peak_discard) begin
+      result_peak_q <= peak_cell;
+      result_shift_q <= peak_shift;
+      result_zero_q <= peak_power == 36'd0;
+    end
+    if (scale_az & load) begin
+      result_offset_az_q <= offset;
+    end
+    if (scale_el & load) begin
+      result_offset_el_q <= offset;
+    end
+  end
+
+  assign result_valid = result_valid_q;
+  assign result_discard = result_discard_q;
   assign result_peak = result_peak_q;
   assign result_shift = result_shift_q;
   assign result_zero = result_zero_q;
   assign result_offset_az = result_offset_az_q;
   assign result_offset_el = result_offset_el_q;
+
+  // schedule checks: one user of the multiplier and of the divider a cycle,
+  // acc holds the elevation magnitude until the divider takes it, the
+  // divisor holds through both divisions, a gate never meets a busy unit
+  wire [7:0] multiply_users = {product_az_re, product_az_im, magnitude_az, product_el_re, product_el_im, magnitude_el,
+                               scale_az, scale_el};
+  wire       elevation_waits = (step > EL_MAGNITUDE) & (step < EL_FIRST);
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      multiplier_shared: assert ((multiply_users & (multiply_users - 8'd1)) == 8'd0);
+      divider_shared: assert (!(divide_az & divide_el));
+      elevation_held: assert (!(elevation_waits & acc_load));
+      divisor_held: assert (!((divide_az | divide_el) & divisor_load));
+      gate_spacing: assert (!(peak_valid & ~idle & ~peak_discard));
+      pending_room: assert (!(queue & (pending == 3'd7)));
+    end
+  end
 
 endmodule

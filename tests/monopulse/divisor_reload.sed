@@ -1,0 +1,1 @@
+s/wire divisor_load = start;/wire divisor_load = peak_valid;/

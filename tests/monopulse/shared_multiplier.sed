@@ -1,0 +1,1 @@
+s/localparam EL_RE = 5'd3;/localparam EL_RE = 5'd2;/
