@@ -55,6 +55,18 @@ module ojai_monopulse (
   wire finish = step == LAST;
   wire drain = (step == 5'd0) & (pending != 3'd0);
 
+  wire [4:0] step_next = start ? 5'd1 : ((finish | (step == 5'd0)) ? 5'd0 : step + 5'd1);
+
+  // the datapath's selects come straight from flops
+  reg product_az_im;
+  reg magnitude_az;
+  reg product_el_re;
+  reg product_el_im;
+  reg magnitude_el;
+  reg first;
+  reg scale_az;
+  reg scale_el;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 5'd0;
@@ -62,18 +74,30 @@ module ojai_monopulse (
       pending <= 3'd0;
       result_valid_q <= 1'b0;
       result_discard_q <= 1'b0;
+      product_az_im <= 1'b0;
+      magnitude_az <= 1'b0;
+      product_el_re <= 1'b0;
+      product_el_im <= 1'b0;
+      magnitude_el <= 1'b0;
+      first <= 1'b0;
+      scale_az <= 1'b0;
+      scale_el <= 1'b0;
     end else begin
+      step <= step_next;
       if (start) begin
-        step <= 5'd1;
         discard <= peak_discard;
-      end else if (finish) begin
-        step <= 5'd0;
-      end else if (step != 5'd0) begin
-        step <= step + 5'd1;
       end
       pending <= pending + {2'b00, queue} - {2'b00, drain};
       result_valid_q <= finish | drain;
       result_discard_q <= drain | (finish & discard);
+      product_az_im <= step_next == AZ_IM;
+      magnitude_az <= step_next == AZ_MAGNITUDE;
+      product_el_re <= step_next == EL_RE;
+      product_el_im <= step_next == EL_IM;
+      magnitude_el <= step_next == EL_MAGNITUDE;
+      first <= (step_next == AZ_FIRST) | (step_next == EL_FIRST);
+      scale_az <= step_next == AZ_SCALE;
+      scale_el <= step_next == LAST;
     end
   end
 
@@ -88,17 +112,8 @@ module ojai_monopulse (
 
   // schedule
   wire product_az_re = start;
-  wire product_az_im = step == AZ_IM;
-  wire magnitude_az = step == AZ_MAGNITUDE;
-  wire product_el_re = step == EL_RE;
-  wire product_el_im = step == EL_IM;
-  wire magnitude_el = step == EL_MAGNITUDE;
-  wire first_az = step == AZ_FIRST;
   wire divide_az = (step >= AZ_FIRST) & (step < AZ_FIRST + 5'd8);
-  wire first_el = step == EL_FIRST;
   wire divide_el = (step >= EL_FIRST) & (step < EL_FIRST + 5'd8);
-  wire scale_az = step == AZ_SCALE;
-  wire scale_el = step == LAST;
 
   wire load = ~discard;
 
@@ -128,7 +143,8 @@ module ojai_monopulse (
   wire [15:0] scale_factor = scale_az ? az_scale : el_scale;
   wire [14:0] limit = result_zero_q ? 15'd0 : (low[15] ? 15'h7fff : low[14:0]);
 
-  wire [17:0] beam_diff = product_az_re ? peak_az_re : (product_az_im ? peak_az_im : (product_el_re ? peak_el_re : peak_el_im));
+  wire elevation = product_el_re | product_el_im;
+  wire [17:0] beam_diff = elevation ? (imaginary ? peak_el_im : peak_el_re) : (imaginary ? peak_az_im : peak_az_re);
   wire [17:0] beam_sum = imaginary ? peak_sum_im : peak_sum_re;
   wire [17:0] left = scale ? ({3'b000, limit} ^ {18{sign}}) : (magnitude ? {17'd0, invert} : beam_diff);
   wire [17:0] right = scale ? {2'b00, scale_factor} : (magnitude ? 18'd1 : beam_sum);
@@ -136,11 +152,20 @@ module ojai_monopulse (
   wire [36:0] mac = $signed(addend) + $signed(left) * $signed(right);
 
   wire acc_load = product_az_re | product_az_im | magnitude_az | product_el_re | product_el_im | magnitude_el;
+  wire acc_clk;
+
+  ojai_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(acc_load),
+    .test_enable(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  always @(posedge acc_clk) begin
+    acc <= mac;
+  end
 
   always @(posedge datapath_clk) begin
-    if (acc_load) begin
-      acc <= mac;
-    end
     if (magnitude_az) begin
       sign_az <= negative;
     end
@@ -153,18 +178,26 @@ module ojai_monopulse (
   // the first step of a plane takes |num| >> 4 from acc and the four low bits
   // ahead of twelve zeros. a ratio at or above 2^16 leaves the first quotient
   // bit set, so bit 15 alone tells saturation
-  wire        first = first_az | first_el;
   wire [35:0] rem_in = first ? {4'd0, acc[35:4]} : rem;
   wire [15:0] low_in = first ? {acc[3:0], 12'd0} : low;
   wire [35:0] trial_one = rem_in[35] ? {rem_in[34:0], low_in[15]} + divisor : {rem_in[34:0], low_in[15]} - divisor;
   wire [35:0] trial_two = trial_one[35] ? {trial_one[34:0], low_in[14]} + divisor : {trial_one[34:0], low_in[14]} - divisor;
 
   wire divisor_load = start;
+  wire divisor_clk;
+
+  ojai_clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(divisor_load),
+    .test_enable(scan_en),
+    .gated_clk(divisor_clk)
+  );
+
+  always @(posedge divisor_clk) begin
+    divisor <= peak_power;
+  end
 
   always @(posedge datapath_clk) begin
-    if (divisor_load) begin
-      divisor <= peak_power;
-    end
     rem <= trial_two;
     low <= {low_in[13:0], ~trial_one[35], ~trial_two[35]};
   end
@@ -175,18 +208,44 @@ module ojai_monopulse (
   wire        below = shifted[18] & (shifted[17:15] != 3'b111);
   wire [15:0] offset = above ? 16'h7fff : (below ? 16'h8000 : shifted[15:0]);
 
-  always @(posedge datapath_clk) begin
-    if (start & ~peak_discard) begin
-      result_peak_q <= peak_cell;
-      result_shift_q <= peak_shift;
-      result_zero_q <= peak_power == 36'd0;
-    end
-    if (scale_az & load) begin
-      result_offset_az_q <= offset;
-    end
-    if (scale_el & load) begin
-      result_offset_el_q <= offset;
-    end
+  // result registers, each loaded once a gate
+  wire peak_clk;
+  wire offset_az_clk;
+  wire offset_el_clk;
+
+  ojai_clock_gate u_peak_gate (
+    .clk(clk),
+    .enable(start & ~peak_discard),
+    .test_enable(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  ojai_clock_gate u_offset_az_gate (
+    .clk(clk),
+    .enable(scale_az & load),
+    .test_enable(scan_en),
+    .gated_clk(offset_az_clk)
+  );
+
+  ojai_clock_gate u_offset_el_gate (
+    .clk(clk),
+    .enable(scale_el & load),
+    .test_enable(scan_en),
+    .gated_clk(offset_el_clk)
+  );
+
+  always @(posedge peak_clk) begin
+    result_peak_q <= peak_cell;
+    result_shift_q <= peak_shift;
+    result_zero_q <= peak_power == 36'd0;
+  end
+
+  always @(posedge offset_az_clk) begin
+    result_offset_az_q <= offset;
+  end
+
+  always @(posedge offset_el_clk) begin
+    result_offset_el_q <= offset;
   end
 
   assign result_valid = result_valid_q;
