@@ -29,14 +29,14 @@ module ojai_monopulse (
 
   // one multiplier and one divider per gate, by cycle after peak_valid:
   // 0-1 azimuth products, 2 azimuth magnitude, 3-4 elevation products,
-  // 5 elevation magnitude, 3-10 azimuth division, 11 azimuth scaling,
+  // 3-10 azimuth division, 10 elevation magnitude, 11 azimuth scaling,
   // 11-18 elevation division, 19 elevation scaling, 20 result_valid
   localparam AZ_IM = 5'd1;
   localparam AZ_MAGNITUDE = 5'd2;
   localparam AZ_FIRST = 5'd3;
   localparam EL_RE = 5'd3;
   localparam EL_IM = 5'd4;
-  localparam EL_MAGNITUDE = 5'd5;
+  localparam EL_MAGNITUDE = 5'd10;
   localparam EL_FIRST = 5'd11;
   localparam AZ_SCALE = 5'd11;
   localparam LAST = 5'd19;
@@ -57,7 +57,8 @@ module ojai_monopulse (
 
   wire [4:0] step_next = start ? 5'd1 : ((finish | (step == 5'd0)) ? 5'd0 : step + 5'd1);
 
-  // the datapath's selects come straight from flops
+  // selects of the datapath come straight from flops; the flags of single
+  // operations drive only the checks at the end
   reg product_az_im;
   reg magnitude_az;
   reg product_el_re;
@@ -66,6 +67,11 @@ module ojai_monopulse (
   reg first;
   reg scale_az;
   reg scale_el;
+  reg magnitude;
+  reg accumulate;
+  reg imaginary;
+  reg elevation;
+  reg scale;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,6 +88,11 @@ module ojai_monopulse (
       first <= 1'b0;
       scale_az <= 1'b0;
       scale_el <= 1'b0;
+      magnitude <= 1'b0;
+      accumulate <= 1'b0;
+      imaginary <= 1'b0;
+      elevation <= 1'b0;
+      scale <= 1'b0;
     end else begin
       step <= step_next;
       if (start) begin
@@ -95,9 +106,14 @@ module ojai_monopulse (
       product_el_re <= step_next == EL_RE;
       product_el_im <= step_next == EL_IM;
       magnitude_el <= step_next == EL_MAGNITUDE;
-      first <= (step_next == AZ_FIRST) | (step_next == EL_FIRST);
+      first <= step_next == EL_FIRST;
       scale_az <= step_next == AZ_SCALE;
       scale_el <= step_next == LAST;
+      magnitude <= (step_next == AZ_MAGNITUDE) | (step_next == EL_MAGNITUDE);
+      accumulate <= (step_next == AZ_IM) | (step_next == EL_IM) | (step_next == AZ_MAGNITUDE) | (step_next == EL_MAGNITUDE);
+      imaginary <= (step_next == AZ_IM) | (step_next == EL_IM);
+      elevation <= (step_next == EL_RE) | (step_next == EL_IM);
+      scale <= (step_next == AZ_SCALE) | (step_next == LAST);
     end
   end
 
@@ -119,8 +135,7 @@ module ojai_monopulse (
 
   reg [36:0] acc;
   reg [35:0] divisor;
-  reg        sign_az;
-  reg        sign_el;
+  reg [1:0]  signs;
   reg [35:0] rem;
   reg [15:0] low;
   reg [3:0]  result_peak_q;
@@ -133,17 +148,12 @@ module ojai_monopulse (
   // turns to its magnitude as ~acc + 1; a scaling adds the scale once more
   // to the product of the inverted ratio, which gives the signed ratio times
   // the scale
-  wire magnitude = magnitude_az | magnitude_el;
-  wire accumulate = product_az_im | product_el_im | magnitude;
-  wire imaginary = product_az_im | product_el_im;
-  wire scale = scale_az | scale_el;
   wire negative = acc[36];
   wire invert = magnitude & negative;
-  wire sign = scale_az ? sign_az : sign_el;
-  wire [15:0] scale_factor = scale_az ? az_scale : el_scale;
+  wire sign = signs[1];
+  wire [15:0] scale_factor = scale_el ? el_scale : az_scale;
   wire [14:0] limit = result_zero_q ? 15'd0 : (low[15] ? 15'h7fff : low[14:0]);
 
-  wire elevation = product_el_re | product_el_im;
   wire [17:0] beam_diff = elevation ? (imaginary ? peak_el_im : peak_el_re) : (imaginary ? peak_az_im : peak_az_re);
   wire [17:0] beam_sum = imaginary ? peak_sum_im : peak_sum_re;
   wire [17:0] left = scale ? ({3'b000, limit} ^ {18{sign}}) : (magnitude ? {17'd0, invert} : beam_diff);
@@ -151,7 +161,7 @@ module ojai_monopulse (
   wire [36:0] addend = (accumulate ? (acc ^ {37{invert}}) : 37'd0) | ((scale & sign) ? {21'd0, scale_factor} : 37'd0);
   wire [36:0] mac = $signed(addend) + $signed(left) * $signed(right);
 
-  wire acc_load = product_az_re | product_az_im | magnitude_az | product_el_re | product_el_im | magnitude_el;
+  wire acc_load = start | accumulate | elevation;
   wire acc_clk;
 
   ojai_clock_gate u_acc_gate (
@@ -166,21 +176,19 @@ module ojai_monopulse (
   end
 
   always @(posedge datapath_clk) begin
-    if (magnitude_az) begin
-      sign_az <= negative;
-    end
-    if (magnitude_el) begin
-      sign_el <= negative;
+    if (magnitude | scale_az) begin
+      signs <= {signs[0], negative};
     end
   end
 
   // non-restoring division, two quotient bits per cycle, as in release 1.1.
-  // the first step of a plane takes |num| >> 4 from acc and the four low bits
-  // ahead of twelve zeros. a ratio at or above 2^16 leaves the first quotient
-  // bit set, so bit 15 alone tells saturation
-  wire [35:0] rem_in = first ? {4'd0, acc[35:4]} : rem;
+  // a magnitude loads |num| >> 4 into rem, and low takes the four low bits
+  // ahead of twelve zeros. the elevation magnitude comes in the last azimuth
+  // step, whose remainder is not needed, and its low bits wait in acc until
+  // low has given the azimuth quotient to the scaling. a ratio at or above
+  // 2^16 leaves the first quotient bit set, so bit 15 alone tells saturation
   wire [15:0] low_in = first ? {acc[3:0], 12'd0} : low;
-  wire [35:0] trial_one = rem_in[35] ? {rem_in[34:0], low_in[15]} + divisor : {rem_in[34:0], low_in[15]} - divisor;
+  wire [35:0] trial_one = rem[35] ? {rem[34:0], low_in[15]} + divisor : {rem[34:0], low_in[15]} - divisor;
   wire [35:0] trial_two = trial_one[35] ? {trial_one[34:0], low_in[14]} + divisor : {trial_one[34:0], low_in[14]} - divisor;
 
   wire divisor_load = start;
@@ -198,8 +206,16 @@ module ojai_monopulse (
   end
 
   always @(posedge datapath_clk) begin
-    rem <= trial_two;
-    low <= {low_in[13:0], ~trial_one[35], ~trial_two[35]};
+    if (magnitude) begin
+      rem <= {4'd0, mac[35:4]};
+    end else begin
+      rem <= trial_two;
+    end
+    if (magnitude_az) begin
+      low <= {mac[3:0], 12'd0};
+    end else begin
+      low <= {low_in[13:0], ~trial_one[35], ~trial_two[35]};
+    end
   end
 
   // offset saturation
@@ -257,11 +273,12 @@ module ojai_monopulse (
   assign result_offset_el = result_offset_el_q;
 
   // schedule checks: one user of the multiplier and of the divider a cycle,
-  // acc holds the elevation magnitude until the divider takes it, the
-  // divisor holds through both divisions, a gate never meets a busy unit
+  // acc holds the elevation numerator until its magnitude and then its low
+  // bits until the divider takes them, the divisor holds through both
+  // divisions, a gate never meets a busy unit
   wire [7:0] multiply_users = {product_az_re, product_az_im, magnitude_az, product_el_re, product_el_im, magnitude_el,
                                scale_az, scale_el};
-  wire       elevation_waits = (step > EL_MAGNITUDE) & (step < EL_FIRST);
+  wire       elevation_waits = ((step > EL_IM) & (step < EL_MAGNITUDE)) | ((step > EL_MAGNITUDE) & (step < EL_FIRST));
 
   always @(posedge clk) begin
     if (rst_n) begin

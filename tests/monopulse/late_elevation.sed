@@ -1,1 +1,1 @@
-s/localparam EL_IM = 5'd4;/localparam EL_IM = 5'd7;/
+s/localparam EL_RE = 5'd3;/localparam EL_RE = 5'd6;/

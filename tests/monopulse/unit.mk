@@ -51,7 +51,7 @@ define monopulse_fails
 	    grep -m 2 "^ERROR at" $$log || true; done
 endef
 
-# the elevation products late, so that the numerator in acc changes while the
+# the first elevation product late, so that the numerator in acc changes while the
 # azimuth division runs; the multiplier and the divider double-booked; the
 # divisor taken again at a discarded gate; a gate that meets a busy unit; more
 # discarded gates than the unit can hold
@@ -59,7 +59,7 @@ monopulse-sim-fails: $(MONOPULSE_VECTORS)/expected.hex
 	$(call monopulse_plant,tests/monopulse/late_elevation.sed,$(MONOPULSE_FAULTS)/late_elevation)
 	$(call monopulse_fails,$(MONOPULSE_FAULTS)/late_elevation/ojai_monopulse.v,elevation_held,$(MONOPULSE_FAULTS)/late_elevation)
 	@grep -q "^ERROR .*differs\|^ERROR .*expected" $(MONOPULSE_FAULTS)/late_elevation/runs/simulator.log \
-	    || { echo "simulator: the late elevation products gave no wrong result"; exit 1; }
+	    || { echo "simulator: the late elevation product gave no wrong result"; exit 1; }
 	$(call monopulse_plant,tests/monopulse/shared_multiplier.sed,$(MONOPULSE_FAULTS)/shared_multiplier)
 	$(call monopulse_fails,$(MONOPULSE_FAULTS)/shared_multiplier/ojai_monopulse.v,multiplier_shared,$(MONOPULSE_FAULTS)/shared_multiplier)
 	$(call monopulse_plant,tests/monopulse/shared_divider.sed,$(MONOPULSE_FAULTS)/shared_divider)
