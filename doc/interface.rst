@@ -456,6 +456,13 @@ Contention and ordering
        only with ``CTRL.enable`` at 0 and ``STATUS`` bit 2 (calibration pass
        pending) at 0, since a pending pass still runs while ``CTRL.enable`` is
        0, or write the other bank and switch
+   * - host writes ``ANGLE_SCALE`` or ``FILTER_GAIN`` while gates are
+       processed
+     - each gate reads the azimuth scale 11 cycles and the elevation scale
+       19 cycles after its peak cell is found, and the filter's gains 3
+       cycles after its track read, so a gate processed during the write can
+       use an old and a new value. Change them with ``CTRL.enable`` at 0 and
+       no gate outstanding for every gate to use one set
    * - host writes ``CTRL.bank_select``
      - the weight former takes the new bank at the start of its next job.
        Gates whose weights were formed from the other bank skip their

@@ -46,14 +46,16 @@ Units
        runs calibration passes
    * - ``ojai_merge``
      - clk_dsp
-     - adds the lanes' beams per cell, normalises each cell, finds the peak
-       cell
+     - adds the lanes' beams per cell, normalises each cell through one
+       shifter pair, squares through one multiplier, finds the peak cell
    * - ``ojai_monopulse``
      - clk_dsp
-     - monopulse products of the peak cell, two radix-4 dividers, scaling
+     - monopulse products and scaling through one multiplier, one radix-4
+       divider for both planes
    * - ``ojai_filter``
      - clk_dsp
-     - alpha-beta update and prediction, write-back and report forming
+     - alpha-beta update and prediction through two gain multipliers,
+       write-back and report forming
    * - ``ojai_sequencer``
      - clk_dsp
      - track scan, state read, steering bin choice, gate contexts, requests
@@ -63,7 +65,7 @@ Units
        coefficient update
    * - ``ojai_report``
      - clk_dsp
-     - report FIFO and port
+     - report store and port
    * - ``ojai_regs``
      - clk_dsp
      - registers, table access arbitration, host accesses
@@ -166,7 +168,7 @@ For the peak cell, with normalised beams,
 
 If P is 0, the zero flag is set and both ratios are 0. Otherwise each ratio is
 ``q = sign(num) min(floor(|num| 2^12 / P), 32767)``, computed by a radix-4
-divider (eight iterations of two quotient bits). The offsets are
+divider (eight iterations of two quotient bits), one plane after the other. The offsets are
 
 * ``offset_az = sat16((q_az az_scale) >>> 14)``
 * ``offset_el = sat16((q_el el_scale) >>> 14)``
@@ -314,35 +316,174 @@ Track update budget
 -------------------
 
 From the last accepted snapshot beat to the first report beat, the update must
-take at most 48 cycles when nothing else contends.
+take at most 48 cycles when nothing else contends. The table counts each step
+from the event that ends the step before it. The cycles are those of the
+testbench's update run at a map latency of 1 (figure ``update_cycles``).
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
-   * - port flops to the bank write
-     - 2
-   * - bank read and capture
-     - 2
-   * - multiply to the last product
-     - 3
-   * - accumulate and merge
-     - 4
-   * - normalise
-     - 1
-   * - monopulse products and peak compare
-     - 4
-   * - two divisions in parallel
+     - ends with
+     - cycles, release 1.1
+     - cycles, release 2.0
+   * - port flops, bank write and read, last product, last accumulation
+     - the last cell's ``beam_valid`` at the merge
      - 9
-   * - scaling
+     - 9
+   * - lane adds, normalisation, power and peak compare
+     - ``peak_valid``
+     - 5
+     - 6
+   * - monopulse products, divisions and scaling
+     - ``result_valid``
+     - 13
+     - 20
+   * - filter read, residuals, gain products, update and write-back
+     - ``report_push``
+     - 7
+     - 9
+   * - report store to the port
+     - the first report beat
      - 2
-   * - filter
-     - 10
-   * - report and write-back
      - 2
    * - total
-     - 39
+     -
+     - 36
+     - 46
+
+Release 2.0 shares the arithmetic of the merge, monopulse and filter units
+within this budget (`Shared arithmetic`_). The monopulse unit takes the seven
+extra cycles of its single multiplier and divider, the merge one for its
+shifter pair and the filter two for its two gain multipliers. A gate lasts at
+least 144 cycles, so none of these units is busy when the next gate's peak
+cell arrives, and the gate rate does not change.
+
+Shared arithmetic
+-----------------
+
+Each shared multiplier, divider or shifter serves one step a cycle on a fixed
+schedule. RTL assertions in each unit check in every simulation that no two
+steps use one resource in a cycle and that no operand of a multi-cycle step
+changes while it is in flight.
+
+Merge, counted from the cycle B of ``beam_valid``. The lane beams are valid in
+cycle B alone, so the six lane adds stay in parallel there. The next cell's
+``beam_valid`` may come from B + 5 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - shifter pair
+     - squarer
+     - outputs
+   * - B + 1
+     - sum beam, shift taken from all three beams
+     -
+     -
+   * - B + 2
+     -
+     - ``S.re^2``
+     -
+   * - B + 3
+     -
+     - ``+ S.im^2``
+     -
+   * - B + 4
+     - azimuth beam
+     -
+     - centre-cell outputs (cell 0)
+   * - B + 5
+     - elevation beam
+     -
+     - key compare, peak fields loaded at the end
+   * - B + 6
+     -
+     -
+     - ``peak_valid``
+
+The peak fields hold for at least 16 cycles from ``peak_valid``.
+
+Monopulse, counted from the cycle of ``peak_valid``. One 18 x 18 multiplier
+with an accumulator forms the products, the numerator magnitudes and the
+scaled offsets, and one radix-4 divider takes the azimuth plane and then the
+elevation plane. The peak fields are read in cycles 0 to 4 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - multiplier
+     - divider
+   * - 0
+     - ``Daz.re S.re``
+     -
+   * - 1
+     - ``+ Daz.im S.im``
+     -
+   * - 2
+     - ``|num_az|``
+     - loads azimuth
+   * - 3, 4
+     - ``Del.re S.re``, ``+ Del.im S.im``
+     - azimuth steps 1, 2
+   * - 5 to 9
+     -
+     - azimuth steps 3 to 7
+   * - 10
+     - ``|num_el|``
+     - azimuth step 8, loads elevation
+   * - 11
+     - ``q_az az_scale``
+     - elevation step 1
+   * - 12 to 18
+     -
+     - elevation steps 2 to 8
+   * - 19
+     - ``q_el el_scale``
+     -
+   * - 20
+     -
+     - ``result_valid``
+
+The scales of ``ANGLE_SCALE`` are read in cycles 11 and 19. A discarded gate
+that arrives while a gate is in progress waits and leaves after it, so
+results keep gate order.
+
+Filter, counted from the cycle R of its track read. Two multipliers take the
+alpha and the beta product of one field a cycle, and each product is added
+straight into its field of the captured track word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - R + 1
+     - track word captured
+   * - R + 2
+     - range residual
+   * - R + 3
+     - range and range rate updated, gains taken, azimuth residual
+   * - R + 4
+     - azimuth and azimuth rate updated, elevation residual
+   * - R + 5
+     - elevation and elevation rate updated, Doppler residual
+   * - R + 6
+     - Doppler updated, update count plus one
+   * - R + 7
+     - write-back, dropped while the track is dirty
+   * - R + 8
+     - ``report_push`` and the completion
+
+The gains of ``FILTER_GAIN`` are those present at R + 3, as in release 1.1.
+The unit takes a new result at most every nine cycles, far inside a gate.
+
+The calibrator keeps release 1.1's pass schedule cycle for cycle (channel c
+read at step 2c, written back at 2c + 7). Its product store, its stage
+registers and the report and sequencer stores are clocked through clock gates
+of their own instead of holding through multiplexers.
 
 Memories
 --------
