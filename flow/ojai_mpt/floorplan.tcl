@@ -2,12 +2,12 @@ source $env(FLOW_DIR)/common.tcl
 load_netlist $results/1_synth.v
 read_constraints $sdc_func placement
 
-# outline, derived again once the datapath's multipliers were shared: 880,786
-# um2 of macros and 802,980 um2 of logic at 53% give a core of 3,176,917 um2,
-# which at 3:2 is 2,183.0 x 1,455.3 um; on the site and row grid that is 4,548
-# sites by 385 rows, 2,183.04 x 1,455.30 um (53.0%, 1.500:1)
-set core_width 2183.04
-set core_height 1455.30
+# outline of release 2.0, from the frozen netlist: 880,786 um2 of macros and
+# 676,700 um2 of logic at 53% give a core of 2,938,653 um2, which at 3:2 is
+# 2,099.5 x 1,399.7 um; on the site and row grid that is 4,374 sites by 370
+# rows, 2,099.52 x 1,398.60 um (53.0%, 1.501:1)
+set core_width 2104.80
+set core_height 1398.60
 set core_left 4.80
 set core_bottom 3.78
 set core_right [expr {$core_left + $core_width}]
@@ -96,6 +96,13 @@ set west_right [expr {$core_left + $weights_width}]
 set east_left [ord::dbu_to_microns [[$track0 getBBox] xMin]]
 create_blockage -region [list $core_left [expr {$lane1_weights_y + $weights_height}] $west_right $lane0_weights_y]
 create_blockage -region [list $east_left [expr {$track0_y + $track_height}] $core_right $calibration_y]
+
+# every wire between the weight-former and sequencer channels passes the
+# west face of the calibration and track 0 pair, since the macros block
+# Metal2 to Metal4: a strip beyond the halo stays free of cells for them
+set passage 20.0
+create_blockage -region [list [expr {$east_left - $halo - $passage}] [expr {$track0_y - $halo}] \
+    [expr {$east_left - $halo}] [expr {$calibration_y + $calibration_height + $halo}]]
 
 # rows beside each pin-edge halo are kept for the hold cells of the macro
 # inputs: a blockage of 5% density keeps placement out, and the clock tree
