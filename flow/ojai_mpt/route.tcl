@@ -43,6 +43,16 @@ global_connect
 # detailed route, then fill without decap cells, which break M1.b beside the wires
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers 1] -verbose 1
+
+# on a macro's input pin the sign-off counts the Metal2 under the pin into the
+# cumulative ratio, which this check leaves out: a track address net read 97 here
+# and 200.55 there, against 200. The drawn wires get diodes wherever the ratio
+# is above 45% of the limit, and the router connects them
+repair_antennas sg13g2_antennanp -ratio_margin 55 -diode_only
+detailed_placement
+global_connect
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
 filler_placement $kit(fillers)
 global_connect
 check_placement
