@@ -1,6 +1,7 @@
 module ojai_merge (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        beam_valid,
   input  wire [3:0]  beam_cell,
@@ -44,7 +45,6 @@ module ojai_merge (
   reg       square_valid;
   reg       power_valid;
   reg       load_valid;
-  reg [3:0] current_cell;
   reg [5:0] end_delay;
   reg [5:0] discard_delay;
 
@@ -55,7 +55,6 @@ module ojai_merge (
       square_valid <= 1'b0;
       power_valid <= 1'b0;
       load_valid <= 1'b0;
-      current_cell <= 4'd0;
       end_delay <= 6'd0;
       discard_delay <= 6'd0;
     end else begin
@@ -64,9 +63,6 @@ module ojai_merge (
       square_valid <= norm_valid;
       power_valid <= square_valid;
       load_valid <= power_valid;
-      if (beam_valid) begin
-        current_cell <= beam_cell;
-      end
       end_delay <= {end_delay[4:0], beam_end};
       discard_delay <= {discard_delay[4:0], beam_discard};
     end
@@ -80,11 +76,28 @@ module ojai_merge (
   wire [37:0] cell_el_re = {lane0_el_re[36], lane0_el_re} + {lane1_el_re[36], lane1_el_re};
   wire [37:0] cell_el_im = {lane0_el_im[36], lane0_el_im} + {lane1_el_im[36], lane1_el_im};
 
-  // the sum beam is shifted in the add stage; after that the difference beams
-  // swap places every cycle, which costs no more than a hold, and bring the
-  // azimuth beam to the front in the power stage and the elevation beam in
-  // the load stage
+  // the sum beam is shifted in the add stage. the front pair then takes
+  // the azimuth beam for the power stage and the elevation beam for the load
+  // stage, and the back pair loads with the cell alone
   wire chain_load = beam_valid;
+  wire chain_step = chain_load | square_valid | power_valid;
+
+  wire cell_clk;
+  wire step_clk;
+
+  ojai_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable(chain_load),
+    .test_enable(scan_en),
+    .gated_clk(cell_clk)
+  );
+
+  ojai_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(chain_step),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
 
   reg [37:0] front_re;
   reg [37:0] front_im;
@@ -92,22 +105,32 @@ module ojai_merge (
   reg [37:0] middle_im;
   reg [37:0] back_re;
   reg [37:0] back_im;
+  reg [3:0]  current_cell;
 
-  always @(posedge clk) begin
+  always @(posedge step_clk) begin
     if (chain_load) begin
       front_re <= cell_sum_re;
       front_im <= cell_sum_im;
       middle_re <= cell_az_re;
       middle_im <= cell_az_im;
-      back_re <= cell_el_re;
-      back_im <= cell_el_im;
     end else begin
       front_re <= middle_re;
       front_im <= middle_im;
       middle_re <= back_re;
       middle_im <= back_im;
-      back_re <= middle_re;
-      back_im <= middle_im;
+    end
+  end
+
+  always @(posedge cell_clk) begin
+    back_re <= cell_el_re;
+    back_im <= cell_el_im;
+  end
+
+  always @(posedge cell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_cell <= 4'd0;
+    end else begin
+      current_cell <= beam_cell;
     end
   end
 
@@ -132,12 +155,20 @@ module ojai_merge (
     end
   end
 
+  // shift and sum beam clocked in the add stage alone
+  wire add_clk;
+
+  ojai_clock_gate u_add_gate (
+    .clk(clk),
+    .enable(add_valid),
+    .test_enable(scan_en),
+    .gated_clk(add_clk)
+  );
+
   reg [4:0] held_shift;
 
-  always @(posedge clk) begin
-    if (add_valid) begin
-      held_shift <= cell_shift;
-    end
+  always @(posedge add_clk) begin
+    held_shift <= cell_shift;
   end
 
   wire [4:0] shift = add_valid ? cell_shift : held_shift;
@@ -152,11 +183,12 @@ module ojai_merge (
   reg [17:0] held_re;
   reg [17:0] held_im;
 
+  always @(posedge add_clk) begin
+    norm_sum_re <= shifted_re[17:0];
+    norm_sum_im <= shifted_im[17:0];
+  end
+
   always @(posedge clk) begin
-    if (add_valid) begin
-      norm_sum_re <= shifted_re[17:0];
-      norm_sum_im <= shifted_im[17:0];
-    end
     held_re <= shifted_re[17:0];
     held_im <= shifted_im[17:0];
   end
@@ -195,19 +227,25 @@ module ojai_merge (
 
   wire larger = {held_shift, power} > {peak_shift_q, peak_power_q};
   wire replace = load_valid & ((current_cell == 4'd0) | larger);
+  wire peak_clk;
 
-  always @(posedge clk) begin
-    if (replace) begin
-      peak_cell_q <= current_cell;
-      peak_shift_q <= held_shift;
-      peak_power_q <= power;
-      peak_sum_re_q <= norm_sum_re;
-      peak_sum_im_q <= norm_sum_im;
-      peak_az_re_q <= held_re;
-      peak_az_im_q <= held_im;
-      peak_el_re_q <= shifted_re[17:0];
-      peak_el_im_q <= shifted_im[17:0];
-    end
+  ojai_clock_gate u_peak_gate (
+    .clk(clk),
+    .enable(replace),
+    .test_enable(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always @(posedge peak_clk) begin
+    peak_cell_q <= current_cell;
+    peak_shift_q <= held_shift;
+    peak_power_q <= power;
+    peak_sum_re_q <= norm_sum_re;
+    peak_sum_im_q <= norm_sum_im;
+    peak_az_re_q <= held_re;
+    peak_az_im_q <= held_im;
+    peak_el_re_q <= shifted_re[17:0];
+    peak_el_im_q <= shifted_im[17:0];
   end
 
   assign peak_valid = end_delay[5];

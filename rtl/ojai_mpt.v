@@ -590,6 +590,7 @@ module ojai_mpt (
   ojai_merge u_merge (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .beam_valid(beam_valid),
     .beam_cell(beam_cell),
     .beam_end(beam_end),

@@ -44,6 +44,7 @@ module merge_tb;
   ojai_merge dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .beam_valid(beam_valid),
     .beam_cell(beam_cell),
     .beam_end(beam_end),

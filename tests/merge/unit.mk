@@ -2,7 +2,7 @@
 # beside its release 1.1 copy, in the simulator and in Verilator
 MERGE := $(BUILD)/merge
 MERGE_VECTORS := $(MERGE)/vectors
-MERGE_BENCH := tests/merge/merge_tb.sv tests/merge/ojai_merge_release.v
+MERGE_BENCH := tests/merge/merge_tb.sv tests/merge/ojai_merge_release.v rtl/ojai_clock_gate.v $(SIM_MODELS)
 
 .PHONY: merge-sim merge-sim-fails
 
