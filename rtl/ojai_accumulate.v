@@ -1,6 +1,7 @@
 module ojai_accumulate (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        product_valid,
   input  wire [32:0] product_re,
@@ -34,6 +35,16 @@ module ojai_accumulate (
   wire [36:0] value_re = {{4{product_re[32]}}, product_re};
   wire [36:0] value_im = {{4{product_im[32]}}, product_im};
 
+  // accumulators and cell clocked only on a product
+  wire add_clk;
+
+  ojai_clock_gate u_add_gate (
+    .clk(clk),
+    .enable(add),
+    .test_enable(scan_en),
+    .gated_clk(add_clk)
+  );
+
   reg [36:0] sum_re_q;
   reg [36:0] sum_im_q;
   reg [36:0] az_re_q;
@@ -41,49 +52,45 @@ module ojai_accumulate (
   reg [36:0] el_re_q;
   reg [36:0] el_im_q;
 
-  // the enable is folded into the operands, so an idle cycle adds zero to
-  // the held sum; a turned part adds the ones' complement and a carry
-  wire        clear = add & first;
-  wire [36:0] add_re = add ? value_re : 37'd0;
-  wire [36:0] add_im = add ? value_im : 37'd0;
-  wire        az_flip_re = add & ~az_negative;
-  wire        az_flip_im = add & az_negative;
-  wire        el_flip_re = add & ~el_negative;
-  wire        el_flip_im = add & el_negative;
+  wire [36:0] sum_re_base = first ? 37'd0 : sum_re_q;
+  wire [36:0] sum_im_base = first ? 37'd0 : sum_im_q;
+  wire [36:0] az_re_base = first ? 37'd0 : az_re_q;
+  wire [36:0] az_im_base = first ? 37'd0 : az_im_q;
+  wire [36:0] el_re_base = first ? 37'd0 : el_re_q;
+  wire [36:0] el_im_base = first ? 37'd0 : el_im_q;
 
-  wire [36:0] sum_re_base = clear ? 37'd0 : sum_re_q;
-  wire [36:0] sum_im_base = clear ? 37'd0 : sum_im_q;
-  wire [36:0] az_re_base = clear ? 37'd0 : az_re_q;
-  wire [36:0] az_im_base = clear ? 37'd0 : az_im_q;
-  wire [36:0] el_re_base = clear ? 37'd0 : el_re_q;
-  wire [36:0] el_im_base = clear ? 37'd0 : el_im_q;
-
-  // j p = -p.im + j p.re, turned by the half's sign
-  always @(posedge clk) begin
-    sum_re_q <= sum_re_base + add_re;
-    sum_im_q <= sum_im_base + add_im;
-    az_re_q <= az_re_base + (add_im ^ {37{az_flip_re}}) + {36'd0, az_flip_re};
-    az_im_q <= az_im_base + (add_re ^ {37{az_flip_im}}) + {36'd0, az_flip_im};
-    el_re_q <= el_re_base + (add_im ^ {37{el_flip_re}}) + {36'd0, el_flip_re};
-    el_im_q <= el_im_base + (add_re ^ {37{el_flip_im}}) + {36'd0, el_flip_im};
+  // j p = -p.im + j p.re, turned by the half's sign; a turned part adds the
+  // ones' complement and a carry
+  always @(posedge add_clk) begin
+    sum_re_q <= sum_re_base + value_re;
+    sum_im_q <= sum_im_base + value_im;
+    az_re_q <= az_re_base + (value_im ^ {37{~az_negative}}) + {36'd0, ~az_negative};
+    az_im_q <= az_im_base + (value_re ^ {37{az_negative}}) + {36'd0, az_negative};
+    el_re_q <= el_re_base + (value_im ^ {37{~el_negative}}) + {36'd0, ~el_negative};
+    el_im_q <= el_im_base + (value_re ^ {37{el_negative}}) + {36'd0, el_negative};
   end
 
-  reg       beam_valid_q;
   reg [3:0] beam_cell_q;
-  reg       beam_end_q;
-  reg       beam_discard_q;
+
+  always @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_cell_q <= 4'd0;
+    end else begin
+      beam_cell_q <= product_cell;
+    end
+  end
+
+  reg beam_valid_q;
+  reg beam_end_q;
+  reg beam_discard_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_valid_q <= 1'b0;
-      beam_cell_q <= 4'd0;
       beam_end_q <= 1'b0;
       beam_discard_q <= 1'b0;
     end else begin
       beam_valid_q <= add & (product_pair == 4'd15);
-      if (add) begin
-        beam_cell_q <= product_cell;
-      end
       beam_end_q <= product_end;
       beam_discard_q <= product_discard;
     end

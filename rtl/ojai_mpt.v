@@ -544,6 +544,7 @@ module ojai_mpt (
   ojai_accumulate u_accumulate0 (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .product_valid(product0_valid),
     .product_re(cal_product0_re),
     .product_im(cal_product0_im),
@@ -567,6 +568,7 @@ module ojai_mpt (
   ojai_accumulate u_accumulate1 (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .product_valid(product1_valid),
     .product_re(cal_product1_re),
     .product_im(cal_product1_im),

@@ -1,0 +1,1 @@
+s/\.enable(add),/.enable(product_valid),/
