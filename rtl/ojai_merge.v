@@ -78,7 +78,8 @@ module ojai_merge (
 
   // the sum beam is shifted in the add stage. the front pair then takes
   // the azimuth beam for the power stage and the elevation beam for the load
-  // stage, and the back pair loads with the cell alone
+  // stage, and the back pair loads with the cell alone. the shifted azimuth
+  // beam waits in the low bits of the middle pair for the load stage
   wire chain_load = beam_valid;
   wire chain_step = chain_load | square_valid | power_valid;
 
@@ -106,20 +107,6 @@ module ojai_merge (
   reg [37:0] back_re;
   reg [37:0] back_im;
   reg [3:0]  current_cell;
-
-  always @(posedge step_clk) begin
-    if (chain_load) begin
-      front_re <= cell_sum_re;
-      front_im <= cell_sum_im;
-      middle_re <= cell_az_re;
-      middle_im <= cell_az_im;
-    end else begin
-      front_re <= middle_re;
-      front_im <= middle_im;
-      middle_re <= back_re;
-      middle_im <= back_im;
-    end
-  end
 
   always @(posedge cell_clk) begin
     back_re <= cell_el_re;
@@ -174,23 +161,35 @@ module ojai_merge (
   wire [4:0] shift = add_valid ? cell_shift : held_shift;
 
   // one shifter pair: the sum beam in the add stage, the azimuth beam in
-  // the power stage (held a cycle) and the elevation beam in the load stage
+  // the power stage and the elevation beam in the load stage
   wire [37:0] shifted_re = $signed(front_re) >>> shift;
   wire [37:0] shifted_im = $signed(front_im) >>> shift;
 
+  always @(posedge step_clk) begin
+    if (chain_load) begin
+      front_re <= cell_sum_re;
+      front_im <= cell_sum_im;
+      middle_re <= cell_az_re;
+      middle_im <= cell_az_im;
+    end else if (power_valid) begin
+      front_re <= middle_re;
+      front_im <= middle_im;
+      middle_re <= {back_re[37:18], shifted_re[17:0]};
+      middle_im <= {back_im[37:18], shifted_im[17:0]};
+    end else begin
+      front_re <= middle_re;
+      front_im <= middle_im;
+      middle_re <= back_re;
+      middle_im <= back_im;
+    end
+  end
+
   reg [17:0] norm_sum_re;
   reg [17:0] norm_sum_im;
-  reg [17:0] held_re;
-  reg [17:0] held_im;
 
   always @(posedge add_clk) begin
     norm_sum_re <= shifted_re[17:0];
     norm_sum_im <= shifted_im[17:0];
-  end
-
-  always @(posedge clk) begin
-    held_re <= shifted_re[17:0];
-    held_im <= shifted_im[17:0];
   end
 
   // one squarer: the real part, then the imaginary part added to it; a zero
@@ -242,8 +241,8 @@ module ojai_merge (
     peak_power_q <= power;
     peak_sum_re_q <= norm_sum_re;
     peak_sum_im_q <= norm_sum_im;
-    peak_az_re_q <= held_re;
-    peak_az_im_q <= held_im;
+    peak_az_re_q <= middle_re[17:0];
+    peak_az_im_q <= middle_im[17:0];
     peak_el_re_q <= shifted_re[17:0];
     peak_el_im_q <= shifted_im[17:0];
   end
