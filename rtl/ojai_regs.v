@@ -115,50 +115,120 @@ module ojai_regs (
   assign cal_shift = shift;
   assign cal_step = step;
 
-  // register writes
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // register writes, each register on its own gated clock
+  wire register_load = register_write & register_space;
+  wire ctrl_clk;
+  wire filter_gain_clk;
+  wire angle_scale_clk;
+  wire threshold_clk;
+  wire cal_config_clk;
+
+  ojai_clock_gate u_ctrl_gate (
+    .clk(clk),
+    .enable(register_load & (register_index == 4'd0)),
+    .test_enable(scan_en),
+    .gated_clk(ctrl_clk)
+  );
+
+  ojai_clock_gate u_filter_gain_gate (
+    .clk(clk),
+    .enable(register_load & (register_index == 4'd4)),
+    .test_enable(scan_en),
+    .gated_clk(filter_gain_clk)
+  );
+
+  ojai_clock_gate u_angle_scale_gate (
+    .clk(clk),
+    .enable(register_load & (register_index == 4'd5)),
+    .test_enable(scan_en),
+    .gated_clk(angle_scale_clk)
+  );
+
+  ojai_clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(register_load & (register_index == 4'd6)),
+    .test_enable(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  ojai_clock_gate u_cal_config_gate (
+    .clk(clk),
+    .enable(register_load & (register_index == 4'd7)),
+    .test_enable(scan_en),
+    .gated_clk(cal_config_clk)
+  );
+
+  always @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n)
       ctrl <= 3'd0;
+    else
+      ctrl <= host_wdata[2:0];
+  end
+
+  always @(posedge filter_gain_clk or negedge rst_n) begin
+    if (!rst_n)
       filter_gain <= 32'h1040_1040;
+    else
+      filter_gain <= host_wdata[31:0];
+  end
+
+  always @(posedge angle_scale_clk or negedge rst_n) begin
+    if (!rst_n)
       angle_scale <= 32'h2000_2000;
+    else
+      angle_scale <= host_wdata[31:0];
+  end
+
+  always @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n)
       threshold <= 32'h0000_1000;
+    else
+      threshold <= host_wdata[31:0];
+  end
+
+  always @(posedge cal_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shift <= 3'd3;
       step <= 8'h10;
-    end else if (register_write & register_space) begin
-      case (register_index)
-        4'd0: ctrl <= host_wdata[2:0];
-        4'd4: filter_gain <= host_wdata[31:0];
-        4'd5: angle_scale <= host_wdata[31:0];
-        4'd6: threshold <= host_wdata[31:0];
-        4'd7: begin
-          shift <= host_wdata[2:0];
-          step <= host_wdata[15:8];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      shift <= host_wdata[2:0];
+      step <= host_wdata[15:8];
     end
   end
 
   // counters
-  wire frame_errors_clear = register_write & register_space & (register_index == 4'd2);
+  wire frame_errors_clear = register_load & (register_index == 4'd2);
+  wire frame_errors_clk;
+  wire gate_count_clk;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  ojai_clock_gate u_frame_errors_gate (
+    .clk(clk),
+    .enable(frame_errors_clear | (framing_error & (frame_errors != 16'hffff))),
+    .test_enable(scan_en),
+    .gated_clk(frame_errors_clk)
+  );
+
+  always @(posedge frame_errors_clk or negedge rst_n) begin
+    if (!rst_n)
       frame_errors <= 16'd0;
-    end else if (frame_errors_clear) begin
+    else if (frame_errors_clear)
       frame_errors <= {15'd0, framing_error};
-    end else if (framing_error & (frame_errors != 16'hffff)) begin
+    else
       frame_errors <= frame_errors + 16'd1;
-    end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  ojai_clock_gate u_gate_count_gate (
+    .clk(clk),
+    .enable(report_issued),
+    .test_enable(scan_en),
+    .gated_clk(gate_count_clk)
+  );
+
+  always @(posedge gate_count_clk or negedge rst_n) begin
+    if (!rst_n)
       gate_count <= 32'd0;
-    end else if (report_issued) begin
+    else
       gate_count <= gate_count + 32'd1;
-    end
   end
 
   // register reads
@@ -286,12 +356,16 @@ module ojai_regs (
     end
   end
 
-  always @(posedge clk) begin
-    if (register_access) begin
-      host_rdata <= register_data;
-    end else if (select_pending) begin
-      host_rdata <= table_data;
-    end
-  end
+  wire answer_clk;
+
+  ojai_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(register_access | select_pending),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always @(posedge answer_clk)
+    host_rdata <= register_access ? register_data : table_data;
 
 endmodule
