@@ -116,6 +116,8 @@ module ojai_regs (
   assign cal_step = step;
 
   // register writes, each register on its own gated clock
+  // the gates stay open in reset so that a simulation that starts in reset,
+  // with no falling edge on rst_n, still loads the reset values
   wire register_load = register_write & register_space;
   wire ctrl_clk;
   wire filter_gain_clk;
@@ -125,35 +127,35 @@ module ojai_regs (
 
   ojai_clock_gate u_ctrl_gate (
     .clk(clk),
-    .enable(register_load & (register_index == 4'd0)),
+    .enable(!rst_n | (register_load & (register_index == 4'd0))),
     .test_enable(scan_en),
     .gated_clk(ctrl_clk)
   );
 
   ojai_clock_gate u_filter_gain_gate (
     .clk(clk),
-    .enable(register_load & (register_index == 4'd4)),
+    .enable(!rst_n | (register_load & (register_index == 4'd4))),
     .test_enable(scan_en),
     .gated_clk(filter_gain_clk)
   );
 
   ojai_clock_gate u_angle_scale_gate (
     .clk(clk),
-    .enable(register_load & (register_index == 4'd5)),
+    .enable(!rst_n | (register_load & (register_index == 4'd5))),
     .test_enable(scan_en),
     .gated_clk(angle_scale_clk)
   );
 
   ojai_clock_gate u_threshold_gate (
     .clk(clk),
-    .enable(register_load & (register_index == 4'd6)),
+    .enable(!rst_n | (register_load & (register_index == 4'd6))),
     .test_enable(scan_en),
     .gated_clk(threshold_clk)
   );
 
   ojai_clock_gate u_cal_config_gate (
     .clk(clk),
-    .enable(register_load & (register_index == 4'd7)),
+    .enable(!rst_n | (register_load & (register_index == 4'd7))),
     .test_enable(scan_en),
     .gated_clk(cal_config_clk)
   );
@@ -203,7 +205,7 @@ module ojai_regs (
 
   ojai_clock_gate u_frame_errors_gate (
     .clk(clk),
-    .enable(frame_errors_clear | (framing_error & (frame_errors != 16'hffff))),
+    .enable(!rst_n | frame_errors_clear | (framing_error & (frame_errors != 16'hffff))),
     .test_enable(scan_en),
     .gated_clk(frame_errors_clk)
   );
@@ -219,7 +221,7 @@ module ojai_regs (
 
   ojai_clock_gate u_gate_count_gate (
     .clk(clk),
-    .enable(report_issued),
+    .enable(!rst_n | report_issued),
     .test_enable(scan_en),
     .gated_clk(gate_count_clk)
   );
