@@ -109,8 +109,6 @@ module ojai_weight_former (
   reg  [31:0] even_weight;
   reg  [5:0]  weight_word;
 
-  wire gated_clk;
-
   // job order
   wire [2:0] jobs_ahead = weight_count - pass_count;
   wire [1:0] pass_slot = pass_count[1:0];
@@ -244,29 +242,61 @@ module ojai_weight_former (
   assign cal_addr = weight_reading ? {job_bank_held, read_index[4:0]} : pass_table_addr;
   assign cal_wdata = pass_table_wdata;
 
-  // datapath on the gated clock
+  // datapath on the gated clock, held registers on gates of their own
+  wire gated_clk;
+  wire datapath_enable = !engine_idle || start_weight || resolve_run;
+  wire coef_load = datapath_enable && read_valid;
+  wire steer_load = coef_load && !read_channel[0];
+  wire job_clk;
+  wire coef_clk;
+  wire steer_clk;
+
   ojai_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(!engine_idle || start_weight || resolve_run),
+    .enable(datapath_enable),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
+  ojai_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(start_weight),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  ojai_clock_gate u_coef_gate (
+    .clk(clk),
+    .enable(coef_load),
+    .test_enable(scan_en),
+    .gated_clk(coef_clk)
+  );
+
+  ojai_clock_gate u_steer_gate (
+    .clk(clk),
+    .enable(steer_load),
+    .test_enable(scan_en),
+    .gated_clk(steer_clk)
+  );
+
+  always @(posedge job_clk) begin
+    job_slot_held <= job_slot;
+    job_bin_held <= job_bin;
+    job_bank_held <= ctrl_bank_select;
+  end
+
   always @(posedge gated_clk) begin
-    if (start_weight) begin
-      job_slot_held <= job_slot;
-      job_bin_held <= job_bin;
-      job_bank_held <= ctrl_bank_select;
-    end
     read_channel <= read_index[4:0];
     capture_channel <= read_channel;
-    if (read_valid) begin
-      coef_capture <= cal_rdata[31:0];
-      if (!read_channel[0]) begin
-        steer_capture_low <= steer_rdata[31:0];
-        steer_capture_high <= steer_rdata[63:32];
-      end
-    end
+  end
+
+  // the read captures take the macro outputs with no logic in front
+  always @(posedge coef_clk)
+    coef_capture <= cal_rdata[31:0];
+
+  always @(posedge steer_clk) begin
+    steer_capture_low <= steer_rdata[31:0];
+    steer_capture_high <= steer_rdata[63:32];
   end
 
   // cmul: operands, products, rounded and saturated sums
@@ -312,14 +342,33 @@ module ojai_weight_former (
     result_channel <= product_channel;
     result_re <= saturate(scaled_re);
     result_im <= saturate(scaled_im);
+  end
 
-    if (weight_result && !result_channel[0])
-      even_weight <= {result_im, result_re};
-    if (weight_result && result_channel[0]) begin
-      weight_word <= {job_slot_held, result_channel[4:1]};
-      weight_data0 <= even_weight;
-      weight_data1 <= {result_im, result_re};
-    end
+  // weight words, even channel first
+  wire even_clk;
+  wire word_clk;
+
+  ojai_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(weight_result && !result_channel[0]),
+    .test_enable(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  ojai_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(weight_result && result_channel[0]),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always @(posedge even_clk)
+    even_weight <= {result_im, result_re};
+
+  always @(posedge word_clk) begin
+    weight_word <= {job_slot_held, result_channel[4:1]};
+    weight_data0 <= even_weight;
+    weight_data1 <= {result_im, result_re};
   end
 
   assign multiply_result = {result_im, result_re};
