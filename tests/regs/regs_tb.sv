@@ -3,7 +3,7 @@
 module regs_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
 
   // inputs
   logic          host_valid = '0;
@@ -333,8 +333,6 @@ module regs_tb;
       writes[index] = 0;
     void'($value$plusargs("vectors=%s", folder));
 
-    // a real reset edge, because the gated registers see no clock while held in reset
-    #1 rst_n = 1'b0;
     fd = $fopen({folder, "/cycles.hex"}, "r");
     if (fd == 0) begin
       fail({"vector file missing: ", folder, "/cycles.hex"});

@@ -1,0 +1,1 @@
+s/^\(  wire steer_load = coef_load\) && !read_channel\[0\];/\1;/
