@@ -121,10 +121,7 @@ module ojai_lane (
       sum_cal <= 1'b0;
       sum_discard <= 1'b0;
       out_valid <= 1'b0;
-      out_cell <= 4'd0;
-      out_pair <= 4'd0;
       out_end <= 1'b0;
-      out_cal <= 1'b0;
       out_discard <= 1'b0;
       cal_valid_q <= 1'b0;
     end else begin
@@ -159,11 +156,6 @@ module ojai_lane (
       out_valid <= sum_valid;
       out_end <= sum_end;
       out_discard <= sum_discard;
-      if (sum_valid) begin
-        out_cell <= sum_cell;
-        out_pair <= sum_pair;
-        out_cal <= sum_cal;
-      end
       cal_valid_q <= sum_valid & sum_cal;
     end
   end
@@ -187,33 +179,71 @@ module ojai_lane (
     weight_q <= weight_read_data;
   end
 
-  // whole 16 x 16 products in the first stage, their sums in the second
+  // three products in the first stage, their sums in the second
   wire signed [15:0] sample_re = sample_q[15:0];
   wire signed [15:0] sample_im = sample_q[31:16];
   wire signed [15:0] weight_re = weight_q[15:0];
   wire signed [15:0] weight_im = weight_q[31:16];
 
-  reg signed [31:0] re_re;
-  reg signed [31:0] im_im;
-  reg signed [31:0] re_im;
-  reg signed [31:0] im_re;
+  wire signed [16:0] sample_sum = sample_re + sample_im;
+  wire signed [16:0] weight_difference = weight_im - weight_re;
+  wire signed [16:0] weight_sum = weight_re + weight_im;
+
+  // p.re = k1 - k3 and p.im = k1 + k2 fit in 33 bits, so the products are
+  // kept to 33 bits and the sums wrap exactly as the full-width ones would
+  reg signed [32:0] k1;
+  reg signed [32:0] k2;
+  reg signed [32:0] k3;
   reg [32:0] sum_re;
   reg [32:0] sum_im;
+
+  always @(posedge datapath_clk) begin
+    k1 <= weight_re * sample_sum;
+    k2 <= sample_re * weight_difference;
+    k3 <= sample_im * weight_sum;
+
+    sum_re <= k1 - k3;
+    sum_im <= k1 + k2;
+  end
+
+  // product and its tags, loaded only with a valid sum
+  wire out_clk;
+
+  ojai_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
   reg [32:0] out_re;
   reg [32:0] out_im;
 
-  always @(posedge datapath_clk) begin
-    re_re <= sample_re * weight_re;
-    im_im <= sample_im * weight_im;
-    re_im <= sample_re * weight_im;
-    im_re <= sample_im * weight_re;
+  always @(posedge out_clk) begin
+    out_re <= sum_re;
+    out_im <= sum_im;
+  end
 
-    sum_re <= {re_re[31], re_re} - {im_im[31], im_im};
-    sum_im <= {re_im[31], re_im} + {im_re[31], im_re};
+  // the tag gate stays open in reset so that a simulation starting in reset
+  // with no falling edge on rst_n still loads the reset values
+  wire out_tag_clk;
 
-    if (sum_valid) begin
-      out_re <= sum_re;
-      out_im <= sum_im;
+  ojai_clock_gate u_out_tag_gate (
+    .clk(clk),
+    .enable(sum_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(out_tag_clk)
+  );
+
+  always @(posedge out_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_cell <= 4'd0;
+      out_pair <= 4'd0;
+      out_cal <= 1'b0;
+    end else begin
+      out_cell <= sum_cell;
+      out_pair <= sum_pair;
+      out_cal <= sum_cal;
     end
   end
 
