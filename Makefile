@@ -221,14 +221,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
 
-# the check must fail, item by item, on deliberately wrong flow settings and
-# on a buffer and an inverter planted behind tie cells
+# the check must fail, item by item, on deliberately wrong flow settings, on
+# release 1.x's outline and on a buffer and an inverter planted behind tie cells
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	@mkdir -p $(LOGS)
 	@if CHECK_SETTINGS=tests/floorplan/wrong_settings.tcl CHECK_EDIT=tests/floorplan/constant_repeaters.tcl \
 	    $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_wrong.log 2>&1; then \
 	    echo "check_floorplan passed wrong settings"; exit 1; fi
-	@for item in "signal layers" "guard band placement" "scan chain 6" "constant repeaters  *2 "; do \
+	@for item in "die area" "signal layers" "guard band placement" "scan chain 6" "constant repeaters  *2 "; do \
 	    grep "^$$item .*FAIL" $(LOGS)/check_floorplan_wrong.log || { echo "check_floorplan missed: $$item"; exit 1; }; done
 	@echo "check_floorplan fails on wrong settings and planted repeaters, as it must"
 
@@ -548,7 +548,12 @@ include $(sort $(wildcard tests/*/unit.mk))
 
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
-CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails merge-sim merge-sim-fails \
+    calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim report-sim-fails \
+    sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
+    host-cal-sim host-cal-sim-fails host-cal-skip-fails
+CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
+    $(UNIT_TESTS) mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

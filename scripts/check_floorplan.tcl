@@ -3,12 +3,16 @@ source $env(KIT_DIR)/kit.tcl
 source $env(BLOCK_DIR)/setup.tcl
 source $env(BLOCK_DIR)/scan.tcl
 source [file dirname [info script]]/constant_nets.tcl
-if {[info exists env(CHECK_SETTINGS)]} { source $env(CHECK_SETTINGS) }
 set results $env(RESULTS_DIR)
 
 # targets
 set target_utilisation {0.52 0.54}
 set target_aspect {1.40 1.60}
+# the outline frozen at release 2.0's RTL freeze, 2,100.00 x 1,402.38 um, within 2%
+set target_die_area 2944998
+
+# a failing run's settings, sourced over the flow's and these targets
+if {[info exists env(CHECK_SETTINGS)]} { source $env(CHECK_SETTINGS) }
 set halo 20.0
 set allowed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target_guard_bands {synthesis 0.15 placement 0.10 cts 0.05 route 0.0}
@@ -57,6 +61,9 @@ foreach {- master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [regexp 
 }
 set utilisation [expr {$cell_area / ($core_width * $core_height)}]
 figure "utilisation at the floorplan" [format %.3f $utilisation] [within $utilisation $target_utilisation] "target $target_utilisation"
+set die_box [$block getDieArea]
+set die_area [expr {[um [$die_box dx]] * [um [$die_box dy]]}]
+figure "die area" [format %.0f $die_area] [expr {abs($die_area / $target_die_area - 1.0) <= 0.02}] "target $target_die_area um2 within 2%"
 set aspect [expr {$core_width / $core_height}]
 figure "core aspect (width/height)" [format "%.3f" $aspect] [within $aspect $target_aspect] [format "%.2f x %.2f um" $core_width $core_height]
 

@@ -79,6 +79,26 @@ reason = "held read data, captured in hclk on the synchronised acknowledge"
 [decks]
 extra_rules = false
 
+# release 2.0's own targets. The four units that act once a gate within
+# about 1.5 times their estimates, the rest as in release 1.1, make at most
+# 40,000 cells; power at most release 1.1's 43.28 mW on the same workload run
+[[goal]]
+figure = "synth_cells"
+max = 40000
+
+[[goal]]
+figure = "power_mw"
+max = 43.28
+
+# outline at the 2.0 RTL freeze: 880,786 um2 of macros and 664,422 um2 of
+# logic at 53% give a core of 2,915,487 um2; at 3:2 on the grid of sites and
+# rows that is 2,090.40 x 1,394.82 um, and with the core ring the die is
+# 2,100.00 x 1,402.38 um, 2,944,998 um2, held here within 2% either side
+[[goal]]
+figure = "die_area_um2"
+min = 2886099
+max = 3003897
+
 # the committed hand-off views, remade by 'make views' from the final block
 [[rebuilt]]
 committed = "views/ojai_mpt.lef"

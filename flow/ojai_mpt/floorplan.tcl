@@ -2,12 +2,14 @@ source $env(FLOW_DIR)/common.tcl
 load_netlist $results/1_synth.v
 read_constraints $sdc_func placement
 
-# outline of release 2.0, from the frozen netlist: 880,786 um2 of macros and
-# 676,700 um2 of logic at 53% give a core of 2,938,653 um2, which at 3:2 is
-# 2,099.5 x 1,399.7 um; on the site and row grid that is 4,374 sites by 370
-# rows, 2,099.52 x 1,398.60 um (53.0%, 1.501:1)
-set core_width 2104.80
-set core_height 1398.60
+# outline of release 2.0, from the netlist of the RTL freeze: 880,786 um2 of
+# macros and 664,422 um2 of logic at 53% give a core of 2,915,487 um2, which
+# at 3:2 is 2,091.2 x 1,394.2 um. That is 369 rows, 1,394.82 um, and 4,355
+# sites, 2,090.40 um, the width that puts the east column's west face on the
+# 7.2 um grid of the global route, since a macro edge inside a route cell
+# leaves that cell a sliver of capacity (53.0%, 1.499:1)
+set core_width 2090.40
+set core_height 1394.82
 set core_left 4.80
 set core_bottom 3.78
 set core_right [expr {$core_left + $core_width}]
