@@ -7,7 +7,10 @@ fails on the plan as first written, with the fix that the specification now
 carries and the test or run that covers it. Findings R1 to R12 come from the
 first review, and S1 to S6 from a second reading of the plan. E1 to E4 come
 from a review of functional ECO 1 (release 1.1), which requests a gate during
-its weight job; that review read only the specification and the change. Test names are
+its weight job; that review read only the specification and the change. E5
+was found by the directed test of E4. V1 onwards come from the review of
+release 2.0's shared arithmetic, which read only the specification and the
+change. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -190,8 +193,8 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - medium
      - The reference case and its figure, the latency table on both RTL
        versions, and the backlog run at 64 cycles.
-     - bench run ``backlog``; ``make eco1-gate-rate-fails`` on the release
-       1.0 RTL
+     - bench run ``backlog``; ``make gate-cycles-fails``, in which a request
+       held back 36 cycles takes both backlog figures over 160
    * - E4
      - Present in release 1.0. A pass reads each calibration word and writes
        it back seven cycles later, so a host write to that word in between
@@ -202,5 +205,19 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - The interface (Contention and ordering) gives the outcome and the safe
        order: write the active bank with ``CTRL.enable`` and ``STATUS`` bit 2
        at 0, or write the other bank and switch. The RTL is unchanged.
-     - no standing test: the directed bench of the review showed it, and no
-       run of the project's bench writes the active bank during a pass
+     - ``make host-cal-sim``: the safe order with ``STATUS`` bit 2 polled, a
+       write to the other bank and a switch, and writes placed at pass steps
+       1, 3, 5 and 64 (steps 3 and 5 lose the word, as stated);
+       ``make host-cal-sim-fails`` with ``STATUS`` bit 2 held at 0
+   * - E5
+     - Present in releases 1.0 and 1.1, found by the host calibration test.
+       A reference gate whose pass is skipped (its bank was switched) raises
+       ``pass_skip`` for one cycle, and the calibrator drops ``pass_ready`` only
+       on the next. With ``CTRL.enable`` at 0 the weight former resolved the
+       next pass in that cycle, so it started on the skipped gate's products
+       and wrote bank 1 from a gate that used bank 0 (38 table words differ
+       from the model).
+     - high
+     - The weight former resolves no pass in the cycle of a skip's pulse.
+     - ``make host-cal-sim`` (case 2b); ``make host-cal-skip-fails`` on the
+       release 1.1 weight former

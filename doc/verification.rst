@@ -772,16 +772,14 @@ change, which requests them 19 cycles sooner, during the weight job.
      - 176
      - 170
 
-``make gate-cycles-fails`` shows that the workload run at 64 cycles binds on
-the release 1.0 RTL. It runs the workload on a copy of that RTL whose
-sequencer holds each request back until 16 cycles after the last weight job,
-which keeps every result, and passes only if the run passes and prints more
-than 160 gate cycles. It gives 162. The same copy gives 150 at the case's 20
-cycles.
-
-``make eco1-gate-rate-fails`` runs the backlog run of the change's bench on
-the release 1.0 RTL and passes only if the run fails with both gate-rate
-figures over 160. It gives 163 and 165.
+``make gate-cycles-fails`` shows that the gate-rate figures bind. It runs the
+workload and backlog runs on a copy of the RTL whose sequencer holds each
+request back until 36 cycles after the weight job issues it, which keeps every
+result, and passes only if the workload run passes with more than 160 gate
+cycles and the backlog run fails with both of its figures over 160. On the
+RTL of release 2.0 (commit 12b13eb) it gives 162, and 170 and 174. A hold of
+16 cycles, as in release 1.0's version of this check, gave 157, because the
+request now comes 19 cycles sooner.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -1008,17 +1006,11 @@ read waits for the track table, is reached by the bank_traffic run.
 Functional ECO 1
 ~~~~~~~~~~~~~~~~
 
-Coverage and both mutant draws ran again on the patched copy of ECO 1, with
-its bench. ``signoff run signoff/ojai_mpt_eco1.toml`` (run 15) reached 994 of
-994 lines and 502 of 502 branches, and caught 30 of 30 and 20 of 20 mutants
-in the default draw, with mutant 106 proved equivalent and redrawn as before.
-The same with ``--only mutants --seed 2`` drew the same mutants as on release
-1.0 and caught 28 of 30 and 18 of 20. The survivors are again 16, 21, 104 and
-108, none of them in the changed logic. ``make eco1-mutant-proofs`` runs the
-four proofs on the patched copy and passes, the proof of 21 on the changed
-weight former, and ``make eco1-mutant-proofs-fails`` ends each wrong mutant
-in a counterexample. The patch renames the weight former's request port in
-the proof's observer, and nothing else in the proofs.
+Release 1.1 made ECO 1 as a patch on release 1.0, and its coverage and
+mutant figures (run 15) are those of the patched copy. The main line now
+carries that patch in place, so the sign-off's functional checks and the
+mutant proofs run on the sources as they stand (``make function``, ``make
+mutant-proofs``).
 
 Own checks
 ----------
@@ -1215,3 +1207,90 @@ from pass 0 on, while every average agrees. Without rounding, the shears keep
 about ``step / 2^16`` with its angle, 0.31% at step 200. The +0.300% of run 1
 is that swing, with rounding, between the loaded angle of 114 degrees and the
 final one of 55 degrees.
+
+Unit tests of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit reworked for area in release 2.0 has a testbench of its own in
+``tests/UNIT/``, run four-state in the simulator with the kit's cell models
+and two-state in Verilator, with vectors generated at run time under
+``build/``. A test that compares against an earlier unit keeps a renamed copy
+of it beside the bench. Each has a failing run on a planted fault, which must
+fail for the named reason. All of them run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - target
+     - unit and reference
+     - stimulus
+     - failing run
+   * - ``monopulse-sim``
+     - ``ojai_monopulse`` against the model and against release 1.1's unit,
+       results in order
+     - 4,406 gates: 400 from ``GateResult``, 112 edge cases (zero power,
+       full scale, ratios at 2^16, saturated offsets), discarded gates
+       behind a gate, 67 resets in mid-division
+     - six faults, each caught by its own assertion (elevation operand
+       changed in flight, shared multiplier or divider booked twice,
+       divisor reloaded, gates too close, too many queued discards)
+   * - ``filter-sim``
+     - ``ojai_filter`` against ``update_track`` and ``Report.beats`` of the
+       model and against release 1.1's unit
+     - 4,000 updates with every peak offset, zero flag, reference tracks,
+       16-bit wrap, dirty tracks, decoy gains, bursts of four, 50 resets
+     - gains that follow the register during the update
+   * - ``merge-sim``
+     - ``ojai_merge`` against ``Cell`` and the peak rule of the model and
+       against release 1.1's unit
+     - 16,707 cells in 1,825 gates, shifts 0 to 20, ties, full scale,
+       beams 16 cycles apart, 60 resets
+     - the beam chain loaded in the power stage
+   * - ``calibrator-lockstep-sim``
+     - ``ojai_calibrator`` against release 1.1's unit, every output that a
+       consumer reads in every cycle
+     - 3,000 episodes: passes in the slot, after it and without one,
+       skips, short slots, resets in a slot and in a pass
+     - three faults, each failing its own schedule assertion
+   * - ``accumulate-sim``
+     - ``ojai_accumulate`` against release 1.1's unit and ``cell_beams``
+     - 60,000 cycles of full-range products, calibration products, 136 resets
+     - a gate that adds calibration products
+   * - ``report-sim``
+     - ``ojai_report`` against release 1.1's unit, every output every cycle
+     - 150,000 cycles, random stalls, four reports queued, 112 resets
+     - a first-beat store of two places
+   * - ``sequencer-sim``
+     - ``ojai_sequencer`` against release 1.1's unit, every output every cycle
+     - 200,000 cycles, random neighbours and track words, 115 resets
+     - a capture that waits on a commit
+   * - ``regs-sim``, ``weight-former-sim``
+     - ``ojai_regs`` and ``ojai_weight_former`` against the units before
+       their registers were clock-gated, every output every cycle
+     - 140,000 and 150,000 cycles of random host writes, jobs and passes,
+       with resets
+     - a gain register opened on another write; steering captured on every
+       channel
+   * - ``host-cal-sim``
+     - the whole block against the model, table words read back over AHB
+       and reports
+     - a reference track: the safe order with ``STATUS`` bit 2 polled, a
+       write to the other bank and a switch, writes placed at pass steps 1,
+       3, 5 and 64
+     - ``STATUS`` bit 2 held at 0 (``host-cal-sim-fails``); a pass resolved
+       on a skip's pulse, as in release 1.1 (``host-cal-skip-fails``)
+
+The shared resources carry RTL assertions (no two users in one cycle, no
+operand changing in flight), which run in every simulation of the RTL, the
+locked testbench's runs included. ``make bench`` fails on a failed assertion
+as well as on a missing ``BENCH PASS``, since the simulator prints a failed
+immediate assertion without ending the run.
+
+The tests use inputs that the rest of the block may never produce, so a unit
+can pass its test and still rely on a neighbour's timing. The reliances that
+the schedules state are asserted in the units: the merge's beams at least five
+cycles apart, the monopulse unit's gates at least its latency apart, and the
+report store's occupancy. The 16-cycle hold of the merge's peak fields is not
+asserted. No unit test runs with ``scan_en`` at 1.
+
