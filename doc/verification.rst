@@ -777,7 +777,7 @@ workload and backlog runs on a copy of the RTL whose sequencer holds each
 request back until 36 cycles after the weight job issues it, which keeps every
 result, and passes only if the workload run passes with more than 160 gate
 cycles and the backlog run fails with both of its figures over 160. On the
-RTL of release 2.0 (commit 12b13eb) it gives 162, and 170 and 174. A hold of
+RTL of commit 48957f2 it gives 162, and 170 and 174. A hold of
 16 cycles, as in release 1.0's version of this check, gave 157, because the
 request now comes 19 cycles sooner.
 
