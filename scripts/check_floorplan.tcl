@@ -8,8 +8,8 @@ set results $env(RESULTS_DIR)
 # targets
 set target_utilisation {0.52 0.54}
 set target_aspect {1.40 1.60}
-# the outline frozen at release 2.0's RTL freeze, 2,100.00 x 1,402.38 um, within 2%
-set target_die_area 2944998
+# the outline frozen at release 2.0's RTL freeze, 2,085.60 x 1,394.82 um, within 2%
+set target_die_area 2909037
 
 # a failing run's settings, sourced over the flow's and these targets
 if {[info exists env(CHECK_SETTINGS)]} { source $env(CHECK_SETTINGS) }

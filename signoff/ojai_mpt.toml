@@ -90,14 +90,14 @@ max = 40000
 figure = "power_mw"
 max = 43.28
 
-# outline at the 2.0 RTL freeze: 880,786 um2 of macros and 664,422 um2 of
-# logic at 53% give a core of 2,915,487 um2; at 3:2 on the grid of sites and
-# rows that is 2,090.40 x 1,394.82 um, and with the core ring the die is
-# 2,100.00 x 1,402.38 um, 2,944,998 um2, held here within 2% either side
+# outline at the 2.0 RTL freeze: 880,786 um2 of macros and 647,510 um2 of
+# logic at 53% give a core of 2,883,577 um2; at 3:2 on the grid of sites and
+# rows that is 2,076.00 x 1,387.26 um, and with the core ring the die is
+# 2,085.60 x 1,394.82 um, 2,909,037 um2, held here within 2% either side
 [[goal]]
 figure = "die_area_um2"
-min = 2886099
-max = 3003897
+min = 2850857
+max = 2967217
 
 # the committed hand-off views, remade by 'make views' from the final block
 [[rebuilt]]

@@ -3,13 +3,13 @@ load_netlist $results/1_synth.v
 read_constraints $sdc_func placement
 
 # outline of release 2.0, from the netlist of the RTL freeze: 880,786 um2 of
-# macros and 664,422 um2 of logic at 53% give a core of 2,915,487 um2, which
-# at 3:2 is 2,091.2 x 1,394.2 um. That is 369 rows, 1,394.82 um, and 4,355
-# sites, 2,090.40 um, the width that puts the east column's west face on the
+# macros and 647,510 um2 of logic at 53% give a core of 2,883,577 um2, which
+# at 3:2 is 2,079.8 x 1,386.5 um. That is 367 rows, 1,387.26 um, and 4,325
+# sites, 2,076.00 um, the width that puts the east column's west face on the
 # 7.2 um grid of the global route, since a macro edge inside a route cell
-# leaves that cell a sliver of capacity (53.0%, 1.499:1)
-set core_width 2090.40
-set core_height 1394.82
+# leaves that cell a sliver of capacity (53.1%, 1.496:1)
+set core_width 2076.00
+set core_height 1387.26
 set core_left 4.80
 set core_bottom 3.78
 set core_right [expr {$core_left + $core_width}]
