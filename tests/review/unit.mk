@@ -1,0 +1,51 @@
+# the whole block against release 1.1 under the same stimulus, report by
+# report and table word by table word, in the simulator and in Verilator
+REVIEW := $(BUILD)/review
+REVIEW_RELEASE := $(REVIEW)/release
+REVIEW_BENCH := tests/review/review_tb.sv
+REVIEW_LINT := -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-UNOPTFLAT
+
+.PHONY: review-sim review-sim-fails
+
+# release 1.1 with every module renamed, and the weight former of the main
+# line, whose skip fix is a deliberate change against release 1.1
+$(REVIEW_RELEASE)/stamp: tests/review/unit.mk rtl/ojai_weight_former.v
+	@rm -rf $(REVIEW_RELEASE) && mkdir -p $(REVIEW_RELEASE)
+	@for file in $(notdir $(RTL_FILES)); do \
+	    if [ $$file = ojai_weight_former.v ]; then cat rtl/$$file; else git show 2dd478a:rtl/$$file; fi \
+	    | sed 's/\bojai_\([a-z0-9_]*\)\b/ojai_\1_r11/g' > $(REVIEW_RELEASE)/$$file || exit 1; done
+	@touch $@
+
+# $(1) the design under review, $(2) the folder of the logs and exit codes
+define review_runs
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(RUN_UNIT_SIM) review_tb $(REVIEW_BENCH) $(1) $(REVIEW_RELEASE)/*.v $(SIM_MODELS) \
+	    > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
+	@{ $(VERILATE_UNIT) review_tb --assert $(REVIEW_LINT) -Mdir $(abspath $(2))/verilator -o review_tb $(REVIEW_BENCH) $(1) \
+	    $(REVIEW_RELEASE)/*.v $(SIM_MODELS) && $(2)/verilator/review_tb; } > $(2)/verilator.log 2>&1; \
+	    echo $$? > $(2)/verilator.exit
+endef
+
+review-sim: $(REVIEW_RELEASE)/stamp
+	$(call review_runs,$(RTL_FILES),$(REVIEW)/rtl)
+	@failed=0; for run in simulator verilator; do \
+	    log=$(REVIEW)/rtl/$$run.log; echo "== $$run"; \
+	    grep "^ERROR\|^scenario \|^review_sim:" $$log || tail -5 $$log; \
+	    if [ "$$(cat $(REVIEW)/rtl/$$run.exit)" != 0 ] || ! grep -q "^review_sim: PASS" $$log; then \
+	        failed=$$((failed + 1)); fi; done; \
+	[ $$failed -eq 0 ] || { echo "review-sim: FAIL ($$failed of 2 runs)"; exit 1; }
+
+# the monopulse with the elevation ratio scaled by the azimuth scale must
+# give a report mismatch
+REVIEW_FAULT := $(REVIEW)/scale_swap
+review-sim-fails: $(REVIEW_RELEASE)/stamp
+	@mkdir -p $(REVIEW_FAULT)
+	@sed -f tests/review/scale_swap.sed rtl/ojai_monopulse.v > $(REVIEW_FAULT)/ojai_monopulse.v
+	@! cmp -s rtl/ojai_monopulse.v $(REVIEW_FAULT)/ojai_monopulse.v || { echo "scale fault not planted"; exit 1; }
+	$(call review_runs,$(filter-out rtl/ojai_monopulse.v,$(RTL_FILES)) $(REVIEW_FAULT)/ojai_monopulse.v,$(REVIEW_FAULT)/runs)
+	@for run in simulator verilator; do \
+	    log=$(REVIEW_FAULT)/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(REVIEW_FAULT)/runs/$$run.exit)" != 0 ] || { echo "$$run passed the scale fault"; exit 1; }; \
+	    grep -m 2 "^ERROR .* report" $$log || { tail -5 $$log; echo "$$run found no report mismatch"; exit 1; }; \
+	    grep "^review_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+	@echo "the review test fails on the swapped scale, as it must"
