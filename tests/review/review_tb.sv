@@ -135,6 +135,20 @@ module review_tb;
   int          peaks_seen [SIDES];
   int          completions_seen [SIDES];
   logic        completion_probe [SIDES];
+  logic        discard_probe [SIDES];
+  logic        pass_run_probe [SIDES];
+  logic        job_probe [SIDES];
+  logic        job_bank [SIDES][MAX_GATES];
+  longint      job_cycle [SIDES][MAX_GATES];
+  int          job_count [SIDES];
+  int          jobs_compared = 0;
+  logic        pass_skip_probe [SIDES];
+  logic [1:0]  ctrl_probe [SIDES];
+  logic [1:0]  pass_record [SIDES][MAX_GATES];
+  longint      pass_cycle [SIDES][MAX_GATES];
+  int          pass_count [SIDES];
+  int          passes_compared = 0;
+  longint      ctrl_change_cycle = 0;
 
   // bus of each side
   logic        snap_req_valid [SIDES];
@@ -195,6 +209,11 @@ module review_tb;
         .ahb_hreadyout(ahb_hreadyout[s]), .ahb_hresp(ahb_hresp[s]), .ahb_hrdata(ahb_hrdata[s]),
         .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'd0), .scan_out(scan_out[s]));
       assign peak_probe[s] = u_design.peak_valid;
+      assign discard_probe[s] = u_design.peak_discard;
+      assign pass_run_probe[s] = u_design.pass_start;
+      assign job_probe[s] = u_design.u_weight_former.start_weight;
+      assign pass_skip_probe[s] = u_design.pass_skip;
+      assign ctrl_probe[s] = {u_design.ctrl_bank_select, u_design.ctrl_cal_enable};
       assign completion_probe[s] = u_design.completion_valid;
       assign filter_read_probe[s] = u_design.track_filter_req & ~u_design.track_filter_write & u_design.track_filter_gnt;
       assign probe_queue_count = u_design.u_report.queue_count;
@@ -220,6 +239,11 @@ module review_tb;
         .ahb_hreadyout(ahb_hreadyout[s]), .ahb_hresp(ahb_hresp[s]), .ahb_hrdata(ahb_hrdata[s]),
         .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'd0), .scan_out(scan_out[s]));
       assign peak_probe[s] = u_release.peak_valid;
+      assign discard_probe[s] = u_release.peak_discard;
+      assign pass_run_probe[s] = u_release.pass_start;
+      assign job_probe[s] = u_release.u_weight_former.start_weight;
+      assign pass_skip_probe[s] = u_release.pass_skip;
+      assign ctrl_probe[s] = {u_release.ctrl_bank_select, u_release.ctrl_cal_enable};
       assign completion_probe[s] = u_release.completion_valid;
       assign filter_read_probe[s] = u_release.track_filter_req & ~u_release.track_filter_write & u_release.track_filter_gnt;
     end
@@ -314,7 +338,8 @@ module review_tb;
         end else if (countdown == 0) begin
           rst_dsp_n[s] <= 1'b0;
           reset_done[s] <= 1'b1;
-        end else if ((reset_event == 1 && peak_probe[s]) || (reset_event == 2 && filter_read_probe[s])) begin
+        end else if ((reset_event == 1 && peak_probe[s]) || (reset_event == 2 && filter_read_probe[s])
+                     || (reset_event == 3 && peak_probe[s] && discard_probe[s])) begin
           if (seen == reset_count) begin
             countdown = reset_delay - 1;
             if (countdown == 0) begin
@@ -327,6 +352,41 @@ module review_tb;
       end
     end
 
+  end
+
+  // pass order: each gate's pass run or skipped alike on both sides
+  always @(posedge clk_dsp) begin : pass_log
+    for (int s = 0; s < SIDES; s++)
+      if (rst_dsp_n[s] && (pass_run_probe[s] || pass_skip_probe[s])) begin
+        pass_record[s][pass_count[s] % MAX_GATES] = {ctrl_probe[s][1], pass_run_probe[s]};
+        pass_cycle[s][pass_count[s] % MAX_GATES] = cycle;
+        pass_count[s]++;
+      end
+    for (int s = 0; s < SIDES; s++)
+      if (rst_dsp_n[s] && job_probe[s]) begin
+        job_bank[s][job_count[s] % MAX_GATES] = ctrl_probe[s][1];
+        job_cycle[s][job_count[s] % MAX_GATES] = cycle;
+        job_count[s]++;
+      end
+    while (jobs_compared < job_count[0] && jobs_compared < job_count[1]) begin
+      if (job_bank[0][jobs_compared % MAX_GATES] !== job_bank[1][jobs_compared % MAX_GATES])
+        fail($sformatf("weight job %0d: bank %b at cycle %0d, release 1.1 bank %b at %0d, CTRL last changed at %0d", jobs_compared,
+                 job_bank[0][jobs_compared % MAX_GATES], job_cycle[0][jobs_compared % MAX_GATES],
+                 job_bank[1][jobs_compared % MAX_GATES], job_cycle[1][jobs_compared % MAX_GATES], ctrl_change_cycle));
+      jobs_compared++;
+    end
+    if (ctrl_probe[0] != $past(ctrl_probe[0]))
+      ctrl_change_cycle = cycle;
+  end
+
+  always @(negedge clk_dsp) begin : pass_check
+    while (passes_compared < pass_count[0] && passes_compared < pass_count[1]) begin
+      if (pass_record[0][passes_compared % MAX_GATES] !== pass_record[1][passes_compared % MAX_GATES])
+        fail($sformatf("pass %0d: bank and run %b at cycle %0d, release 1.1 %b at %0d, CTRL last changed at %0d", passes_compared,
+                 pass_record[0][passes_compared % MAX_GATES], pass_cycle[0][passes_compared % MAX_GATES],
+                 pass_record[1][passes_compared % MAX_GATES], pass_cycle[1][passes_compared % MAX_GATES], ctrl_change_cycle));
+      passes_compared++;
+    end
   end
 
   // report check: every beat of the design equal to release 1.1's
@@ -390,7 +450,9 @@ module review_tb;
   end
 
   always @(negedge rst_dsp_n[0])
-    if (reset_event == 1)
+    if (reset_event == 3)
+      reset_step = probe_pending;
+    else if (reset_event == 1)
       reset_step = probe_monopulse_step;
     else if (reset_event == 2)
       reset_step = probe_filter_step;
@@ -409,7 +471,8 @@ module review_tb;
     case (ready_mode)
       0: rpt_ready <= 1'b1;
       1: rpt_ready <= ready_noise[0];
-      default: rpt_ready <= (cycle % 1500) > 1480;
+      2: rpt_ready <= (cycle % 1500) > 1480;
+      default: rpt_ready <= (cycle % 37) == 0;
     endcase
 
   // AHB-Lite master, the same transfer on both sides from the same hclk edge,
@@ -512,7 +575,11 @@ module review_tb;
     for (int s = 0; s < SIDES; s++) begin
       requests_seen[s] = 0;
       completions_seen[s] = 0;
+      pass_count[s] = 0;
+      job_count[s] = 0;
     end
+    passes_compared = 0;
+    jobs_compared = 0;
   endtask
 
   task automatic wait_reports(int beats);
@@ -577,6 +644,8 @@ module review_tb;
       requests_seen[s] = 0;
       peaks_seen[s] = 0;
       completions_seen[s] = 0;
+      pass_count[s] = 0;
+      job_count[s] = 0;
     end
     ahb_hresetn = 1'b0;
     repeat (6) @(posedge hclk);
@@ -652,7 +721,11 @@ module review_tb;
     fresh_tables(32'h00);
     base = ((requests_seen[1] + 99) / 100) * 100 + 100;
     epoch_base = base;
-    plan(base, 100, 6, 1, 30, 0, 0);
+    plan(base, 100, 6, 1, (event_kind == 3) ? 1 : 30, 0, 0);
+    if (event_kind == 3)
+      for (int gate = base; gate < base + 100; gate++)
+        if (gate % 4 != 0)
+          gate_fault[gate] = 2'd1;
     reset_done[0] = 1'b0;
     reset_done[1] = 1'b0;
     reset_count = 7;
@@ -663,11 +736,11 @@ module review_tb;
     while (!(reset_done[0] && reset_done[1]))
       @(negedge clk_dsp);
     wait_dsp(20);
-    expect_reached(label, (event_kind == 1) ? (reset_step >= low_step && reset_step <= high_step)
+    expect_reached(label, (event_kind != 2) ? (reset_step >= low_step && reset_step <= high_step)
                                             : ((reset_step & (reset_step - 1)) == 0 && reset_step >= low_step
                                                && reset_step <= high_step),
-                   $sformatf("reset with the design's %s step at %0d", (event_kind == 1) ? "monopulse" : "filter",
-                             reset_step));
+                   $sformatf("reset with the design's %s at %0d", (event_kind == 1) ? "monopulse step"
+                             : (event_kind == 2) ? "filter step" : "queue of discarded gates", reset_step));
     reset_event = 0;
     epoch_base = base + 50;
     forget_gates();
@@ -773,8 +846,39 @@ module review_tb;
                              passes, skips, pass_writes, bank_switches, enable_toggles));
   endtask
 
+  // everything at once: random kinds, latencies up to 80, stalls in the
+  // gate, framing errors and report back-pressure of every kind. The bank
+  // and CTRL.cal_enable change only between drained stretches, because a
+  // weight job or pass that starts some cycles later on the design can
+  // otherwise fall on the other side of the change
+  task automatic scenario_soak();
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic [31:0] pause;
+    int          first;
+    fresh_tables(32'h5a);
+    first = compared;
+    plan(map_requests[1], 1600, 8, 1, 80, 8, 1);
+    ctrl = 32'h3;
+    for (int stretch = 0; stretch < 16; stretch++) begin
+      value = mix(32'(stretch) ^ 32'h50a4);
+      write_both(REG_CTRL, ctrl);
+      request_hold = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        pause = mix(value ^ 32'(step));
+        ready_mode = int'(pause[31:30]);
+        wait_dsp(400 + int'(pause[10:0]));
+      end
+      drain(ctrl);
+      ctrl = ctrl ^ (value[0] ? 32'h4 : 32'h2);
+    end
+    compare_tables("soak");
+    expect_reached("soak", compared - first > 2 * 1000, $sformatf("%0d report beats, %0d weight jobs and %0d passes compared in order since the last reset",
+                   compared - first, jobs_compared, passes_compared));
+  endtask
+
   initial begin : watchdog
-    #50ms;
+    #200ms;
     fail("watchdog");
     finish_test();
   end
@@ -786,9 +890,11 @@ module review_tb;
     scenario_reset(1, 6, 3, 10, "reset_in_azimuth_division");
     scenario_reset(1, 15, 11, 18, "reset_in_elevation_division");
     scenario_reset(2, 3, 2, 32, "reset_in_filter_update");
+    scenario_reset(3, 1, 1, 7, "reset_with_discards_queued");
     scenario_saturation();
     scenario_back_to_back();
     scenario_calibration();
+    scenario_soak();
     finish_test();
   end
 
