@@ -35,17 +35,25 @@ review-sim: $(REVIEW_RELEASE)/stamp
 	        failed=$$((failed + 1)); fi; done; \
 	[ $$failed -eq 0 ] || { echo "review-sim: FAIL ($$failed of 2 runs)"; exit 1; }
 
-# the monopulse with the elevation ratio scaled by the azimuth scale must
-# give a report mismatch
-REVIEW_FAULT := $(REVIEW)/scale_swap
-review-sim-fails: $(REVIEW_RELEASE)/stamp
-	@mkdir -p $(REVIEW_FAULT)
-	@sed -f tests/review/scale_swap.sed rtl/ojai_monopulse.v > $(REVIEW_FAULT)/ojai_monopulse.v
-	@! cmp -s rtl/ojai_monopulse.v $(REVIEW_FAULT)/ojai_monopulse.v || { echo "scale fault not planted"; exit 1; }
-	$(call review_runs,$(filter-out rtl/ojai_monopulse.v,$(RTL_FILES)) $(REVIEW_FAULT)/ojai_monopulse.v,$(REVIEW_FAULT)/runs)
+# a faulty copy of one unit must give a report mismatch, or trip one of the
+# unit's own assertions, in both simulators. Arguments:
+# $(1) the fault, a sed script in tests/review, $(2) the unit's file
+define review_fault
+	@mkdir -p $(REVIEW)/$(1)
+	@sed -f tests/review/$(1).sed rtl/$(2) > $(REVIEW)/$(1)/$(2)
+	@! cmp -s rtl/$(2) $(REVIEW)/$(1)/$(2) || { echo "$(1) not planted"; exit 1; }
+	$(call review_runs,$(filter-out rtl/$(2),$(RTL_FILES)) $(REVIEW)/$(1)/$(2),$(REVIEW)/$(1)/runs)
 	@for run in simulator verilator; do \
-	    log=$(REVIEW_FAULT)/runs/$$run.log; echo "== $$run"; \
-	    [ "$$(cat $(REVIEW_FAULT)/runs/$$run.exit)" != 0 ] || { echo "$$run passed the scale fault"; exit 1; }; \
-	    grep -m 2 "^ERROR .* report" $$log || { tail -5 $$log; echo "$$run found no report mismatch"; exit 1; }; \
-	    grep "^review_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
-	@echo "the review test fails on the swapped scale, as it must"
+	    log=$(REVIEW)/$(1)/runs/$$run.log; echo "== $(1), $$run"; \
+	    [ "$$(cat $(REVIEW)/$(1)/runs/$$run.exit)" != 0 ] || { echo "$$run passed $(1)"; exit 1; }; \
+	    grep -m 2 "^ERROR .* report beat\|$(2):[0-9]*: Assertion failed\|$(2):[0-9]*: \[ProcAssertFail\]" $$log \
+	        || { tail -5 $$log; echo "$$run found no report mismatch"; exit 1; }; \
+	    grep -m 1 "^review_sim: FAIL\|^Aborting" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+endef
+
+# the elevation ratio scaled by the azimuth scale, and a report store with
+# two places for first beats, which overwrites one under back-pressure
+review-sim-fails: $(REVIEW_RELEASE)/stamp
+	$(call review_fault,scale_swap,ojai_monopulse.v)
+	$(call review_fault,report_places,ojai_report.v)
+	@echo "the review test fails on each fault, as it must"
