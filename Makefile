@@ -551,7 +551,7 @@ include $(sort $(wildcard tests/*/unit.mk))
 UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails merge-sim merge-sim-fails \
     calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim report-sim-fails \
     sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
-    lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails
+    lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails review-sim review-sim-fails
 CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
