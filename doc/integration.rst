@@ -2,46 +2,48 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``ojai_mpt``. Ports, registers
-and tables are in the Ojai-MPT interface document. Figures come from the
-block of commit b2a7dfa (run 13), whose layout release 1.0 rebuilds, unless
-they are named as release 1.1's.
+and tables are in the Ojai-MPT interface document. Figures come from the block
+of release 2.0 as ``make signoff`` built it (run 18), unless they are named
+as another release's.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with functional ECO 1, made on 1.0's final
-database (the record of run 15). Each gate is now requested during its weight
-job, 19 cycles sooner, so the block holds one gate every 160 cycles at any
-share of reference tracks for map latencies up to 64 cycles. Reports, tables,
-registers and every other outcome at the ports are unchanged.
+Release 2.0 has the function of release 1.1, bit for bit, at the same clocks
+and gate rate, on about 29% fewer cells (the record of run 18). The units that
+act once a gate share their arithmetic, and register groups that load rarely
+are clocked through clock gates instead of holding through multiplexers. The
+track update takes 46 cycles (1.1: 36), within the specification's 48. One
+fault of releases 1.0 and 1.1 is fixed: with ``CTRL.enable`` at 0, the pass
+after a skipped pass could start on the skipped gate's products (design
+review, E5).
 
 For the chip the change means the following.
 
-* The outline, the pins and the abstract are unchanged: the LEF of release
-  1.1 equals, byte for byte, the committed ``views/ojai_mpt.lef`` of 1.0.
-  Ports, pin order and the supply straps are held by the sign-off's frozen
-  check.
-* The timing views change. The Liberty files of 1.1 are in ``views/eco1/``
-  and differ from 1.0's by at most 0.9 ps at the slow corner, 0.5 ps typical
-  and 0.3 ps fast. The netlist, the SPEF and the flat SDC must be taken from
-  the 1.1 build (``make eco1-views``, into ``build/ojai_mpt_eco1/views/``).
-  The flat SDC of both modes came out equal to 1.0's.
-* Three cells are added in former fill, so the base layers change with the
-  metal: Activ, GatPoly, NWell, pSD, Cont, Metal1 to Metal5 and Via1 to Via4.
-  TopMetal1, TopMetal2 and their vias, which hold only the supply grid, are
-  unchanged. The GDS of 1.1 replaces 1.0's whole.
-* The block has no spare cells, so every later fix, a metal-only one
-  included, needs new cells and changes the base layers too.
+* The outline is new and smaller: 2,085.60 x 1,394.82 um, against 1.x's
+  2,192.64 x 1,462.86 um. The block must be placed again.
+* The pins keep their names, their edges and their layers, but every pin
+  moves (table below), so the chip's routes to the block change.
+* The supply straps keep their layers and pitch on the new outline.
+* Every mask layer changes: the cells, the macros' places and every wire are
+  new. The GDS of 2.0 replaces 1.x's whole.
+* The timing views are new (``views/ojai_mpt_*.lib``), and so are the
+  netlists, the SPEF and the flat SDC, which ``make views`` builds. The port
+  budgets are unchanged, and the insertion delays differ slightly (Clocks).
+* The block holds 79 clock-gate cells (1.1: 7), all inside it and
+  transparent while ``scan_en`` is 1. The scan chains, their ports
+  and their clocks are as in 1.x.
 
-Release 1.0 stays buildable: ``make`` rebuilds its database unchanged, and
-``make eco1`` applies the change to it.
+Releases 1.0 and 1.1 stay buildable from their tags: ``make release-def
+RELEASE=ojai_mpt-1.1`` rebuilds 1.1's final DEF from ``git archive`` of its
+tag and compares its md5 with the release run's (run 17).
 
 Outline and pins
 ----------------
 
-The block is 2,192.64 x 1,462.86 um with its origin at the lower left. Every
-signal pin is 0.4 um inside the outline, on Metal3 at the west and east edges
-and on Metal2 at the south edge. No pin is on the north edge.
+The block is 2,085.60 x 1,394.82 um with its origin at the lower left. The
+signal pins are on Metal3 at the west and east edges and on Metal2 at the
+south edge. No pin is on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -53,21 +55,21 @@ and on Metal2 at the south edge. No pin is on the north edge.
      - pins
    * - west
      - Metal3
-     - y 902 to 1,019
+     - y 878 to 1,107
      - ``snap_data[31:0]``, ``snap_valid``, ``snap_ready``, ``snap_last``,
        ``snap_tag[7:0]`` (lane 0 channel)
    * - west
      - Metal3
-     - y 302 to 566
+     - y 270 to 531
      - ``snap_data[63:32]``, ``snap_req_valid``, ``snap_req_ready``,
        ``snap_req_data`` (lane 1 channel)
    * - east
      - Metal3
-     - y 217 to 498
+     - y 167 to 342
      - ``rpt_*``, between the two track-table macros
    * - south
      - Metal2
-     - x 728 to 1,383
+     - x 728 to 1,275
      - ``ahb_*``, ``clk_dsp``, ``hclk``, ``rst_dsp_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
@@ -80,8 +82,8 @@ north and south edges. The chip's grid joins them from above. Inside,
 TopMetal1 straps on the same pitch, Metal5 straps every 60.48 um (every
 15.12 um over the macros) and the Metal1 rails carry the supplies down.
 The block's own static drop, computed by the sign-off with every TopMetal2
-strap as an ideal supply, is 0.074% on ``VDD`` and 0.092% on ``VSS`` (0.89
-and 1.10 mV, run 13).
+strap as an ideal supply, is 0.085% on ``VDD`` and 0.074% on ``VSS`` (1.02
+and 0.88 mV, run 18).
 That is the block's share of the chip's 2% limit on each rail, and the chip's
 grid down to the straps may take the rest.
 
@@ -93,7 +95,7 @@ both run at 25 MHz. Each has its own tree inside the block. The chip's tree
 should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of commit b2a7dfa (run 13).
+block of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -106,40 +108,40 @@ block of commit b2a7dfa (run 13).
      - max (ns)
    * - clk_dsp
      - slow
-     - 215
-     - 2.064
-     - 2.145
-     - 2.185
+     - 217
+     - 1.978
+     - 2.053
+     - 2.090
    * - clk_dsp
      - typical
-     - 215
-     - 1.293
-     - 1.346
-     - 1.371
+     - 217
+     - 1.237
+     - 1.287
+     - 1.313
    * - clk_dsp
      - fast
-     - 215
-     - 0.876
-     - 0.912
-     - 0.931
+     - 217
+     - 0.837
+     - 0.874
+     - 0.894
    * - hclk
      - slow
      - 224
+     - 0.711
      - 0.721
-     - 0.727
-     - 0.732
+     - 0.729
    * - hclk
      - typical
      - 224
-     - 0.467
-     - 0.471
+     - 0.458
+     - 0.468
      - 0.475
    * - hclk
      - fast
      - 224
-     - 0.329
-     - 0.333
-     - 0.337
+     - 0.322
+     - 0.331
+     - 0.338
 
 Port budgets
 ------------
@@ -199,7 +201,7 @@ Range-Doppler map
 The map must return gates in the order of their requests, each as 144 beats
 in the cell order of the interface document, with the requested track in
 ``snap_tag`` on every beat and ``snap_last`` on the last one. The block
-of release 1.1 sustains one gate every 160 cycles for a map latency, from the
+of release 2.0, as that of 1.1, sustains one gate every 160 cycles for a map latency, from the
 request accepted to the first beat, of up to 64 cycles at any share of
 reference tracks (the interface document, Gate request). A calibrating
 reference gate can leave the snapshot port idle before the gate two after
@@ -330,7 +332,7 @@ Checks
 The view checks run in ``make signoff`` after the sign-off command, with the
 project's other layout checks, and each has a run on a deliberately wrong
 view that must fail. The figures are from ``make views`` and the checks on
-the final block of commit b2a7dfa (run 13).
+the final block of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +344,13 @@ the final block of commit b2a7dfa (run 13).
    * - ``check-views-lef``
      - outline, and each pin's name, direction, layers, edge and shapes,
        against the final DEF
-     - pass, 290 pins, 2,192.64 x 1,462.86 um
+     - pass, 290 pins, 2,085.60 x 1,394.82 um
    * - ``check-views-liberty``
      - each port's setup and hold, or late and early clock-to-output, against
        each clock, timed from the clock's edge at the port with the same
        constraints on the routed block and on the view, within 20 ps
-     - pass at 549 arcs a corner, worst 5.8 ps slow, 4.9 ps typical and
-       3.6 ps fast
+     - pass at 549 arcs a corner, worst 11.1 ps slow, 10.1 ps typical and
+       7.7 ps fast
    * - ``check-views-sdc``
      - each mode's flat SDC read on ``ojai_mpt.v``, with no name unmatched
        and no endpoint unconstrained
@@ -365,11 +367,10 @@ The view lumps a port's wire into its pin, so the driving cell sees all of
 it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
-sign-off. The GDS passed the kit's DRC rules in the release run and the
-kit's extra rules in a run of their own on the same layout, with the SRAMs
-as the kit's black boxes and no density check (Release 1.0 record of run 14,
-Extra DRC rules). The GDS of release 1.1 passed both the same way (Release
-1.1 record of run 16).
+sign-off. The GDS of release 2.0 passed the kit's DRC rules in the sign-off
+(run 18). The kit's extra rules, which passed on the layouts of releases 1.0
+and 1.1 in runs of their own (records of runs 14 and 16), have not been run
+on the layout of release 2.0.
 
 Known limitations
 -----------------
@@ -379,10 +380,13 @@ Known limitations
 * A host write to a calibration word of the active bank can be lost while a
   calibration pass runs (the interface document, Contention and ordering).
   Write that bank with ``CTRL.enable`` and ``STATUS`` bit 2 at 0, or write
-  the other bank and switch.
+  the other bank and switch. ``make host-cal-sim`` tests both orders and
+  the loss.
+* The block is 41,296 synthesised cells, over the goal of 40,000 for this
+  release (the record of run 18).
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile
   target for RC correlation, as the RC correlation record of run 11 shows
-  (both means are met). This concerns the flow's stages before routing, not
+  and run 18 repeats on release 2.0 (both means are met). This concerns the flow's stages before routing, not
   the routed block, which is timed and characterised on extraction.

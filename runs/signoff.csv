@@ -1,19 +1,21 @@
 name,figure,value
-ojai_mpt,bench_gate_cycles,157
-ojai_mpt,bench_update_cycles,36
-ojai_mpt,cell_area_um2,1.00666e+06
-ojai_mpt,core_area_um2,3.17698e+06
-ojai_mpt,die_area_um2,3.20753e+06
-ojai_mpt,excepted_endpoints,744
+ojai_mpt,bench_backlog_gate_cycles,159
+ojai_mpt,bench_gate_cycles,152
+ojai_mpt,bench_reference_gate_cycles,160
+ojai_mpt,bench_update_cycles,46
+ojai_mpt,cell_area_um2,832478
+ojai_mpt,core_area_um2,2.87995e+06
+ojai_mpt,die_area_um2,2.90904e+06
+ojai_mpt,excepted_endpoints,748
 ojai_mpt,exceptions,18
-ojai_mpt,hold_slack_ns,0.059308
+ojai_mpt,hold_slack_ns,0.037206
 ojai_mpt,max_delays_ns,48.51
 ojai_mpt,period_ns,8.51
-ojai_mpt,power_mw,42.7222
-ojai_mpt,setup_slack_ns,0.929324
-ojai_mpt,synth_cells,57640
-ojai_mpt,timed_endpoints,30783
-ojai_mpt,wire_length_um,3.33963e+06
+ojai_mpt,power_mw,35.1333
+ojai_mpt,setup_slack_ns,1.12966
+ojai_mpt,synth_cells,41296
+ojai_mpt,timed_endpoints,28473
+ojai_mpt,wire_length_um,2.83585e+06
 ojai_mpt_eco1,bench_backlog_gate_cycles,159
 ojai_mpt_eco1,bench_gate_cycles,152
 ojai_mpt_eco1,bench_reference_gate_cycles,160
