@@ -221,3 +221,29 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - The weight former resolves no pass in the cycle of a skip's pulse.
      - ``make host-cal-sim`` (case 2b); ``make host-cal-skip-fails`` on the
        release 1.1 weight former
+   * - V1
+     - Release 2.0 reads the azimuth scale 11 cycles and the elevation scale
+       19 cycles after the peak cell (1.1: 10 and 11), and the filter samples
+       the dirty flag two cycles later. A host write to ``ANGLE_SCALE``, or a
+       commit, that lands in the moved window gives another outcome than in
+       1.1, in the same way as any change of latency.
+     - low
+     - The interface (Contention and ordering) states when a gate reads
+       ``ANGLE_SCALE`` and ``FILTER_GAIN`` and how to change them for every
+       gate at once. A commit counts while its gate is outstanding, as
+       before.
+     - bench run ``host_track`` for commits; no test writes the scales
+       during a gate
+
+The review of release 2.0 worked five cases through the change and ran them
+on the whole block beside release 1.1 (``make review-sim``): reports stalled
+for long stretches with four reports queued, resets in both divisions and in
+mid-update, zero sum beams and saturated ratios and offsets, discarded gates
+right behind a gate at a map latency of 1, and reference gates back to back
+with bank switches and ``CTRL.enable`` toggled. Every report beat, table word,
+weight job and pass agreed, and no assertion fired, so it reports no fault
+beyond V1. It notes that a weight job may start up to 8 cycles later than in
+1.1, since report credits return later, so a bank switch written near a job's
+start can land on the other side of it. That is the stated rule (the new bank
+is taken at the start of the next job) at another time, and not a fault.
+
