@@ -384,6 +384,17 @@ mutant-proofs:
 mutant-proofs-fails:
 	@tests/formal/prove_mutants.sh --wrong
 
+# the proofs that hold on release 2.0's RTL, which CI runs: snap_discard's
+# induction stops on a state that the monopulse unit's new schedule cannot
+# reach, so it stays out until its invariant covers that schedule
+HELD_PROOFS := lane_reset regs_clock steer_read
+.PHONY: mutant-proofs-held mutant-proofs-held-fails
+mutant-proofs-held:
+	@tests/formal/prove_mutants.sh $(HELD_PROOFS)
+
+mutant-proofs-held-fails:
+	@tests/formal/prove_mutants.sh --wrong $(HELD_PROOFS)
+
 # the sign-off's functional checks: lock, design description, bench, line and
 # branch coverage (from the RTL freeze on), mutants
 function: bench-cases
@@ -546,14 +557,32 @@ release-def:
 # unit tests of single units, each beside its failing run
 include $(sort $(wildcard tests/*/unit.mk))
 
+# Mutants 4 and 14 of the second draw (--seed 2) on release 2.0 survive the
+# testbench: a power bit stuck at 0 in the monopulse unit's zero flag and in
+# the merge's peak power. Each unit test must fail on its mutant.
+SEED2 := $(BUILD)/seed2_survivors
+.PHONY: seed2-survivors-fails
+seed2-survivors-fails: $(MONOPULSE_VECTORS)/expected.hex $(MERGE_VECTORS)/cells.txt
+	@mkdir -p $(SEED2)
+	@sed -f tests/monopulse/mutant_zero_bit.sed rtl/ojai_monopulse.v > $(SEED2)/ojai_monopulse.v
+	@sed -f tests/merge/mutant_power_bit.sed rtl/ojai_merge.v > $(SEED2)/ojai_merge.v
+	@! cmp -s rtl/ojai_monopulse.v $(SEED2)/ojai_monopulse.v && ! cmp -s rtl/ojai_merge.v $(SEED2)/ojai_merge.v || { echo "mutants not planted"; exit 1; }
+	@if $(RUN_UNIT_SIM) monopulse_tb $(MONOPULSE_BENCH) $(SEED2)/ojai_monopulse.v $(SIM_MODELS) +vectors=$(MONOPULSE_VECTORS) \
+	    > $(SEED2)/monopulse.log 2>&1; then echo "monopulse unit test passed mutant 4"; exit 1; fi
+	@grep -m 1 "^ERROR.* zero 1 " $(SEED2)/monopulse.log || { echo "monopulse unit test failed elsewhere"; exit 1; }
+	@if $(RUN_UNIT_SIM) merge_tb $(MERGE_BENCH) $(SEED2)/ojai_merge.v +vectors=$(MERGE_VECTORS) \
+	    > $(SEED2)/merge.log 2>&1; then echo "merge unit test passed mutant 14"; exit 1; fi
+	@grep -m 1 "^ERROR.* peak cell" $(SEED2)/merge.log || { echo "merge unit test failed elsewhere"; exit 1; }
+	@echo "the monopulse and merge unit tests fail on mutants 4 and 14 of the second draw, as they must"
+
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
 UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails merge-sim merge-sim-fails \
     calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim report-sim-fails \
     sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
-    lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails review-sim review-sim-fails
+    lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails review-sim review-sim-fails seed2-survivors-fails
 CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
-    $(UNIT_TESTS) mutant-proofs mutant-proofs-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+    $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -145,13 +145,17 @@ module snap_discard_proof (
   wire [2:0] sent_depth = u_snap_ctrl.sent_ptr - u_snap_ctrl.head_ptr;
   wire [2:0] tail_depth = u_snap_ctrl.tail_ptr - u_snap_ctrl.head_ptr;
 
-  // each gate's end token shifts from read_end to result_valid in 25 flops
-  wire [24:0] token_chain = {u_monopulse.token_valid, u_merge.peak_valid_q, u_merge.power_end,
-                             u_merge.square_end, u_merge.norm_end, u_merge.add_end,
-                             u_accumulate0.beam_end_q, u_lane0.out_end, u_lane0.sum_end,
+  // each gate's end token shifts from read_end through the lane, the
+  // accumulator and the merge in 13 flops; the monopulse unit then holds it
+  // as its step count, or counts it as pending behind the running gate, up
+  // to its result flop
+  wire [12:0] token_shift = {u_merge.end_delay, u_accumulate0.beam_end_q, u_lane0.out_end, u_lane0.sum_end,
                              u_lane0.partial_end, u_lane0.capture_end, u_lane0.read_stage_end,
                              u_snap_ctrl.read_end_q};
-  wire [4:0] tokens = $countones(token_chain);
+  wire [15:0] token_chain = {u_monopulse.step == 5'd3, u_monopulse.step == 5'd2, u_monopulse.step == 5'd1,
+                             token_shift};
+  wire [4:0] tokens = $countones(token_shift) + {4'd0, u_monopulse.step != 5'd0} + {2'd0, u_monopulse.pending}
+                      + {4'd0, u_monopulse.result_valid_q};
 
   wire [2:0] port_requests = {2'b00, u_snap_port.out_valid} + {2'b00, u_snap_port.hold_valid}
                              + {2'b00, u_snap_port.sent_q};
