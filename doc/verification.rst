@@ -1294,3 +1294,18 @@ cycles apart, the monopulse unit's gates at least its latency apart, and the
 report store's occupancy. The 16-cycle hold of the merge's peak fields is not
 asserted. No unit test runs with ``scan_en`` at 1.
 
+The second mutant draw (``signoff run ... --only mutants --seed 2``) on the
+RTL of release 2.0 caught 27 of 30 and 18 of 20. Mutants 4 and 14 hold a
+power bit at 0 in the monopulse unit's zero flag and in the merge's peak
+power, and no run of the testbench has a power with that bit alone set or
+two peaks that differ only there; the unit tests fail on both (``make
+seed2-survivors-fails``). Mutant 21 is release 1.x's mutant 21 and its proof
+holds. Mutant 105 is release 1.x's mutant 104; its proof, ``snap_discard``,
+now follows the new token path through the merge and the monopulse step
+counter, but its induction stops on a step state that no reset reaches, so it
+is undecided and ``make mutant-proofs`` fails on it. The argument above still
+holds, since the end token now takes longer than the 16 cycles of the slot.
+Mutant 108 holds ``resolve_run`` out of the weight former's datapath clock
+enable and is neither proved nor caught. CI runs the three proofs that hold
+(``make mutant-proofs-held`` and its failing run).
+

@@ -23,3 +23,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 16_release_1_1_extra_drc,065e505,drc (kit's extra rules on the release 1.1 layout; --only drc; PASS),,,,,0,,,runs/16_release_1_1.rst
 17_release_rebuild,681d002,final DEF of releases 1.0 and 1.1 from their tags (md5 equal to runs 14 and 16),,,,,,,,runs/17_release_rebuild.rst
 18_area_recovery,6697bad,sign-off (whole; --record; SIGNOFF OPEN on synth_cells; rc_correlation pending),1.130,0.000,0.037,0,0,832478,51008,runs/18_area_recovery.rst
+19_release_2_0,46885ac,sign-off (whole; --release; SIGNOFF FAIL on synth_cells alone; rc_correlation pending),1.130,0.000,0.037,0,0,832478,51008,runs/19_release_2_0.rst
