@@ -8,11 +8,15 @@ REVIEW_LINT := -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-ZERODLY -Wn
 .PHONY: review-sim review-sim-fails
 
 # release 1.1 with every module renamed, and the weight former of the main
-# line, whose skip fix is a deliberate change against release 1.1
-$(REVIEW_RELEASE)/stamp: tests/review/unit.mk rtl/ojai_weight_former.v
+# line, whose skip fix is a deliberate change against release 1.1. The RTL of
+# release 1.1 (commit 2dd478a) is kept in tests/review/release_1_1, so that
+# the test needs no history
+REVIEW_R11 := tests/review/release_1_1
+$(REVIEW_RELEASE)/stamp: tests/review/unit.mk rtl/ojai_weight_former.v $(wildcard $(REVIEW_R11)/*.v)
 	@rm -rf $(REVIEW_RELEASE) && mkdir -p $(REVIEW_RELEASE)
 	@for file in $(notdir $(RTL_FILES)); do \
-	    if [ $$file = ojai_weight_former.v ]; then cat rtl/$$file; else git show 2dd478a:rtl/$$file; fi \
+	    [ -f $(REVIEW_R11)/$$file ] || { echo "no release 1.1 copy of $$file"; exit 1; }; \
+	    if [ $$file = ojai_weight_former.v ]; then cat rtl/$$file; else cat $(REVIEW_R11)/$$file; fi \
 	    | sed 's/\bojai_\([a-z0-9_]*\)\b/ojai_\1_r11/g' > $(REVIEW_RELEASE)/$$file || exit 1; done
 	@touch $@
 
