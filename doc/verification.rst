@@ -1272,6 +1272,21 @@ fail for the named reason. All of them run in CI.
        with resets
      - a gain register opened on another write; steering captured on every
        channel
+   * - ``lane-sim``
+     - ``ojai_lane`` against release 1.1's unit, every output every cycle,
+       and each product against the model
+     - 60,000 cycles of samples and weights, often -32768 in both parts, 31
+       resets
+     - k2 formed with the weight difference of the wrong sign
+   * - ``review-sim``
+     - the whole block against release 1.1's RTL (kept in
+       ``tests/review/release_1_1``) under the same stimulus, every report
+       beat, table word, weight job and pass
+     - report stalls, resets in both divisions and in mid-update, zero and
+       saturated beams, discarded gates at a map latency of 1, reference
+       gates with bank switches, and a long mixed run
+     - the elevation ratio scaled by the azimuth scale; a report store of
+       two first-beat places
    * - ``host-cal-sim``
      - the whole block against the model, table words read back over AHB
        and reports
