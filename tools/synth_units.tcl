@@ -24,7 +24,7 @@ read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 source $env(BLOCK_DIR)/setup.tcl
 apply_stage_margins synthesis $env(SDC_FUNC)
 
-synthesize
+synthesize -effort max
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_units.txt
 report_design_area > $reports/synth_area.txt
