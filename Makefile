@@ -543,11 +543,12 @@ RELEASE_ROW = $(shell grep "^$(RELEASE) " runs/releases.txt)
 .PHONY: release-def
 release-def:
 	@[ -n "$(RELEASE_ROW)" ] || { echo "release $(RELEASE) is not in runs/releases.txt"; exit 1; }
-	@commit=$$(git rev-parse -q --verify "refs/tags/$(RELEASE)^{commit}") || { echo "no tag $(RELEASE) in this clone"; exit 1; }; \
-	    case $$commit in $(word 2,$(RELEASE_ROW))*) ;; *) echo "tag $(RELEASE) is $$commit, not $(word 2,$(RELEASE_ROW))"; exit 1;; esac
+	@if commit=$$(git rev-parse -q --verify "refs/tags/$(RELEASE)^{commit}"); then \
+	    case $$commit in $(word 2,$(RELEASE_ROW))*) ;; *) echo "tag $(RELEASE) is $$commit, not $(word 2,$(RELEASE_ROW))"; exit 1;; esac; \
+	    else echo "no tag $(RELEASE) in this clone: the release's commit $(word 2,$(RELEASE_ROW)) is used"; fi
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/src
-	git archive --format=tar $(RELEASE) | tar -x -C $(RELEASE_DIR)/src
+	git archive --format=tar $(word 2,$(RELEASE_ROW)) | tar -x -C $(RELEASE_DIR)/src
 	$(MAKE) -C $(RELEASE_DIR)/src $(word 3,$(RELEASE_ROW)) > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
 	@sum=$$(md5sum < $(RELEASE_DIR)/src/$(word 4,$(RELEASE_ROW)) | cut -d' ' -f1); \
 	    echo "$(RELEASE): $(word 4,$(RELEASE_ROW)) md5 $$sum, release run $(word 5,$(RELEASE_ROW))"; \

@@ -3,14 +3,14 @@ Integration notes
 
 These notes are for the chip team that places ``ojai_mpt``. Ports, registers
 and tables are in the Ojai-MPT interface document. Figures come from the block
-of release 2.0 as ``make signoff`` built it (run 18), unless they are named
+of release 2.0 as ``make signoff`` built it (run 20), unless they are named
 as another release's.
 
 Release 2.0
 -----------
 
 Release 2.0 has the function of release 1.1, bit for bit, at the same clocks
-and gate rate, on about 29% fewer cells (the record of run 18). The units that
+and gate rate, on about 31% fewer cells (the records of runs 18 and 20). The units that
 act once a gate share their arithmetic, and register groups that load rarely
 are clocked through clock gates instead of holding through multiplexers. The
 track update takes 46 cycles (1.1: 36), within the specification's 48. One
@@ -82,8 +82,8 @@ north and south edges. The chip's grid joins them from above. Inside,
 TopMetal1 straps on the same pitch, Metal5 straps every 60.48 um (every
 15.12 um over the macros) and the Metal1 rails carry the supplies down.
 The block's own static drop, computed by the sign-off with every TopMetal2
-strap as an ideal supply, is 0.085% on ``VDD`` and 0.074% on ``VSS`` (1.02
-and 0.88 mV, run 18).
+strap as an ideal supply, is 0.076% on ``VDD`` and 0.085% on ``VSS`` (0.91
+and 1.02 mV, run 20).
 That is the block's share of the chip's 2% limit on each rail, and the chip's
 grid down to the straps may take the rest.
 
@@ -95,7 +95,7 @@ both run at 25 MHz. Each has its own tree inside the block. The chip's tree
 should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of run 18.
+block of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -109,39 +109,39 @@ block of run 18.
    * - clk_dsp
      - slow
      - 217
-     - 1.978
-     - 2.053
-     - 2.090
+     - 1.917
+     - 1.950
+     - 2.004
    * - clk_dsp
      - typical
      - 217
-     - 1.237
-     - 1.287
-     - 1.313
+     - 1.195
+     - 1.216
+     - 1.248
    * - clk_dsp
      - fast
      - 217
-     - 0.837
-     - 0.874
-     - 0.894
+     - 0.797
+     - 0.813
+     - 0.832
    * - hclk
      - slow
      - 224
-     - 0.711
-     - 0.721
-     - 0.729
+     - 0.730
+     - 0.744
+     - 0.757
    * - hclk
      - typical
      - 224
-     - 0.458
      - 0.468
-     - 0.475
+     - 0.480
+     - 0.489
    * - hclk
      - fast
      - 224
-     - 0.322
-     - 0.331
-     - 0.338
+     - 0.326
+     - 0.336
+     - 0.344
 
 Port budgets
 ------------
@@ -332,7 +332,7 @@ Checks
 The view checks run in ``make signoff`` after the sign-off command, with the
 project's other layout checks, and each has a run on a deliberately wrong
 view that must fail. The figures are from ``make views`` and the checks on
-the final block of run 18.
+the final block of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +349,8 @@ the final block of run 18.
      - each port's setup and hold, or late and early clock-to-output, against
        each clock, timed from the clock's edge at the port with the same
        constraints on the routed block and on the view, within 20 ps
-     - pass at 549 arcs a corner, worst 11.1 ps slow, 10.1 ps typical and
-       7.7 ps fast
+     - pass at 549 arcs a corner, worst 4.4 ps slow, 3.5 ps typical and
+       2.6 ps fast
    * - ``check-views-sdc``
      - each mode's flat SDC read on ``ojai_mpt.v``, with no name unmatched
        and no endpoint unconstrained
@@ -362,13 +362,13 @@ the final block of run 18.
 
 The Liberty check takes the port budgets and the ``set_max_delay`` bounds on
 ports out of both sides, since no Liberty arc can hold them. Its worst
-difference, at every corner, is the setup of ``ahb_haddr[14]`` against hclk.
+difference, at every corner, is the setup of ``ahb_haddr[13]`` against hclk.
 The view lumps a port's wire into its pin, so the driving cell sees all of
 it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
 sign-off. The GDS of release 2.0 passed the kit's DRC rules in the sign-off
-(run 18). The kit's extra rules, which passed on the layouts of releases 1.0
+(run 20). The kit's extra rules, which passed on the layouts of releases 1.0
 and 1.1 in runs of their own (records of runs 14 and 16), have not been run
 on the layout of release 2.0.
 
@@ -382,11 +382,9 @@ Known limitations
   Write that bank with ``CTRL.enable`` and ``STATUS`` bit 2 at 0, or write
   the other bank and switch. ``make host-cal-sim`` tests both orders and
   the loss.
-* The block is 41,296 synthesised cells, over the goal of 40,000 for this
-  release (the record of run 18).
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile
   target for RC correlation, as the RC correlation record of run 11 shows
-  and run 18 repeats on release 2.0 (both means are met). This concerns the flow's stages before routing, not
+  and run 20 repeats on release 2.0 (both means are met). This concerns the flow's stages before routing, not
   the routed block, which is timed and characterised on extraction.
