@@ -654,4 +654,5 @@ on each rail, at the block level alone.
 Known limitations
 -----------------
 
-* The synthesised block is about 57,600 cells, 1.9 times the planned 31,000.
+* The synthesised block of release 2.0 is 39,879 cells (run 20), 1.3 times
+  the planned 31,000 (release 1.1: 57,809).
