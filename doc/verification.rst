@@ -1239,8 +1239,12 @@ fail for the named reason. All of them run in CI.
      - ``ojai_filter`` against ``update_track`` and ``Report.beats`` of the
        model and against release 1.1's unit
      - 4,000 updates with every peak offset, zero flag, reference tracks,
-       16-bit wrap, dirty tracks, decoy gains, bursts of four, 50 resets
-     - gains that follow the register during the update
+       16-bit wrap, dirty tracks, decoy gains, bursts of four, 50 resets;
+       48 results sent to a full queue in the cycle that completes its
+       oldest result, in eight rounds, four of them on a single track
+     - gains that follow the register during the update; a full queue that
+       refuses a result in the cycle that frees an entry
+       (``filter-full-fails``)
    * - ``merge-sim``
      - ``ojai_merge`` against ``Cell`` and the peak rule of the model and
        against release 1.1's unit
@@ -1308,6 +1312,22 @@ the schedules state are asserted in the units: the merge's beams at least five
 cycles apart, the monopulse unit's gates at least its latency apart, and the
 report store's occupancy. The 16-cycle hold of the merge's peak fields is not
 asserted. No unit test runs with ``scan_en`` at 1.
+
+The filter's result queue is full only with four results waiting, and it then
+takes a new result only in the completion cycle of its oldest one, which
+frees that entry on the same edge. The block never gets there, because a fifth
+result needs the gate context that this completion frees and takes far
+longer than a cycle to reach the filter, so the testbench leaves the
+assertion that guards this case (two lines) uncovered. The filter unit test sends 48 results
+into a full queue, on the completion cycle of the oldest, and checks every
+write-back and report against the model in order. ``make filter-sim`` counts
+them at the unit's own queue count and reads the assertion's line from
+Verilator's line coverage (48 hits, none before the test was extended). The
+sign-off's coverage runs the testbench alone and still misses the two lines.
+``make filter-full-fails`` runs a copy whose full queue refuses the result in
+that cycle. The result is lost and the freed slot is read again, so both
+simulators fail on the first result sent to a full queue while the release
+unit beside it passes. That copy passes the test as it was before.
 
 The second mutant draw (``signoff run ... --only mutants --seed 2``) on the
 RTL of release 2.0 caught 27 of 30 and 18 of 20. Mutants 4 and 14 hold a

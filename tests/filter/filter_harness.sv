@@ -10,7 +10,7 @@ module filter_harness #(
 );
 
   localparam int MAX_UPDATES = 8192;
-  localparam int FIELDS = 20;
+  localparam int FIELDS = 21;
   localparam int QUEUE = 8;
 
   localparam int KIND = 0;
@@ -143,6 +143,7 @@ module filter_harness #(
   int           reports = 0;
   int           completions = 0;
   int           discards = 0;
+  int           full_arrivals = 0;
   logic [7:0]   write_addr_log [0:MAX_UPDATES-1];
   logic [127:0] write_data_log [0:MAX_UPDATES-1];
   logic [63:0]  beat0_log [0:MAX_UPDATES-1];
@@ -240,6 +241,13 @@ module filter_harness #(
           write_seen = 1'b0;
           write_step_seen = 1'b0;
         end
+      end
+
+      // the unit's own count, so that the run shows its full-queue case reached
+      if (result_valid && unit.u_filter.fifo_count == 3'd4) begin
+        full_arrivals++;
+        if (!completion_valid)
+          fail($sformatf("result %0d sent to a full queue outside a completion", result_index));
       end
 
       if (result_valid) begin

@@ -3,7 +3,8 @@
 module filter_tb;
 
   localparam int MAX_UPDATES = 8192;
-  localparam int FIELDS = 20;
+  localparam int FIELDS = 21;
+  localparam int FULL = 20;
   localparam int CONTEXTS = 4;
   localparam int IDLE_CYCLES = 2000;
   localparam int LATE_CYCLES = 3;
@@ -27,6 +28,7 @@ module filter_tb;
   logic [127:0] update_list [0:FIELDS*MAX_UPDATES-1];
   string        folder = "build/filter/vectors";
   int           updates = 0;
+  int           full_planned = 0;
   int           errors = 0;
   bit           isolated [0:MAX_UPDATES-1];
 
@@ -94,6 +96,30 @@ module filter_tb;
       finish_test();
     end
     isolated[index] = lane.pending_count == 0 && release_lane.pending_count == 0;
+    result_valid = 1'b1;
+    result_index = index;
+    @(negedge clk);
+    result_valid = 1'b0;
+  endtask
+
+  // a result sent to the unit's full queue in the cycle of its oldest
+  // result's completion, which frees that entry on the same edge; the release
+  // unit frees its entry a cycle before its completion, so it can take the
+  // result in its own completion cycle too
+  task automatic send_full(int index);
+    int waited;
+    waited = 0;
+    while (!(lane.pending_count == CONTEXTS && lane.completion_valid
+             && (release_lane.pending_count < CONTEXTS || release_lane.completion_valid))) begin
+      if (lane.pending_count < CONTEXTS || waited == IDLE_CYCLES) begin
+        fail($sformatf("result %0d: the unit's queue holds %0d results, not a full queue, after %0d cycles", index,
+                       lane.pending_count, waited));
+        finish_test();
+      end
+      @(negedge clk);
+      waited++;
+    end
+    isolated[index] = 1'b0;
     result_valid = 1'b1;
     result_index = index;
     @(negedge clk);
@@ -184,12 +210,19 @@ module filter_tb;
       repeat (field(index, 15)) @(negedge clk);
       if (field(index, 0) == 2)
         reset_during(index);
-      else
+      else if (field(index, FULL) == 1) begin
+        send_full(index);
+        full_planned++;
+      end else
         send(index);
     end
     drain();
     repeat (10) @(negedge clk);
     compare();
+    $display("full queue: %0d results taken in the cycle that frees an entry, %0d planned", lane.full_arrivals,
+             full_planned);
+    if (lane.full_arrivals != full_planned)
+      fail($sformatf("%0d results reached the unit's full queue, %0d planned", lane.full_arrivals, full_planned));
     finish_test();
   end
 

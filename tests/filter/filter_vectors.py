@@ -22,6 +22,8 @@ DIRTY_DURING = 2
 DIRTY_AFTER_WRITE = 3
 
 RANDOM_UPDATES = 4000
+FULL_ROUNDS = 8
+FULL_RESULTS = 6
 EDGE_VALUES = (0x0000, 0x0001, 0x7FFF, 0x8000, 0x8001, 0xFFFF, 0xFFF0, 0x0010)
 EDGE_GAINS = (0x00, 0x01, 0x7F, 0x80, 0x81, 0xFF)
 
@@ -61,7 +63,8 @@ def random_update(rng, edges):
         delay=rng.randint(1, 4),
         gains=gains,
         decoy=gains,
-        gap=rng.choice((0, 0, 1, 2, 5, 9, 12, 30)))
+        gap=rng.choice((0, 0, 1, 2, 5, 9, 12, 30)),
+        full=False)
     # now and then other gains in every cycle but the one the update must take them in
     if rng.random() < 0.3:
         update.decoy = rng.getrandbits(32)
@@ -100,6 +103,18 @@ def edge_updates(rng):
             update.kind = KIND_UPDATE
             update.gap = 0 if index else 40
             updates.append(update)
+    # full queue, then each result sent in the cycle that completes the oldest,
+    # some rounds on one track so that an update taken out of order shows
+    for round_index in range(FULL_ROUNDS):
+        track = rng.getrandbits(8)
+        for index in range(4 + FULL_RESULTS):
+            update = random_update(rng, False)
+            update.kind = KIND_DISCARD if index >= 4 and rng.random() < 0.15 else KIND_UPDATE
+            update.gap = 0 if index else 40
+            update.full = index >= 4
+            if round_index % 2:
+                update.track = track
+            updates.append(update)
     for delay in range(1, 5):
         update = random_update(rng, False)
         update.kind, update.delay = KIND_RESET, delay
@@ -131,11 +146,12 @@ def write_vectors(folder, seed):
 
     updates = edge_updates(rng) + [random_update(rng, rng.random() < 0.2) for _ in range(RANDOM_UPDATES)]
     lines = []
-    counts = {"update": 0, "discard": 0, "reset": 0, "dropped": 0, "reference": 0, "zero": 0, "decoy": 0}
+    counts = {"update": 0, "discard": 0, "reset": 0, "dropped": 0, "reference": 0, "zero": 0, "decoy": 0, "full": 0}
     for update in updates:
         written, word, beat0, beat1 = expected(mpt, update)
         name = ("update", "discard", "reset")[update.kind]
         counts[name] += 1
+        counts["full"] += int(update.full)
         if update.kind == KIND_UPDATE:
             counts["dropped"] += 1 - written
             counts["reference"] += int(update.reference)
@@ -144,7 +160,7 @@ def write_vectors(folder, seed):
         fields = (update.kind, update.track, update.peak, update.shift, int(update.zero), update.offset_az & 0xFFFF,
                   update.offset_el & 0xFFFF, update.range_bin, update.doppler_bin, update.steer_bin,
                   int(update.reference), update.dirty, update.delay, update.gains, update.decoy, update.gap,
-                  written, word, beat0, beat1)
+                  written, word, beat0, beat1, int(update.full))
         lines.append(" ".join("%x" % field for field in fields))
 
     os.makedirs(folder, exist_ok=True)
@@ -153,8 +169,9 @@ def write_vectors(folder, seed):
     with open(os.path.join(folder, "updates.hex"), "w") as handle:
         handle.write("\n".join([HEADER] + lines) + "\n")
     return "%d results: %d updates (%d dropped, %d reference, %d zero flag, %d with other gains around), " \
-           "%d discards, %d resets" % (len(updates), counts["update"], counts["dropped"], counts["reference"],
-                                        counts["zero"], counts["decoy"], counts["discard"], counts["reset"])
+           "%d discards, %d resets, %d sent to a full queue" % (
+               len(updates), counts["update"], counts["dropped"], counts["reference"], counts["zero"],
+               counts["decoy"], counts["discard"], counts["reset"], counts["full"])
 
 
 def main():
