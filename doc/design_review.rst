@@ -232,8 +232,10 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        ``ANGLE_SCALE`` and ``FILTER_GAIN`` and how to change them for every
        gate at once. A commit counts while its gate is outstanding, as
        before.
-     - bench run ``host_track`` for commits; no test writes the scales
-       during a gate
+     - bench run ``host_track`` for commits; ``make host-regs-sim`` for
+       writes of ``ANGLE_SCALE`` and ``FILTER_GAIN`` at and after each
+       sampling cycle, ``make host-regs-sim-fails`` with the sampling a
+       cycle early and a cycle late
 
 The review of release 2.0 worked five cases through the change and ran them
 on the whole block beside release 1.1 (``make review-sim``): reports stalled

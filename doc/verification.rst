@@ -1299,6 +1299,15 @@ fail for the named reason. All of them run in CI.
        3, 5 and 64
      - ``STATUS`` bit 2 held at 0 (``host-cal-sim-fails``); a pass resolved
        on a skip's pulse, as in release 1.1 (``host-cal-skip-fails``)
+   * - ``host-regs-sim``
+     - the whole block against the model, reports and track words read back
+       over AHB
+     - a track that is not a reference track; ``ANGLE_SCALE`` written so
+       that its new value is first present 11, 12, 19 and 20 cycles after
+       ``peak_valid``, ``FILTER_GAIN`` 3 and 4 cycles after the filter's
+       track read, each placed from a first write long before the gate
+     - both registers sampled a cycle early, and a cycle late, by two copies
+       of ``ojai_regs`` (``host-regs-sim-fails``)
 
 The shared resources carry RTL assertions (no two users in one cycle, no
 operand changing in flight), which run in every simulation of the RTL, the
@@ -1328,6 +1337,19 @@ sign-off's coverage runs the testbench alone and still misses the two lines.
 that cycle. The result is lost and the freed slot is read again, so both
 simulators fail on the first result sent to a full queue while the release
 unit beside it passes. That copy passes the test as it was before.
+
+The interface document (Contention and ordering) states when a gate samples
+``ANGLE_SCALE`` and ``FILTER_GAIN``: the azimuth scale 11 cycles and the
+elevation scale 19 cycles after ``peak_valid``, and the gains 3 cycles after
+the filter's track read. ``make host-regs-sim`` writes each register during a
+gate of one track so that the new value is first present in the sampling
+cycle and in the cycle after it, and compares the report and the track words
+with the model's for the old value, the new one, or the old azimuth scale
+with the new elevation scale. The RTL gives the documented outcome at all six
+points. Its failing run plants each sampling point a cycle early, and then a
+cycle late, in copies of ``ojai_regs``, and each copy fails exactly the three
+writes on its side of the sampling points. The test holds one gate at a time,
+so it does not cover writes while several gates are outstanding.
 
 The second mutant draw (``signoff run ... --only mutants --seed 2``) on the
 RTL of release 2.0 caught 27 of 30 and 18 of 20. Mutants 4 and 14 hold a
