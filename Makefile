@@ -578,8 +578,8 @@ seed2-survivors-fails: $(MONOPULSE_VECTORS)/expected.hex $(MERGE_VECTORS)/cells.
 # continuous integration: every step runs even when an earlier one fails, and
 # the last line counts them
 UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filter-full-fails merge-sim merge-sim-fails \
-    calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim report-sim-fails \
-    sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
+    merge-hold-fails calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim \
+    report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
     lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails host-regs-sim host-regs-sim-fails \
     review-sim review-sim-fails seed2-survivors-fails
 CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \

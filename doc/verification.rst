@@ -1250,7 +1250,8 @@ fail for the named reason. All of them run in CI.
        against release 1.1's unit
      - 16,707 cells in 1,825 gates, shifts 0 to 20, ties, full scale,
        beams 16 cycles apart, 60 resets
-     - the beam chain loaded in the power stage
+     - the beam chain loaded in the power stage; the peak fields loaded
+       again in the cycle of ``peak_valid`` (``merge-hold-fails``)
    * - ``calibrator-lockstep-sim``
      - ``ojai_calibrator`` against release 1.1's unit, every output that a
        consumer reads in every cycle
@@ -1320,7 +1321,10 @@ can pass its test and still rely on a neighbour's timing. The reliances that
 the schedules state are asserted in the units: the merge's beams at least five
 cycles apart, the monopulse unit's gates at least its latency apart, and the
 report store's occupancy. The 16-cycle hold of the merge's peak fields is not
-asserted. No unit test runs with ``scan_en`` at 1.
+asserted in the RTL. Only the merge unit test checks it, at the unit's
+outputs, and ``make merge-hold-fails`` shows that check failing on a copy
+whose peak fields load again in the cycle of ``peak_valid``. No unit test runs
+with ``scan_en`` at 1.
 
 The filter's result queue is full only with four results waiting, and it then
 takes a new result only in the completion cycle of its oldest one, which

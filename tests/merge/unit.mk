@@ -47,3 +47,21 @@ merge-sim-fails: $(MERGE_VECTORS)/cells.txt
 	    || { echo "simulator found no wrong peak beam"; exit 1; }
 	@grep -m 1 "merge_sim: FAIL" $(MERGE)/chain/runs/simulator.log || { echo "simulator gave no verdict"; exit 1; }
 	@echo "the merge unit test fails on the chain fault, as it must"
+
+# the peak fields load again in the cycle of peak_valid, so they change a
+# cycle later, well inside the 16 cycles that the monopulse unit may read them
+.PHONY: merge-hold-fails
+merge-hold-fails: $(MERGE_VECTORS)/cells.txt
+	@mkdir -p $(MERGE)/peak_reload
+	@sed -f tests/merge/peak_reload.sed rtl/ojai_merge.v > $(MERGE)/peak_reload/ojai_merge.v
+	@! cmp -s rtl/ojai_merge.v $(MERGE)/peak_reload/ojai_merge.v || { echo "peak reload not planted"; exit 1; }
+	$(call merge_runs,$(MERGE)/peak_reload/ojai_merge.v,$(MERGE)/peak_reload/runs)
+	@for run in simulator verilator; do \
+	    log=$(MERGE)/peak_reload/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(MERGE)/peak_reload/runs/$$run.exit)" != 0 ] || { tail -5 $$log; echo "$$run passed the peak reload"; exit 1; }; \
+	    grep -m 1 "^ERROR" $$log | grep "peak outputs changed within 16 cycles of peak_valid" \
+	        || { tail -5 $$log; echo "$$run did not fail first on the hold"; exit 1; }; \
+	    ! grep "^ERROR .*peak \(cell\|part\)\|differ from release" $$log | head -1 | grep . \
+	        || { echo "$$run found wrong peak values, not only a broken hold"; exit 1; }; \
+	    grep "merge_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+	@echo "the merge unit test fails when the peak fields change within 16 cycles of peak_valid, as it must"

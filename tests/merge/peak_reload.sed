@@ -1,0 +1,1 @@
+/u_peak_gate/,/gated_clk/ s/\.enable(replace)/.enable(replace | end_delay[5])/
