@@ -103,9 +103,9 @@ module filter_tb;
   endtask
 
   // a result sent to the unit's full queue in the cycle of its oldest
-  // result's completion, which frees that entry on the same edge; the release
-  // unit frees its entry a cycle before its completion, so it can take the
-  // result in its own completion cycle too
+  // result's completion, which frees that entry on the same edge. The release
+  // unit frees its entry a cycle before its completion, so it takes the result
+  // with room to spare or in its own completion cycle
   task automatic send_full(int index);
     int waited;
     waited = 0;
