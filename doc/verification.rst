@@ -1239,14 +1239,19 @@ fail for the named reason. All of them run in CI.
      - ``ojai_filter`` against ``update_track`` and ``Report.beats`` of the
        model and against release 1.1's unit
      - 4,000 updates with every peak offset, zero flag, reference tracks,
-       16-bit wrap, dirty tracks, decoy gains, bursts of four, 50 resets
-     - gains that follow the register during the update
+       16-bit wrap, dirty tracks, decoy gains, bursts of four, 50 resets;
+       48 results sent to a full queue in the cycle that completes its
+       oldest result, in eight rounds, four of them on a single track
+     - gains that follow the register during the update; a full queue that
+       refuses a result in the cycle that frees an entry
+       (``filter-full-fails``)
    * - ``merge-sim``
      - ``ojai_merge`` against ``Cell`` and the peak rule of the model and
        against release 1.1's unit
      - 16,707 cells in 1,825 gates, shifts 0 to 20, ties, full scale,
        beams 16 cycles apart, 60 resets
-     - the beam chain loaded in the power stage
+     - the beam chain loaded in the power stage; the peak fields loaded
+       again in the cycle of ``peak_valid`` (``merge-hold-fails``)
    * - ``calibrator-lockstep-sim``
      - ``ojai_calibrator`` against release 1.1's unit, every output that a
        consumer reads in every cycle
@@ -1295,6 +1300,15 @@ fail for the named reason. All of them run in CI.
        3, 5 and 64
      - ``STATUS`` bit 2 held at 0 (``host-cal-sim-fails``); a pass resolved
        on a skip's pulse, as in release 1.1 (``host-cal-skip-fails``)
+   * - ``host-regs-sim``
+     - the whole block against the model, reports and track words read back
+       over AHB
+     - a track that is not a reference track; ``ANGLE_SCALE`` written so
+       that its new value is first present 11, 12, 19 and 20 cycles after
+       ``peak_valid``, ``FILTER_GAIN`` 3 and 4 cycles after the filter's
+       track read, each placed from a first write long before the gate
+     - both registers sampled a cycle early, and a cycle late, by two copies
+       of ``ojai_regs`` (``host-regs-sim-fails``)
 
 The shared resources carry RTL assertions (no two users in one cycle, no
 operand changing in flight), which run in every simulation of the RTL, the
@@ -1307,7 +1321,39 @@ can pass its test and still rely on a neighbour's timing. The reliances that
 the schedules state are asserted in the units: the merge's beams at least five
 cycles apart, the monopulse unit's gates at least its latency apart, and the
 report store's occupancy. The 16-cycle hold of the merge's peak fields is not
-asserted. No unit test runs with ``scan_en`` at 1.
+asserted in the RTL. Only the merge unit test checks it, at the unit's
+outputs, and ``make merge-hold-fails`` shows that check failing on a copy
+whose peak fields load again in the cycle of ``peak_valid``. No unit test runs
+with ``scan_en`` at 1.
+
+The filter's result queue is full only with four results waiting, and it then
+takes a new result only in the completion cycle of its oldest one, which
+frees that entry on the same edge. The block never gets there, because a fifth
+result needs the gate context that this completion frees and takes far
+longer than a cycle to reach the filter, so the testbench leaves the
+assertion that guards this case (two lines) uncovered. The filter unit test sends 48 results
+into a full queue, on the completion cycle of the oldest, and checks every
+write-back and report against the model in order. ``make filter-sim`` counts
+them at the unit's own queue count and reads the assertion's line from
+Verilator's line coverage (48 hits, none before the test was extended). The
+sign-off's coverage runs the testbench alone and still misses the two lines.
+``make filter-full-fails`` runs a copy whose full queue refuses the result in
+that cycle. The result is lost and the freed slot is read again, so both
+simulators fail on the first result sent to a full queue while the release
+unit beside it passes. That copy passes the test as it was before.
+
+The interface document (Contention and ordering) states when a gate samples
+``ANGLE_SCALE`` and ``FILTER_GAIN``: the azimuth scale 11 cycles and the
+elevation scale 19 cycles after ``peak_valid``, and the gains 3 cycles after
+the filter's track read. ``make host-regs-sim`` writes each register during a
+gate of one track so that the new value is first present in the sampling
+cycle and in the cycle after it, and compares the report and the track words
+with the model's for the old value, the new one, or the old azimuth scale
+with the new elevation scale. The RTL gives the documented outcome at all six
+points. Its failing run plants each sampling point a cycle early, and then a
+cycle late, in copies of ``ojai_regs``, and each copy fails exactly the three
+writes on its side of the sampling points. The test holds one gate at a time,
+so it does not cover writes while several gates are outstanding.
 
 The second mutant draw (``signoff run ... --only mutants --seed 2``) on the
 RTL of release 2.0 caught 27 of 30 and 18 of 20. Mutants 4 and 14 hold a
