@@ -25,3 +25,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 18_area_recovery,6697bad,sign-off (whole; --record; SIGNOFF OPEN on synth_cells; rc_correlation pending),1.130,0.000,0.037,0,0,832478,51008,runs/18_area_recovery.rst
 19_release_2_0,46885ac,sign-off (whole; --release; SIGNOFF FAIL on synth_cells alone; rc_correlation pending),1.130,0.000,0.037,0,0,832478,51008,runs/19_release_2_0.rst
 20_synthesis_effort,751fe86,sign-off (whole; --record; SIGNOFF FAIL on the stale synth_cells pending row alone; rc_correlation pending),0.895,0.000,0.040,0,0,825908,49643,runs/20_synthesis_effort.rst
+21_release_2_0,0a93bc5,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.895,0.000,0.040,0,0,825908,49643,runs/21_release_2_0.rst
