@@ -1324,7 +1324,10 @@ report store's occupancy. The 16-cycle hold of the merge's peak fields is not
 asserted in the RTL. Only the merge unit test checks it, at the unit's
 outputs, and ``make merge-hold-fails`` shows that check failing on a copy
 whose peak fields load again in the cycle of ``peak_valid``. No unit test runs
-with ``scan_en`` at 1.
+with ``scan_en`` at 1. In the RTL that input only opens the clock gates, and
+the scan shift simulation of the placed netlist holds it at 1 and shifts a
+pattern through every flop, the gated ones included, so a gate whose test
+enable failed to open would break its chain there.
 
 The filter's result queue is full only with four results waiting, and it then
 takes a new result only in the completion cycle of its oldest one, which
