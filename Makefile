@@ -384,10 +384,8 @@ mutant-proofs:
 mutant-proofs-fails:
 	@tests/formal/prove_mutants.sh --wrong
 
-# the proofs that hold on release 2.0's RTL, which CI runs: snap_discard's
-# induction stops on a state that the monopulse unit's new schedule cannot
-# reach, so it stays out until its invariant covers that schedule
-HELD_PROOFS := lane_reset regs_clock steer_read
+# the proofs that hold on release 2.0's RTL, which CI runs
+HELD_PROOFS := lane_reset regs_clock snap_discard steer_read
 .PHONY: mutant-proofs-held mutant-proofs-held-fails
 mutant-proofs-held:
 	@tests/formal/prove_mutants.sh $(HELD_PROOFS)

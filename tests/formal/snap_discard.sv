@@ -139,6 +139,9 @@ module snap_discard_proof (
   always @(posedge clk)
     started <= 1'b1;
 
+  // a step of the global clock is half a clk period
+  half_period_clock u_clock (.clk(clk));
+
   // context pointers from the oldest
   wire [2:0] read_depth = u_snap_ctrl.read_ptr - u_snap_ctrl.head_ptr;
   wire [2:0] frame_depth = u_snap_ctrl.frame_ptr - u_snap_ctrl.head_ptr;
@@ -156,6 +159,18 @@ module snap_discard_proof (
                              token_shift};
   wire [4:0] tokens = $countones(token_shift) + {4'd0, u_monopulse.step != 5'd0} + {2'd0, u_monopulse.pending}
                       + {4'd0, u_monopulse.result_valid_q};
+
+  wire [12:0] discard_shift = {u_merge.discard_delay, u_accumulate0.beam_discard_q, u_lane0.out_discard,
+                               u_lane0.sum_discard, u_lane0.partial_discard, u_lane0.capture_discard,
+                               u_lane0.read_stage_discard, u_snap_ctrl.read_discard_q};
+
+  // tokens younger than the reader's count, tokens older than the youngest
+  // kept gate's token, and the cycles until the monopulse unit is idle
+  wire [12:0] token_young = token_shift & ((13'd1 << u_snap_ctrl.read_count) - 13'd1);
+  wire [12:0] token_kept = token_shift & ~discard_shift;
+  wire [12:0] token_behind_kept = token_shift & ~((token_kept & -token_kept) | ((token_kept & -token_kept) - 13'd1));
+  wire [5:0] monopulse_busy = (u_monopulse.step == 5'd0 ? 6'd0 : 6'd20 - {1'b0, u_monopulse.step})
+                              + {3'd0, u_monopulse.pending};
 
   wire [2:0] port_requests = {2'b00, u_snap_port.out_valid} + {2'b00, u_snap_port.hold_valid}
                              + {2'b00, u_snap_port.sent_q};
@@ -176,6 +191,34 @@ module snap_discard_proof (
       assert (!u_snap_ctrl.calibrating || token_chain[u_snap_ctrl.read_count[3:0]]);
       assert (!u_snap_ctrl.calibrating || read_depth != frame_depth);
       assert (read_depth != frame_depth || u_snap_ctrl.read_count <= u_snap_ctrl.frame_count);
+
+      // the monopulse unit's selects decode the step count
+      assert (u_monopulse.step <= 5'd19);
+      assert (u_monopulse.product_az_im == (u_monopulse.step == 5'd1));
+      assert (u_monopulse.magnitude_az == (u_monopulse.step == 5'd2));
+      assert (u_monopulse.product_el_re == (u_monopulse.step == 5'd3));
+      assert (u_monopulse.product_el_im == (u_monopulse.step == 5'd4));
+      assert (u_monopulse.magnitude_el == (u_monopulse.step == 5'd10));
+      assert (u_monopulse.first == (u_monopulse.step == 5'd11));
+      assert (u_monopulse.scale_az == (u_monopulse.step == 5'd11));
+      assert (u_monopulse.scale_el == (u_monopulse.step == 5'd19));
+      assert (u_monopulse.magnitude == (u_monopulse.step == 5'd2 || u_monopulse.step == 5'd10));
+      assert (u_monopulse.accumulate == (u_monopulse.step == 5'd1 || u_monopulse.step == 5'd2
+                                         || u_monopulse.step == 5'd4 || u_monopulse.step == 5'd10));
+      assert (u_monopulse.imaginary == (u_monopulse.step == 5'd1 || u_monopulse.step == 5'd4));
+      assert (u_monopulse.elevation == (u_monopulse.step == 5'd3 || u_monopulse.step == 5'd4));
+      assert (u_monopulse.scale == (u_monopulse.step == 5'd11 || u_monopulse.step == 5'd19));
+
+      // the reader counts at most one read a cycle from the last token, so
+      // no token is younger than its count and the monopulse unit is idle
+      // by a count of 32; a kept gate's token follows 144 reads
+      assert (u_snap_ctrl.calibrating || token_young == 13'd0);
+      assert (u_monopulse.step == 5'd0 || {2'd0, u_monopulse.pending} < u_monopulse.step);
+      assert (u_snap_ctrl.calibrating || u_monopulse.step == 5'd0
+              || {2'd0, u_monopulse.step} + 7'd12 >= {1'b0, u_snap_ctrl.read_count} + {4'd0, u_monopulse.pending});
+      assert (u_snap_ctrl.calibrating || monopulse_busy == 6'd0
+              || {2'd0, u_snap_ctrl.read_count} + {4'd0, monopulse_busy} <= 10'd32);
+      assert (token_kept == 13'd0 || (token_behind_kept == 13'd0 && monopulse_busy == 6'd0));
 
 `ifdef WRONG_MUTANT
       // a mutant that is not equivalent, ~read_discarded dropped from
