@@ -10,17 +10,17 @@ fi
 
 proofs=("$@")
 if [ ${#proofs[@]} -eq 0 ]; then
-  proofs=(lane_reset regs_clock snap_discard steer_read)
+  proofs=(lane_reset regs_clock resolve_clock snap_discard steer_read)
 fi
 
 # The first two proofs compare the RTL with a mutated copy of one file. The
-# other two prove an invariant of the RTL as written, under which the mutated
-# term never changes a value, and need no copy.
+# other three prove an invariant of the RTL as written, under which the
+# mutated term changes no value that is read, and need no copy.
 source_file() {
   case $1 in
     lane_reset) echo rtl/ojai_lane.v ;;
     regs_clock) echo rtl/ojai_regs.v ;;
-    snap_discard | steer_read) echo "" ;;
+    resolve_clock | snap_discard | steer_read) echo "" ;;
     *) return 1 ;;
   esac
 }
