@@ -930,7 +930,8 @@ holds each shows it equivalent to the RTL.
 ``make mutant-proofs`` runs the proofs in SymbiYosys with Yosys and prints
 each one's time. Each starts from a reset, so a start from random values
 without one, as for mutant 108 above, rests on the argument alone. The
-figures are from commit 551fa9e.
+times below are those of release 2.0's RTL, and ``resolve_clock`` covers
+mutant 108 of the draw on that release (see the end of this section).
 
 .. list-table::
    :header-rows: 1
@@ -949,7 +950,7 @@ figures are from commit 551fa9e.
        read's ``host_done``. The write data outputs, which only pass inputs
        on, are left out.
      - PDR, half-period steps
-     - 182 s
+     - 104 s
    * - ``steer_read``
      - 21
      - ``ojai_regs`` and ``ojai_weight_former`` as written. The host's
@@ -960,11 +961,13 @@ figures are from commit 551fa9e.
    * - ``snap_discard``
      - 104
      - the snapshot port and controller, lane 0, the accumulator, the merge
-       and the monopulse stages as written. ``calibrating`` and
+       and the monopulse unit as written. ``calibrating`` and
        ``read_discarded`` are never 1 together, with eleven invariants on
-       the context pointers, the end tokens in flight and the counters.
-     - induction, 30 cycles
-     - 2 s
+       the context pointers, the end tokens in flight and the counters,
+       fourteen on the monopulse unit's step count and selects, and five
+       that tie the tokens and its busy cycles to the reader's count.
+     - induction, 30 half periods
+     - 4 s
    * - ``lane_reset``
      - 108
      - ``ojai_lane`` against a copy without the reset of ``out_cal``. Every
@@ -972,16 +975,29 @@ figures are from commit 551fa9e.
        ``product_valid`` is 1.
      - PDR
      - 0 s
+   * - ``resolve_clock``
+     - 108 of 2.0
+     - ``ojai_weight_former`` and ``ojai_calibrator`` as written. Flags mark
+       the datapath registers that the mutant may hold at another value, and
+       none is read while marked, with seven invariants on the pass and on
+       the channels in the weight pipeline.
+     - induction, 30 half periods
+     - 1 s
 
 The proofs of 16 and 21 hold the inputs between rising edges, let the reset
 fall at any step, hold ``scan_en`` at 0, and keep the handshake's contract
 of one host access at a time, with its address and data held until the next.
-``make mutant-proofs-fails`` runs each proof against a mutant beside it that
-is not equivalent and passes only if all four end in a counterexample. These
-are ``out_valid`` without its reset, the capture gate enabled by
-``select_pending``, ``~read_discarded`` dropped from ``issue_main``, and the
-steering read enable tied low. At commit 551fa9e they fail at steps 0, 9, 6
-and 7.
+``snap_discard`` and ``resolve_clock`` also step the clock every half period,
+since with a clock that may stop, an induction of any depth can start in an
+unreachable state that never moves. ``resolve_clock`` holds ``scan_en`` at 0
+as well, because the calibrator's rotation gate takes every multiply result
+in scan mode. ``make mutant-proofs-fails`` runs each proof against a mutant
+beside it that is not equivalent and passes only if all five end in a
+counterexample. These are ``out_valid`` without its reset, the capture gate
+enabled by ``select_pending``, ``~read_discarded`` dropped from
+``issue_main``, the steering read enable tied low, and the weight former's
+datapath clock stopped during a pass. On release 2.0's RTL they fail at steps
+0, 9, 11, 7 and 87.
 
 The bank_traffic run follows each of its four bank switches with eight
 steering halves of the case written with their own values, each read back
@@ -1315,12 +1331,23 @@ power bit at 0 in the monopulse unit's zero flag and in the merge's peak
 power, and no run of the testbench has a power with that bit alone set or
 two peaks that differ only there; the unit tests fail on both (``make
 seed2-survivors-fails``). Mutant 21 is release 1.x's mutant 21 and its proof
-holds. Mutant 105 is release 1.x's mutant 104; its proof, ``snap_discard``,
-now follows the new token path through the merge and the monopulse step
-counter, but its induction stops on a step state that no reset reaches, so it
-is undecided and ``make mutant-proofs`` fails on it. The argument above still
-holds, since the end token now takes longer than the 16 cycles of the slot.
+holds. Mutant 105 is release 1.x's mutant 104. Its proof, ``snap_discard``,
+follows the new token path through the merge and the monopulse step counter.
+The induction closes once the monopulse unit's selects are asserted to decode
+its step count and the reader's count is asserted to bound the end tokens in
+flight and the cycles until the monopulse unit is idle. It holds in 4 s.
+
 Mutant 108 holds ``resolve_run`` out of the weight former's datapath clock
-enable and is neither proved nor caught. CI runs the three proofs that hold
-(``make mutant-proofs-held`` and its failing run).
+enable. The mutant's datapath then misses the edge that ends the cycle in
+which a pass is resolved, and only that edge, because the engine is in its
+pass from the next cycle until ``pass_done``. The operand, product and result
+registers are reloaded within three edges, and the channel registers within
+five. The calibrator takes its first product through its rotation gate in
+the fifth cycle after the resolve, three cycles after its first request. The
+weight data and the weight former's own end of job read the result stage
+only in a weight job, and the coefficient and steering captures load only
+beside a read, which never meets a resolve. ``resolve_clock`` proves these
+points with the calibrator as written in 1 s, so the mutant changes nothing
+that the rest of the block reads. CI runs all five proofs (``make
+mutant-proofs-held`` and its failing run).
 
