@@ -1397,6 +1397,8 @@ weight data and the weight former's own end of job read the result stage
 only in a weight job, and the coefficient and steering captures load only
 beside a read, which never meets a resolve. ``resolve_clock`` proves these
 points with the calibrator as written in 1 s, so the mutant changes nothing
-that the rest of the block reads. CI runs all five proofs (``make
+that the rest of the block reads. The flags that mark a register are written
+by hand in the proof to follow the datapath's register assignments; that
+correspondence is read, not checked by a tool. CI runs all five proofs (``make
 mutant-proofs-held`` and its failing run).
 
