@@ -1336,7 +1336,11 @@ The tests use inputs that the rest of the block may never produce, so a unit
 can pass its test and still rely on a neighbour's timing. The reliances that
 the schedules state are asserted in the units: the merge's beams at least five
 cycles apart, the monopulse unit's gates at least its latency apart, and the
-report store's occupancy. The 16-cycle hold of the merge's peak fields is not
+report store's occupancy. The ten assertions of the merge and the monopulse
+unit are also proved by ``snap_discard``, whose design runs from the snapshot
+port through the lanes and accumulators to the monopulse unit with every
+input free, ``scan_en`` among them. The report store's occupancy is checked
+in simulation only. The 16-cycle hold of the merge's peak fields is not
 asserted in the RTL. Only the merge unit test checks it, at the unit's
 outputs, and ``make merge-hold-fails`` shows that check failing on a copy
 whose peak fields load again in the cycle of ``peak_valid``. No unit test runs
