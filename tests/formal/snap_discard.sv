@@ -220,6 +220,9 @@ module snap_discard_proof (
               || {2'd0, u_snap_ctrl.read_count} + {4'd0, monopulse_busy} <= 10'd32);
       assert (token_kept == 13'd0 || (token_behind_kept == 13'd0 && monopulse_busy == 6'd0));
 
+      // a result only for a live context, which report_credit assumes
+      assert (!result_valid || tail_depth != 3'd0);
+
 `ifdef WRONG_MUTANT
       // a mutant that is not equivalent, ~read_discarded dropped from
       // issue_main, changes it whenever this holds
