@@ -15,12 +15,14 @@ fi
 
 # The first two proofs compare the RTL with a mutated copy of one file. The
 # other three prove an invariant of the RTL as written, under which the
-# mutated term changes no value that is read, and need no copy.
+# mutated term changes no value that is read, and need no copy. The
+# report_credit proof, which is not run by default, proves the report store's
+# occupancy on the RTL as written.
 source_file() {
   case $1 in
     lane_reset) echo rtl/ojai_lane.v ;;
     regs_clock) echo rtl/ojai_regs.v ;;
-    resolve_clock | snap_discard | steer_read) echo "" ;;
+    report_credit | resolve_clock | snap_discard | steer_read) echo "" ;;
     *) return 1 ;;
   esac
 }
