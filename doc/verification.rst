@@ -962,7 +962,8 @@ mutant 108 of the draw on that release (see the end of this section).
      - 104
      - the snapshot port and controller, lane 0, the accumulator, the merge
        and the monopulse unit as written. ``calibrating`` and
-       ``read_discarded`` are never 1 together, with eleven invariants on
+       ``read_discarded`` are never 1 together, and ``result_valid`` comes
+       only with a live context, with eleven invariants on
        the context pointers, the end tokens in flight and the counters,
        fourteen on the monopulse unit's step count and selects, and five
        that tie the tokens and its busy cycles to the reader's count.
@@ -983,6 +984,15 @@ mutant 108 of the draw on that release (see the end of this section).
        the channels in the weight pipeline.
      - induction, 30 half periods
      - 1 s
+   * - ``report_credit``
+     - none
+     - ``ojai_sequencer``, ``ojai_filter`` and ``ojai_report`` as written.
+       The report store's three occupancy assertions hold, with the
+       sequencer's and the filter's own assertions, and with twenty
+       invariants that count each credit once: free, in a live context, or
+       held by a report in the store.
+     - induction, 24 half periods
+     - 3 s
 
 The proofs of 16 and 21 hold the inputs between rising edges, let the reset
 fall at any step, hold ``scan_en`` at 0, and keep the handshake's contract
@@ -998,6 +1008,23 @@ enabled by ``select_pending``, ``~read_discarded`` dropped from
 ``issue_main``, the steering read enable tied low, and the weight former's
 datapath clock stopped during a pass. On release 2.0's RTL they fail at steps
 0, 9, 11, 7 and 87.
+
+``report_credit`` holds the units that take, hold and return a report's
+credit, and leaves out the units between the sequencer's requests and the
+filter's results. Their outputs are free but for three properties. The weight
+former raises ``job_ready`` only with ``job_valid`` and gives one
+``weight_issue`` for each job taken, since its read index restarts with the
+job and the register unit grants its table reads in the cycle of the request.
+A result arrives only while a request taken by the snapshot port has none
+yet, which ``snap_discard`` asserts at the snapshot controller's context
+count. ``scan_en`` is held at 0, because the filter's assertion that the head
+fields hold through an update fails when the sequencer's context registers
+load on every edge. The three occupancy assertions also hold with ``scan_en``
+free once the filter's assertions are removed. The failing run gives the
+sequencer a fifth credit after reset and ends with ``first_store_room`` at
+step 111, when the fifth report is pushed. That search is a plain bounded
+check of 120 half periods without the filter's datapath assertions, which
+would keep its multipliers in every step.
 
 The bank_traffic run follows each of its four bank switches with eight
 steering halves of the case written with their own values, each read back
@@ -1339,8 +1366,8 @@ cycles apart, the monopulse unit's gates at least its latency apart, and the
 report store's occupancy. The ten assertions of the merge and the monopulse
 unit are also proved by ``snap_discard``, whose design runs from the snapshot
 port through the lanes and accumulators to the monopulse unit with every
-input free, ``scan_en`` among them. The report store's occupancy is checked
-in simulation only. The 16-cycle hold of the merge's peak fields is not
+input free, ``scan_en`` among them. The report store's occupancy is proved
+by ``report_credit`` over the sequencer, the filter and the report store. The 16-cycle hold of the merge's peak fields is not
 asserted in the RTL. Only the merge unit test checks it, at the unit's
 outputs, and ``make merge-hold-fails`` shows that check failing on a copy
 whose peak fields load again in the cycle of ``peak_valid``. No unit test runs
@@ -1403,6 +1430,6 @@ beside a read, which never meets a resolve. ``resolve_clock`` proves these
 points with the calibrator as written in 1 s, so the mutant changes nothing
 that the rest of the block reads. The flags that mark a register are written
 by hand in the proof to follow the datapath's register assignments; that
-correspondence is read, not checked by a tool. CI runs all five proofs (``make
-mutant-proofs-held`` and its failing run).
+correspondence is read, not checked by a tool. CI runs all five proofs and
+``report_credit`` (``make mutant-proofs-held`` and its failing run).
 
