@@ -1012,19 +1012,18 @@ datapath clock stopped during a pass. On release 2.0's RTL they fail at steps
 ``report_credit`` holds the units that take, hold and return a report's
 credit, and leaves out the units between the sequencer's requests and the
 filter's results. Their outputs are free but for three properties. The weight
-former raises ``job_ready`` only with ``job_valid`` and gives one
+former raises ``job_ready`` only with ``job_valid`` and gives at most one
 ``weight_issue`` for each job taken, since its read index restarts with the
 job and the register unit grants its table reads in the cycle of the request.
 A result arrives only while a request taken by the snapshot port has none
 yet, which ``snap_discard`` asserts at the snapshot controller's context
-count. ``scan_en`` is held at 0, because the filter's assertion that the head
-fields hold through an update fails when the sequencer's context registers
-load on every edge. The three occupancy assertions also hold with ``scan_en``
-free once the filter's assertions are removed. The failing run gives the
-sequencer a fifth credit after reset and ends with ``first_store_room`` at
-step 111, when the fifth report is pushed. That search is a plain bounded
-check of 120 half periods without the filter's datapath assertions, which
-would keep its multipliers in every step.
+count. ``scan_en`` is held at 0, because with the clock gates open the
+sequencer's context registers load on every edge and the filter's assertion
+that the head fields hold through an update does not hold. The failing run
+gives the sequencer a fifth credit after reset and ends with
+``first_store_room`` at step 111, when the fifth report is pushed. That search
+is a plain bounded check of 120 half periods without the filter's datapath
+assertions, which would keep its multipliers in every step.
 
 The bank_traffic run follows each of its four bank switches with eight
 steering halves of the case written with their own values, each read back
