@@ -1011,13 +1011,15 @@ datapath clock stopped during a pass. On release 2.0's RTL they fail at steps
 
 ``report_credit`` holds the units that take, hold and return a report's
 credit, and leaves out the units between the sequencer's requests and the
-filter's results. Their outputs are free but for three properties. The weight
-former raises ``job_ready`` only with ``job_valid`` and gives at most one
-``weight_issue`` for each job taken, since its read index restarts with the
-job and the register unit grants its table reads in the cycle of the request.
-A result arrives only while a request taken by the snapshot port has none
-yet, which ``snap_discard`` asserts at the snapshot controller's context
-count. ``scan_en`` is held at 0, because with the clock gates open the
+filter's results. Their outputs are free but for three properties, which
+the proof assumes. The weight former raises ``job_ready`` only with
+``job_valid``, as its ``job_ready`` is formed from ``job_valid``. It gives at
+most one ``weight_issue`` for each job taken, since its read index restarts
+with the job and the register unit grants its table reads in the cycle of the
+request; that is read from the RTL and not proved, because a proof with the
+weight former in it put the failing run out of reach. A result arrives only
+while a request taken by the snapshot port has none yet, which
+``snap_discard`` proves at the snapshot controller's context count. ``scan_en`` is held at 0, because with the clock gates open the
 sequencer's context registers load on every edge and the filter's assertion
 that the head fields hold through an update does not hold. The failing run
 gives the sequencer a fifth credit after reset and ends with
