@@ -368,9 +368,8 @@ it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
 sign-off. The GDS of release 2.0 passed the kit's DRC rules in the sign-off
-(run 20). The kit's extra rules, which passed on the layouts of releases 1.0
-and 1.1 in runs of their own (records of runs 14 and 16), have not been run
-on the layout of release 2.0.
+(run 20). The kit's extra rules passed on it in a run of their own (run 22),
+as they did on the layouts of releases 1.0 and 1.1 (runs 14 and 16).
 
 Known limitations
 -----------------

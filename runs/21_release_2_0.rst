@@ -47,8 +47,8 @@ Not run here
 
 The sign-off's DRC ran the kit's rules without its extra rules, which it
 leaves out of a release of over 10,000 cells, and did not check density. The
-extra rules run on the same layout in a run of their own on one core (run
-22). The ``rtl`` check rests 563 of 21,802 compare points on 20,000 random
+extra rules passed on the same layout in a run of their own on one core
+(run 22). The ``rtl`` check rests 563 of 21,802 compare points on 20,000 random
 cycles and not on a proof, as in release 1.x.
 
 Rebuilding releases without tags
