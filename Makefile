@@ -195,7 +195,7 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png $(REPORTS)/rou
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final views bench-cases
+	$(MAKE) final views
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
 	    echo "sign-off command exit $$verdict, own checks exit $$own"; \
@@ -255,28 +255,13 @@ model-drift-fails:
 	@grep "^drift one sign *(32767, 0) .*FAIL$$" $(BUILD)/model_drift_cmul.log || { echo "drift check missed the shrink"; exit 1; }
 	@echo "drift check fails on the cmul rotation, as it must"
 
-# The testbench reads its cases from the folder where release 1.1 kept the
-# copy of its patched sources, so each bench run gets a copy of tests/cases there
-BENCH_CASES := $(BUILD)/ojai_mpt_eco1/src/tests/cases
-CASE_FILES := $(sort $(shell find tests/cases -type f))
-
-.PHONY: bench-cases
-$(BUILD)/bench_cases.stamp: $(CASE_FILES) FORCE
-	$(stamp)
-$(BENCH_CASES)/.copied: $(BUILD)/bench_cases.stamp
-	rm -rf $(BENCH_CASES)
-	mkdir -p $(dir $(BENCH_CASES))
-	cp -r tests/cases $(BENCH_CASES)
-	@touch $@
-bench-cases: $(BENCH_CASES)/.copied
-
 # testbench runs in the simulator, one after another
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := tb/ojai_mpt_tb.sv $(RTL_FILES)
 
 # a run fails on a non-zero exit, a failed assertion or an error line, as
 # well as without its BENCH PASS
-bench: bench-cases
+bench:
 	@mkdir -p $(BUILD)/bench
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    log=$(BUILD)/bench/$$run.log; \
@@ -291,7 +276,7 @@ bench: bench-cases
 # 160 of the specification
 SLOW_REQUEST := $(BUILD)/bench/slow_request
 
-gate-cycles-fails: bench-cases
+gate-cycles-fails:
 	@mkdir -p $(SLOW_REQUEST)
 	@sed -f tests/bench/slow_request.sed rtl/ojai_sequencer.v > $(SLOW_REQUEST)/ojai_sequencer.v
 	@! cmp -s rtl/ojai_sequencer.v $(SLOW_REQUEST)/ojai_sequencer.v || { echo "slow request not planted"; exit 1; }
@@ -366,7 +351,7 @@ calibrator-sim-fails: $(CALIBRATOR_VECTORS)/expected.hex
 # for the weight former's reads
 STEER_TURNS := $(BUILD)/bench/steer_turns
 
-steer-turns-fails: bench-cases
+steer-turns-fails:
 	@mkdir -p $(STEER_TURNS)
 	@sed -f tests/bench/steer_turns.sed rtl/ojai_regs.v > $(STEER_TURNS)/ojai_regs.v
 	@! cmp -s rtl/ojai_regs.v $(STEER_TURNS)/ojai_regs.v || { echo "steering turn fault not planted"; exit 1; }
@@ -395,7 +380,7 @@ mutant-proofs-held-fails:
 
 # the sign-off's functional checks: lock, design description, bench, line and
 # branch coverage (from the RTL freeze on), mutants
-function: bench-cases
+function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
 
 # own checks
@@ -581,7 +566,7 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
     lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails host-regs-sim host-regs-sim-fails \
     review-sim review-sim-fails seed2-survivors-fails
-CI_STEPS := check-tools bench-cases model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
+CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
 ci:

@@ -94,9 +94,10 @@ max = 160
 figure = "bench_reference_gate_cycles"
 max = 160
 
-# outline: release 1.x's, 3,207,525 um2 at 53% starting utilisation, is the
-# most that the block may take; a new netlist sets its own outline at 53%
-# and about 3:2 at its RTL freeze
+# outline: release 2.0's, taken from its frozen netlist at 53% starting
+# utilisation and about 3:2 (2,085.60 x 1,394.82 um = 2,909,037 um2), held
+# within 2% either side (2,850,856 to 2,967,217 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 3270000
+min = 2850856
+max = 2967217

@@ -197,7 +197,7 @@ module ojai_mpt_tb;
     string files [6];
     int    total;
 
-    folder = {"build/ojai_mpt_eco1/src/tests/cases/", name, "/"};
+    folder = {"tests/cases/", name, "/"};
     files = '{"meta.hex", "host.hex", "gates.hex", "beats.hex", "reports.hex", "readback.hex"};
     foreach (files[i]) begin
       if (!file_exists({folder, files[i]})) begin
