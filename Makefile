@@ -73,7 +73,7 @@ units: $(UNITS)/synth_units.txt
 	@python3 scripts/unit_table.py $< | tee $(UNITS)/unit_table.txt
 
 # layout stages
-LAYOUT_COMMON := $(FLOW)/common.tcl $(SETUP) $(CONSTRAINTS)
+LAYOUT_COMMON := $(FLOW)/common.tcl $(FLOW)/spares.tcl $(BLOCK)/spares.tcl $(SETUP) $(CONSTRAINTS)
 
 $(RESULTS)/floorplan.stamp: $(RESULTS)/1_synth.v $(BLOCK)/floorplan.tcl $(BLOCK)/scan.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
@@ -140,6 +140,32 @@ doc/layout.png doc/layout_small.png &: $(RESULTS)/6_final.def $(FLOW)/picture.tc
 	    LAYOUT_PICTURE=doc/layout.png LAYOUT_SMALL_PICTURE=doc/layout_small.png \
 	    openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
 
+# the spare cells with their places, listed from the final DEF, and the
+# global route's congestion map with the channels beside the calibration and
+# track 0 pair
+SPARE_REPORT := views/$(DESIGN)_spares.txt
+$(SPARE_REPORT): $(RESULTS)/6_final.def scripts/spare_report.py
+	python3 scripts/spare_report.py --def $< --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
+	    --source "the final DEF of make final" --out $@
+
+CONGESTION_WINDOWS := --window passage 1196 499 1296 824 --window track0_west 1136 499 1296 600
+doc/congestion.png: $(RESULTS)/5_1_global_route.odb scripts/congestion_map.py scripts/write_guides.tcl
+	GUIDE_DATABASE=$< GUIDE_FILE=$(RESULTS)/5_1_global_route.guide $(RUN_LAYOUT) scripts/write_guides.tcl > $(LOGS)/5_1_guides.log 2>&1 \
+	    || { tail -5 $(LOGS)/5_1_guides.log; exit 1; }
+	python3 scripts/congestion_map.py --guides $(RESULTS)/5_1_global_route.guide --def $(RESULTS)/6_final.def \
+	    $(CONGESTION_WINDOWS) --png $@ | tee $(REPORTS)/congestion_map.txt
+
+# one spare moved, one resized and one removed on the placed block must fail the spare check
+.PHONY: spare-check-fails
+spare-check-fails: $(RESULTS)/3_place.odb
+	@mkdir -p $(OWN)
+	@SPARE_DATABASE=$(RESULTS)/3_place.odb SPARE_RECORD=$(RESULTS)/spares.txt SPARE_REPORT=$(OWN)/spares_edited.txt \
+	    $(RUN_LAYOUT) tests/own_checks/spare_edits.tcl > $(OWN)/spare_check_wrong.log 2>&1 \
+	    || { tail -5 $(OWN)/spare_check_wrong.log; exit 1; }
+	@for what in "spare_g00_inv_1_0 moved" "spare_g01_nand2_1_0 resized" "spare_g02_nor2_1_0 removed"; do \
+	    grep -F "  $$what" $(OWN)/spares_edited.txt || { echo "spare check missed: $$what"; exit 1; }; done
+	@echo "the spare check fails on a moved, a resized and a removed spare, as it must"
+
 # hand-off views of a final routed block: GDS, abstract, netlists, SPEF and
 # Liberty at each corner, and stand-alone constraints of both modes; $(1) is
 # the block's results folder
@@ -187,7 +213,7 @@ shift: $(REPORTS)/shift_summary.txt
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb $(REPORTS)/route_estimate.txt
 eco: $(RESULTS)/5_2_eco.odb
-final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png $(REPORTS)/route_estimate.txt
+final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png doc/congestion.png $(SPARE_REPORT) $(REPORTS)/route_estimate.txt
 
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
@@ -211,10 +237,10 @@ own-layout-checks: check-floorplan check-floorplan-fails check-constants check-c
     scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
-# SDC that matches nothing, an unconstrained endpoint, a misplaced macro or a
-# loose supply; the shift mode's constraints on the placed design; then the
-# floorplan and scan figures
-ci-flow: place shift check-floorplan check-floorplan-fails
+# SDC that matches nothing, an unconstrained endpoint, a misplaced macro, a
+# loose supply or a changed spare; the shift mode's constraints on the placed
+# design; then the floorplan and scan figures, and the spare check failing
+ci-flow: place shift check-floorplan check-floorplan-fails spare-check-fails
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
@@ -228,7 +254,7 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	@if CHECK_SETTINGS=tests/floorplan/wrong_settings.tcl CHECK_EDIT=tests/floorplan/constant_repeaters.tcl \
 	    $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_wrong.log 2>&1; then \
 	    echo "check_floorplan passed wrong settings"; exit 1; fi
-	@for item in "die area" "signal layers" "guard band placement" "scan chain 6" "constant repeaters  *2 "; do \
+	@for item in "die area" "signal layers" "guard band placement" "scan chain 6" "constant repeaters  *2 " "spare ties  *1 "; do \
 	    grep "^$$item .*FAIL" $(LOGS)/check_floorplan_wrong.log || { echo "check_floorplan missed: $$item"; exit 1; }; done
 	@echo "check_floorplan fails on wrong settings and planted repeaters, as it must"
 
@@ -422,10 +448,11 @@ scan-shift-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_shift_sim.py --stitch $(SCAN_STITCH) --netlist $(SCAN_NETLIST) --log $(OWN)/scan_shift_sim.log \
 	    -- $(RUN_SCAN_SIM) scripts/scan_shift_sim.sv $(SIM_MODELS)
 
-# a scan input tied low in mid-chain must break that chain
+# a scan input tied low in mid-chain must break that chain; the spare flops'
+# scan inputs are tied already, so the first other one is taken
 scan-shift-sim-fails: $(SCAN_NETLIST)
 	@mkdir -p $(OWN)/broken_chain
-	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SCAN_NETLIST) > $(OWN)/broken_chain/netlist.v
+	@perl -0pe "s/\.SCD\((?!spare_)[^)]*\)/.SCD(1'b0)/" $(SCAN_NETLIST) > $(OWN)/broken_chain/netlist.v
 	@! cmp -s $(SCAN_NETLIST) $(OWN)/broken_chain/netlist.v || { echo "scan_shift_sim fault not planted"; exit 1; }
 	@if python3 scripts/scan_shift_sim.py --stitch $(SCAN_STITCH) --netlist $(OWN)/broken_chain/netlist.v \
 	    --log $(OWN)/scan_shift_sim_wrong.log -- $(RUN_SCAN_SIM) scripts/scan_shift_sim.sv $(SIM_MODELS) \
@@ -449,13 +476,15 @@ check-constants:
 	    $(LAYOUT_LOG_FILTER) $(OWN)/check_constants.log
 	@grep -q "^constant check: PASS" $(OWN)/check_constants.log
 
-# a buffer and an inverter planted behind tie cells must both be counted
+# a buffer and an inverter planted behind tie cells must both be counted, and
+# a logic input moved onto a spare group's tie must fail
 check-constants-fails:
 	@mkdir -p $(OWN)
 	@if CHECK_EDIT=tests/floorplan/constant_repeaters.tcl CONSTANT_DATABASE=$(ROUTED_DB) $(RUN_LAYOUT) \
 	    scripts/check_constants.tcl > $(OWN)/check_constants_wrong.log 2>&1; then echo "check_constants passed planted repeaters"; exit 1; fi
 	@grep "^constant repeaters  *2 .*FAIL" $(OWN)/check_constants_wrong.log || { echo "check_constants missed the planted repeaters"; exit 1; }
-	@echo "check_constants fails on repeaters behind tie cells, as it must"
+	@grep "^spare ties  *1 .*FAIL" $(OWN)/check_constants_wrong.log || { echo "check_constants missed the load on a spare tie"; exit 1; }
+	@echo "check_constants fails on repeaters behind tie cells and on a load of a spare tie, as it must"
 
 # the placement estimate of each long net's wire capacitance against extraction
 rc-correlation:
@@ -540,6 +569,9 @@ release-def:
 
 # unit tests of single units, each beside its failing run
 include $(sort $(wildcard tests/*/unit.mk))
+
+# change orders written as patches to a copy of the RTL
+include $(sort $(wildcard eco/*.mk))
 
 # Mutants 4 and 14 of the second draw (--seed 2) on release 2.0 survive the
 # testbench: a power bit stuck at 0 in the monopulse unit's zero flag and in

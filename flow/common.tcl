@@ -1,6 +1,8 @@
 # shared by the stage scripts; make sets the environment
 source $env(KIT_DIR)/kit.tcl
 source $env(BLOCK_DIR)/setup.tcl
+source $env(FLOW_DIR)/spares.tcl
+source $env(BLOCK_DIR)/spares.tcl
 set design $env(DESIGN)
 set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)

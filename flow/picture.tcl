@@ -65,6 +65,9 @@ set east [lindex [macro_box u_steer] 0]
 add_label -position [list [expr {($west + $east) / 2}] [expr {$height / 2}]] \
   -anchor center -color black -size 16 {central logic}
 
+# spare cells highlighted
+set spares [select -type Inst -name spare_* -highlight 0]
+
 # scale, layer colours and die size below the die
 gui::add_ruler 0 -80 500 -80 {} scale 1
 add_label -position {510 -80} -anchor "left center" -color white -size 14 um
@@ -75,7 +78,9 @@ foreach {layer color} $layer_colors {
 }
 add_label -position [list $width -80] -anchor "right center" -color white -size 14 \
   [format {ojai_mpt, die %.1f x %.1f um} $width $height]
-save_image -area [list -20 -110 [expr {$width + 20}] [expr {$height + 20}]] -width 1200 $env(LAYOUT_PICTURE)
+add_label -position [list $width -120] -anchor "right center" -color #40ff40 -size 14 \
+  "spare cell groups highlighted ($spares cells)"
+save_image -area [list -20 -145 [expr {$width + 20}] [expr {$height + 20}]] -width 1200 $env(LAYOUT_PICTURE)
 
 # The small picture names the macros only. Below about 600 pixels across a
 # cell row is under a pixel tall and the viewer leaves the standard cells out,

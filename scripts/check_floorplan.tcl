@@ -249,11 +249,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[regexp {[./]stage1(\[\d+\])?(\$|$)} $last]} { set ok 0; set verdict "ends on a synchroniser's first stage" }
     figure "scan chain $chain" "$length flops" $ok "[dict keys $clocks]; flow: [dict get $chain_clock $chain]; $verdict"
 }
+# spare flops stay off the chains until a change order uses one
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[is_spare $inst]} { incr spare_flops } else { incr scan_flops }
 }
-figure "flops on a chain" "$chained of $scan_flops" [expr {$chained == $scan_flops}]
+figure "flops on a chain" "$chained of $scan_flops" [expr {$chained == $scan_flops}] "$spare_flops spare flops off the chains"
 
 # scan enable: a tree of buffers and inverters, within the kit's fan-out of 8, to every scan and clock-gate enable
 set nets [list [[$block findBTerm $scan_enable] getNet]]
@@ -278,10 +281,13 @@ while {[llength $nets]} {
     }
 }
 set sce_pins 0
+set spare_enables 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} { incr sce_pins }
+    if {[$inst findITerm SCE] eq "NULL"} continue
+    if {[is_spare $inst]} { incr spare_enables } else { incr sce_pins }
 }
-figure "scan enable tree" "[dict size $seen] nets" [expr {$widest <= 8 && $enables == $sce_pins}] "widest $widest; reaches $enables of $sce_pins enables"
+figure "scan enable tree" "[dict size $seen] nets" [expr {$widest <= 8 && $enables == $sce_pins}] \
+    "widest $widest; reaches $enables of $sce_pins enables; $spare_enables spare enables tied low"
 
 # constants: each load on a tie cell, with no buffer or inverter between
 check_constant_nets $block

@@ -36,14 +36,15 @@ text = open(def_path).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
 section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-instances = re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", section)
+instances = re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", section)
 
 scale = width_px / (die[2] - die[0])
 height_px = int((die[3] - die[1]) * scale) + 1
 density = [[0.0] * width_px for _ in range(height_px)]
 solid = [[False] * width_px for _ in range(height_px)]
+spare = [[False] * width_px for _ in range(height_px)]
 
-for master, x, y, orient in instances:
+for name, master, x, y, orient in instances:
     if master not in sizes:
         continue
     w, h = sizes[master]
@@ -55,17 +56,23 @@ for master, x, y, orient in instances:
         for row in range(int(y0), min(height_px, int(y0 + h * scale) + 1)):
             for col in range(int(x0), min(width_px, int(x0 + w * scale) + 1)):
                 solid[row][col] = True
+    elif name.startswith("spare_"):
+        for row in range(int(y0), min(height_px, int(y0 + h * scale) + 2)):
+            for col in range(int(x0), min(width_px, int(x0 + w * scale) + 2)):
+                spare[row][col] = True
     elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
         row = min(height_px - 1, int(y0)) // block * block
         col = min(width_px - 1, int(x0)) // block * block
         density[row][col] += w * h * scale * scale / (block * block)
 
-# white, blue for macros, green darkening with cell density
+# white, blue for macros, red for spare cells, green darkening with cell density
 raw = bytearray()
 for row in reversed(range(height_px)):
     raw.append(0)
     for col in range(width_px):
-        if solid[row][col]:
+        if spare[row][col]:
+            raw += bytes((220, 30, 30))
+        elif solid[row][col]:
             raw += bytes((70, 90, 150))
         else:
             level = min(1.0, density[row // block * block][col // block * block])

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--stitch", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("simulator", nargs="+")
     args = parser.parse_args()
 
@@ -41,7 +42,9 @@ def main():
         netlist = open(args.netlist).read()
     except OSError as error:
         fail(f"no netlist: {error}")
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist, re.M))
+    names = [name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", netlist, re.M)]
+    spare_flops = sum(name.startswith(args.spare_prefix) for name in names)
+    scan_flops = len(names) - spare_flops
     stitched = sum(flops for _, flops in chains.values())
 
     print(f"netlist {args.netlist}")
@@ -50,7 +53,7 @@ def main():
     for chain, clock in CHAIN_CLOCKS.items():
         if chains[chain][0] != clock:
             problems.append(f"chain {chain} stitched on {chains[chain][0]}, not {clock}")
-    print(f"scan flops in the netlist {scan_flops}, on the stitched chains {stitched}")
+    print(f"scan flops in the netlist {scan_flops}, on the stitched chains {stitched}; spare flops, off the chains, {spare_flops}")
     if scan_flops != stitched:
         problems.append("flop count differs from the stitching")
 

@@ -26,13 +26,13 @@ proc output_net {inst} {
 }
 
 # buffers and inverters that a tie cell drives, directly or through others,
-# each with the value at its input
+# each with the value at its input; spare cells are tied on purpose
 proc constant_repeaters {} {
     set found {}
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         set value [tie_value [[$inst getMaster] getName]]
-        if {$value eq ""} continue
+        if {$value eq "" || [is_spare $inst]} continue
         set net [output_net $inst]
         if {$net ne "NULL"} { lappend nets $net $value }
     }
@@ -178,7 +178,7 @@ proc share_tie_cells_nearby {tie max_fanout max_length} {
 proc tie_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[tie_value [[$inst getMaster] getName]] eq ""} continue
+        if {[tie_value [[$inst getMaster] getName]] eq "" || [is_spare $inst]} continue
         set net [output_net $inst]
         if {$net ne "NULL"} { lappend nets $net }
     }

@@ -56,6 +56,7 @@ detailed_placement
 check_placement
 global_connect
 report_constants cts
+check_spare_cells cts $results/spares.txt $reports/spares_cts.txt
 
 check_macros {R0 MX}
 check_supplies

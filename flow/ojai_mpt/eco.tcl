@@ -37,6 +37,7 @@ if {$setup >= 0 && $hold >= 0} {
     global_connect
     check_placement
     report_constants eco
+    check_spare_cells eco $results/spares.txt $reports/spares_eco.txt
     check_macros {R0 MX}
     check_supplies
     save_stage 5_2_eco

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 
 check_placement
 report_constants final
+check_spare_cells final $results/spares.txt $reports/spares_final.txt
 check_macros {R0 MX}
 check_supplies
 check_constrained final

@@ -28,6 +28,10 @@ foreach tie [list $kit(tie_high) $kit(tie_low)] {
 }
 hold_tie_nets
 
+# spare groups for metal-only changes, after the ties so that no constant
+# clean-up takes their tied inverters and buffers
+write_spare_record [insert_spare_cells] $results/spares.txt
+
 # port buffers; the mode pins sit under case analysis, which buffer_ports skips
 buffer_ports -buffer_cell sg13g2_buf_4
 foreach port {scan_en test_mode} {
@@ -52,6 +56,7 @@ detailed_placement
 check_placement
 global_connect
 report_constants place
+check_spare_cells place $results/spares.txt $reports/spares_place.txt
 
 check_macros {R0 MX}
 check_supplies

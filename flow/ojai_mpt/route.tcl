@@ -32,6 +32,7 @@ if {[file exists $congestion]} {
 # estimate; the global route is timed at the slow corner alone, in a session
 # of its own (global_route.tcl) that reads it back with this database
 estimate_parasitics -global_routing
+check_spare_cells global_route $results/spares.txt $reports/spares_global_route.txt
 write_db $results/5_1_global_route.odb
 
 # antennas on the global routes, before the wires are drawn
@@ -57,6 +58,7 @@ filler_placement $kit(fillers)
 global_connect
 check_placement
 report_constants route
+check_spare_cells route $results/spares.txt $reports/spares_route.txt
 
 set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 set markers 0
