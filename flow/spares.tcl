@@ -239,7 +239,7 @@ proc spare_build_group {name layout x y rows clock_net} {
             set tie_pin [$tie findITerm [lindex $::spare(tie_$value) 1]]
             set net [$tie_pin getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block [$tie getName]]
+                set net [odb::dbNet_create $block [$tie getName]_net]
                 $tie_pin connect $net
                 lappend nets $net
             }
