@@ -234,7 +234,7 @@ VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-v
 # the project's own checks of what the sign-off command does not measure,
 # each beside the run that shows it failing on a bad input
 own-layout-checks: check-floorplan check-floorplan-fails check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
-    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
+    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails eco-e4-reach-fails $(VIEW_CHECKS)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro, a
@@ -597,7 +597,7 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     merge-hold-fails calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim \
     report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
     lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails host-regs-sim host-regs-sim-fails \
-    review-sim review-sim-fails seed2-survivors-fails
+    review-sim review-sim-fails seed2-survivors-fails eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails
 CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 

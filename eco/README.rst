@@ -1,0 +1,188 @@
+Change orders
+=============
+
+A change order is kept here as a patch to the RTL of the release it applies
+to, with the test that fails on that release and passes on the patched copy.
+The make targets apply the patch to a copy of ``rtl/`` in the build folder, so
+the RTL of the release stays as it is until the change is taken into it.
+
+E4: host calibration writes held while a pass holds the word
+------------------------------------------------------------
+
+Design review finding E4 is present in releases 1.0 to 2.0. A calibration
+pass reads channel c at step 2c and writes it back at step 2c + 7, so a host
+write to that word in between is overwritten by the pass. The change
+(``e4_cal_write_hold.patch``) holds such a write in ``ojai_regs``. The host
+request stays pending, and it is granted at the next cycle in which the table
+is free and the word is no longer in flight. The table afterwards holds the
+host's word, written after the pass's write-back of that channel, and the bus
+response comes when the write is made.
+
+The pass leaves the table free at six of its steps. A write of the pass's
+bank is held as follows:
+
+==========  ==================  ==============================
+free step   channels held       held write made at step
+==========  ==================  ==============================
+1           0                   64
+3           0 and 1             64
+5           0 to 2              64
+64          29 to 31            66 (29), 68 (30), 70 (31)
+66          30 and 31           68 (30), 70 (31)
+68          31                  70
+==========  ==================  ==============================
+
+Step 70 is the first cycle after the pass. Reads, writes to the other bank,
+writes that the pass reads later and writes after the write-back are granted
+as in release 2.0, and the pass, its words and the reports are unchanged.
+The longest added wait is 63 clk_dsp cycles (536 ns), for a write of channel
+0 that arrives at step 0 or 1 and is made at step 64. The slave then inserts
+at most 27 more wait states at an hclk of 50 MHz.
+
+The hold is decoded from the host address, ``pass_bank`` and four bits of the
+pass step counter. The step rests at 0 or 70 between passes, and no channel
+is held at either value. The change adds no flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - ``ojai_regs``
+     - inputs ``pass_bank`` and ``pass_step[6:0]``, and the hold logic, which
+       gates ``cal_pending`` into ``host_cal_gnt`` and ``cal_mem_enable``
+   * - ``ojai_calibrator``
+     - ``pass_step`` becomes an output, with no change of logic
+   * - ``ojai_mpt``
+     - the wire ``pass_step`` and the two new connections of ``u_regs``
+
+The reference model, the specification, the interface document (Contention
+and ordering), the design review and the host calibration test are updated
+when the change is applied.
+
+Test
+~~~~
+
+The kept-write test is the host calibration test with the outcomes of the
+change. It is built in the build folder from the host calibration bench and
+``e4/host_cal_kept_tb.patch``, with vectors from ``e4/kept_vectors.py``, which
+adds channels 29 to 31 to the contended writes. Each planned attempt is held
+to the outcome of its planned step, and any host write made between the read
+and the write-back of its channel fails. Setup, case 1 and cases 2a and 2b are
+as in the host calibration test.
+
+=======  =======  ===============  ============  ================  ================
+attempt  channel  request at step  made at, 2.0  made at, changed  outcome
+=======  =======  ===============  ============  ================  ================
+1        1        2                3 (lost)      64                kept
+2        0        2                3 (lost)      64                kept
+3        2        2                3             3                 read by the pass
+4        1        0                1             1                 read by the pass
+5        1        4                5 (lost)      64                kept
+6        1        30               64            64                kept
+7        29       30               64 (lost)     66                kept
+8        30       65               66 (lost)     68                kept
+9        31       63               64 (lost)     70                kept
+10       29       65               66            66                kept
+=======  =======  ===============  ============  ================  ================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - runs
+   * - ``eco-e4-sim``
+     - applies the patch to a copy of ``rtl/`` without fuzz and checks that
+       each of the three files differs, then runs the kept-write test on the
+       copy in the simulator (four-state) and Verilator (two-state). It passes
+       only if both runs pass case 1, all eleven attempts and cases 2a and 2b,
+       with the six loss attempts kept. About 20 s.
+   * - ``eco-e4-sim-fails``
+     - the same test on the release 2.0 RTL. Both runs must fail, each of
+       attempts 1, 2, 5, 7, 8 and 9 must read back the pass's word where the
+       host's was expected, and no other case or attempt may fail. About 20 s.
+   * - ``eco-e4-spare``
+     - the spare mapping against the patched ``ojai_regs`` in every
+       combination of its inputs (131,072), and the held channels at the free
+       and resting steps against the pass schedule. Under a second.
+   * - ``eco-e4-spare-fails``
+     - the same check with ``pass_step[1]`` in place of ``pass_step[2]`` at one
+       pin of the mapping, which must fail.
+   * - ``eco-e4-synth``
+     - per-unit and flat synthesis of release 2.0, of the patched copy and of
+       the patched copy with the hold tied off, each in its own build folder
+       under ``build/eco_e4``. About 15 minutes.
+   * - ``eco-e4-cells``
+     - writes ``e4_cells.txt`` from those builds with ``e4_cells.py``.
+
+Cells
+~~~~~
+
+``e4_cells.txt`` compares the netlists of the three builds. The flat
+synthesis of the patched copy has 39,913 cells against 39,879 for release
+2.0 (memories left out), 34 more, and the same 6,434 flops. This difference
+is not the size of the change. The patch alters the text of the design, and
+synthesis then places the cells of the whole block anew, so most cell types
+move by tens of cells in both directions. With the hold tied off, the flat
+netlist is the same as release 2.0's, because the ports and wires alone leave
+the flattened design unchanged.
+
+The per-unit synthesis keeps each unit as a module, and there a change of
+the ports alone moves every unit. Units that the change does not touch move
+by up to 123 cells (``ojai_weight_former``) with the hold in place and by up
+to 39 cells with it tied off. ``ojai_regs`` has 1,903 cells with the hold and
+1,902 with it tied off, against 1,889 in release 2.0, so the per-unit figures
+cannot tell the hold logic from this spread. The flop count of every unit is
+unchanged. The size of the change is given by its mapping onto spare cells
+below.
+
+Spare cells
+~~~~~~~~~~~
+
+``e4_spare_netlist.v`` maps the hold onto the spare cell mix of the base, for
+a change of the metal layers alone. Its output ``cal_offered`` replaces
+``u_regs.cal_pending`` at the inputs of ``host_cal_gnt`` and
+``cal_mem_enable``. In the release 2.0 netlist ``host_cal_gnt`` is merged into
+the cells that use it, so a second output, ``cal_keep_n``, replaces the term
+that keeps ``cal_pending`` set (``~(cal_pending & cal_req)`` in release 2.0).
+The mapping uses 16 cells and the tie-low cell of a spare group:
+
+=============  =====
+cell           count
+=============  =====
+nand2_1        4
+nor2_1         3
+inv_1          2
+mux2_1         2
+o21ai_1        2
+a21oi_1        1
+xnor2_1        1
+xor2_1         1
+tielo          1
+=============  =====
+
+One a21oi with its B1 input left on the tie-low serves as a NAND gate. No
+flop, buffer or clock gate is needed. Two spare groups of the layout hold the
+mapping: each group has one mux2 and one o21ai, and the mapping needs two of
+each. The mapping reads these release 2.0 signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - signal
+     - source
+   * - ``host_addr[8:3]``, ``host_write``
+     - flops of ``u_cdc`` (``ojai_cdc_handshake``)
+   * - ``cal_pending``
+     - flop of ``u_regs`` (``ojai_regs``)
+   * - ``cal_req``
+     - table request of ``u_weight_former`` (``ojai_weight_former``), for the
+       weight jobs and the pass
+   * - ``pass_step[6]``, ``pass_step[2:0]``
+     - flops of ``u_calibrator`` (``ojai_calibrator``)
+   * - ``pass_bank``
+     - ``gate_bank[pass_count[1:0]]`` in ``u_weight_former``
+       (``ojai_weight_former``), the select of the pass's bank
