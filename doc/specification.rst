@@ -607,10 +607,11 @@ port with a functional budget is registered at the port.
 Floorplan
 ---------
 
-The outline is derived from the synthesised netlist: 880,786 um² of macros
-and 802,980 um² of logic at 53% give a core of 3,176,917 um², which at 3:2 is
-2,183.0 x 1,455.3 um. On the site and row grid that is 4,548 sites by 385
-rows, a core of 2,183.04 x 1,455.30 um (53.0%, 1.500:1). Macros are placed in
+The outline is derived from the netlist of the release 2.0 RTL freeze:
+880,786 um² of macros and 647,510 um² of logic at 53% give a core of
+2,883,577 um², which at 3:2 is 2,079.8 x 1,386.5 um. On the site and row grid
+that is 4,325 sites by 367 rows, a core of 2,076.00 x 1,387.26 um (53.1%,
+1.496:1), and a die of 2,085.60 x 1,394.82 um. Macros are placed in
 R0 or MX only, with their pin edges towards the logic that uses them.
 
 .. list-table::
@@ -632,7 +633,7 @@ R0 or MX only, with their pin edges towards the logic that uses them.
        calibration (MX) and track 0 (R0) back to back, sequencer and filter
        channel, track 1 (MX, bottom edge)
 
-Each lane channel is (1,455.3 - 2 x 219.8 - 2 x 137.0 - 20) / 2, about 361 um
+Each lane channel is (1,387.3 - 2 x 219.8 - 2 x 137.0 - 20) / 2, about 327 um
 tall, and holds the lane's port, capture and multiplier logic and its macros'
 hold cells. Macro halos are 20 um. Back-to-back pairs keep a 20 um gap under a
 placement blockage. The snapshot pins (``snap_data[31:0]``, ``snap_valid``,
@@ -650,6 +651,159 @@ logic and over every macro, where they cross the macros' Metal4 supply pins
 TopMetal2 straps horizontally; the block's supply pins are the TopMetal2
 straps. Signals use Metal1 to Metal5. The static drop limit is 2% of the supply
 on each rail, at the block level alone.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic change after the masks are
+made alters only the metal and via masks. The spares stand in groups on a
+regular grid over the standard-cell rows. Each group holds the cells below,
+with its own tie cells, in three rows of 36.48 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 46
+
+   * - cell
+     - count
+     - area (um²)
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.4
+     - inversion
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 7.3
+     - gating, AND with an inverter
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 7.3
+     - gating, OR with an inverter
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.1
+     - AND-OR term, inverted
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.1
+     - OR-AND term, inverted
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - comparison, parity
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.5
+     - equality
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - selection, hold of a register
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.1
+     - repeater
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+     - repeater for a longer net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.5
+     - the block's own scan flop
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 30.8
+     - the block's own clock gate
+   * - ``sg13g2_tielo``
+     - 5
+     - 7.3
+     - ties of the low inputs
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.3
+     - ties of the flops' ``RESET_B``
+
+A group is 22 cells and 330.5 um². No cell of the mix is on the flow's
+don't-use list. Every spare instance is named
+``spare_g<group>_<cell>_<index>`` (``spare_g07_nand2_1_1``). The hand-off list
+``views/ojai_mpt_spares.txt`` gives each spare's place and cell, and the
+worst distance below.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+The grid has 10 columns and 7 rows at 207.6 x 198.18 um, a tenth of the
+core's width and a seventh of its height, with its first point half a pitch
+inside the core's lower left corner. A group is centred on its point. Where
+the point falls on a macro or its halo, a placement blockage, another group or
+the spare keep-out, the group takes the nearest free place within half a
+pitch, and a point without one carries no group. The keep-out covers the
+passage west of the calibration and track 0 pair with 40 um around it,
+because every wire between the weight-former and sequencer channels runs
+through it. This places 54 groups (16 points carry none): 1,188 cells and
+17,847 um², about 2% of the standard-cell area. Every standard cell must lie
+within about 200 um (Manhattan) of a complete group, measured from the cell's
+centre to the group's outline.
+
+Connections
+~~~~~~~~~~~
+
+Every input is tied inside its own group, and every output is left open. Data,
+select, scan and enable inputs are tied low, and the flops' ``RESET_B`` is
+tied high. A tie cell drives at most 8 inputs, the library's fanout limit, and
+never an input of another group or of the logic.
+
+The spare flops' ``CLK`` pins are on the ``clk_dsp`` tree. The tree builder
+takes them as sinks like any other flop, so a change that uses one finds its
+clock balanced with its neighbours' and adds no load to a tree that was
+balanced without it. With ``D`` tied and ``Q`` open, a spare flop starts and
+ends no timing path, so it costs no hold margin. Its cost is the clock pin's
+power (Clocks, resets and modes).
+
+The spare clock gate's ``CLK``, ``GATE`` and ``SCE`` are tied low. A change
+that uses it joins its ``CLK`` to the nearest ``clk_dsp`` leaf net, one more
+pin on a leaf of at most 8.
+
+The spare flops stay out of the scan chains, whose lengths and ports are those
+of release 2.0. A flop that a change uses stays out of them unless the change
+also restitches a chain, by metal alone (``SCD`` from one chain flop, ``Q``
+into the next one's ``SCD``, ``SCE`` onto the scan enable). That lengthens the
+chain by one and changes the test patterns. Off the chains, the flop and the
+logic that only it observes are tested through functional paths alone, so the
+stuck-at coverage of the change's logic is lower than the rest of the block's.
+
+Layout
+~~~~~~
+
+The flow creates the groups after global placement and the tie clean-up,
+before any repair. Every spare is fixed in place (the legaliser moves other
+cells around it) and dont_touch, except the flops, whose clock pins the tree
+builder must connect. After placement, the clock tree, global routing,
+detailed routing, the change orders and the final database, the flow checks
+that every spare is still there, in its place, of its cell, with its inputs
+tied and its outputs open, and stops on any difference.
+
+Use by a change
+~~~~~~~~~~~~~~~
+
+A metal-only change on the final database disconnects the chosen spares'
+inputs from their ties, joins them to the change's nets, connects their
+outputs, removes the wires of every touched net and routes those nets again.
+Antenna repair may then add jumpers only, since a diode is a new cell in the
+base layers.
+
+The mix and the amount are sized for the fix of design review E4, which
+holds a host write to the calibration table while a pass holds the word.
+Mapped onto the spares, that fix takes 4 NAND2, 3 NOR2, 2 inverters, 2 MUX2,
+2 OAI21, 1 AOI21, 1 XNOR2, 1 XOR2 and a tie-low, and no flop. Nine groups lie
+within 200 um of the flops whose outputs it reads or replaces (the host
+address and write in the handshake, ``cal_pending`` in the registers, the
+pass step in the calibrator and the pass bank's select in the weight
+former). Together they hold at least three times each cell that it needs;
+the tightest are MUX2 and OAI21, 9 against 6. Only one of them lies within
+200 um of ``cal_pending`` itself.
 
 Known limitations
 -----------------
