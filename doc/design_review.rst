@@ -10,7 +10,9 @@ from a review of functional ECO 1 (release 1.1), which requests a gate during
 its weight job; that review read only the specification and the change. E5
 was found by the directed test of E4. V1 onwards come from the review of
 release 2.0's shared arithmetic, which read only the specification and the
-change. Test names are
+change. B1 states the need for spare cells in release 2.1, and B2 onwards
+come from the review of its spare plan, E4's change order and the flow's
+spare procedure. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -236,6 +238,18 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        writes of ``ANGLE_SCALE`` and ``FILTER_GAIN`` at and after each
        sampling cycle, ``make host-regs-sim-fails`` with the sampling a
        cycle early and a cycle late
+
+   * - B1
+     - Release 2.0 has no spare cells. Any logic fix after its masks, such as
+       that of E4, changes the base layers, as ECO 1 did on release 1.0.
+     - medium
+     - Release 2.1 adds 54 spare groups of 22 cells on a grid over the rows
+       (specification, Spare cells), sized for E4's fix: its mapping onto
+       spares takes 16 cells and a tie, and nine groups near the flops that
+       it connects to hold at least three times each cell.
+     - run 23; ``make spare-check-fails``, ``make eco-e4-spare`` and
+       ``make eco-e4-reach-fails`` with their passing runs;
+       ``views/ojai_mpt_spares.txt``
 
 The review of release 2.0 worked five cases through the change and ran them
 on the whole block beside release 1.1 (``make review-sim``): reports stalled

@@ -3,8 +3,49 @@ Integration notes
 
 These notes are for the chip team that places ``ojai_mpt``. Ports, registers
 and tables are in the Ojai-MPT interface document. Figures come from the block
-of release 2.0 as ``make signoff`` built it (run 20), unless they are named
+of release 2.1 as ``make signoff`` built it (run 23), unless they are named
 as another release's.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+later logic fix changes only the metal and via masks. The function, RTL,
+outline, pins, macro places, supply grid, clocks, scan chains and targets are
+2.0's. For the chip the change means the following.
+
+* Every base mask changes: 1,188 spare cells in 54 groups stand among the
+  logic, and the other cells were placed around them. Every wire is routed
+  anew. The GDS of 2.1 replaces 2.0's whole.
+* The outline, the pins' places, layers and names, and the supply straps do
+  not change: the abstract's pin shapes equal 2.0's. The pins' antenna
+  figures in the abstract change with the routing behind them.
+* The Liberty arcs and the clock insertion delays change slightly with the
+  new placement and tree (Clocks).
+* Power on the workload run is 35.52 mW (2.0: 33.83). The spare flops' clock
+  pins take 0.55 mW of it, the rest is the larger clock tree and the longer
+  wires (Clocks).
+* The spare set is listed in ``views/ojai_mpt_spares.txt`` with each cell's
+  place and type. The specification (Spare cells) gives the mix, the grid
+  and how a change uses them. A metal-only change to 2.1 keeps every base
+  mask of 2.1, and the chip gets a new GDS whose base layers are unchanged.
+
+Spare cells and metal-only changes
+----------------------------------
+
+``views/ojai_mpt_spares.txt`` lists the 1,188 spare cells with their place
+and type, in 54 groups of 22 (specification, Spare cells). A spare's inputs
+are tied inside its group and its outputs are open. The spare flops are
+clocked by clk_dsp and are on no scan chain.
+
+A change of the block's logic after 2.1 uses these cells and alters only the
+metal and via masks, Metal1 to TopMetal2. The block then comes with a new GDS
+whose base layers (active, poly, implants, contacts) equal 2.1's, a new
+netlist, SPEF and Liberty, and the same abstract unless a pin's antenna
+figures move. The chip keeps its base masks and places the block where it
+was. A change that needs a cell the spares do not hold, or more of them than
+a group nearby holds, changes the base layers again, as ECO 1 did on release
+1.0.
 
 Release 2.0
 -----------
@@ -82,8 +123,8 @@ north and south edges. The chip's grid joins them from above. Inside,
 TopMetal1 straps on the same pitch, Metal5 straps every 60.48 um (every
 15.12 um over the macros) and the Metal1 rails carry the supplies down.
 The block's own static drop, computed by the sign-off with every TopMetal2
-strap as an ideal supply, is 0.076% on ``VDD`` and 0.085% on ``VSS`` (0.91
-and 1.02 mV, run 20).
+strap as an ideal supply, is 0.077% on ``VDD`` and 0.072% on ``VSS`` (0.93
+and 0.87 mV, run 23).
 That is the block's share of the chip's 2% limit on each rail, and the chip's
 grid down to the straps may take the rest.
 
@@ -95,7 +136,12 @@ both run at 25 MHz. Each has its own tree inside the block. The chip's tree
 should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of run 20.
+block of run 23. The spare flops are sinks of the clk_dsp tree, which has 416
+buffers and 14 levels below its root buffer (2.0: 316 and 12), so its
+insertion is about 0.28 ns longer at the slow corner than 2.0's (1.950 ns at
+the mean). The clock network takes 7.42 mW of the workload run's power (2.0:
+6.29), of which the spare flops' clock pins take 0.55 mW. hclk's tree
+changed with the placement around the spares.
 
 .. list-table::
    :header-rows: 1
@@ -109,39 +155,39 @@ block of run 20.
    * - clk_dsp
      - slow
      - 217
-     - 1.917
-     - 1.950
-     - 2.004
+     - 2.190
+     - 2.234
+     - 2.280
    * - clk_dsp
      - typical
      - 217
-     - 1.195
-     - 1.216
-     - 1.248
+     - 1.371
+     - 1.396
+     - 1.425
    * - clk_dsp
      - fast
      - 217
-     - 0.797
-     - 0.813
-     - 0.832
+     - 0.926
+     - 0.941
+     - 0.960
    * - hclk
      - slow
      - 224
-     - 0.730
-     - 0.744
-     - 0.757
+     - 0.833
+     - 0.841
+     - 0.850
    * - hclk
      - typical
      - 224
-     - 0.468
-     - 0.480
-     - 0.489
+     - 0.537
+     - 0.542
+     - 0.547
    * - hclk
      - fast
      - 224
-     - 0.326
-     - 0.336
-     - 0.344
+     - 0.377
+     - 0.380
+     - 0.385
 
 Port budgets
 ------------
@@ -224,13 +270,13 @@ Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
      - clock
      - flops
      - ports
-   * - 0, 2, 4
+   * - 0
      - clk_dsp
-     - 964 each
-     - ``scan_in[n]``, ``scan_out[n]``
-   * - 1, 3, 5, 6
+     - 877
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
      - clk_dsp
-     - 963 each
+     - 876 each
      - ``scan_in[n]``, ``scan_out[n]``
    * - 7
      - hclk
@@ -256,7 +302,8 @@ Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
 
 ``test_mode`` holds every internal asynchronous reset inactive and makes the
 clock gates transparent. The scan outputs are 0 in the RTL and are connected
-by scan insertion in the layout.
+by scan insertion in the layout. The 108 spare flops are on no chain, with
+their scan inputs and enables tied low.
 
 Hand-off views
 --------------
@@ -332,7 +379,7 @@ Checks
 The view checks run in ``make signoff`` after the sign-off command, with the
 project's other layout checks, and each has a run on a deliberately wrong
 view that must fail. The figures are from ``make views`` and the checks on
-the final block of run 20.
+the final block of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +396,8 @@ the final block of run 20.
      - each port's setup and hold, or late and early clock-to-output, against
        each clock, timed from the clock's edge at the port with the same
        constraints on the routed block and on the view, within 20 ps
-     - pass at 549 arcs a corner, worst 4.4 ps slow, 3.5 ps typical and
-       2.6 ps fast
+     - pass at 549 arcs a corner, worst 4.4 ps slow, 3.4 ps typical and
+       2.7 ps fast
    * - ``check-views-sdc``
      - each mode's flat SDC read on ``ojai_mpt.v``, with no name unmatched
        and no endpoint unconstrained
@@ -362,14 +409,14 @@ the final block of run 20.
 
 The Liberty check takes the port budgets and the ``set_max_delay`` bounds on
 ports out of both sides, since no Liberty arc can hold them. Its worst
-difference, at every corner, is the setup of ``ahb_haddr[13]`` against hclk.
+difference, at every corner, is the setup of ``ahb_haddr[15]`` against hclk.
 The view lumps a port's wire into its pin, so the driving cell sees all of
 it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
-sign-off. The GDS of release 2.0 passed the kit's DRC rules in the sign-off
-(run 20). The kit's extra rules passed on it in a run of their own (run 22),
-as they did on the layouts of releases 1.0 and 1.1 (runs 14 and 16).
+sign-off. The GDS of release 2.1 passed the kit's DRC rules in the sign-off
+(run 23). The kit's extra rules, run apart, passed on the layouts of
+releases 1.0, 1.1 and 2.0 (runs 14, 16 and 22).
 
 Known limitations
 -----------------
@@ -380,10 +427,11 @@ Known limitations
   calibration pass runs (the interface document, Contention and ordering).
   Write that bank with ``CTRL.enable`` and ``STATUS`` bit 2 at 0, or write
   the other bank and switch. ``make host-cal-sim`` tests both orders and
-  the loss.
+  the loss. The fix (design review E4) is written for the spare cells and
+  not yet applied.
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile
   target for RC correlation, as the RC correlation record of run 11 shows
-  and run 20 repeats on release 2.0 (both means are met). This concerns the flow's stages before routing, not
+  and run 23 repeats on release 2.1 (both means are met). This concerns the flow's stages before routing, not
   the routed block, which is timed and characterised on extraction.
