@@ -1098,14 +1098,30 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
      - The placed database against the floorplan and scan targets:
        utilisation, core aspect, macro sides and orientations, halos and hold
        rows, pin edges, routing layers, the stage guard bands, the eight
-       chains with their clocks and lengths, the scan-enable tree, and no
-       buffer or inverter driven by a tie cell, directly or through others
-       (item ``constant repeaters``).
-     - wrong flow settings, and a buffer and an inverter planted behind tie
-       cells
+       chains with their clocks and lengths (spare flops counted apart), the
+       scan-enable tree, no buffer or inverter driven by a tie cell, directly
+       or through others (item ``constant repeaters``), where a spare tied by
+       its own group's tie cell is accepted, and no spare tie driving a cell
+       outside its group (item ``spare ties``).
+     - wrong flow settings, a buffer and an inverter planted behind tie
+       cells, and a logic input moved onto a spare's tie
    * - ``check-constants``
-     - The ``constant repeaters`` item on the final database.
-     - a buffer and an inverter planted behind tie cells
+     - The ``constant repeaters`` and ``spare ties`` items on the final
+       database.
+     - a buffer and an inverter planted behind tie cells, and a logic input
+       moved onto a spare's tie
+   * - ``spare-check-fails``
+     - The flow's spare check (``check_spare_cells``), which stops each stage
+       from placement to the final database unless every spare is present,
+       unmoved, of its cell, fixed, dont_touch (all but the flops), with its
+       inputs connected and its outputs open. The target runs it on the
+       placed block in CI.
+     - one spare moved by a site, one resized and one removed
+   * - ``eco-e4-reach-fails``
+     - The spare groups within 200 um of the flops that E4's spare mapping
+       connects to must hold three times each cell of the mapping
+       (``eco/e4_spares.txt``, written by ``make final``).
+     - ten times the mapping
    * - ``check-views-lef``
      - The abstract against the final DEF: the outline, and each pin's name,
        direction, layers, edge and shapes.
@@ -1131,8 +1147,9 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
        on the placed netlist. Every chain takes zeros, ones, a pseudo-random
        pattern and zeros again. Its length, from the first one out, must equal
        the stitched length that placement reports, and every bit out must
-       equal the bit shifted in that many cycles before.
-     - a scan input tied low at one flop
+       equal the bit shifted in that many cycles before. The spare flops are
+       on no chain and are counted apart.
+     - a scan input tied low at the first chain flop
    * - ``rc-correlation``
      - Wire capacitance of every signal and clock net routed over 50 um, from
        two estimates at the typical corner against extraction with the kit's
@@ -1353,6 +1370,18 @@ fail for the named reason. All of them run in CI.
        track read, each placed from a first write long before the gate
      - both registers sampled a cycle early, and a cycle late, by two copies
        of ``ojai_regs`` (``host-regs-sim-fails``)
+   * - ``eco-e4-sim``
+     - the host calibration test with the outcomes of E4's change order, on
+       a copy of the RTL with ``eco/e4_cal_write_hold.patch`` applied
+     - as ``host-cal-sim``, with the loss attempts planned as kept writes
+       and four more attempts on channels 29 to 31
+     - the release RTL, which must fail at exactly the six loss attempts
+       (``eco-e4-sim-fails``)
+   * - ``eco-e4-spare``
+     - E4's mapping onto spare cells (``eco/e4_spare_netlist.v``) against the
+       patched ``ojai_regs``
+     - all 131,072 combinations of its inputs
+     - one pin of the mapping on the wrong step bit (``eco-e4-spare-fails``)
 
 The shared resources carry RTL assertions (no two users in one cycle, no
 operand changing in flight), which run in every simulation of the RTL, the
