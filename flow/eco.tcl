@@ -60,6 +60,52 @@ proc eco_reconnect {inst_name pin net_name} {
     eco_touch $net
 }
 
+# A spare cell of the base taken into use, for a change of the metal layers
+# alone: its hold is lifted, each named input leaves its group's tie for a net
+# that exists, and its output drives a new net. The spare is listed as used,
+# so that the spare check leaves it out, and a tie left with no load keeps
+# its place and cell as a spare of its group.
+proc eco_use_spare {name inputs output net_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_spare $inst]} { error "eco: no spare $name" }
+    if {$name in $::eco_spares_used} { error "eco: spare $name is in use" }
+    $inst setDoNotTouch 0
+    foreach {pin source} $inputs {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
+        if {[llength $source] == 2} {
+            set net [eco_pin_net {*}$source]
+        } else {
+            set net [$block findNet $source]
+        }
+        if {$net eq "NULL"} { error "eco: no net for $name/$pin" }
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch 1
+            eco_touch $old
+        }
+        $net setDoNotTouch 0
+        $iterm connect $net
+        eco_touch $net
+    }
+    set net [odb::dbNet_create $block $net_name]
+    [$inst findITerm $output] connect $net
+    eco_touch $net
+    lappend ::eco_spares_used $name
+    return $inst
+}
+set ::eco_spares_used {}
+
+# the spares that a change has used, one name a line, read by the spare check
+proc eco_write_spares_used {file} {
+    set channel [open $file w]
+    foreach name $::eco_spares_used { puts $channel $name }
+    close $channel
+}
+
 # a register and its output net take the names that the changed RTL gives them
 proc eco_rename_register {old_name new_name pin new_net_name} {
     set block [ord::get_db_block]

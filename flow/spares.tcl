@@ -268,13 +268,48 @@ proc write_spare_record {record file} {
     close $channel
 }
 
-# every inserted spare still there, of its master, in its place, with its
-# inputs connected and its outputs open; a difference stops the stage
-proc check_spare_cells {stage record_file report_file} {
+proc spare_group {inst} {
+    if {![is_spare $inst]} { return "" }
+    lindex [split [string range [$inst getName] [string length $::spare(prefix)] end] _] 0
+}
+
+proc spare_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# the port at the root of a clock net, through cells of one signal input
+# (the tree's buffers and inverters)
+proc spare_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [spare_net_driver $net]
+        if {$driver eq "NULL"} { return "no driver" }
+        set inputs [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue }]
+        if {[llength $inputs] != 1} { return [$driver getName] }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return "a loop"
+}
+
+# every inserted spare still there, of its master, in its place, each input
+# on its own group's tie of the right value or, for a clock pin, on the
+# clock's tree, and its outputs open; a difference stops the stage. A spare
+# that a change used (a file of names) must only stay in place, of its cell
+proc check_spare_cells {stage record_file report_file {used_file ""}} {
     set block [ord::get_db_block]
     set channel [open $record_file]
     set lines [split [string trim [read $channel]] \n]
     close $channel
+    set used {}
+    if {$used_file ne ""} {
+        set channel [open $used_file]
+        set used [split [string trim [read $channel]] \n]
+        close $channel
+    }
     set errors {}
     array set count {}
     set ties [list [lindex $::spare(tie_low) 0] [lindex $::spare(tie_high) 0]]
@@ -284,6 +319,8 @@ proc check_spare_cells {stage record_file report_file} {
         lappend recorded $name
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { lappend errors "$name removed"; continue }
+        set in_use [expr {$name in $used}]
+        if {$in_use} { incr count(in_use) }
         set now [[$inst getMaster] getName]
         incr count($now)
         if {$now ne $master} { lappend errors "$name resized to $now" }
@@ -292,13 +329,29 @@ proc check_spare_cells {stage record_file report_file} {
             lappend errors "$name moved"
         }
         if {![$inst isFixed]} { lappend errors "$name not held in place" }
+        if {$in_use} continue
         if {$master ni $::spare(clocked) && ![$inst isDoNotTouch]} { lappend errors "$name not dont_touch" }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net eq "NULL"} { lappend errors "$name/[[$iterm getMTerm] getName] floating" }
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    lappend errors "$name/$pin floating"
+                } elseif {$master in $::spare(clocked) && $pin eq $::spare(clock_pin)} {
+                    set root [spare_clock_root $net]
+                    if {$root ne $::spare(clock_net)} { lappend errors "$name/$pin clocked from $root" }
+                } else {
+                    set value [expr {$pin in $::spare(high_pins) ? "high" : "low"}]
+                    set tie [spare_net_driver $net]
+                    if {$tie eq "NULL" || [[$tie getMaster] getName] ne [lindex $::spare(tie_$value) 0]
+                        || [spare_group $tie] ne [spare_group $inst]} {
+                        lappend errors "$name/$pin not on its group's tie $value"
+                    }
+                }
+            }
             if {[$iterm isOutputSignal] && $net ne "NULL" && $master ni $ties} {
-                lappend errors "$name/[[$iterm getMTerm] getName] connected"
+                lappend errors "$name/$pin connected"
             }
         }
     }

@@ -17,20 +17,16 @@ proc tie_cells {block} {
 # a spare cell is tied on purpose, when its tie is a spare of its own group
 proc spare_tied {inst} {
     if {![is_spare $inst]} { return 0 }
-    set group [spare_group_name $inst]
+    set group [spare_group $inst]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal] && [spare_group_name [$driver getInst]] ne $group} { return 0 }
+            if {[$driver isOutputSignal] && [spare_group [$driver getInst]] ne $group} { return 0 }
         }
     }
     return 1
 }
 
-proc spare_group_name {inst} {
-    if {![is_spare $inst]} { return "" }
-    lindex [split [string range [$inst getName] [string length $::spare(prefix)] end] _] 0
-}
 
 # spare ties that reach a cell outside their own group
 proc spare_tie_leaks {block} {
@@ -40,7 +36,7 @@ proc spare_tie_leaks {block} {
         foreach iterm [$tie getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {[spare_group_name [$load getInst]] ne [spare_group_name $tie]} { lappend leaks [[$load getInst] getName] }
+                if {[spare_group [$load getInst]] ne [spare_group $tie]} { lappend leaks [[$load getInst] getName] }
             }
         }
     }

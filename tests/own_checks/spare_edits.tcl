@@ -1,5 +1,5 @@
-# one spare moved by a site, one resized and one removed: the spare check of
-# every stage must name all three
+# one spare moved by a site, one resized, one removed and four inputs moved:
+# the spare check of every stage must name all seven
 source $env(FLOW_DIR)/common.tcl
 read_db $env(SPARE_DATABASE)
 set block [ord::get_db_block]
@@ -20,6 +20,31 @@ foreach iterm [$removed getITerms] {
     if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
 }
 odb::dbInst_destroy $removed
+
+# four spare inputs moved: onto a logic net, onto a logic tie, a flop's
+# clock onto hclk, and a flop's reset onto its group's tie-low
+proc move_pin {inst_name pin net} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    $inst setDoNotTouch 0
+    [$iterm getNet] setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+}
+
+set logic_net [[[$block findInst {u_regs.cal_pending$_DFF_PP0_}] findITerm Q] getNet]
+move_pin spare_g23_nand2_1_0 A $logic_net
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [lindex $kit(tie_low) 0] && ![is_spare $inst]} {
+        set logic_tie [[$inst findITerm [lindex $kit(tie_low) 1]] getNet]
+        if {$logic_tie ne "NULL"} break
+    }
+}
+move_pin spare_g10_nor2_1_0 B $logic_tie
+move_pin spare_g30_sdfrbpq_1_0 CLK [$block findNet hclk]
+move_pin spare_g31_sdfrbpq_1_0 RESET_B [[[$block findInst spare_g31_tielo_0] findITerm L_LO] getNet]
 
 if {![catch {check_spare_cells edited $env(SPARE_RECORD) $env(SPARE_REPORT)} message]} {
     puts "spare check passed the edits"
