@@ -251,6 +251,87 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        ``make eco-e4-reach-fails`` with their passing runs;
        ``views/ojai_mpt_spares.txt``
 
+   * - B2
+     - The specification put a spare flop's cost at its clock pin's power.
+       On the routed block the 108 spare flops took the clk_dsp tree from
+       316 to 416 buffers and 12 to 14 levels, its slow insertion 0.28 ns
+       longer, and the block's power 1.69 mW (5%) higher: 0.55 mW in the
+       flops' clock pins and 1.13 mW in the larger tree. Six leaves drive
+       only spare flops. Three leaves read 9 loads in the flow's report.
+     - medium
+     - The flops stay on the tree, so that a change finds their clock
+       balanced (each within 53 ps before the latest flop within 100 um),
+       and the specification, integration notes and run record give the
+       whole cost. The three leaves drive 8 sinks and an antenna diode,
+       which the sign-off's fanout check does not count, and it passed.
+     - run 23 (power split, tree size, fanout at most 8 in the sign-off's
+       electrical check); the review's tree comparison of 2.0 and 2.1
+   * - B3
+     - The reach table counted groups near any one of E4's inputs, but its
+       gates join inputs 770 to 1,260 um apart, and no group lies within
+       200 um of both inputs of seven of its eight joining gates. A trial
+       routing of the mapping on a copy of the final database (groups g13,
+       g03, g23) left four pass step nets and ``cal_offered`` 850 to 1,120
+       um long with slews of 1.0 to 1.2 ns against the flow's 0.8 ns, and 38
+       pins over it. Setup (+2.086 ns) and hold were met.
+     - medium
+     - The mapping counts five repeaters from the spares' buffers, and the
+       reach check holds three times them too (18 buffers in reach against
+       15). The change order's README and the specification state the
+       distances and the split over groups near each end.
+     - ``eco/e4_spares.txt``, ``make eco-e4-reach-fails``; the trial is the
+       review's, on a scratch copy, and is not in the repository
+   * - B4
+     - The flow's spare check asked only that an input be on some net. A
+       spare input moved onto a logic net or a logic tie, a spare flop's
+       clock moved onto ``hclk`` and a flop's reset moved onto the tie-low
+       each passed it and the constant-net check.
+     - medium
+     - The check traces each input to a tie cell of the spare's own group
+       with the pin's value, and each spare flop's clock back through the
+       tree to the ``clk_dsp`` port.
+     - ``make spare-check-fails``, which plants all four beside a moved, a
+       resized and a removed spare; the check passes at every stage of run
+       23's layout
+   * - B5
+     - The flow had no step that uses a spare. The spares and their ties
+       are dont_touch, so a connection is refused, and after a trial use
+       the spare check reported 32 differences and would stop the final
+       stage. The equivalence target reads only the placed netlist and the
+       release RTL; the review's run of the trial netlist against the
+       patched RTL ended undecided on 2,057 points.
+     - medium
+     - ``eco_use_spare`` (flow library) lifts a spare's hold, moves its
+       inputs and lists it as used, and the check then holds a used spare
+       only to its place and cell. Proving a changed final netlist against
+       the patched RTL is left to the change that applies E4.
+     - ``make spare-check-fails`` (a used spare passes when listed and is
+       named when not); the equivalence of a change order stays open
+   * - B6
+     - The specification said that no cell of the mix was on the don't-use
+       list, but the platform lists both of the kit's clock gates. For 10 of
+       the 54 spare clock gates the nearest clk_dsp leaf already has 8 sinks,
+       and a used gate delays its flops by about 0.1 ns and must have its
+       ``SCE`` on the scan enable, which the specification did not say.
+     - low
+     - The specification states the don't-use exception (the block's own
+       hand-instantiated clock gate), the search for a leaf with a free
+       place, the ``SCE`` connection and the timing check that a used gate
+       needs.
+     - the review's leaf survey of run 23's layout; a change that uses a
+       gate is timed by its own sign-off
+   * - B7
+     - A Metal2 or Metal3 run of about 180 to 240 um into only a spare's
+       gate breaks the antenna ratio of 200, and a metal-only change cannot
+       add diodes. In the trial, jumpers cured every net, but one stayed at
+       72.6% of the limit, where the route stage keeps 45% because the
+       sign-off counts some pins higher.
+     - low
+     - The specification asks a change for jumpers only and for the route
+       stage's 45% margin.
+     - the review's antenna figures on the trial; a change's own sign-off
+       antenna check
+
 The review of release 2.0 worked five cases through the change and ran them
 on the whole block beside release 1.1 (``make review-sim``): reports stalled
 for long stretches with four reports queued, resets in both divisions and in

@@ -725,8 +725,11 @@ with its own tie cells, in three rows of 36.48 um.
      - 7.3
      - ties of the flops' ``RESET_B``
 
-A group is 22 cells and 330.5 um². No cell of the mix is on the flow's
-don't-use list. Every spare instance is named
+A group is 22 cells and 330.5 um². The clock gate is the only cell of the
+mix on the flow's don't-use list, which the kit's platform gives to both of
+its clock-gate cells so that synthesis and repair never choose them. The
+block instantiates ``sg13g2_slgcp_1`` by hand for its own 79 clock gates, and
+the spare is the same cell. Every spare instance is named
 ``spare_g<group>_<cell>_<index>`` (``spare_g07_nand2_1_1``). The hand-off list
 ``views/ojai_mpt_spares.txt`` gives each spare's place and cell, and the
 worst distance below.
@@ -757,14 +760,26 @@ never an input of another group or of the logic.
 
 The spare flops' ``CLK`` pins are on the ``clk_dsp`` tree. The tree builder
 takes them as sinks like any other flop, so a change that uses one finds its
-clock balanced with its neighbours' and adds no load to a tree that was
-balanced without it. With ``D`` tied and ``Q`` open, a spare flop starts and
-ends no timing path, so it costs no hold margin. Its cost is the clock pin's
-power (Clocks, resets and modes).
+clock balanced with its neighbours' (each is clocked within 53 ps before the
+latest flop within 100 um of it) and adds no load to a tree that was balanced
+without it. With ``D`` tied and ``Q`` open, a spare flop starts and ends no
+timing path, so it costs no hold margin. The cost is in the tree: 108 more
+sinks, often far from other flops, took the clk_dsp tree from 316 to 416
+buffers and from 12 to 14 levels, its insertion 0.28 ns longer at the slow
+corner, and its power from 6.29 to 7.42 mW on the workload run, of which the
+flops' own clock pins take 0.55 mW. The whole block draws 1.69 mW (5%) more
+than release 2.0, within the 43.28 mW of the goal. Tying the clock pins
+instead would save this, but a change that used a flop would then load a
+tree leaf that was balanced without it, and many leaves are at the
+library's fanout limit of 8.
 
 The spare clock gate's ``CLK``, ``GATE`` and ``SCE`` are tied low. A change
-that uses it joins its ``CLK`` to the nearest ``clk_dsp`` leaf net, one more
-pin on a leaf of at most 8.
+that uses it joins its ``CLK`` to a ``clk_dsp`` leaf net with a free place
+(10 of the 54 gates have their nearest leaf at 8 sinks already, and the
+nearest free one can be up to about 300 um away), its ``SCE`` to the scan
+enable, so that the gated flops shift, and gates flops that then lag their
+neighbours by the gate's delay (about 0.1 ns at the fast corner). Its use
+needs a timing and hold check of those flops.
 
 The spare flops stay out of the scan chains, whose lengths and ports are those
 of release 2.0. A flop that a change uses stays out of them unless the change
@@ -782,28 +797,37 @@ before any repair. Every spare is fixed in place (the legaliser moves other
 cells around it) and dont_touch, except the flops, whose clock pins the tree
 builder must connect. After placement, the clock tree, global routing,
 detailed routing, the change orders and the final database, the flow checks
-that every spare is still there, in its place, of its cell, with its inputs
-tied and its outputs open, and stops on any difference.
+that every spare is still there, in its place, of its cell, with each input
+on a tie cell of its own group with the pin's value (a flop's clock on the
+clk_dsp tree) and its outputs open, and stops on any difference.
 
 Use by a change
 ~~~~~~~~~~~~~~~
 
-A metal-only change on the final database disconnects the chosen spares'
-inputs from their ties, joins them to the change's nets, connects their
-outputs, removes the wires of every touched net and routes those nets again.
-Antenna repair may then add jumpers only, since a diode is a new cell in the
-base layers.
+A metal-only change on the final database takes each chosen spare into use
+(the flow's ``eco_use_spare``): it lifts the spare's hold, moves its inputs
+from their ties to the change's nets, connects its output and lists it as
+used. The wires of every touched net are then removed and those nets routed
+again. Antenna repair may add jumpers only, since a diode is a new cell in
+the base layers. A Metal2 or Metal3 run of about 180 to 240 um that joins
+only a spare's input gate reaches the kit's ratio of 200, so a long change
+net needs jumpers near the gate, and the change must keep the route stage's
+margin (45% of the limit), since the sign-off counts some pins higher than
+the router. A net that runs far, as several of E4's do, needs a repeater
+from the spares' buffers as well.
 
 The mix and the amount are sized for the fix of design review E4, which
 holds a host write to the calibration table while a pass holds the word.
 Mapped onto the spares, that fix takes 4 NAND2, 3 NOR2, 2 inverters, 2 MUX2,
-2 OAI21, 1 AOI21, 1 XNOR2, 1 XOR2 and a tie-low, and no flop. Nine groups lie
-within 200 um of the flops whose outputs it reads or replaces (the host
-address and write in the handshake, ``cal_pending`` in the registers, the
-pass step in the calibrator and the pass bank's select in the weight
-former). Together they hold at least three times each cell that it needs;
-the tightest are MUX2 and OAI21, 9 against 6. Only one of them lies within
-200 um of ``cal_pending`` itself.
+2 OAI21, 1 AOI21, 1 XNOR2, 1 XOR2 and a tie-low, and no flop. Its inputs lie
+770 to 1,260 um apart, so its gates are split over groups near each end, and
+five of its nets need a repeater. Nine groups lie within 200 um of the flops
+whose outputs it reads or replaces (the host address and write in the
+handshake, ``cal_pending`` in the registers, the pass step in the calibrator
+and the pass bank's select in the weight former). Together they hold at
+least three times each cell that it needs, repeaters included; the tightest
+are MUX2 and OAI21, 9 against 6. Only one of them lies within 200 um of
+``cal_pending`` itself.
 
 Known limitations
 -----------------

@@ -164,9 +164,17 @@ tielo          1
 =============  =====
 
 One a21oi with its B1 input left on the tie-low serves as a NAND gate. No
-flop, buffer or clock gate is needed. Two spare groups of the layout hold the
-mapping: each group has one mux2 and one o21ai, and the mapping needs two of
-each. The mapping reads these release 2.0 signals:
+flop or clock gate is needed. The mapping's inputs lie far apart: the host
+address and write at the south edge, the pass step in the weight-former and
+calibrator channel, 770 to 1,260 um from them, so no single group lies within
+200 um of all of them, and the gates are split over groups near each end. A
+trial routing of the mapping on a copy of the final database (design review,
+B3) left the four pass step nets and ``cal_offered`` 850 to 1,120 um long,
+with slews of 1.0 to 1.2 ns against the flow's 0.8 ns, so the change also
+takes a repeater on each of them, five of the spares' buffers. The spare
+groups within 200 um of the flops that the mapping reads or replaces hold at
+least three times each of these cells (``e4_spares.txt``, written from the
+final DEF by ``make final``). The mapping reads these release 2.0 signals:
 
 .. list-table::
    :header-rows: 1

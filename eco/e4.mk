@@ -126,12 +126,13 @@ eco-e4-cells:
 	@cat eco/e4_cells.txt
 
 # spare groups within 200 um of the cells that the mapping connects to, against
-# three times its cells; cal_req comes from gates alone and has no anchor
+# three times its cells and the five repeaters of its long nets; cal_req
+# comes from gates alone and has no anchor
 E4_REACH := --anchor 'host_addr=^u_cdc\.host_addr\[[3-8]\]\$$' --anchor 'host_write=^u_cdc\.host_write\$$' \
     --anchor 'cal_pending=^u_regs\.cal_pending\$$' --anchor 'pass_step=^u_calibrator\.pass_step\[[0126]\]\$$' \
     --anchor 'pass_bank=^u_weight_former\.(gate_bank\[[0-3]\]|pass_count\[[01]\])\$$' \
     --need nand2_1=4 --need nor2_1=3 --need inv_1=2 --need mux2_1=2 --need o21ai_1=2 --need a21oi_1=1 \
-    --need xnor2_1=1 --need xor2_1=1 --need tielo=1
+    --need xnor2_1=1 --need xor2_1=1 --need tielo=1 --need 'buf_2|buf_4=5'
 
 eco/e4_spares.txt: $(RESULTS)/6_final.def scripts/spare_reach.py scripts/spare_report.py eco/e4.mk
 	python3 scripts/spare_reach.py --def $< --lef $(KIT_CELL_LEF) $(E4_REACH) --source "the final DEF of make final" --out $@
