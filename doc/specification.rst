@@ -748,7 +748,8 @@ because every wire between the weight-former and sequencer channels runs
 through it. This places 54 groups (16 points carry none): 1,188 cells and
 17,847 um², about 2% of the standard-cell area. Every standard cell must lie
 within about 200 um (Manhattan) of a complete group, measured from the cell's
-centre to the group's outline.
+centre to the group's outline. On the final layout of release 2.1 the worst
+is 198.3 um (run 23).
 
 Connections
 ~~~~~~~~~~~
