@@ -28,3 +28,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 21_release_2_0,0a93bc5,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.895,0.000,0.040,0,0,825908,49643,runs/21_release_2_0.rst
 22_release_2_0_extra_drc,91a6c39,drc (kit's extra rules on the release 2.0 layout; --only drc; PASS),,,,,0,,,runs/22_release_2_0_extra_drc.rst
 23_spare_cells,50e6d22,sign-off (whole; --record; SIGNOFF PASS; rc_correlation pending),0.944,0.000,0.050,0,0,846450,50898,runs/23_spare_cells.rst
+24_release_2_1,f6125eb,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.944,0.000,0.050,0,0,846450,50898,runs/24_release_2_1.rst
