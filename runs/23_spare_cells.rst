@@ -121,6 +121,21 @@ The worst distance from a standard cell to a complete group, from the final
 DEF (``views/ojai_mpt_spares.txt``), is 198.3 um (``input15292``, the AHB
 input buffer at the south edge, to group g02). No cell is over 200 um.
 
+Testbench case folder
+---------------------
+
+The bench now reads its cases from ``tests/cases/``. Against release 2.0's
+bench (``git diff 0a93bc5 -- tb/ojai_mpt_tb.sv``) only the folder changed::
+
+   -    folder = {"build/ojai_mpt_eco1/src/tests/cases/", name, "/"};
+   +    folder = {"tests/cases/", name, "/"};
+
+``make bench`` on the changed bench, and the sign-off's bench check in this
+run, gave the FIGURE lines of run 20: ``gate_cycles 152``, ``update_cycles
+46``, ``backlog_gate_cycles 159`` and ``reference_gate_cycles 160``, with
+BENCH PASS in all twelve runs. The copy of the cases into release 1.1's
+folder and its pending row are gone.
+
 Worst paths
 -----------
 
