@@ -55,6 +55,12 @@ own and rebuilt its final DEF::
    ojai_mpt-2.0: build/ojai_mpt/6_final.def md5 3867d7932c3e1ea491c99277c6656d80, release run 3867d7932c3e1ea491c99277c6656d80
    release-def ojai_mpt-2.0: PASS
 
+After the release, ``make release-def RELEASE=ojai_mpt-2.1`` rebuilt
+release 2.1's DEF from ``git archive`` of its tag in the same way::
+
+   ojai_mpt-2.1: build/ojai_mpt/6_final.def md5 ee1e5cc96b9e8cf4875128d3d1487f5a, release run ee1e5cc96b9e8cf4875128d3d1487f5a
+   release-def ojai_mpt-2.1: PASS
+
 Not run here
 ------------
 
