@@ -148,6 +148,17 @@ $(SPARE_REPORT): $(RESULTS)/6_final.def scripts/spare_report.py
 	python3 scripts/spare_report.py --def $< --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
 	    --source "the final DEF of make final" --out $@
 
+# a group with one spare taken out must be named incomplete
+.PHONY: spare-report-fails
+spare-report-fails: $(RESULTS)/6_final.def
+	@mkdir -p $(OWN)
+	@grep -v "^ *- spare_g00_inv_1_0 " $< > $(OWN)/spare_missing.def
+	@! cmp -s $< $(OWN)/spare_missing.def || { echo "spare not taken out"; exit 1; }
+	@if python3 scripts/spare_report.py --def $(OWN)/spare_missing.def --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
+	    --out $(OWN)/spare_missing.txt > $(OWN)/spare_missing.log 2>&1; then echo "spare_report passed an incomplete group"; exit 1; fi
+	@grep "^spare_report: incomplete groups: g00$$" $(OWN)/spare_missing.log || { cat $(OWN)/spare_missing.log; exit 1; }
+	@echo "spare_report fails on an incomplete group, as it must"
+
 CONGESTION_WINDOWS := --window passage 1196 499 1296 824 --window track0_west 1136 499 1296 600
 doc/congestion.png: $(RESULTS)/5_1_global_route.odb scripts/congestion_map.py scripts/write_guides.tcl
 	GUIDE_DATABASE=$< GUIDE_FILE=$(RESULTS)/5_1_global_route.guide $(RUN_LAYOUT) scripts/write_guides.tcl > $(LOGS)/5_1_guides.log 2>&1 \
@@ -242,7 +253,8 @@ VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-v
 # the project's own checks of what the sign-off command does not measure,
 # each beside the run that shows it failing on a bad input
 own-layout-checks: check-floorplan check-floorplan-fails check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
-    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails eco-e4-reach-fails $(VIEW_CHECKS)
+    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails eco-e4-reach-fails spare-report-fails \
+    $(VIEW_CHECKS)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro, a

@@ -1117,6 +1117,12 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
        inputs connected and its outputs open. The target runs it on the
        placed block in CI.
      - one spare moved by a site, one resized and one removed
+   * - ``spare-report-fails``
+     - The spare list of the final DEF (``views/ojai_mpt_spares.txt``, written
+       by ``make final``) must find every group complete, with the mix of
+       the largest group, and gives the worst distance of a standard cell to
+       a complete group.
+     - one spare of group g00 taken out of the DEF
    * - ``eco-e4-reach-fails``
      - The spare groups within 200 um of the flops that E4's spare mapping
        connects to must hold three times each cell of the mapping
