@@ -279,8 +279,9 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        reach check holds three times them too (18 buffers in reach against
        15). The change order's README and the specification state the
        distances and the split over groups near each end.
-     - ``eco/e4_spares.txt``, ``make eco-e4-reach-fails``; the trial is the
-       review's, on a scratch copy, and is not in the repository
+     - ``eco/e4_spares.txt``, ``make eco-e4-reach-fails``; ``make
+       eco-e4-spare-trial`` repeats the trial on run 23's layout (lengths
+       846 to 1,119 um, slews 0.89 to 1.22 ns, setup +2.086 ns)
    * - B4
      - The flow's spare check asked only that an input be on some net. A
        spare input moved onto a logic net or a logic tie, a spare flop's
@@ -306,7 +307,9 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        only to its place and cell. Proving a changed final netlist against
        the patched RTL is left to the change that applies E4.
      - ``make spare-check-fails`` (a used spare passes when listed and is
-       named when not); the equivalence of a change order stays open
+       named when not); ``make eco-e4-spare-trial`` uses 16 spares by
+       ``eco_use_spare``, routes them clean and passes the spare check with
+       them listed; the equivalence of a change order stays open
    * - B6
      - The specification said that no cell of the mix was on the don't-use
        list, but the platform lists both of the kit's clock gates. For 10 of

@@ -116,6 +116,11 @@ attempt  channel  request at step  made at, 2.0  made at, changed  outcome
        under ``build/eco_e4``. About 15 minutes.
    * - ``eco-e4-cells``
      - writes ``e4_cells.txt`` from those builds with ``e4_cells.py``.
+   * - ``eco-e4-spare-trial``
+     - the mapping made and routed on a copy of the final database, without
+       repeaters; reports the routed length and slew of every touched net and
+       the timing through ``cal_offered``. It stops on a router or antenna
+       violation and on a spare check difference. Under a minute.
 
 Cells
 ~~~~~
@@ -167,11 +172,17 @@ One a21oi with its B1 input left on the tie-low serves as a NAND gate. No
 flop or clock gate is needed. The mapping's inputs lie far apart: the host
 address and write at the south edge, the pass step in the weight-former and
 calibrator channel, 770 to 1,260 um from them, so no single group lies within
-200 um of all of them, and the gates are split over groups near each end. A
-trial routing of the mapping on a copy of the final database (design review,
-B3) left the four pass step nets and ``cal_offered`` 850 to 1,120 um long,
-with slews of 1.0 to 1.2 ns against the flow's 0.8 ns, so the change also
-takes a repeater on each of them, five of the spares' buffers. The spare
+200 um of all of them, and the gates are split over groups near each end.
+``make eco-e4-spare-trial`` makes the mapping on a copy of the final database
+with the flow's change-order steps (``eco_use_spare``, ``eco_route``), in
+groups g13 and g03 near the host address and g23 beside ``cal_pending``, and
+writes only to its own folder. On the layout of release 2.1 it routed with no
+router or antenna violation, and the spare check with the used spares listed
+passed. The four pass step nets came out 846 to 1,118 um long and
+``cal_offered`` 1,119 um, with slews of 1.03 to 1.22 ns and 0.89 ns against
+the flow's 0.8 ns; setup through ``cal_offered`` is met by 2.086 ns and hold
+by 0.833 ns. The change therefore also takes a repeater on each of those five
+nets, from the spares' buffers. The spare
 groups within 200 um of the flops that the mapping reads or replaces hold at
 least three times each of these cells (``e4_spares.txt``, written from the
 final DEF by ``make final``). The mapping reads these release 2.0 signals:

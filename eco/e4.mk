@@ -147,3 +147,14 @@ eco-e4-reach-fails: $(RESULTS)/6_final.def
 	    echo "the reach check passed ten times the mapping"; exit 1; fi
 	@grep "^mux2_1 .* short$$" $(BUILD)/eco_e4/reach_wrong.txt || { echo "the reach check missed the mux2 shortfall"; exit 1; }
 	@echo "the reach check fails on ten times the mapping, as it must"
+
+# the mapping made on a copy of the final database with the flow's change-order
+# steps, for its routed lengths, slews and timing; it writes only to its folder
+E4_TRIAL := $(BUILD)/eco_e4/trial
+.PHONY: eco-e4-spare-trial
+eco-e4-spare-trial: $(RESULTS)/6_final.odb
+	@rm -rf $(E4_TRIAL) && mkdir -p $(E4_TRIAL)/reports
+	RESULTS_DIR=$(E4_TRIAL) REPORTS_DIR=$(E4_TRIAL)/reports TRIAL_DATABASE=$< SPARE_RECORD=$(RESULTS)/spares.txt \
+	    $(RUN_LAYOUT) eco/e4/spare_trial.tcl > $(E4_TRIAL)/trial.log 2>&1 || { tail -5 $(E4_TRIAL)/trial.log; exit 1; }
+	@grep "^e4_trial:\|^spares e4_trial\|^e4 trial:" $(E4_TRIAL)/trial.log
+	@sort -k2 -n -r $(E4_TRIAL)/reports/e4_trial_slews.txt | head -6
