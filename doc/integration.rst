@@ -415,8 +415,8 @@ it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
 sign-off. The GDS of release 2.1 passed the kit's DRC rules in the sign-off
-(run 23). The kit's extra rules, run apart, passed on the layouts of
-releases 1.0, 1.1 and 2.0 (runs 14, 16 and 22).
+(runs 23 and 24), and the kit's extra rules in a run of their own (run 25),
+as on the layouts of releases 1.0, 1.1 and 2.0 (runs 14, 16 and 22).
 
 Known limitations
 -----------------

@@ -66,6 +66,6 @@ Not run here
 
 The sign-off's DRC ran the kit's rules without its extra rules, which it
 leaves out of a release of over 10,000 cells, and did not check density. The
-extra rules ran on the same layout in a run of their own on one core (run
-25). The ``rtl`` check rests 565 of 21,802 compare points on 20,000 random
+extra rules passed on the same layout in a run of their own on one core
+(run 25). The ``rtl`` check rests 565 of 21,802 compare points on 20,000 random
 cycles and not on a proof, as in release 2.0.
