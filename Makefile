@@ -593,6 +593,64 @@ include $(sort $(wildcard tests/*/unit.mk))
 # change orders written as patches to a copy of the RTL
 include $(sort $(wildcard eco/*.mk))
 
+# Release 2.2: design review E4's fix on release 2.1's final database, on
+# spare cells and the metal layers alone. The patched copy is synthesised for
+# the sign-off's equivalence; the change is routed below Metal5 in a session
+# that holds every wire reaching Metal5 or above, and its routes are spliced
+# into the edited DEF, from which the final database is read
+E4_SYNTH_INPUTS = $(E4_SOURCE)/.patched $(CONSTRAINTS) $(SETUP) $(SYNTH_SCRIPT)
+$(E4_DIR)/synth.stamp: $(E4_SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE $(E4_SOURCE)/.patched,$^) $(E4_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(E4_DIR)/1_synth.v: $(E4_DIR)/synth.stamp
+	@mkdir -p $(E4_DIR)/logs
+	RTL_FILES="$(E4_RTL_FILES)" RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports $(RUN_SYNTHESIS) \
+	    > $(E4_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(E4_DIR)/logs/1_synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(E4_DIR)/reports/synth_results.txt
+
+E4_STAGE := $(BLOCK)/eco_e4.tcl $(BLOCK)/eco_e4_route.tcl $(BLOCK)/eco_e4_final.tcl $(FLOW)/eco.tcl $(FLOW)/eco_wires.py $(BLOCK)/constants.tcl \
+    $(BLOCK)/report.tcl $(LAYOUT_COMMON)
+$(E4_DIR)/eco.stamp: $(RESULTS)/6_final.odb $(RESULTS)/spares.txt $(E4_STAGE) FORCE
+	$(stamp)
+$(E4_DIR)/6_final.odb $(E4_DIR)/6_final.def $(E4_DIR)/6_final.v: THREADS := 8
+E4_BASE_MD5 = $(word 5,$(shell grep "^ojai_mpt-2.1 " runs/releases.txt))
+$(E4_DIR)/6_final.odb $(E4_DIR)/6_final.def $(E4_DIR)/6_final.v &: $(E4_DIR)/eco.stamp
+	@mkdir -p $(E4_DIR)/logs $(E4_DIR)/reports
+	@sum=$$(md5sum < $(RESULTS)/6_final.def | cut -d' ' -f1); [ -n "$(E4_BASE_MD5)" ] && [ "$$sum" = "$(E4_BASE_MD5)" ] \
+	    || { echo "eco-e4: $(RESULTS)/6_final.def has md5 $$sum, not release 2.1's $(E4_BASE_MD5)"; exit 1; }
+	@echo "eco-e4: $(E4_DIR)/logs/6_1_eco.log"
+	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports ECO_START=$(RESULTS)/6_final.odb \
+	    $(RUN_LAYOUT) $(BLOCK)/eco_e4.tcl > $(E4_DIR)/logs/6_1_eco.log 2>&1 \
+	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_1_eco.log | tail -5; tail -5 $(E4_DIR)/logs/6_1_eco.log; exit 1; }
+	@grep "^eco: " $(E4_DIR)/logs/6_1_eco.log
+	python3 $(FLOW)/eco_wires.py trim --start $(RESULTS)/6_final.def --edited $(E4_DIR)/6_1_edited.def \
+	    --touched $(E4_DIR)/6_1_touched.txt --pins $(E4_DIR)/6_1_pins.txt --scratch $(E4_DIR)/6_2_scratch.def \
+	    --plan $(E4_DIR)/6_2_plan.json --route $(E4_DIR)/6_2_route.txt --hold $(E4_DIR)/6_2_hold.txt
+	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports $(RUN_LAYOUT) $(BLOCK)/eco_e4_route.tcl > $(E4_DIR)/logs/6_2_route.log 2>&1 \
+	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_2_route.log | tail -5; tail -5 $(E4_DIR)/logs/6_2_route.log; exit 1; }
+	@grep "^eco: " $(E4_DIR)/logs/6_2_route.log
+	python3 $(FLOW)/eco_wires.py splice --edited $(E4_DIR)/6_1_edited.def --routes $(E4_DIR)/6_2_routes.def \
+	    --antenna $(E4_DIR)/6_2_antenna.def --route $(E4_DIR)/6_2_route.txt --held $(E4_DIR)/6_2_held.txt --plan $(E4_DIR)/6_2_plan.json --out $(E4_DIR)/6_3_final.def
+	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports SPARE_RECORD=$(RESULTS)/spares.txt \
+	    $(RUN_LAYOUT) $(BLOCK)/eco_e4_final.tcl > $(E4_DIR)/logs/6_final.log 2>&1 \
+	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_final.log | tail -5; tail -5 $(E4_DIR)/logs/6_final.log; exit 1; }
+	@grep "^eco final: \|^spares e4\|^summary" $(E4_DIR)/logs/6_final.log
+$(E4_DIR)/6_final.gds: $(E4_DIR)/6_final.def $(FLOW)/merge_gds.py
+	$(KIT_VIEWS) $(PYTHON) $(FLOW)/merge_gds.py $(E4_DIR)/6_final.def $@ > $(E4_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(E4_DIR)/logs/6_gds.log; exit 1; }
+	@tail -1 $(E4_DIR)/logs/6_gds.log
+$(eval $(call view_rules,$(E4_DIR)))
+
+.PHONY: eco-e4 eco-e4-views eco-e4-views-update
+eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds
+eco-e4-views: $(call view_files,$(E4_DIR))
+E4_COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),views/e4/$(DESIGN)_$(corner).lib)
+eco-e4-views-update: $(E4_COMMITTED_VIEWS)
+views/e4/%: $(E4_DIR)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Mutants 4 and 14 of the second draw (--seed 2) on release 2.0 survive the
 # testbench: a power bit stuck at 0 in the monopulse unit's zero flag and in
 # the merge's peak power. Each unit test must fail on its mutant.

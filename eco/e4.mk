@@ -1,26 +1,33 @@
 # design review E4: a host write to a calibration word that a pass has read
 # and not yet written back waits for a later free cycle, so the host's word
-# is kept. The change is a patch applied to a copy of the RTL
+# is kept. Release 2.2 makes the change on release 2.1's routed block: the
+# patch is applied to a copy of the sources, which is synthesised for the
+# sign-off's equivalence, and the change is made on spare cells
 E4 := $(BUILD)/eco_e4
+E4_DIR := $(BUILD)/$(DESIGN)_e4
 E4_PATCH := eco/e4_cal_write_hold.patch
-E4_SOURCE := $(E4)/source
+E4_SOURCE := $(E4_DIR)/src
+E4_COPIED := rtl tb model tests
 E4_RTL_FILES := $(addprefix $(E4_SOURCE)/,$(RTL_FILES))
 E4_PATCHED := ojai_calibrator.v ojai_mpt.v ojai_regs.v
 E4_VECTORS := $(E4)/vectors
 E4_BENCH := $(E4)/host_cal_kept_tb.sv
-# attempt:channel of the writes that release 2.0 loses and the change keeps
+# attempt:channel of the writes that release 2.1 loses and the change keeps
 E4_LOSSES := 1:1 2:0 5:1 7:29 8:30 9:31
 
-.PHONY: eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails eco-e4-synth eco-e4-cells
+.PHONY: eco-e4-sources eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails eco-e4-synth eco-e4-cells
 
 # the patch must apply without fuzz and change every file it names
-$(E4_SOURCE)/.patched: $(E4_PATCH) $(RTL_FILES)
+$(E4_DIR)/src.stamp: $(E4_PATCH) $(sort $(shell find $(E4_COPIED) -type f)) FORCE
+	$(stamp)
+$(E4_SOURCE)/.patched: $(E4_DIR)/src.stamp
 	@rm -rf $(E4_SOURCE) && mkdir -p $(E4_SOURCE)
-	@cp -r rtl $(E4_SOURCE)/
+	@cp -r $(E4_COPIED) $(E4_SOURCE)/
 	patch -p1 -F0 --no-backup-if-mismatch -d $(E4_SOURCE) < $(E4_PATCH)
 	@for file in $(E4_PATCHED); do \
 	    ! cmp -s rtl/$$file $(E4_SOURCE)/rtl/$$file || { echo "$$file not patched"; exit 1; }; done
 	@touch $@
+eco-e4-sources: $(E4_SOURCE)/.patched
 
 # the host calibration test with the outcomes of the change: the loss
 # attempts held to the write kept, and attempts on channels 29 to 31 added

@@ -69,7 +69,7 @@ proc eco_use_spare {name inputs output net_name} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![is_spare $inst]} { error "eco: no spare $name" }
-    if {$name in $::eco_spares_used} { error "eco: spare $name is in use" }
+    if {$name in $::eco_spares_used || ![eco_spare_free $inst]} { error "eco: spare $name is in use" }
     $inst setDoNotTouch 0
     foreach {pin source} $inputs {
         set iterm [$inst findITerm $pin]
@@ -98,6 +98,53 @@ proc eco_use_spare {name inputs output net_name} {
     return $inst
 }
 set ::eco_spares_used {}
+
+# a spare that no change has taken: its outputs open and each input on a
+# tie cell of its own group, or for a flop's clock on a clock net; an earlier
+# change's spares are found so even when its list is not at hand
+proc eco_spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [[$inst getMaster] getName] ni [list [lindex $::spare(tie_low) 0] [lindex $::spare(tie_high) 0]]} { return 0 }
+            continue
+        }
+        if {$net eq "NULL"} { return 0 }
+        if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq $::spare(clock_pin)} continue
+        set tie [spare_net_driver $net]
+        if {$tie eq "NULL" || ![is_spare $tie] || [spare_group $tie] ne [spare_group $inst]} { return 0 }
+    }
+    return 1
+}
+
+# every used spare drives a net with a load and has left its ties, but for
+# the pins named in kept {instance pin ...}, and is listed once
+proc eco_check_used_spares {kept} {
+    set block [ord::get_db_block]
+    set errors {}
+    if {[llength [lsort -unique $::eco_spares_used]] != [llength $::eco_spares_used]} { lappend errors "a spare listed twice" }
+    foreach name $::eco_spares_used {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL" || ![llength [eco_loads $net]]} { lappend errors "$name/$pin drives nothing" }
+                continue
+            }
+            if {$net eq "NULL"} { lappend errors "$name/$pin floating"; continue }
+            set driver [spare_net_driver $net]
+            set on_tie [expr {$driver ne "NULL" && [is_spare $driver]
+                && [[$driver getMaster] getName] in [list [lindex $::spare(tie_low) 0] [lindex $::spare(tie_high) 0]]}]
+            if {$on_tie && [list $name $pin] ni $kept} { lappend errors "$name/$pin left on its tie" }
+            if {!$on_tie && [list $name $pin] in $kept} { lappend errors "$name/$pin taken off its tie" }
+        }
+    }
+    if {[llength $errors]} { error "eco: used spares: [lrange $errors 0 4]" }
+    puts "eco: [llength $::eco_spares_used] used spares wired, [llength $kept] inputs kept on ties"
+}
 
 # the spares that a change has used, one name a line, read by the spare check
 proc eco_write_spares_used {file} {
@@ -266,4 +313,217 @@ proc eco_report {file} {
     puts $channel "nets touched: [llength $::eco_touched]"
     foreach name $::eco_touched { puts $channel "  $name" }
     close $channel
+}
+
+# the pin {instance pin} of a register found by its RTL name; the netlist
+# escapes brackets and adds a suffix after '$' (its ties too), and exactly
+# one register may match
+proc eco_register_pin {name pin} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] != 0} continue
+        if {[[$inst getMaster] isSequential]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "eco: [llength $found] registers named $name" }
+    set inst [lindex $found 0]
+    if {[$inst findITerm $pin] eq "NULL"} { error "eco: register $name has no pin $pin" }
+    return [list [$inst getName] $pin]
+}
+
+proc eco_net_of {pin} {
+    eco_pin_net {*}$pin
+}
+
+# the output pin {instance pin} that drives a net
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
+# the input pins {instance pin} on a net
+proc eco_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    return $loads
+}
+
+proc eco_master {inst_name} {
+    [[[ord::get_db_block] findInst $inst_name] getMaster] getName
+}
+
+# a net followed back through buffers to the net of its source
+proc eco_through_buffers {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        lassign [eco_driver $net] inst pin
+        if {![string match "*_buf_*" [eco_master $inst]]} { return $net }
+        set net [eco_pin_net $inst A]
+    }
+    error "eco: [$net getName] is behind more than eight buffers"
+}
+
+# the registers whose outputs reach a net through at most depth logic cells
+proc eco_register_cone {net depth} {
+    set registers {}
+    lassign [eco_driver $net] inst pin
+    set cell [[ord::get_db_block] findInst $inst]
+    if {[[$cell getMaster] isSequential]} { return [list $inst] }
+    if {$depth == 0} { return {} }
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach register [eco_register_cone [$iterm getNet] [expr {$depth - 1}]] {
+            if {$register ni $registers} { lappend registers $register }
+        }
+    }
+    return $registers
+}
+
+proc eco_expect {condition message} {
+    if {![uplevel 1 [list expr $condition]]} { error "eco: $message" }
+}
+
+# centre of an instance in um
+proc eco_inst_xy {inst_name} {
+    set box [[[ord::get_db_block] findInst $inst_name] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the unused spare of the masters nearest a point in um, the first master
+# where two are as near; spares taken by an earlier choice or already wired
+# in the database are skipped. With a second point and a reach, spares
+# within that reach of the first point are ranked by the distance to the
+# second as well, counted half, so that a repeater stands by its driver on
+# the way to its loads
+set ::eco_spares_chosen {}
+proc eco_nearest_spare {masters x y {toward {}} {reach 0}} {
+    set best {}
+    foreach inst [spare_cells] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        set name [$inst getName]
+        if {$name in $::eco_spares_chosen || $name in $::eco_spares_used || ![eco_spare_free $inst]} continue
+        lassign [eco_inst_xy $name] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {[llength $toward] && $distance <= $reach} {
+            lassign $toward tx ty
+            set distance [expr {$distance + (abs($sx - $tx) + abs($sy - $ty)) / 2.0 - 1e6}]
+        }
+        if {![llength $best] || $distance < [lindex $best 1]} { set best [list $name $distance] }
+    }
+    if {![llength $best]} { error "eco: no unused spare of $masters" }
+    lappend ::eco_spares_chosen [lindex $best 0]
+    return [lindex $best 0]
+}
+
+# For a change of the lower metal layers alone. Every net outside the change
+# whose wiring reaches one of the held layers, and every net named in
+# forced, is held: its shapes become obstructions and the net is made special
+# without wire, so the router can neither move nor cross it. The other nets
+# keep their wires but may give way below the held layers. Returns the held
+# nets; a DEF written while they are held lists them without wiring.
+proc eco_hold_upper_wiring {held_layers free_layers {forced {}}} {
+    set block [ord::get_db_block]
+    set shape [odb::dbShape]
+    set walker [odb::dbWireShapeItr]
+    set held {}
+    set free {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $::eco_touched} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set upper [expr {[$net getName] in $forced}]
+        $walker begin $wire
+        while {!$upper && [$walker next $shape]} {
+            if {[$shape isVia]} {
+                set layer [[[$shape getTechVia] getTopLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer in $held_layers} { set upper 1 }
+        }
+        if {!$upper} { lappend free [$net getName]; continue }
+
+        # a port's own pin would short an obstruction over it
+        set pins {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] { lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            }
+        }
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                foreach box [[$shape getTechVia] getBoxes] {
+                    eco_obstruct $pins [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }
+            } else {
+                eco_obstruct $pins [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        lappend held [$net getName]
+    }
+    if {[llength $free]} { set_net_routing -layers $free_layers [get_nets $free] }
+    set_net_routing -layers $free_layers [get_nets $::eco_touched]
+    puts "eco: [llength $held] nets held, [llength $free] free below [lindex $held_layers 0]"
+    return $held
+}
+
+# shapes within 2 um of the port's pin are left open instead, since the
+# checker takes their spacing to the pin as a fault
+proc eco_obstruct {pins layer x0 y0 x1 y1} {
+    set margin [ord::microns_to_dbu 2.0]
+    foreach pin $pins {
+        lassign $pin name px0 py0 px1 py1
+        if {$name eq [$layer getName] && $x0 <= $px1 + $margin && $px0 - $margin <= $x1
+            && $y0 <= $py1 + $margin && $py0 - $margin <= $y1} return
+    }
+    odb::dbObstruction_create [ord::get_db_block] $layer $x0 $y0 $x1 $y1
+}
+
+# held nets as plain nets again, without wires, so that a DEF lists them
+# with the rest; set them back with special 1
+proc eco_mark_held {held special} {
+    set block [ord::get_db_block]
+    foreach name $held {
+        set net [$block findNet $name]
+        if {$special} {
+            $net setSpecial
+        } else {
+            # a port's net made special gets its pin as a special wire
+            foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+            $net clearSpecial
+        }
+    }
+}
+
+# each pin's worst antenna ratio on a net, as a share of the rule
+proc eco_antenna_ratios {name report} {
+    check_antennas -verbose -net $name -report_file $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    file delete $report
+    set ratios {}
+    foreach part [lrange [regexp -all -inline -indices -line {^\s*Pin:\s+\S+} $text] 0 end] {
+        lappend starts [lindex $part 0]
+    }
+    if {![info exists starts]} { return {} }
+    lappend starts [string length $text]
+    for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+        set block [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
+        regexp {Pin:\s+(\S+)} $block - pin
+        set worst 0.0
+        foreach {- ratio required} [regexp -all -inline {ratio:\s+([0-9.]+)\s+Required ratio:\s+([0-9.]+)} $block] {
+            if {$required > 0} { set worst [expr {max($worst, $ratio / $required)}] }
+        }
+        dict set ratios $pin $worst
+    }
+    return $ratios
 }
