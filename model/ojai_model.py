@@ -24,6 +24,12 @@ CAL_BASE = 0x3000
 
 ID_VALUE = 0x4F4A0102
 
+# outcomes of a host write to the calibration table during a pass
+READ_BY_PASS = "read by the pass"
+LOST = "lost"
+KEPT = "kept after the write-back"
+OUTSIDE_PASS = "outside the pass"
+
 RESET_VALUES = {
     REG_CTRL: 0x00000000,
     REG_FILTER_GAIN: 0x10401040,
@@ -43,6 +49,29 @@ WRITE_MASKS = {
 
 class ModelError(Exception):
     pass
+
+
+# calibration pass schedule: channel c is read at step 2c and written back at
+# step 2c + 7, so the table is free of the pass at steps 1, 3, 5, 64, 66 and 68
+def pass_uses_table(step):
+    if step % 2 == 0:
+        return 0 <= step < 2 * CHANNELS
+    return 7 <= step < 2 * CHANNELS + 7
+
+
+def pass_holds(channel, step):
+    return 2 * channel < step < 2 * channel + 7
+
+
+# step at which a host write to a channel is made when its request reaches the
+# registers at pass step `step`; it is pending from the next step. With
+# cal_write_hold (release 2.2) a write to the pass's bank also waits while the
+# pass holds the channel's word
+def cal_write_step(channel, step, in_pass_bank, cal_write_hold):
+    made = step + 1
+    while pass_uses_table(made) or (cal_write_hold and in_pass_bank and pass_holds(channel, made)):
+        made += 1
+    return made
 
 
 def signed16(value):
@@ -260,7 +289,10 @@ def alpha_beta(position, rate, residual, alpha, beta):
 
 
 class OjaiMpt:
-    def __init__(self):
+    # cal_write_hold gives release 2.2's outcome of a host write that meets a
+    # calibration pass (design review E4), and the default gives release 2.1's
+    def __init__(self, cal_write_hold=False):
+        self.cal_write_hold = cal_write_hold
         self.tracks = [None] * TRACKS
         self.steer = [[None, None] for _ in range(512)]
         self.cal = [[None, None] for _ in range(64)]
@@ -518,6 +550,40 @@ class OjaiMpt:
             if record is not None:
                 self.calibrate(record)
             self.next_pass += 1
+
+    # a host write to the calibration table whose request reaches the
+    # registers at step `step` of the next pending pass, negative before the
+    # pass starts. Runs that pass and returns the step at which the write is
+    # made and its outcome
+    def pass_write(self, address, data, step):
+        if not CAL_BASE <= address < CAL_BASE + 0x200:
+            raise ModelError("pass write outside the calibration table: 0x%04x" % address)
+        if self.next_pass not in self.passes:
+            raise ModelError("pass write with no pass ready")
+        record = self.passes.pop(self.next_pass)
+        self.next_pass += 1
+        bank, channel = divmod((address - CAL_BASE) // 8, CHANNELS)
+
+        if record is None or not self.calibrates(record):
+            self.write(address, data)
+            return step + 1, OUTSIDE_PASS
+        in_pass_bank = bank == record.context.bank
+        made = cal_write_step(channel, step, in_pass_bank, self.cal_write_hold)
+        if not in_pass_bank:
+            outcome = OUTSIDE_PASS
+        elif made < 2 * channel:
+            outcome = READ_BY_PASS
+        elif pass_holds(channel, made):
+            outcome = LOST
+        else:
+            outcome = KEPT
+
+        if outcome in (READ_BY_PASS, OUTSIDE_PASS):
+            self.write(address, data)
+        self.calibrate(record)
+        if outcome == KEPT:
+            self.write(address, data)
+        return made, outcome
 
     def finish(self):
         if self.outstanding:

@@ -5,6 +5,8 @@ module host_cal_tb;
   localparam int MAX_SETUP = 512;
   localparam int GATE_BEATS = 144;
   localparam int MAX_GATES = 64;
+  localparam int MAX_ENTRIES = 8;
+  localparam int MAX_PLANS = 16;
   localparam real HCLK_PERIOD = 20.0;
 
   localparam logic [15:0] REG_CTRL = 16'h0000;
@@ -134,14 +136,17 @@ module host_cal_tb;
   logic [31:0] bank0_pass [0:63];
   logic [31:0] bank1_host [0:63];
   logic [31:0] bank1_pass [0:63];
-  logic [31:0] contended_list [0:11];
+  logic [31:0] contended_list [0:4*MAX_ENTRIES];
+  logic [31:0] plan_list [0:6*MAX_PLANS];
   int          setup_count = 0;
+  int          entry_count = 0;
+  int          plan_count = 0;
 
   task automatic load_vectors();
     int fd;
-    string names [9];
+    string names [10];
     names = '{"setup.hex", "beats.hex", "reports.hex", "case1.hex", "bank0_case1.hex", "bank0_pass.hex",
-              "bank1_host.hex", "bank1_pass.hex", "contended.hex"};
+              "bank1_host.hex", "bank1_pass.hex", "contended.hex", "plans.hex"};
     foreach (names[i]) begin
       fd = $fopen({folder, "/", names[i]}, "r");
       if (fd == 0) begin
@@ -152,8 +157,10 @@ module host_cal_tb;
     end
     for (int i = 0; i < MAX_SETUP; i++)
       setup_list[i] = '1;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i <= 4 * MAX_ENTRIES; i++)
       contended_list[i] = '1;
+    for (int i = 0; i <= 6 * MAX_PLANS; i++)
+      plan_list[i] = '1;
     report_list[7] = '1;
     bank1_pass[63] = '1;
     $readmemh({folder, "/setup.hex"}, setup_list);
@@ -165,12 +172,18 @@ module host_cal_tb;
     $readmemh({folder, "/bank1_host.hex"}, bank1_host);
     $readmemh({folder, "/bank1_pass.hex"}, bank1_pass);
     $readmemh({folder, "/contended.hex"}, contended_list);
+    $readmemh({folder, "/plans.hex"}, plan_list);
     while (setup_count < MAX_SETUP && setup_list[setup_count] !== '1)
       setup_count++;
+    entry_count = int'(contended_list[0]);
+    plan_count = int'(plan_list[0]);
 
-    // the last word of each file shows that the file was read to its end
+    // the last word of each file shows that the file was read to its end; the
+    // contended writes and the plans open with their count
     if (setup_count == 0 || $isunknown(beat_list[GATE_BEATS - 1]) || !beat_list[GATE_BEATS - 1][72]
-        || report_list[7] === '1 || bank1_pass[63] === '1 || contended_list[11] === '1
+        || report_list[7] === '1 || bank1_pass[63] === '1
+        || entry_count < 2 || entry_count > MAX_ENTRIES || contended_list[4 * entry_count] === '1
+        || plan_count < 1 || plan_count > MAX_PLANS || plan_list[6 * plan_count] === '1
         || $isunknown({case1_list[2], bank0_case1[63], bank0_pass[63], bank1_host[63]})) begin
       fail({"vector files in ", folder, " are short or unreadable"});
       finish_test();
@@ -442,7 +455,8 @@ module host_cal_tb;
 
   // case 3: one host write of a coefficient of the active bank, timed against
   // the pass. The beats are released lead cycles before the write's request
-  // reaches the clk_dsp side, so that the write's step moves one for one with lead
+  // reaches the clk_dsp side, so that the write's step moves one for one with
+  // lead. The outcome codes are the vectors' own
   typedef enum int { TAKEN, LOST, AFTER } outcome_t;
 
   function automatic string outcome_name(outcome_t outcome);
@@ -462,8 +476,10 @@ module host_cal_tb;
     return AFTER;
   endfunction
 
-  task automatic contended_attempt(int attempt, int entry, int lead, bit planned, longint planned_step,
-                                   output longint valid_step);
+  // plan p, or the probe on the given entry with plan -1
+  task automatic contended_attempt(int attempt, int entry, int plan, int lead, output longint valid_step);
+    bit          planned;
+    longint      planned_step;
     int          channel;
     logic [31:0] host_low;
     logic [31:0] expected [0:1];
@@ -479,8 +495,13 @@ module host_cal_tb;
     int          errors_before;
 
     errors_before = errors;
-    channel = int'(contended_list[4 * entry]);
-    host_low = contended_list[4 * entry + 1];
+    planned = plan >= 0;
+    if (planned) begin
+      entry = int'(plan_list[1 + 6 * plan]);
+      planned_step = longint'(signed'(plan_list[3 + 6 * plan]));
+    end
+    channel = int'(contended_list[1 + 4 * entry]);
+    host_low = contended_list[2 + 4 * entry];
     restore_track_and_bank0($sformatf("attempt %0d", attempt));
     report_entry[gates_run] = 1;
     write_word(REG_CTRL, CTRL_RUN);
@@ -523,12 +544,19 @@ module host_cal_tb;
     if (step0 < first_beat_cycle[gates_run - 1])
       fail($sformatf("attempt %0d: the pass began before the gate's first beat", attempt));
 
-    outcome = outcome_at(channel, grant_step);
-    case (outcome)
-      TAKEN: expected = '{contended_list[4 * entry + 2], contended_list[4 * entry + 3]};
-      LOST: expected = '{bank0_pass[2 * channel], bank0_pass[2 * channel + 1]};
-      default: expected = '{host_low, bank0_pass[2 * channel + 1]};
-    endcase
+    // a planned attempt is held to the model's step and word, the probe to
+    // the outcome of the step that it lands on
+    if (planned) begin
+      outcome = outcome_t'(plan_list[4 + 6 * plan]);
+      expected = '{plan_list[5 + 6 * plan], plan_list[6 + 6 * plan]};
+    end else begin
+      outcome = outcome_at(channel, grant_step);
+      case (outcome)
+        TAKEN: expected = '{contended_list[3 + 4 * entry], contended_list[4 + 4 * entry]};
+        LOST: expected = '{bank0_pass[2 * channel], bank0_pass[2 * channel + 1]};
+        default: expected = '{host_low, bank0_pass[2 * channel + 1]};
+      endcase
+    end
     label = $sformatf("attempt %0d, channel %0d written at step %0d (%s)", attempt, channel, grant_step,
                       outcome_name(outcome));
     for (int c = 0; c < 32; c++)
@@ -538,26 +566,24 @@ module host_cal_tb;
              attempt, channel, lead, valid_step, grant_step, outcome_name(outcome), verdict(errors_before));
   endtask
 
-  // entries 0 to 2 of the contended list are channels 0 to 2
-  localparam int PLANS = 6;
-  localparam int PLAN_ENTRY [0:PLANS-1] = '{1, 0, 2, 1, 1, 1};
-  localparam int PLAN_VALID_STEP [0:PLANS-1] = '{2, 2, 2, 0, 4, 30};
-  localparam int PLAN_GRANT_STEP [0:PLANS-1] = '{3, 3, 3, 1, 5, 64};
+  // a probe on entry 1 finds where the host request falls against the pass,
+  // and every planned write is placed from it
+  localparam int PROBE_ENTRY = 1;
 
-  // a probe finds where the host request falls against the pass, and every
-  // later write is placed from it
   task automatic case_contended_write();
     longint probe_step;
     longint valid_step;
+    longint request_step;
     int     lead;
 
-    contended_attempt(0, 1, 0, 1'b0, 0, probe_step);
-    for (int i = 0; i < PLANS; i++) begin
-      lead = int'(longint'(PLAN_VALID_STEP[i]) - probe_step);
-      contended_attempt(i + 1, PLAN_ENTRY[i], lead, 1'b1, longint'(PLAN_GRANT_STEP[i]), valid_step);
-      if (valid_step != longint'(PLAN_VALID_STEP[i]))
-        fail($sformatf("attempt %0d: host request at step %0d, planned at step %0d", i + 1, valid_step,
-                       PLAN_VALID_STEP[i]));
+    contended_attempt(0, PROBE_ENTRY, -1, 0, probe_step);
+    for (int p = 0; p < plan_count; p++) begin
+      request_step = longint'(signed'(plan_list[2 + 6 * p]));
+      lead = int'(request_step - probe_step);
+      contended_attempt(p + 1, 0, p, lead, valid_step);
+      if (valid_step != request_step)
+        fail($sformatf("attempt %0d: host request at step %0d, planned at step %0d", p + 1, valid_step,
+                       request_step));
     end
   endtask
 
