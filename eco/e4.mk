@@ -165,3 +165,114 @@ eco-e4-spare-trial: $(RESULTS)/6_final.odb
 	    $(RUN_LAYOUT) eco/e4/spare_trial.tcl > $(E4_TRIAL)/trial.log 2>&1 || { tail -5 $(E4_TRIAL)/trial.log; exit 1; }
 	@grep "^e4_trial:\|^spares e4_trial\|^e4 trial:" $(E4_TRIAL)/trial.log
 	@sort -k2 -n -r $(E4_TRIAL)/reports/e4_trial_slews.txt | head -6
+
+# the model's outcomes of a host calibration write during a pass, release 2.1's
+# and, with cal_write_hold, release 2.2's, against the pass schedule and the
+# held channels of each free step
+.PHONY: eco-e4-model eco-e4-model-fails
+E4_MODEL := $(E4)/model
+
+eco-e4-model:
+	@mkdir -p $(E4_MODEL)
+	@python3 model/check_cal_writes.py > $(E4_MODEL)/check.log 2>&1; status=$$?; \
+	    grep -v "^ERROR" $(E4_MODEL)/check.log; grep -m 5 "^ERROR" $(E4_MODEL)/check.log; \
+	    [ $$status -eq 0 ] && grep -q "^cal_write_check: PASS" $(E4_MODEL)/check.log
+
+# a copy of the model that ignores the option must fail release 2.2's
+# outcomes alone, and one that always holds must fail release 2.1's alone
+define e4_model_fault
+	@sed 's/^\(        self.cal_write_hold = \)cal_write_hold$$/\1$(2)/' model/ojai_model.py > $(E4_MODEL)/$(1).py
+	@! cmp -s model/ojai_model.py $(E4_MODEL)/$(1).py || { echo "$(1) not planted"; exit 1; }
+	@if python3 model/check_cal_writes.py --model $(E4_MODEL)/$(1).py > $(E4_MODEL)/$(1).log 2>&1; then \
+	    echo "the model check passed $(1)"; exit 1; fi
+	@grep "^cal_write_check: FAIL" $(E4_MODEL)/$(1).log || { tail -5 $(E4_MODEL)/$(1).log; echo "$(1): no verdict"; exit 1; }
+	@grep -m 1 "^ERROR release $(3): channel 0 in the pass's bank, low half, request at step 0: made at $(4)" $(E4_MODEL)/$(1).log \
+	    || { echo "$(1): release $(3) not failed at channel 0, step 0"; exit 1; }
+	@grep "^release $(3): .*: FAIL$$" $(E4_MODEL)/$(1).log && grep "^release $(5): .*: PASS$$" $(E4_MODEL)/$(1).log \
+	    || { echo "$(1): failed on the wrong release"; exit 1; }
+endef
+
+eco-e4-model-fails:
+	@mkdir -p $(E4_MODEL)
+	$(call e4_model_fault,hold_ignored,False,2.2,1,2.1)
+	$(call e4_model_fault,hold_forced,True,2.1,64,2.2)
+	@echo "the model check fails on the option ignored and on the hold forced, as it must"
+
+# the sign-off's functional checks on the patched copy
+.PHONY: eco-e4-function
+eco-e4-function: $(E4_SOURCE)/.patched
+	signoff run signoff/$(DESIGN)_e4.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN)_e4.function
+
+# the unit tests that read a patched unit, on the copy, each with its own
+# folder under $(E4)/units and the release's own vectors. host-cal-sim expects
+# release 2.1's losses, and eco-e4-sim takes its place
+E4_UNITS := $(E4)/units
+E4_UNIT_TESTS := eco-e4-regs-sim eco-e4-calibrator-sim eco-e4-calibrator-lockstep-sim eco-e4-host-regs-sim eco-e4-review-sim
+.PHONY: eco-e4-unit-tests $(E4_UNIT_TESTS)
+
+# $(1) the folder of the two runs, $(2) the verdict's name in the log
+define e4_unit_verdict
+	@failed=0; for run in simulator verilator; do \
+	    log=$(1)/$$run.log; echo "== $$run"; \
+	    grep "^ERROR\|Assertion failed\|AssertFail\|^$(2):" $$log | head -8; \
+	    if [ "$$(cat $(1)/$$run.exit)" != 0 ] || ! grep -q "^$(2): PASS" $$log; then \
+	        tail -3 $$log; failed=$$((failed + 1)); fi; done; \
+	[ $$failed -eq 0 ] || { echo "$(notdir $(1)) on the patched copy: FAIL ($$failed of 2 runs)"; exit 1; }
+endef
+
+# the register unit's bench drives the two new inputs at the resting steps 0
+# and 70, where nothing is held, so the unit must equal its release copy
+E4_REGS_BENCH := $(E4_UNITS)/regs_tb.sv
+$(E4_REGS_BENCH): tests/regs/regs_tb.sv eco/e4/regs_pass_at_rest.sed
+	@mkdir -p $(@D)
+	@sed -f eco/e4/regs_pass_at_rest.sed $< > $@
+	@[ $$(grep -c "pass_step" $@) -eq 3 ] || { rm -f $@; echo "pass inputs not driven in the register bench"; exit 1; }
+
+eco-e4-regs-sim: REGS_BENCH := $(E4_REGS_BENCH) tests/regs/ojai_regs_mux.v rtl/ojai_clock_gate.v $(SIM_MODELS)
+eco-e4-regs-sim: $(E4_SOURCE)/.patched $(REGS_VECTORS)/cycles.hex $(E4_REGS_BENCH)
+	$(call regs_runs,$(E4_SOURCE)/rtl/ojai_regs.v,$(E4_UNITS)/regs)
+	$(call e4_unit_verdict,$(E4_UNITS)/regs,regs_sim)
+
+# the same bench with the step at 5 in place of 0, which holds writes to
+# channels 0 to 2, must show the hold at the table enable
+.PHONY: eco-e4-regs-sim-fails
+eco-e4-regs-sim-fails: REGS_BENCH := $(E4_UNITS)/regs_held/regs_tb.sv tests/regs/ojai_regs_mux.v rtl/ojai_clock_gate.v $(SIM_MODELS)
+eco-e4-regs-sim-fails: $(E4_SOURCE)/.patched $(REGS_VECTORS)/cycles.hex $(E4_REGS_BENCH)
+	@mkdir -p $(E4_UNITS)/regs_held
+	@sed -f eco/e4/regs_pass_held.sed $(E4_REGS_BENCH) > $(E4_UNITS)/regs_held/regs_tb.sv
+	@! cmp -s $(E4_REGS_BENCH) $(E4_UNITS)/regs_held/regs_tb.sv || { echo "held step not planted"; exit 1; }
+	$(call regs_runs,$(E4_SOURCE)/rtl/ojai_regs.v,$(E4_UNITS)/regs_held/runs)
+	@for run in simulator verilator; do \
+	    log=$(E4_UNITS)/regs_held/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(E4_UNITS)/regs_held/runs/$$run.exit)" != 0 ] || { echo "$$run passed with the step at 5"; exit 1; }; \
+	    grep -m 1 "^ERROR cycle .*: cal_mem_enable 0*0, hold-mux copy 0*1$$" $$log || { tail -5 $$log; echo "$$run saw no held write"; exit 1; }; \
+	    grep -m 1 "^regs_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+	@echo "the register unit test on the patched copy fails when the pass step holds a write, as it must"
+
+# the calibrator's benches leave the new pass_step output open
+eco-e4-calibrator-sim: VERILATE_CALIBRATOR += -Wno-PINMISSING
+eco-e4-calibrator-lockstep-sim: VERILATE_UNIT := $(subst --top-module,-Wno-PINMISSING --top-module,$(VERILATE_UNIT))
+
+eco-e4-calibrator-sim: $(E4_SOURCE)/.patched $(CALIBRATOR_VECTORS)/expected.hex
+	$(call calibrator_runs,$(E4_SOURCE)/rtl/ojai_calibrator.v,$(E4_UNITS)/calibrator)
+	$(call e4_unit_verdict,$(E4_UNITS)/calibrator,calibrator_sim)
+
+eco-e4-calibrator-lockstep-sim: $(E4_SOURCE)/.patched
+	$(call calibrator_lockstep_runs,$(E4_SOURCE)/rtl/ojai_calibrator.v,$(E4_UNITS)/calibrator_lockstep)
+	$(call e4_unit_verdict,$(E4_UNITS)/calibrator_lockstep,calibrator_lockstep)
+
+eco-e4-host-regs-sim: $(E4_SOURCE)/.patched $(HOST_REGS_VECTORS)/outcomes.hex
+	$(call host_regs_runs,$(E4_RTL_FILES),$(E4_UNITS)/host_regs)
+	$(call e4_unit_verdict,$(E4_UNITS)/host_regs,host_regs_sim)
+
+eco-e4-review-sim: $(E4_SOURCE)/.patched $(REVIEW_RELEASE)/stamp
+	$(call review_runs,$(E4_RTL_FILES),$(E4_UNITS)/review)
+	$(call e4_unit_verdict,$(E4_UNITS)/review,review_sim)
+
+eco-e4-unit-tests: $(E4_SOURCE)/.patched
+	@passed=0; failed=0; for test in $(E4_UNIT_TESTS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$test > $(E4)/$$test.log 2>&1; then passed=$$((passed + 1)); verdict=PASS; \
+	    else failed=$$((failed + 1)); verdict=FAIL; tail -12 $(E4)/$$test.log; fi; \
+	    echo "$$test: $$verdict ($$(( $$(date +%s) - start )) s)"; done; \
+	echo "eco-e4-unit-tests: $$passed passed, $$failed failed"; test $$failed -eq 0
