@@ -236,15 +236,19 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png doc/congestion
 
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
-# later whole runs are held to; then the project's own layout checks
+# later whole runs are held to; then the project's own layout checks; then
+# the same for release 2.2, made on release 2.1's final database
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final views
+	$(MAKE) final views eco-e4 eco-e4-views
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
-	    echo "sign-off command exit $$verdict, own checks exit $$own"; \
-	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+	    signoff run signoff/$(DESIGN)_e4.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_e4; e4_verdict=$$?; \
+	    $(MAKE) -k eco-e4-own-layout-checks; e4_own=$$?; \
+	    echo "release 2.1: sign-off command exit $$verdict, own checks exit $$own"; \
+	    echo "release 2.2: sign-off command exit $$e4_verdict, own checks exit $$e4_own"; \
+	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$e4_verdict -eq 0 ] && [ $$e4_own -eq 0 ]
 
 # the views' checks (below)
 VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-views-liberty-fails \
@@ -282,7 +286,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(RESULTS) $(KIT)
+	rm -rf $(RESULTS) $(KIT) $(E4_DIR)
 
 # reference model: its own checks, and the committed cases as it writes them
 model-check:
@@ -642,8 +646,54 @@ $(E4_DIR)/6_final.gds: $(E4_DIR)/6_final.def $(FLOW)/merge_gds.py
 	@tail -1 $(E4_DIR)/logs/6_gds.log
 $(eval $(call view_rules,$(E4_DIR)))
 
-.PHONY: eco-e4 eco-e4-views eco-e4-views-update
-eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds
+# the hand-off spare list of release 2.2, each spare marked used or free
+E4_SPARE_REPORT := views/e4/$(DESIGN)_spares.txt
+$(E4_SPARE_REPORT): $(E4_DIR)/6_final.def scripts/spare_report.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_report.py --def $< --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
+	    --used $(E4_DIR)/spares_used.txt --source "the final DEF of make eco-e4" --out $@
+
+# The project's own checks on release 2.2. The floorplan and placement are
+# release 2.1's, which the sign-off's frozen check holds the change to, and
+# the scan, RC and drift checks read 2.1's stitching, global route and stage
+# reports
+E4_CHECKS := check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
+    rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
+.PHONY: eco-e4-own-layout-checks
+eco-e4-own-layout-checks: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.odb
+	@status=0; \
+	    $(MAKE) -k $(E4_CHECKS) CHECK_RESULTS=$(E4_DIR) OWN=$(E4_DIR)/own_checks XCHECK_RTL="$(E4_RTL_FILES)" \
+	        XCHECK_NETLIST=$(E4_DIR)/1_synth.v SCAN_NETLIST=$(E4_DIR)/6_final.v || status=1; \
+	    $(MAKE) -k eco-e4-stage-fails eco-e4-netlist-sim eco-e4-netlist-sim-fails || status=1; \
+	    exit $$status
+
+.PHONY: eco-e4 eco-e4-views eco-e4-views-update eco-e4-stage-fails
+eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds $(E4_SPARE_REPORT)
+
+# the stage must stop on a used spare left with an input on its tie, a spare
+# that release 2.2 has taken asked for again, and a used spare that is not in
+# the layout
+E4_WRONG := $(E4)/stage_wrong
+eco-e4-stage-fails: $(E4_DIR)/6_final.odb
+	@rm -rf $(E4_WRONG) && mkdir -p $(E4_WRONG)/reports
+	@sed 's/^\(    offered_n .*\) B1 cal_pending}/\1}/' $(BLOCK)/eco_e4.tcl > $(E4_WRONG)/eco_e4.tcl
+	@! cmp -s $(BLOCK)/eco_e4.tcl $(E4_WRONG)/eco_e4.tcl || { echo "tie fault not planted"; exit 1; }
+	@if RESULTS_DIR=$(E4_WRONG) REPORTS_DIR=$(E4_WRONG)/reports ECO_START=$(RESULTS)/6_final.odb \
+	    $(RUN_LAYOUT) $(E4_WRONG)/eco_e4.tcl > $(E4_WRONG)/tie_left.log 2>&1; then echo "the stage passed a spare left on its tie"; exit 1; fi
+	@grep -m 1 "used spares: .*spare_g[0-9]*_o21ai_1_0/B1 left on its tie" $(E4_WRONG)/tie_left.log \
+	    || { tail -3 $(E4_WRONG)/tie_left.log; echo "the stage missed the spare left on its tie"; exit 1; }
+	@REUSE_DATABASE=$(E4_DIR)/6_final.odb $(RUN_LAYOUT) eco/e4/spare_reuse.tcl > $(E4_WRONG)/reuse.log 2>&1 \
+	    || { tail -3 $(E4_WRONG)/reuse.log; exit 1; }
+	@grep "^reuse: refused: eco: spare spare_g13_o21ai_1_0 is in use" $(E4_WRONG)/reuse.log \
+	    || { grep "^reuse:" $(E4_WRONG)/reuse.log; echo "a second change took E4's spare"; exit 1; }
+	@grep "^reuse: nearest free o21ai" $(E4_WRONG)/reuse.log | grep -v spare_g13_o21ai_1_0 \
+	    || { echo "the spare choice offered E4's spare again"; exit 1; }
+	@{ cat $(E4_DIR)/spares_used.txt; echo spare_g99_inv_1_0; } > $(E4_WRONG)/used_unknown.txt
+	@if python3 scripts/spare_report.py --def $(E4_DIR)/6_final.def --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
+	    --used $(E4_WRONG)/used_unknown.txt --out $(E4_WRONG)/spares.txt > $(E4_WRONG)/report.log 2>&1; then \
+	    echo "the spare list took an unknown used spare"; exit 1; fi
+	@grep "used spares not in the DEF: spare_g99_inv_1_0" $(E4_WRONG)/report.log || { cat $(E4_WRONG)/report.log; exit 1; }
+	@echo "the stage and the spare list fail on a tie left, a spare taken twice and an unknown used spare, as they must"
 eco-e4-views: $(call view_files,$(E4_DIR))
 E4_COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),views/e4/$(DESIGN)_$(corner).lib)
 eco-e4-views-update: $(E4_COMMITTED_VIEWS)
