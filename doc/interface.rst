@@ -451,11 +451,13 @@ Contention and ordering
        a rewrite of its bin can mix old and new words. Rewrite a bin in use
        only with ``CTRL.enable`` at 0, or switch calibration banks instead
    * - host writes a calibration word of the bank that a pass updates
-     - the pass reads each word and writes it back seven cycles later, so a
-       host write that falls between the two is lost. Write the active bank
-       only with ``CTRL.enable`` at 0 and ``STATUS`` bit 2 (calibration pass
-       pending) at 0, since a pending pass still runs while ``CTRL.enable`` is
-       0, or write the other bank and switch
+     - the pass reads each word and writes it back seven cycles later. In
+       release 2.1 a host write that falls between the two is lost. Write
+       the active bank there only with ``CTRL.enable`` at 0 and ``STATUS``
+       bit 2 (calibration pass pending) at 0, since a pending pass still runs
+       while ``CTRL.enable`` is 0, or write the other bank and switch. In
+       release 2.2 the write is held until the word has been written back,
+       and no host write is lost (`Host writes during a calibration pass`_)
    * - host writes ``ANGLE_SCALE`` or ``FILTER_GAIN`` while gates are
        processed
      - each gate reads the azimuth scale 11 cycles and the elevation scale
@@ -494,3 +496,91 @@ Contention and ordering
        wait states until the clk_dsp side is idle
    * - both resets
      - as each alone
+
+Host writes during a calibration pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass runs for 70 clk_dsp cycles, steps 0 to 69. It reads the word of
+channel c at step 2c and writes it back at step 2c + 7, so the table is free
+of the pass only at steps 1, 3, 5, 64, 66 and 68, and step 70 is the first
+cycle after the pass. A host write whose request reaches the clk_dsp side at
+step s is pending from step s + 1 and is made at the first free step after
+that. The word that the table holds after the pass depends on the step g at
+which a write of channel c in the pass's bank is made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - step g
+     - release 2.1
+     - release 2.2
+   * - g < 2c
+     - the pass reads the host's word and writes back its update of it
+     - as release 2.1
+   * - 2c < g < 2c + 7
+     - the host's word is lost under the pass's write-back
+     - never made there, the write is held
+   * - g > 2c + 7
+     - the host's half over the pass's write-back
+     - as release 2.1
+
+Writes to the other bank, reads, and every access while no pass runs are
+served as in release 2.1. Release 2.2 holds a write to the pass's bank at a
+free step at which the pass holds its word, and makes it at the next free step
+at which the word is no longer in flight:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - free step
+     - channels held
+     - held write made at step
+   * - 1
+     - 0
+     - 64
+   * - 3
+     - 0 and 1
+     - 64
+   * - 5
+     - 0 to 2
+     - 64
+   * - 64
+     - 29 to 31
+     - 66 (29), 68 (30), 70 (31)
+   * - 66
+     - 30 and 31
+     - 68 (30), 70 (31)
+   * - 68
+     - 31
+     - 70
+
+The bus sees the hold as wait states. With hclk at 50 MHz and clk_dsp at
+117.5 MHz the figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - calibration table write
+     - release 2.1
+     - release 2.2
+   * - writes lost to a pass
+     - channel c made between steps 2c and 2c + 7
+     - none
+   * - longest hold by the change
+     - none
+     - 63 clk_dsp cycles (536 ns)
+   * - wait states, table free
+     - 6
+     - 6
+   * - wait states, longest held write
+     - none
+     - 32 or 33 (27 more at most)
+
+The longest hold is that of a write of channel 0 pending at step 1, whose
+request came at step 0 or in the cycle before the pass. It is made at step 64
+and not at step 1. How the wait states follow from the handshake is given in
+the Ojai-MPT specification (Calibration). In release 2.2 a host whose bus has
+a time-out must allow at least 33 wait states for a calibration write.

@@ -261,6 +261,52 @@ the fewer LSBs, the larger the error. A coefficient whose magnitude is below
 a turn takes a part past full scale, and keeps about full-scale magnitude from
 then on.
 
+A pass runs for 70 cycles. It reads the word of channel c at step 2c and
+writes it back at step 2c + 7, and leaves the table free at steps 1, 3, 5,
+64, 66 and 68, where a waiting host write is made. In release 2.1 a host write
+to the pass's bank made between the read and the write-back of its word is
+lost. Release 2.2 fixes this (design review E4): ``ojai_regs`` holds such a
+write until a free step at which the word is no longer in flight, decoding
+the channel from the host address, the bank from ``pass_bank`` and the
+position from ``pass_step``. The write is then made over the pass's
+write-back, and no host write is lost. The hold adds no flop, and the step
+rests at 0 or 70 between passes, where nothing is held. The held channels of
+each free step are given in the interface document (Contention and
+ordering).
+
+The longest hold is 63 cycles, for a write of channel 0 pending at step 1 and
+made at step 64, and the host's transfer stays in wait states meanwhile. A calibration write
+that finds the table free sets the handshake's request on the hclk edge after
+its address phase (H1). Counting clk_dsp edges from the first after H1, the
+request passes two flops into clk_dsp on edges 1 and 2 and is taken on edge
+3, the write is pending from edge 4 and made on edge 5, and the acknowledge is
+set on edge 6, five periods (42.55 ns) after edge 1. The acknowledge passes
+two flops into hclk, and ``ahb_hreadyout`` rises on the next hclk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - calibration write
+     - acknowledge set after H1
+     - wait states
+   * - table free
+     - 42.6 to 51.1 ns
+     - 6
+   * - held 63 cycles (536.1 ns)
+     - 578.7 to 587.2 ns
+     - 32 or 33
+
+The acknowledge of a free write is set between the third and the fourth hclk
+edge after H1 at every phase of the two clocks. A hold of 536.1 ns is 26.8
+hclk periods, so a held write takes 26 or 27 more wait states, 33 at most.
+
+The pass already kept a write waiting in release 2.1, since the table is
+taken at every step from 6 to 63: a write whose request arrives at step 6
+waits until step 64, and the longest calibration write there took 31 wait
+states. The hold adds at most 2 to that worst case, and a host bus time-out
+must allow 33 wait states for a calibration write in release 2.2.
+
 A reference track is steered by the bin named in its track word, which the host
 loads with the steering vector of the reference's known direction. The
 reference then lies on its beam's axis, so the phase slope that an angle offset

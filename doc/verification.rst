@@ -53,6 +53,11 @@ that the host has not written are unknown, and a read of one stops the model.
    * - resets
      - ``reset`` returns the clk_dsp state and keeps the tables,
        ``ahb_reset`` clears the write buffer
+   * - host calibration writes during a pass
+     - ``pass_write`` runs the next pass with a host write whose request
+       comes at a given pass step, made at the first free step, or with
+       ``cal_write_hold`` at the first free step at which the pass does not
+       hold the word (release 2.2, design review E4)
 
 A gate is handled as a request (track, state read, bin, weights), then its
 beats (framing, beams, filter, report), then the next request. This gives the
@@ -64,8 +69,9 @@ of gate m - 1 pending. ``finish`` runs the passes still pending, as the block
 does once ``CTRL.enable`` is 0. The results therefore depend neither on the
 map's latency nor on stalls at any port.
 
-Cycle timing, AHB wait states and error responses, the clock-domain crossings
-and the effect of a reset in mid-gate are not modelled. The testbench checks
+Apart from the pass steps of ``pass_write``, cycle timing, AHB wait states
+and error responses, the clock-domain crossings and the effect of a reset in
+mid-gate are not modelled. The testbench checks
 these in its own runs.
 
 Scene model
@@ -398,6 +404,20 @@ Self-checks
   times ``2 asin(step / 2^16)``. 2% is a third of the 6% between steps 16 and
   17. ``make model-drift-fails`` runs the check on the former turn,
   ``cmul(coef, (32767, +/-step))``, which must fail.
+
+``python3 model/check_cal_writes.py`` (``make eco-e4-model``) checks
+``pass_write`` in both releases. Every channel of both banks is written,
+each half, with its request at each step from -3 to 72 of a pass, 19,456
+writes a release. The step at which a write is made must be the first free
+step after its request, and with ``cal_write_hold`` the first at which the
+interface document's table holds no write of its channel. The calibration
+table after the pass must equal the pass alone for a lost write, the pass
+over the write for one read by the pass, and the host's half over the pass
+for a kept one. Release 2.1 loses 780 of these writes and release 2.2 none,
+and the longest added wait is 63 cycles, for channel 0 with its request at
+step -1 or 0. ``make eco-e4-model-fails`` runs the check on a copy of the
+model that ignores the option and on one that always holds, and each must
+fail the other release's outcomes alone.
 
 Regenerating
 ------------
@@ -1056,6 +1076,43 @@ carries that patch in place, so the sign-off's functional checks and the
 mutant proofs run on the sources as they stand (``make function``, ``make
 mutant-proofs``).
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 makes E4's change order on a copy of the sources with the patch
+applied, and ``make eco-e4-function`` runs the sign-off's lock, design,
+bench, coverage and mutant checks on that copy, with the release's testbench
+and cases. All twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result on the patched copy
+   * - lines
+     - 1,086 of 1,088 (99.8%); not covered: the filter's full-queue
+       assertion, ``ojai_filter.v`` lines 333 and 334
+   * - branches
+     - 534 of 535 (99.8%); not covered: the same assertion's ``if``
+   * - mutants, default draw
+     - 30 of 30, control 20 of 20
+   * - mutants, ``--seed 2``
+     - 28 of 30 and 18 of 20; survivors 4 and 14, the power bits of
+       ``seed2-survivors-fails``, 106 (``calibrating`` held at 0 in the
+       snapshot controller's discard) and 109 (``resolve_run`` held out of
+       the weight former's datapath enable, as in ``resolve_clock``)
+
+No mutant of either draw falls on the hold. Its lines are continuous
+assignments, which the testbench covers without ever holding a write: every
+run of the testbench also passes on a copy of the patched RTL with the hold
+removed (``cal_offered = cal_pending``) in the simulator, because no case writes a word of the
+pass's bank while the pass holds it. A mutant that turns the hold off would
+therefore survive the sign-off's runs. The hold is checked by
+``eco-e4-sim``, which fails on the release RTL at the six loss attempts
+(``eco-e4-sim-fails``), by ``eco-e4-spare`` for its spare mapping, and by
+the model's outcome check (``eco-e4-model``).
+
 Own checks
 ----------
 
@@ -1378,7 +1435,9 @@ fail for the named reason. All of them run in CI.
        of ``ojai_regs`` (``host-regs-sim-fails``)
    * - ``eco-e4-sim``
      - the host calibration test with the outcomes of E4's change order, on
-       a copy of the RTL with ``eco/e4_cal_write_hold.patch`` applied
+       a copy of the RTL with ``eco/e4_cal_write_hold.patch`` applied; the
+       step and word of each planned attempt come from the model with
+       ``cal_write_hold``
      - as ``host-cal-sim``, with the loss attempts planned as kept writes
        and four more attempts on channels 29 to 31
      - the release RTL, which must fail at exactly the six loss attempts
@@ -1388,6 +1447,13 @@ fail for the named reason. All of them run in CI.
        patched ``ojai_regs``
      - all 131,072 combinations of its inputs
      - one pin of the mapping on the wrong step bit (``eco-e4-spare-fails``)
+   * - ``eco-e4-unit-tests``
+     - ``regs-sim``, ``calibrator-sim``, ``calibrator-lockstep-sim``,
+       ``host-regs-sim`` and ``review-sim`` on the patched copy
+     - as each test; the register bench drives the new ``pass_step`` input
+       at its resting values 0 and 70
+     - the register bench with the step at 5, which holds writes to
+       channels 0 to 2 (``eco-e4-regs-sim-fails``)
 
 The shared resources carry RTL assertions (no two users in one cycle, no
 operand changing in flight), which run in every simulation of the RTL, the

@@ -36,8 +36,10 @@ Step 70 is the first cycle after the pass. Reads, writes to the other bank,
 writes that the pass reads later and writes after the write-back are granted
 as in release 2.0, and the pass, its words and the reports are unchanged.
 The longest added wait is 63 clk_dsp cycles (536 ns), for a write of channel
-0 that arrives at step 0 or 1 and is made at step 64. The slave then inserts
-at most 27 more wait states at an hclk of 50 MHz.
+0 that is pending at step 1 and is made at step 64. Its request comes at step
+0, or in the cycle before the pass. At an hclk of 50 MHz the slave then
+inserts 26 or 27 more wait states, 32 or 33 in all against 6 for a write that
+finds the table free (specification, Calibration).
 
 The hold is decoded from the host address, ``pass_bank`` and four bits of the
 pass step counter. The step rests at 0 or 70 between passes, and no channel
@@ -57,23 +59,28 @@ is held at either value. The change adds no flop.
    * - ``ojai_mpt``
      - the wire ``pass_step`` and the two new connections of ``u_regs``
 
-The reference model, the specification, the interface document (Contention
-and ordering), the design review and the host calibration test are updated
+The reference model gives both outcomes. ``OjaiMpt(cal_write_hold=True)``
+gives the change's and the default gives release 2.1's, and ``pass_write``
+makes a host calibration write whose request comes at a chosen step of the
+next pass. The specification (Calibration) and the interface document
+(Contention and ordering) state both outcomes. The design review is updated
 when the change is applied.
 
 Test
 ~~~~
 
 The kept-write test is the host calibration test with the outcomes of the
-change. It is built in the build folder from the host calibration bench and
-``e4/host_cal_kept_tb.patch``, with vectors from ``e4/kept_vectors.py``, which
-adds channels 29 to 31 to the contended writes. Each planned attempt is held
-to the outcome of its planned step, and any host write made between the read
-and the write-back of its channel fails. Setup, case 1 and cases 2a and 2b are
-as in the host calibration test.
+change. Its vectors come from ``e4/kept_vectors.py``, which adds channels 29
+to 31 to the contended writes and four attempts on them, and takes the step
+and the word of every planned attempt from the model with
+``cal_write_hold``. The bench is built in the build folder from the host
+calibration bench and ``e4/host_cal_kept_tb.patch``, which fails any host
+write made between the read and the write-back of its channel. Setup, case 1
+and cases 2a and 2b are as in the host calibration test. The vectors' log
+gives each attempt's outcome with and without the hold, as in the table below.
 
 =======  =======  ===============  ============  ================  ================
-attempt  channel  request at step  made at, 2.0  made at, changed  outcome
+attempt  channel  request at step  made at, 2.1  made at, changed  outcome
 =======  =======  ===============  ============  ================  ================
 1        1        2                3 (lost)      64                kept
 2        0        2                3 (lost)      64                kept
@@ -103,6 +110,32 @@ attempt  channel  request at step  made at, 2.0  made at, changed  outcome
      - the same test on the release 2.0 RTL. Both runs must fail, each of
        attempts 1, 2, 5, 7, 8 and 9 must read back the pass's word where the
        host's was expected, and no other case or attempt may fail. About 20 s.
+   * - ``eco-e4-model``
+     - the model's outcome of a host calibration write in every channel, both
+       banks and both halves, with its request at steps -3 to 72 of a pass,
+       with and without ``cal_write_hold`` (``model/check_cal_writes.py``).
+       The step at which each write is made is checked against the free steps
+       and the held channels above, and the table afterwards against the
+       model's pass alone and with the write made before it. Release 2.1
+       must lose 780 of these writes and the change none, with the longest
+       added wait 63 cycles at steps -1 and 0 of channel 0. About 10 s.
+   * - ``eco-e4-model-fails``
+     - the same check on a copy of the model that ignores the option, which
+       must fail release 2.2's outcomes alone, and on one that always holds,
+       which must fail release 2.1's alone. About 20 s.
+   * - ``eco-e4-function``
+     - the sign-off's lock, design, bench, coverage and mutant checks on the
+       patched copy (``signoff/ojai_mpt_e4.toml``). About 2 minutes.
+   * - ``eco-e4-unit-tests``
+     - the unit tests that read a patched unit, on the copy: ``regs-sim``,
+       ``calibrator-sim``, ``calibrator-lockstep-sim``, ``host-regs-sim``
+       and ``review-sim``, each in its own folder. The register bench drives
+       ``pass_step`` at the resting values 0 and 70, where nothing is held,
+       so the unit must equal its release copy. ``host-cal-sim`` expects
+       release 2.1's losses, and ``eco-e4-sim`` takes its place. About 90 s.
+   * - ``eco-e4-regs-sim-fails``
+     - the register bench with the step at 5 in place of 0, which must show a
+       held write at ``cal_mem_enable``. About 10 s.
    * - ``eco-e4-spare``
      - the spare mapping against the patched ``ojai_regs`` in every
        combination of its inputs (131,072), and the held channels at the free

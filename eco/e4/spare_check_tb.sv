@@ -12,7 +12,7 @@ module spare_check_tb;
   logic [6:0]  pass_step = 7'd0;
   logic        cal_mem_enable;
   logic        spare_offered;
-  logic        spare_keep_n;
+  logic        spare_kept;
 
   ojai_regs dut (
     .clk(clk),
@@ -90,7 +90,7 @@ module spare_check_tb;
     .pass_bank(pass_bank),
     .pass_step(pass_step),
     .cal_offered(spare_offered),
-    .cal_keep_n(spare_keep_n)
+    .cal_kept(spare_kept)
   );
 
   int errors = 0;
@@ -129,9 +129,9 @@ module spare_check_tb;
       if (cal_mem_enable !== (cal_req | spare_offered) || dut.host_cal_gnt !== (spare_offered & ~cal_req))
         fail($sformatf("at step %0d, inputs %04h, pending %b: enable %b and grant %b against the spare mapping",
                        pass_step, inputs, pending, cal_mem_enable, dut.host_cal_gnt));
-      if (spare_keep_n !== ~(dut.cal_pending & ~dut.host_cal_gnt))
-        fail($sformatf("at step %0d, inputs %04h, pending %b: the spare mapping's keep term %b against the RTL's",
-                       pass_step, inputs, pending, spare_keep_n));
+      if (~(dut.cal_pending & spare_kept) !== ~(dut.cal_pending & ~dut.host_cal_gnt))
+        fail($sformatf("at step %0d, inputs %04h, pending %b: the keep term from cal_kept %b against the RTL's",
+                       pass_step, inputs, pending, spare_kept));
       if (dut.cal_write_hold === 1'b1)
         held++;
       if (scheduled_step(int'(pass_step))) begin
