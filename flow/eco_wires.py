@@ -378,8 +378,21 @@ def splice(args):
             spliced.append(routed_nets[name])
 
     body = 'NETS %d ;\n%sEND NETS\n' % (len(order), ''.join(spliced))
-    open(args.out, 'w').write(edited[:match.start()] + body + edited[match.end():])
+    text = supply_pins_last(edited[:match.start()] + body + edited[match.end():])
+    open(args.out, 'w').write(text)
     print('eco_wires: %d nets, %d held, %d with new wiring, %d trimmed' % (len(order), len(held), moved, len(plan)))
+
+
+def supply_pins_last(text):
+    """A DEF lists pins by name, so the supply pins come first and a
+    database read from it orders them so; the routed block had them after
+    the signal pins, and its abstract lists them in that order."""
+    match = re.search(r'^PINS \d+ ;\n(.*?)^END PINS\n', text, re.S | re.M)
+    entries = re.split(r'(?m)^(?=    - )', match.group(1))
+    entries = [entry for entry in entries if entry]
+    supply = [entry for entry in entries if '+ SPECIAL' in entry.split('\n', 1)[0]]
+    signal = [entry for entry in entries if entry not in supply]
+    return text[:match.start(1)] + ''.join(signal + supply) + text[match.end(1):]
 
 
 def main():

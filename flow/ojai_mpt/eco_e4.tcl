@@ -171,6 +171,21 @@ foreach {name cell inputs output} $gates {
     use_repeaters $name
 }
 
+# Liberty's fanout limit of 8: a release 2.1 signal that has no room for its
+# repeater hands its scan-data load over to the repeater, which drives the
+# same value, and a chain's next flop waits one buffer longer
+set fanout_limit 8
+foreach name [lsort [array names source]] {
+    set net [$block findNet $source($name)]
+    set pins [eco_loads $net]
+    if {[llength $pins] <= $fanout_limit} continue
+    if {![info exists repeated($name)]} { error "eco: $source($name) drives [llength $pins] loads" }
+    set scan [lsearch -inline -index 1 $pins SCD]
+    if {$scan eq ""} { error "eco: $source($name) drives [llength $pins] loads and none is scan data" }
+    eco_reconnect {*}$scan $repeated($name)
+    puts "eco: [lindex $scan 0]/SCD moves from $source($name) to $repeated($name)"
+}
+
 # the three loads that move: the table enable's and the write-done term's
 # pending input to cal_offered, the keep term's request input to cal_kept
 eco_reconnect {*}$enable_pending [input_net cal_offered]

@@ -101,8 +101,8 @@ check_constrained final
 save_stage 6_final
 write_verilog $results/6_final.v
 
-# each changed net's length and worst slew, the slow corner's, against the
-# flow's limit of 0.8 ns
+# each changed net's loads, length and worst slew, the slow corner's, against
+# the limits of 8 loads and 0.8 ns
 read_extracted_parasitics 6_final
 set rows {}
 set over {}
@@ -115,13 +115,17 @@ foreach name [lsort $touched] {
     foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    lappend rows [format "%-34s %3d pins %8.1f um %6.3f ns" $name [llength [$net getITerms]] $length $slew]
-    if {$slew > 0.8} { lappend over $name }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
+    }
+    lappend rows [format "%-34s %3d loads %8.1f um %6.3f ns" $name $loads $length $slew]
+    if {$slew > 0.8 || $loads > 8} { lappend over $name }
 }
 set channel [open $reports/e4_nets.txt w]
 puts $channel [join $rows \n]
 close $channel
-if {[llength $over]} { error "eco final: slew over 0.8 ns on $over" }
+if {[llength $over]} { error "eco final: slew over 0.8 ns or over 8 loads on $over" }
 
 # timing through the change and over the block
 report_checks -path_delay max -through [get_nets cal_offered*] -fields {slew cap fanout} -digits 3 > $reports/e4_setup_offered.txt
