@@ -16,6 +16,23 @@ ojai_mpt,setup_slack_ns,0.943536
 ojai_mpt,synth_cells,39879
 ojai_mpt,timed_endpoints,28475
 ojai_mpt,wire_length_um,2.83591e+06
+ojai_mpt_e4,bench_backlog_gate_cycles,159
+ojai_mpt_e4,bench_gate_cycles,152
+ojai_mpt_e4,bench_reference_gate_cycles,160
+ojai_mpt_e4,bench_update_cycles,46
+ojai_mpt_e4,cell_area_um2,846450
+ojai_mpt_e4,core_area_um2,2.87995e+06
+ojai_mpt_e4,die_area_um2,2.90904e+06
+ojai_mpt_e4,excepted_endpoints,752
+ojai_mpt_e4,exceptions,18
+ojai_mpt_e4,hold_slack_ns,0.05025
+ojai_mpt_e4,max_delays_ns,48.51
+ojai_mpt_e4,period_ns,8.51
+ojai_mpt_e4,power_mw,35.5239
+ojai_mpt_e4,setup_slack_ns,0.942859
+ojai_mpt_e4,synth_cells,39913
+ojai_mpt_e4,timed_endpoints,28475
+ojai_mpt_e4,wire_length_um,2.84696e+06
 ojai_mpt_eco1,bench_backlog_gate_cycles,159
 ojai_mpt_eco1,bench_gate_cycles,152
 ojai_mpt_eco1,bench_reference_gate_cycles,160
