@@ -12,7 +12,11 @@ was found by the directed test of E4. V1 onwards come from the review of
 release 2.0's shared arithmetic, which read only the specification and the
 change. B1 states the need for spare cells in release 2.1, and B2 onwards
 come from the review of its spare plan, E4's change order and the flow's
-spare procedure. Test names are
+spare procedure. F1 was found by the kept-write test on the first routed
+netlist of release 2.2 and by its equivalence check, and F2 onwards come
+from the review of release 2.2, which read the change order, the stage and
+its frozen table and ran the change on the patched RTL and the routed
+netlist. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -334,6 +338,110 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        stage's 45% margin.
      - the review's antenna figures on the trial; a change's own sign-off
        antenna check
+   * - F1
+     - The spare mapping replaced ``cal_pending`` only at the table enable
+       and the keep term. Release 2.1's netlist also reads ``cal_pending``
+       at an a22oi of the write-done term (``host_cal_gnt`` merged into
+       ``host_done``), so a held write got its bus response at once, the
+       next poll replaced the held address, and at step 64 the write was
+       made as a read: attempts 1, 2 and 5 lost the host's word on the
+       routed netlist, and the equivalence check failed on
+       ``u_regs.host_done``.
+     - high
+     - The stage moves that a22oi's pending input to ``cal_offered`` too,
+       found by query as the one logic load of ``cal_pending`` besides its
+       buffer and the scan chain.
+     - ``make eco-e4-netlist-sim`` on the 2.2 netlist and its failing run on
+       2.1's; the sign-off's ``equiv`` and ``rtl`` on release 2.2
+   * - F2
+     - The first stage routed the two changed nets that reach Metal5
+       (``net3419`` and ``u_regs.cal_pending``) anew below Metal5, and 12
+       Metal5 segments and 8 Via4 cuts went, though the stage claimed every
+       wire from Metal5 up held.
+     - high
+     - A changed net with wiring on a held layer keeps it: its branch to a
+       lost pin is cut back on Metal1 to Metal3 only (what lies above stays
+       as a stub on the net), and its new loads join one of its old pins by
+       a tap net routed in the held session (``flow/eco_wires.py``). The
+       final check allows dead ends on those two nets alone.
+     - the sign-off's frozen check with ``layers`` from Via4 up; run 26
+   * - F3
+     - The stage's spare check held a used spare only to its place and cell,
+       so a used gate with an input left on its tie passed every check:
+       ``offered_n`` without ``cal_pending`` made ``cal_offered`` constant
+       0, and the first calibration write never got its response.
+     - medium
+     - Every used spare must drive a load and have left its ties, but for
+       the pins named (the a21oi's B1). The hand mapping follows the stage's
+       table.
+     - ``make eco-e4-stage-fails`` (the tie-left plant); the sign-off's
+       ``equiv``
+   * - F4
+     - A spare counted as free while it was not in the session's own list,
+       so a later change on the 2.2 database could take E4's
+       ``spare_g13_o21ai_1_0`` again and leave ``offered_n`` without a
+       driver.
+     - medium
+     - A spare is free only with its outputs open and each input on its own
+       group's tie; the choice and ``eco_use_spare`` both ask the database.
+       The 2.2 spare list marks each spare used or free.
+     - ``make eco-e4-stage-fails`` (a second change on the 2.2 database is
+       refused); ``views/e4/ojai_mpt_spares.txt``
+   * - F5
+     - The jumper repair ran on the whole block and put jumpers on about 20
+       nets outside the change, one of them a clk_dsp leaf net, because some
+       of release 2.1's final nets stand above 45% of the antenna rule.
+     - low
+     - The repair runs with every net outside the change held. The final
+       check holds each changed pin under 45%, or where it stood in 2.1
+       (``rebuffer3419/A`` at 68.1%, on wiring the change keeps).
+     - ``reports/e4_antenna_margin.txt`` of the stage; run 26 (68 changed
+       nets and 2 that gave way below Metal5 have new wiring)
+   * - F6
+     - The stage started from the working build's final database, so an
+       edit of a flow file that 2.1's stages read would have rebuilt 2.1
+       and made 2.2 on another base, and the frozen check would have
+       compared with that same new base.
+     - medium
+     - The stage stops unless the base DEF has release 2.1's md5 from
+       ``runs/releases.txt``.
+     - the stage's first step; ``make release-def RELEASE=ojai_mpt-2.1``
+   * - F7
+     - The change adds seven long nets through the passage west of the
+       calibration and track 0 pair, 2.39 mm inside it, since the pass step
+       logic lies north of the pair and the host side south; one repeater
+       stood 200 um north of its driver with its load to the south.
+     - low
+     - Repeaters are chosen longest reach first, each among the buffers
+       within the repeat distance of its driver and ranked by the way to its
+       loads. The routed congestion of the passage is measured in both
+       releases.
+     - ``doc/congestion_e4.png`` and run 26 (passage mean 39% against 38%,
+       no router violation)
+   * - F8
+     - The integration notes still gave the lost write as a limitation, no
+       document bounded a calibration write's response, and the register
+       unit test on the patched copy drives the pass step only at rest.
+     - low
+     - The specification and the interface document give 33 wait states at
+       most in 2.2 (31 in 2.1), and the integration notes the change. The
+       register unit test's gap is a listed weakness.
+     - ``make eco-e4-model``; ``make eco-e4-unit-tests``
+
+The review of release 2.2 wrote each of the 32 channels at each request
+step from -2 to 70 of a pass, in every combination of pass bank and write
+bank, on the patched RTL and on the routed 2.2 netlist: every grant came at
+the first cycle in which the table was free and the word not in flight, each
+write was made once and answered OKAY, and writes to the other bank and reads
+were never held; the same bench failed on 2.1's RTL and netlist. A clk_dsp
+reset of three cycles or more during a held write ends it with ERROR and the
+write is not made; one of one or two cycles answers ERROR and the write is
+made once after the reset, which the interface allows. An AHB reset abandons
+the transfer and the write is made once at its held step. The netlist's
+inverted bank select (``_05929_``) equals ``~gate_bank[pass_count]`` for all
+128 values. No part of the block, its testbenches (watchdogs of 400 and 20,000
+hclk cycles) or the interface document assumes a response shorter than 33
+wait states.
 
 The review of release 2.0 worked five cases through the change and ran them
 on the whole block beside release 1.1 (``make review-sim``): reports stalled
