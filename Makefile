@@ -667,8 +667,18 @@ eco-e4-own-layout-checks: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.odb
 	    $(MAKE) -k eco-e4-stage-fails eco-e4-netlist-sim eco-e4-netlist-sim-fails || status=1; \
 	    exit $$status
 
+# the change's picture, its nets and used spares marked, and the congestion
+# of the routed wires of both releases
+doc/layout_e4.png: $(E4_DIR)/6_final.def $(BLOCK)/picture_e4.tcl
+	$(KIT_VIEWS) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_NETS=$(E4_DIR)/6_1_touched.txt \
+	    LAYOUT_SPARES=$(E4_DIR)/spares_used.txt openroad -gui -no_splash -exit $(BLOCK)/picture_e4.tcl \
+	    > $(E4_DIR)/logs/6_picture.log 2>&1 || { tail -20 $(E4_DIR)/logs/6_picture.log; exit 1; }
+doc/congestion_e4.png: $(E4_DIR)/6_final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --routed --def $< $(CONGESTION_WINDOWS) --png $@ | tee $(E4_DIR)/reports/congestion_routed.txt
+	python3 scripts/congestion_map.py --routed --def $(RESULTS)/6_final.def $(CONGESTION_WINDOWS) > $(E4_DIR)/reports/congestion_routed_2.1.txt
+
 .PHONY: eco-e4 eco-e4-views eco-e4-views-update eco-e4-stage-fails
-eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds $(E4_SPARE_REPORT)
+eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds $(E4_SPARE_REPORT) doc/layout_e4.png doc/congestion_e4.png
 
 # the stage must stop on a used spare left with an input on its tie, a spare
 # that release 2.2 has taken asked for again, and a used spare that is not in
@@ -725,7 +735,8 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     merge-hold-fails calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim \
     report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
     lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails host-regs-sim host-regs-sim-fails \
-    review-sim review-sim-fails seed2-survivors-fails eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails
+    review-sim review-sim-fails seed2-survivors-fails eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails \
+    eco-e4-model eco-e4-model-fails eco-e4-unit-tests eco-e4-regs-sim-fails eco-e4-function
 CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 

@@ -2,7 +2,8 @@
 """Congestion map of a global route from its guides: each net's guide spans
 on Metal2 to Metal5 counted once per gcell and layer, against the tracks that
 the route's layer adjustments leave. Single-gcell guides (pin and via access)
-are not counted, so the map reads the wires' demand only."""
+are not counted, so the map reads the wires' demand only. With --routed the
+spans are the routed wires of the DEF instead, counted the same way."""
 import argparse
 import re
 import struct
@@ -27,14 +28,92 @@ def png(path, pixels, width, height):
     open(path, "wb").write(data)
 
 
+def guide_spans(path):
+    for line in open(path):
+        words = line.split()
+        if len(words) == 1 and words[0] not in "()":
+            yield words
+        elif len(words) == 5:
+            yield words
+
+
+def routed_spans(path):
+    """each net's name, then its wire segments as guide-like boxes"""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        sys.exit("congestion_map: no NETS in %s" % path)
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        yield [words[1]]
+        for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            tokens = part.replace("(", " ( ").replace(")", " ) ").split()
+            points = []
+            position = 1
+            while position < len(tokens):
+                if tokens[position] == "(":
+                    end = tokens.index(")", position)
+                    x = tokens[position + 1]
+                    y = tokens[position + 2]
+                    x = points[-1][0] if x == "*" else int(x)
+                    y = points[-1][1] if y == "*" else int(y)
+                    points.append((x, y))
+                    position = end + 1
+                elif tokens[position] == "RECT":
+                    position = tokens.index(")", position + 1) + 1
+                else:
+                    position += 1
+            for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                yield [str(min(xa, xb)), str(min(ya, yb)), str(max(xa, xb) + 1), str(max(ya, yb) + 1), tokens[0]]
+
+
+def legend(width, scale):
+    """a colour bar from 0 to 100% with its ticks and figures"""
+    glyphs = {"0": "111101101101111", "1": "010110010010111", "2": "111001111100111", "5": "111100111001111",
+              "7": "111001001001001", "%": "101001010100101"}
+    rows = [bytearray(b"\x20\x20\x20" * width) for _ in range(12 * scale)]
+    left, right = 4 * scale, width - 24 * scale
+    for column in range(left, right):
+        colour = level_colour((column - left) / (right - left))
+        for row in range(scale, 4 * scale):
+            rows[row][3 * column:3 * column + 3] = bytes(colour)
+    for share in (0, 25, 50, 75, 100):
+        column = left + (right - left) * share // 100
+        text = "%d%%" % share
+        for row in range(4 * scale, 5 * scale):
+            rows[row][3 * column:3 * column + 3] = b"\xff\xff\xff"
+        for index, char in enumerate(text):
+            for bit, value in enumerate(glyphs[char]):
+                if value == "1":
+                    for dy in range(scale):
+                        for dx in range(scale):
+                            x = column + (index * 4 + bit % 3) * scale + dx
+                            y = (6 + bit // 3) * scale + dy
+                            if x < width:
+                                rows[y][3 * x:3 * x + 3] = b"\xff\xff\xff"
+    return rows
+
+
+def level_colour(level):
+    level = min(1.0, max(0.0, level))
+    if level < 0.5:
+        return (int(255 * level * 2), int(255 * level * 2), 255)
+    return (255, int(255 * (1 - level) * 2), int(255 * (1 - level) * 2))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--guides", required=True)
+    parser.add_argument("--guides")
+    parser.add_argument("--routed", action="store_true", help="count the DEF's routed wires, not guides")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gcell", type=float, default=7.2, help="gcell size in um")
     parser.add_argument("--window", nargs=5, action="append", default=[], metavar=("NAME", "X0", "Y0", "X1", "Y1"))
     parser.add_argument("--png")
     args = parser.parse_args()
+    if not args.routed and not args.guides:
+        sys.exit("congestion_map: give --guides or --routed")
 
     text = open(args.def_file).read(200000)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -47,12 +126,11 @@ def main():
 
     net = None
     seen = set()
-    for line in open(args.guides):
-        words = line.split()
-        if len(words) == 1 and words[0] not in "()":
+    for words in (routed_spans(args.def_file) if args.routed else guide_spans(args.guides)):
+        if len(words) == 1:
             net, seen = words[0], set()
             continue
-        if len(words) != 5 or words[4] not in LAYERS:
+        if words[4] not in LAYERS:
             continue
         x0, y0, x1, y1 = (int(v) for v in words[:4])
         c0, c1 = (x0 - die[0]) // gcell, (x1 - die[0] - 1) // gcell
@@ -66,7 +144,7 @@ def main():
                     seen.add(key)
                     usage[row][column] += 1
     if net is None:
-        sys.exit("congestion_map: no guides in %s" % args.guides)
+        sys.exit("congestion_map: no spans in %s" % (args.def_file if args.routed else args.guides))
 
     ratio = [[value / capacity for value in row] for row in usage]
     every = [value for row in ratio for value in row]
@@ -87,15 +165,11 @@ def main():
         for row in reversed(range(rows)):
             line = bytearray()
             for column in range(columns):
-                level = min(1.0, ratio[row][column])
-                if level < 0.5:
-                    colour = (int(255 * level * 2), int(255 * level * 2), 255)
-                else:
-                    colour = (255, int(255 * (1 - level) * 2), int(255 * (1 - level) * 2))
-                line += bytes(colour) * scale
+                line += bytes(level_colour(ratio[row][column])) * scale
             pixels += [line] * scale
-        png(args.png, pixels, columns * scale, rows * scale)
-        print("congestion_map: %s, white at half the capacity, red at full" % args.png)
+        pixels += legend(columns * scale, scale)
+        png(args.png, pixels, columns * scale, len(pixels))
+        print("congestion_map: %s, white at half the capacity, red at full, scale below" % args.png)
 
 
 if __name__ == "__main__":
