@@ -6,6 +6,36 @@ and tables are in the Ojai-MPT interface document. Figures come from the block
 of release 2.1 as ``make signoff`` built it (run 23), unless they are named
 as another release's.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the fix of design review E4, made as a
+metal-only change on 2.1's routed block: a host write to a calibration word
+that a pass has read and not yet written back is held until the word is
+back, so no host write is lost. The change uses 30 of the 1,188 spare cells
+(17 gates and 13 repeaters) and moves three loads onto them. No cell is
+added, removed, moved or resized, fill included, and the clock tree, ports,
+pins and outline are 2.1's (the sign-off's frozen check, run 26). For the
+chip the change means the following.
+
+* The base masks are 2.1's. Of the metal and via masks, Metal1, Via1,
+  Metal2, Via2, Metal3, Via3 and Metal4 change, on the 68 changed nets and 2
+  nets that gave way below Metal5. Via4, Metal5, TopVia1, TopMetal1, TopVia2
+  and TopMetal2 are 2.1's, shape for shape, so the supply grid and the upper
+  signal wiring do not change.
+* The abstract (``views/ojai_mpt.lef``) is 2.1's, byte for byte.
+* A calibration write of the bank that a pass updates can wait up to 63
+  clk_dsp cycles longer, and the AHB slave answers a calibration write after
+  33 wait states at most (2.1: 31) at hclk 50 MHz and clk_dsp 117.5 MHz
+  (specification, calibration pass). A host bus time-out must allow that.
+* The Liberty views are ``views/e4/ojai_mpt_*.lib``. Their arcs differ from
+  2.1's by at most 12.7 ps at the slow corner and 6 ps at the others.
+* Power on the workload run is 35.52 mW, as in 2.1, setup slack +0.943 ns
+  and hold slack +0.050 ns at the sign-off's corners (run 26).
+* ``views/e4/ojai_mpt_spares.txt`` marks each spare used or free and gives,
+  for each group that the change used, its used and remaining cells. A later
+  change must take its spares from the free ones.
+
 Release 2.1
 -----------
 
@@ -423,12 +453,14 @@ Known limitations
 
 * Above 64 cycles of map latency the block's rate depends on the latency
   and on the share of reference tracks, as given under Range-Doppler map.
-* A host write to a calibration word of the active bank can be lost while a
-  calibration pass runs (the interface document, Contention and ordering).
-  Write that bank with ``CTRL.enable`` and ``STATUS`` bit 2 at 0, or write
-  the other bank and switch. ``make host-cal-sim`` tests both orders and
-  the loss. The fix (design review E4) is written for the spare cells and
-  not yet applied.
+* In releases up to 2.1 a host write to a calibration word of the active
+  bank can be lost while a calibration pass runs (the interface document,
+  Contention and ordering). Write that bank there with ``CTRL.enable`` and
+  ``STATUS`` bit 2 at 0, or write the other bank and switch. ``make
+  host-cal-sim`` tests both orders and the loss. Release 2.2 holds such a
+  write instead (design review E4), and ``make eco-e4-sim`` and ``make
+  eco-e4-netlist-sim`` test that the word is kept on its RTL and routed
+  netlist.
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile

@@ -180,19 +180,22 @@ Spare cells
 ~~~~~~~~~~~
 
 ``e4_spare_netlist.v`` maps the hold onto the spare cell mix of the base, for
-a change of the metal layers alone. Its output ``cal_offered`` replaces
-``u_regs.cal_pending`` at the inputs of ``host_cal_gnt`` and
-``cal_mem_enable``. In the release 2.0 netlist ``host_cal_gnt`` is merged into
-the cells that use it, so a second output, ``cal_keep_n``, replaces the term
-that keeps ``cal_pending`` set (``~(cal_pending & cal_req)`` in release 2.0).
-The mapping uses 16 cells and the tie-low cell of a spare group:
+a change of the metal layers alone, as the release 2.2 stage builds it.
+Its output ``cal_offered`` replaces ``u_regs.cal_pending`` at the table
+enable (``cal_mem_enable``) and at the host grant of the write-done term,
+where release 2.1's netlist reads ``cal_pending`` at an a22oi
+(``host_cal_gnt`` merged into ``host_done``, design review F1). A second
+output, ``cal_kept`` = ``cal_req | hold``, replaces ``cal_req`` at the nand
+that keeps ``cal_pending`` set, ``~(cal_pending & cal_req)`` in release 2.1,
+so that net keeps its wiring. The mapping uses 17 cells and the tie-low cell
+of a spare group:
 
 =============  =====
 cell           count
 =============  =====
 nand2_1        4
 nor2_1         3
-inv_1          2
+inv_1          3
 mux2_1         2
 o21ai_1        2
 a21oi_1        1
@@ -206,19 +209,13 @@ flop or clock gate is needed. The mapping's inputs lie far apart: the host
 address and write at the south edge, the pass step in the weight-former and
 calibrator channel, 770 to 1,260 um from them, so no single group lies within
 200 um of all of them, and the gates are split over groups near each end.
-``make eco-e4-spare-trial`` makes the mapping on a copy of the final database
-with the flow's change-order steps (``eco_use_spare``, ``eco_route``), in
-groups g13 and g03 near the host address and g23 beside ``cal_pending``, and
-writes only to its own folder. On the layout of release 2.1 it routed with no
-router or antenna violation, and the spare check with the used spares listed
-passed. The four pass step nets came out 846 to 1,118 um long and
-``cal_offered`` 1,119 um, with slews of 1.03 to 1.22 ns and 0.89 ns against
-the flow's 0.8 ns; setup through ``cal_offered`` is met by 2.086 ns and hold
-by 0.833 ns. The change therefore also takes a repeater on each of those five
-nets, from the spares' buffers. The spare
-groups within 200 um of the flops that the mapping reads or replaces hold at
-least three times each of these cells (``e4_spares.txt``, written from the
-final DEF by ``make final``). The mapping reads these release 2.0 signals:
+``make eco-e4-spare-trial`` made the first mapping on a copy of release
+2.1's final database without repeaters: its four pass step nets came out 846
+to 1,118 um long, with slews of 1.03 to 1.22 ns against the flow's 0.8 ns,
+hence the repeaters of the release stage below. The spare groups within 200
+um of the flops that the mapping reads or replaces hold at least three times
+each of these cells (``e4_spares.txt``, written from the final DEF by ``make
+final``). The mapping reads these release 2.1 signals:
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +235,54 @@ final DEF by ``make final``). The mapping reads these release 2.0 signals:
    * - ``pass_bank``
      - ``gate_bank[pass_count[1:0]]`` in ``u_weight_former``
        (``ojai_weight_former``), the select of the pass's bank
+
+Release 2.2 stage
+~~~~~~~~~~~~~~~~~
+
+``make eco-e4`` makes the change on release 2.1's final database, as
+``make`` builds it, into ``build/ojai_mpt_e4``, and stops unless that
+database's DEF has 2.1's md5 (``runs/releases.txt``). It runs in three
+sessions and takes about 20 seconds.
+
+#. ``flow/ojai_mpt/eco_e4.tcl`` finds the signals from the registers' RTL
+   names and the calibration table's ``A_MEN`` pin, and checks the structure
+   of each generated cell and net it relies on: the table enable's or2 and
+   its buffered pending input, the pending flag's o21ai and its keep nand,
+   the write-done term's a22oi as the one logic load of ``cal_pending``
+   besides its buffer and the scan chain, and the six registers in the cone
+   of ``_39287_``, the inverted bank select. It takes each gate from the spare
+   group nearest the mean of its inputs' drivers
+   (``reports/e4_spares_chosen.txt``), gives each source whose farthest new
+   load lies over 250 um away a spare buffer near its driver on the way to
+   its loads, and wires them with ``eco_use_spare``. A release 2.1 signal at
+   the fanout limit of 8 hands its scan-data load to its repeater
+   (``pass_step[2]`` and ``[6]``). It then moves the three loads, checks that
+   every used spare drives a load and has left its ties but the a21oi's B1,
+   and writes the edited DEF.
+#. ``flow/eco_wires.py trim`` keeps the wiring of the two changed nets that
+   reach Metal5 (``u_regs.cal_pending`` and ``net3419``). Their branches to
+   the pins they lose are cut back on Metal1 to Metal3, and what lies above
+   stays as a stub on the net; ``cal_pending``'s new load joins its flop's
+   ``Q`` by a tap net. ``flow/ojai_mpt/eco_e4_route.tcl`` reads that DEF,
+   holds every other net whose wiring reaches Metal5 or above as
+   obstructions, routes the changed nets and the tap on Metal2 to Metal4 and
+   lets the other nets give way there only, then cures antennas by jumpers
+   alone with every net outside the change held, and stops on any router or
+   antenna violation.
+#. ``flow/eco_wires.py splice`` writes the final DEF with every held net's
+   statement of the edited DEF unchanged, and ``flow/ojai_mpt/eco_e4_final.tcl``
+   reads it into the final database. It stops on a wiring fault other than
+   the stubs' ends, a router or antenna violation, a changed pin over 45% of
+   the antenna rule unless it stood so in 2.1, a changed net with more than 8
+   loads or a slew over 0.8 ns (``reports/e4_nets.txt``), and a spare check
+   difference with the used spares listed, then writes the final database,
+   DEF, netlist and SPEF, and times the block.
+
+``make eco-e4-views`` writes the views, and ``make eco-e4`` also the GDS,
+``views/e4/ojai_mpt_spares.txt`` and the pictures ``doc/layout_e4.png`` and
+``doc/congestion_e4.png``. The sign-off of release 2.2 is
+``signoff/ojai_mpt_e4.toml``; ``make eco-e4-own-layout-checks`` runs the
+project's own checks on the changed block, and ``make eco-e4-stage-fails``
+plants a used spare left on its tie, a second change that asks for one of
+2.2's spares and an unknown used spare, each of which must stop the stage or
+the spare list.
