@@ -313,7 +313,9 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - ``make spare-check-fails`` (a used spare passes when listed and is
        named when not); ``make eco-e4-spare-trial`` uses 16 spares by
        ``eco_use_spare``, routes them clean and passes the spare check with
-       them listed; the equivalence of a change order stays open
+       them listed. Release 2.2's sign-off proves its changed netlist
+       against the patched RTL (``equiv`` and ``rtl``, run 26); the
+       trial's failure there was the grant left on ``cal_pending`` (F1)
    * - B6
      - The specification said that no cell of the mix was on the don't-use
        list, but the platform lists both of the kit's clock gates. For 10 of
