@@ -32,3 +32,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 25_release_2_1_extra_drc,50e6d22,drc (kit's extra rules on the release 2.1 layout; --only drc; PASS),,,,,0,,,runs/25_release_2_1_extra_drc.rst
 26_e4_metal_eco,e70cd7f,sign-off (release 2.2 on 2.1's final database; --record; SIGNOFF PASS; rc_correlation pending),0.943,0.000,0.050,0,0,846450,50898,runs/26_e4_metal_eco.rst
 27_release_2_2,f3ab2de,sign-off (whole; --release; 2.1 base and 2.2; SIGNOFF PASS both; rc_correlation pending),0.943,0.000,0.050,0,0,846450,50898,runs/27_release_2_2.rst
+28_release_2_2_extra_drc,ff22890,drc (kit's extra rules on the release 2.2 layout; --only drc; PASS),,,,,0,,,runs/28_release_2_2_extra_drc.rst
