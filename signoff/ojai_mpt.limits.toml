@@ -12,12 +12,13 @@ ir_drop_pct = 2
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
-# clocks, functional mode: 117.5 MHz and 50 MHz, setup uncertainty 3% of the period, hold 50 ps
+# clocks, functional mode: clk_dsp at the 135 MHz speed grade and hclk at
+# 50 MHz, setup uncertainty 3% of the period, hold 50 ps
 [[timing.clock]]
 name = "clk_dsp"
 modes = ["func"]
-period_ns = 8.51
-uncertainty_ns = [0.05, 0.2553]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.2222]
 
 [[timing.clock]]
 name = "hclk"
@@ -32,7 +33,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# snapshot and gate-request ports
+# snapshot and gate-request ports. The map's SRAM read and the cross-die
+# route in front of them take the same time at either speed grade, so the
+# budgets stay in nanoseconds, as does the report port's
 [[timing.port]]
 name = "snap_*"
 modes = ["func"]
