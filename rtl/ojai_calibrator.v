@@ -26,6 +26,7 @@ module ojai_calibrator (
   output reg         pass_ready,
   output wire        pass_centre_ok,
   output reg         pass_done,
+  output reg  [6:0]  pass_step,
 
   output wire        multiply_valid,
   output wire        multiply_conjugate,
@@ -41,7 +42,6 @@ module ojai_calibrator (
 );
 
   reg        pass_active;
-  reg  [6:0] pass_step;
   reg        table_read_last;
   reg        table_write;
 

@@ -245,6 +245,7 @@ module ojai_mpt (
   wire         pass_ready;
   wire         pass_centre_ok;
   wire         pass_done;
+  wire [6:0]   pass_step;
   wire         pass_table_req;
   wire         pass_table_write;
   wire [5:0]   pass_table_addr;
@@ -360,6 +361,8 @@ module ojai_mpt (
     .cal_addr(cal_addr),
     .cal_wdata(cal_wdata),
     .cal_gnt(cal_gnt),
+    .pass_bank(pass_bank),
+    .pass_step(pass_step),
     .track_mem_enable(track_mem_enable),
     .track_mem_write(track_mem_write),
     .track_mem_addr(track_mem_addr),
@@ -764,6 +767,7 @@ module ojai_mpt (
     .pass_ready(pass_ready),
     .pass_centre_ok(pass_centre_ok),
     .pass_done(pass_done),
+    .pass_step(pass_step),
     .multiply_valid(multiply_valid),
     .multiply_conjugate(multiply_conjugate),
     .multiply_a(multiply_a),
