@@ -65,8 +65,12 @@ module ojai_snap_port (
     end
   end
 
+  // the pin register loads whenever its beat moves on or is empty, so that
+  // snap_valid reaches only the valid and ready flops and not every data enable
+  wire pin_load = ~(skid_keep & pin_keep);
+
   always @(posedge clk) begin
-    if (accept) begin
+    if (pin_load) begin
       pin_data <= snap_data;
       pin_last <= snap_last;
       pin_tag <= snap_tag;
