@@ -1,6 +1,8 @@
 DESIGN := ojai_mpt
 include flow/$(DESIGN)/config.mk
 THREADS := 4
+# clk_dsp at the 135 MHz grade, as the simulations run it
+DSP_PERIOD_NS := 7.407
 BUILD := build
 RESULTS := $(BUILD)/$(DESIGN)
 REPORTS := $(RESULTS)/reports
@@ -236,19 +238,18 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png doc/congestion
 
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
-# later whole runs are held to; then the project's own layout checks; then
-# the same for release 2.2, made on release 2.1's final database
+# later whole runs are held to; then the project's own layout checks. Release
+# 2.1's final DEF is rebuilt first, since the outline, pins and pin order are
+# held to it
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final views eco-e4 eco-e4-views
+	$(MAKE) release-def RELEASE=ojai_mpt-2.1
+	$(MAKE) final views
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
-	    signoff run signoff/$(DESIGN)_e4.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_e4; e4_verdict=$$?; \
-	    $(MAKE) -k eco-e4-own-layout-checks; e4_own=$$?; \
-	    echo "release 2.1: sign-off command exit $$verdict, own checks exit $$own"; \
-	    echo "release 2.2: sign-off command exit $$e4_verdict, own checks exit $$e4_own"; \
-	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$e4_verdict -eq 0 ] && [ $$e4_own -eq 0 ]
+	    echo "sign-off command exit $$verdict, own checks exit $$own"; \
+	    [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 
 # the views' checks (below)
 VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-views-liberty-fails \
@@ -257,7 +258,7 @@ VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-v
 # the project's own checks of what the sign-off command does not measure,
 # each beside the run that shows it failing on a bad input
 own-layout-checks: check-floorplan check-floorplan-fails check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
-    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails eco-e4-reach-fails spare-report-fails \
+    scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails spare-report-fails \
     $(VIEW_CHECKS)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
@@ -286,7 +287,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/$(DESIGN).early
 
 clean:
-	rm -rf $(RESULTS) $(KIT) $(E4_DIR)
+	rm -rf $(RESULTS) $(KIT)
 
 # reference model: its own checks, and the committed cases as it writes them
 model-check:
@@ -315,7 +316,7 @@ bench:
 	@mkdir -p $(BUILD)/bench
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    log=$(BUILD)/bench/$$run.log; \
-	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=8.51 > $$log 2>&1; status=$$?; \
+	    $(RUN_SIMULATION) $(BENCH_FILES) $(SIM_MODELS) +test=$$run +period_ns=$(DSP_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	    printf '%-14s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $$log | tr '\n' ' ')"; \
 	    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|AssertFail\|Assertion failed\|^ERROR\|%Error" $$log; then \
 	        echo "$$run: FAIL"; grep -m 3 "AssertFail\|Assertion failed\|^ERROR\|%Error" $$log; failed=$$((failed + 1)); fi; done; \
@@ -331,14 +332,14 @@ gate-cycles-fails:
 	@sed -f tests/bench/slow_request.sed rtl/ojai_sequencer.v > $(SLOW_REQUEST)/ojai_sequencer.v
 	@! cmp -s rtl/ojai_sequencer.v $(SLOW_REQUEST)/ojai_sequencer.v || { echo "slow request not planted"; exit 1; }
 	@$(RUN_SIMULATION) tb/ojai_mpt_tb.sv $(filter-out rtl/ojai_sequencer.v,$(RTL_FILES)) $(SLOW_REQUEST)/ojai_sequencer.v \
-	    $(SIM_MODELS) +test=workload +period_ns=8.51 > $(SLOW_REQUEST)/workload.log 2>&1; \
+	    $(SIM_MODELS) +test=workload +period_ns=$(DSP_PERIOD_NS) > $(SLOW_REQUEST)/workload.log 2>&1; \
 	    grep -q "^BENCH PASS" $(SLOW_REQUEST)/workload.log || { echo "workload run failed on the slowed request"; exit 1; }; \
 	    cycles=$$(sed -n 's/^FIGURE gate_cycles //p' $(SLOW_REQUEST)/workload.log); \
 	    [ -n "$$cycles" ] || { echo "workload run printed no gate cycles"; exit 1; }; \
 	    [ $$cycles -gt 160 ] || { echo "workload run gives $$cycles gate cycles with a slowed request"; exit 1; }; \
 	    echo "workload run gives $$cycles gate cycles with a slowed request, over 160 as it must"
 	@$(RUN_SIMULATION) tb/ojai_mpt_tb.sv $(filter-out rtl/ojai_sequencer.v,$(RTL_FILES)) $(SLOW_REQUEST)/ojai_sequencer.v \
-	    $(SIM_MODELS) +test=backlog +period_ns=8.51 > $(SLOW_REQUEST)/backlog.log 2>&1; \
+	    $(SIM_MODELS) +test=backlog +period_ns=$(DSP_PERIOD_NS) > $(SLOW_REQUEST)/backlog.log 2>&1; \
 	    if grep -q "^BENCH PASS" $(SLOW_REQUEST)/backlog.log; then echo "backlog run passed the slowed request"; exit 1; fi
 	@for figure in backlog_gate_cycles reference_gate_cycles; do \
 	    cycles=$$(sed -n "s/^FIGURE $$figure //p" $(SLOW_REQUEST)/backlog.log); \
@@ -406,7 +407,7 @@ steer-turns-fails:
 	@sed -f tests/bench/steer_turns.sed rtl/ojai_regs.v > $(STEER_TURNS)/ojai_regs.v
 	@! cmp -s rtl/ojai_regs.v $(STEER_TURNS)/ojai_regs.v || { echo "steering turn fault not planted"; exit 1; }
 	@$(RUN_SIMULATION) tb/ojai_mpt_tb.sv $(filter-out rtl/ojai_regs.v,$(RTL_FILES)) $(STEER_TURNS)/ojai_regs.v \
-	    $(SIM_MODELS) +test=bank_traffic +period_ns=8.51 > $(STEER_TURNS)/bank_traffic.log 2>&1; \
+	    $(SIM_MODELS) +test=bank_traffic +period_ns=$(DSP_PERIOD_NS) > $(STEER_TURNS)/bank_traffic.log 2>&1; \
 	    if grep -q "^BENCH PASS" $(STEER_TURNS)/bank_traffic.log; then echo "bank_traffic run passed the fault"; exit 1; fi
 	@grep -m1 "steering half" $(STEER_TURNS)/bank_traffic.log || { echo "bank_traffic run failed elsewhere"; exit 1; }
 	@echo "bank_traffic run fails when the host's steering turns meet the weight reads, as it must"
@@ -597,120 +598,6 @@ include $(sort $(wildcard tests/*/unit.mk))
 # change orders written as patches to a copy of the RTL
 include $(sort $(wildcard eco/*.mk))
 
-# Release 2.2: design review E4's fix on release 2.1's final database, on
-# spare cells and the metal layers alone. The patched copy is synthesised for
-# the sign-off's equivalence; the change is routed below Metal5 in a session
-# that holds every wire reaching Metal5 or above, and its routes are spliced
-# into the edited DEF, from which the final database is read
-E4_SYNTH_INPUTS = $(E4_SOURCE)/.patched $(CONSTRAINTS) $(SETUP) $(SYNTH_SCRIPT)
-$(E4_DIR)/synth.stamp: $(E4_SYNTH_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE $(E4_SOURCE)/.patched,$^) $(E4_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(E4_DIR)/1_synth.v: $(E4_DIR)/synth.stamp
-	@mkdir -p $(E4_DIR)/logs
-	RTL_FILES="$(E4_RTL_FILES)" RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports $(RUN_SYNTHESIS) \
-	    > $(E4_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(E4_DIR)/logs/1_synth.log; exit 1; }
-	@grep -h "^cells\|^area\|^worst" $(E4_DIR)/reports/synth_results.txt
-
-E4_STAGE := $(BLOCK)/eco_e4.tcl $(BLOCK)/eco_e4_route.tcl $(BLOCK)/eco_e4_final.tcl $(FLOW)/eco.tcl $(FLOW)/eco_wires.py $(BLOCK)/constants.tcl \
-    $(BLOCK)/report.tcl $(LAYOUT_COMMON)
-$(E4_DIR)/eco.stamp: $(RESULTS)/6_final.odb $(RESULTS)/spares.txt $(E4_STAGE) FORCE
-	$(stamp)
-$(E4_DIR)/6_final.odb $(E4_DIR)/6_final.def $(E4_DIR)/6_final.v: THREADS := 8
-E4_BASE_MD5 = $(word 5,$(shell grep "^ojai_mpt-2.1 " runs/releases.txt))
-$(E4_DIR)/6_final.odb $(E4_DIR)/6_final.def $(E4_DIR)/6_final.v &: $(E4_DIR)/eco.stamp
-	@mkdir -p $(E4_DIR)/logs $(E4_DIR)/reports
-	@sum=$$(md5sum < $(RESULTS)/6_final.def | cut -d' ' -f1); [ -n "$(E4_BASE_MD5)" ] && [ "$$sum" = "$(E4_BASE_MD5)" ] \
-	    || { echo "eco-e4: $(RESULTS)/6_final.def has md5 $$sum, not release 2.1's $(E4_BASE_MD5)"; exit 1; }
-	@echo "eco-e4: $(E4_DIR)/logs/6_1_eco.log"
-	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports ECO_START=$(RESULTS)/6_final.odb \
-	    $(RUN_LAYOUT) $(BLOCK)/eco_e4.tcl > $(E4_DIR)/logs/6_1_eco.log 2>&1 \
-	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_1_eco.log | tail -5; tail -5 $(E4_DIR)/logs/6_1_eco.log; exit 1; }
-	@grep "^eco: " $(E4_DIR)/logs/6_1_eco.log
-	python3 $(FLOW)/eco_wires.py trim --start $(RESULTS)/6_final.def --edited $(E4_DIR)/6_1_edited.def \
-	    --touched $(E4_DIR)/6_1_touched.txt --pins $(E4_DIR)/6_1_pins.txt --scratch $(E4_DIR)/6_2_scratch.def \
-	    --plan $(E4_DIR)/6_2_plan.json --route $(E4_DIR)/6_2_route.txt --hold $(E4_DIR)/6_2_hold.txt
-	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports $(RUN_LAYOUT) $(BLOCK)/eco_e4_route.tcl > $(E4_DIR)/logs/6_2_route.log 2>&1 \
-	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_2_route.log | tail -5; tail -5 $(E4_DIR)/logs/6_2_route.log; exit 1; }
-	@grep "^eco: " $(E4_DIR)/logs/6_2_route.log
-	python3 $(FLOW)/eco_wires.py splice --edited $(E4_DIR)/6_1_edited.def --routes $(E4_DIR)/6_2_routes.def \
-	    --antenna $(E4_DIR)/6_2_antenna.def --route $(E4_DIR)/6_2_route.txt --held $(E4_DIR)/6_2_held.txt --plan $(E4_DIR)/6_2_plan.json --out $(E4_DIR)/6_3_final.def
-	RESULTS_DIR=$(E4_DIR) REPORTS_DIR=$(E4_DIR)/reports SPARE_RECORD=$(RESULTS)/spares.txt \
-	    $(RUN_LAYOUT) $(BLOCK)/eco_e4_final.tcl > $(E4_DIR)/logs/6_final.log 2>&1 \
-	    || { grep -n "ERROR\|Error" $(E4_DIR)/logs/6_final.log | tail -5; tail -5 $(E4_DIR)/logs/6_final.log; exit 1; }
-	@grep "^eco final: \|^spares e4\|^summary" $(E4_DIR)/logs/6_final.log
-$(E4_DIR)/6_final.gds: $(E4_DIR)/6_final.def $(FLOW)/merge_gds.py
-	$(KIT_VIEWS) $(PYTHON) $(FLOW)/merge_gds.py $(E4_DIR)/6_final.def $@ > $(E4_DIR)/logs/6_gds.log 2>&1 \
-	    || { tail -20 $(E4_DIR)/logs/6_gds.log; exit 1; }
-	@tail -1 $(E4_DIR)/logs/6_gds.log
-$(eval $(call view_rules,$(E4_DIR)))
-
-# the hand-off spare list of release 2.2, each spare marked used or free
-E4_SPARE_REPORT := views/e4/$(DESIGN)_spares.txt
-$(E4_SPARE_REPORT): $(E4_DIR)/6_final.def scripts/spare_report.py
-	@mkdir -p $(@D)
-	python3 scripts/spare_report.py --def $< --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
-	    --used $(E4_DIR)/spares_used.txt --source "the final DEF of make eco-e4" --out $@
-
-# The project's own checks on release 2.2. The floorplan and placement are
-# release 2.1's, which the sign-off's frozen check holds the change to, and
-# the scan, RC and drift checks read 2.1's stitching, global route and stage
-# reports
-E4_CHECKS := check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
-    rc-correlation rc-correlation-fails stage-drift stage-drift-fails $(VIEW_CHECKS)
-.PHONY: eco-e4-own-layout-checks
-eco-e4-own-layout-checks: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.odb
-	@status=0; \
-	    $(MAKE) -k $(E4_CHECKS) CHECK_RESULTS=$(E4_DIR) OWN=$(E4_DIR)/own_checks XCHECK_RTL="$(E4_RTL_FILES)" \
-	        XCHECK_NETLIST=$(E4_DIR)/1_synth.v SCAN_NETLIST=$(E4_DIR)/6_final.v || status=1; \
-	    $(MAKE) -k eco-e4-stage-fails eco-e4-netlist-sim eco-e4-netlist-sim-fails || status=1; \
-	    exit $$status
-
-# the change's picture, its nets and used spares marked, and the congestion
-# of the routed wires of both releases
-doc/layout_e4.png: $(E4_DIR)/6_final.def $(BLOCK)/picture_e4.tcl
-	$(KIT_VIEWS) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_NETS=$(E4_DIR)/6_1_touched.txt \
-	    LAYOUT_SPARES=$(E4_DIR)/spares_used.txt openroad -gui -no_splash -exit $(BLOCK)/picture_e4.tcl \
-	    > $(E4_DIR)/logs/6_picture.log 2>&1 || { tail -20 $(E4_DIR)/logs/6_picture.log; exit 1; }
-doc/congestion_e4.png: $(E4_DIR)/6_final.def scripts/congestion_map.py
-	python3 scripts/congestion_map.py --routed --def $< $(CONGESTION_WINDOWS) --png $@ | tee $(E4_DIR)/reports/congestion_routed.txt
-	python3 scripts/congestion_map.py --routed --def $(RESULTS)/6_final.def $(CONGESTION_WINDOWS) > $(E4_DIR)/reports/congestion_routed_2.1.txt
-
-.PHONY: eco-e4 eco-e4-views eco-e4-views-update eco-e4-stage-fails
-eco-e4: $(E4_DIR)/1_synth.v $(E4_DIR)/6_final.gds $(E4_SPARE_REPORT) doc/layout_e4.png doc/congestion_e4.png
-
-# the stage must stop on a used spare left with an input on its tie, a spare
-# that release 2.2 has taken asked for again, and a used spare that is not in
-# the layout
-E4_WRONG := $(E4)/stage_wrong
-eco-e4-stage-fails: $(E4_DIR)/6_final.odb
-	@rm -rf $(E4_WRONG) && mkdir -p $(E4_WRONG)/reports
-	@sed 's/^\(    offered_n .*\) B1 cal_pending}/\1}/' $(BLOCK)/eco_e4.tcl > $(E4_WRONG)/eco_e4.tcl
-	@! cmp -s $(BLOCK)/eco_e4.tcl $(E4_WRONG)/eco_e4.tcl || { echo "tie fault not planted"; exit 1; }
-	@if RESULTS_DIR=$(E4_WRONG) REPORTS_DIR=$(E4_WRONG)/reports ECO_START=$(RESULTS)/6_final.odb \
-	    $(RUN_LAYOUT) $(E4_WRONG)/eco_e4.tcl > $(E4_WRONG)/tie_left.log 2>&1; then echo "the stage passed a spare left on its tie"; exit 1; fi
-	@grep -m 1 "used spares: .*spare_g[0-9]*_o21ai_1_0/B1 left on its tie" $(E4_WRONG)/tie_left.log \
-	    || { tail -3 $(E4_WRONG)/tie_left.log; echo "the stage missed the spare left on its tie"; exit 1; }
-	@REUSE_DATABASE=$(E4_DIR)/6_final.odb $(RUN_LAYOUT) eco/e4/spare_reuse.tcl > $(E4_WRONG)/reuse.log 2>&1 \
-	    || { tail -3 $(E4_WRONG)/reuse.log; exit 1; }
-	@grep "^reuse: refused: eco: spare spare_g13_o21ai_1_0 is in use" $(E4_WRONG)/reuse.log \
-	    || { grep "^reuse:" $(E4_WRONG)/reuse.log; echo "a second change took E4's spare"; exit 1; }
-	@grep "^reuse: nearest free o21ai" $(E4_WRONG)/reuse.log | grep -v spare_g13_o21ai_1_0 \
-	    || { echo "the spare choice offered E4's spare again"; exit 1; }
-	@{ cat $(E4_DIR)/spares_used.txt; echo spare_g99_inv_1_0; } > $(E4_WRONG)/used_unknown.txt
-	@if python3 scripts/spare_report.py --def $(E4_DIR)/6_final.def --lef $(KIT_CELL_LEF) $(addprefix --lef ,$(KIT_MACRO_LEFS)) \
-	    --used $(E4_WRONG)/used_unknown.txt --out $(E4_WRONG)/spares.txt > $(E4_WRONG)/report.log 2>&1; then \
-	    echo "the spare list took an unknown used spare"; exit 1; fi
-	@grep "used spares not in the DEF: spare_g99_inv_1_0" $(E4_WRONG)/report.log || { cat $(E4_WRONG)/report.log; exit 1; }
-	@echo "the stage and the spare list fail on a tie left, a spare taken twice and an unknown used spare, as they must"
-eco-e4-views: $(call view_files,$(E4_DIR))
-E4_COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),views/e4/$(DESIGN)_$(corner).lib)
-eco-e4-views-update: $(E4_COMMITTED_VIEWS)
-views/e4/%: $(E4_DIR)/views/%
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Mutants 4 and 14 of the second draw (--seed 2) on release 2.0 survive the
 # testbench: a power bit stuck at 0 in the monopulse unit's zero flag and in
 # the merge's peak power. Each unit test must fail on its mutant.
@@ -733,10 +620,9 @@ seed2-survivors-fails: $(MONOPULSE_VECTORS)/expected.hex $(MERGE_VECTORS)/cells.
 # the last line counts them
 UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filter-full-fails merge-sim merge-sim-fails \
     merge-hold-fails calibrator-lockstep-sim calibrator-lockstep-sim-fails accumulate-sim accumulate-sim-fails report-sim \
-    report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails weight-former-sim weight-former-sim-fails \
-    lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails host-regs-sim host-regs-sim-fails \
-    review-sim review-sim-fails seed2-survivors-fails eco-e4-sim eco-e4-sim-fails eco-e4-spare eco-e4-spare-fails \
-    eco-e4-model eco-e4-model-fails eco-e4-unit-tests eco-e4-regs-sim-fails eco-e4-function
+    report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails regs-hold-fails weight-former-sim \
+    weight-former-sim-fails lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails kept-write-sim-fails \
+    cal-write-model cal-write-model-fails host-regs-sim host-regs-sim-fails review-sim review-sim-fails seed2-survivors-fails
 CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 

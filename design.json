@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "hclk",

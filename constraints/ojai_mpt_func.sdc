@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # clk_dsp
-create_clock -name clk_dsp -period 8.51 [get_ports clk_dsp]
-set_clock_uncertainty -setup 0.2553 [get_clocks clk_dsp]
+create_clock -name clk_dsp -period 7.407 [get_ports clk_dsp]
+set_clock_uncertainty -setup 0.2222 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
 
 # hclk
@@ -46,16 +46,16 @@ set_output_delay {*}$ahb -min 0.0 $ahb_outputs
 # scan ports
 # the chains carry no data in the functional mode, so their ports have no
 # budget there: each path is only bounded by one period, without a hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 8.51 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 7.407 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings
 # every crossing is a handshake with held data or a two-flop synchroniser, so
 # its paths are bounded by one clk_dsp period instead of timed against either clock
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
 # the receiving flops resolve any arrival, so the crossings carry no hold check
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
@@ -63,5 +63,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 # rst_dsp_n
 # the reset arrives at any time and ojai_reset_sync releases it on clk_dsp, so
 # its wire to the synchroniser is bounded by one period and has no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]

@@ -79,16 +79,22 @@ reason = "held read data, captured in hclk on the synchronised acknowledge"
 [decks]
 extra_rules = false
 
-# release 2.0's own targets. The four units that act once a gate within
-# about 1.5 times their estimates, the rest as in release 1.1, make at most
-# 40,000 cells; power at most release 1.1's 43.28 mW on the same workload run
+# release 3.0's own targets: release 2.1's 39,879 synthesised cells and
+# 35.52 mW (at 117.5 MHz) each with about 10% on top, the power scaled to
+# 135 MHz first (40.8 mW)
 [[goal]]
 figure = "synth_cells"
-max = 40000
+max = 44000
 
 [[goal]]
 figure = "power_mw"
-max = 43.28
+max = 45.0
+
+# the chip keeps the block's slot: outline, pins and pin order as in release
+# 2.1's final DEF, which make signoff rebuilds from its commit
+[frozen]
+start = "build/release/ojai_mpt-2.1/src/build/ojai_mpt/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # outline at the 2.0 RTL freeze: 880,786 um2 of macros and 647,510 um2 of
 # logic at 53% give a core of 2,883,577 um2; at 3:2 on the grid of sites and
