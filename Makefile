@@ -77,7 +77,7 @@ units: $(UNITS)/synth_units.txt
 # layout stages
 LAYOUT_COMMON := $(FLOW)/common.tcl $(FLOW)/spares.tcl $(BLOCK)/spares.tcl $(SETUP) $(CONSTRAINTS)
 
-$(RESULTS)/floorplan.stamp: $(RESULTS)/1_synth.v $(BLOCK)/floorplan.tcl $(BLOCK)/scan.tcl $(LAYOUT_COMMON) FORCE
+$(RESULTS)/floorplan.stamp: $(RESULTS)/1_synth.v $(BLOCK)/floorplan.tcl $(BLOCK)/pins.txt $(BLOCK)/scan.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(RESULTS)/pdn.stamp: $(RESULTS)/2_2_scan.odb $(BLOCK)/pdn.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
@@ -167,6 +167,19 @@ doc/congestion.png: $(RESULTS)/5_1_global_route.odb scripts/congestion_map.py sc
 	    || { tail -5 $(LOGS)/5_1_guides.log; exit 1; }
 	python3 scripts/congestion_map.py --guides $(RESULTS)/5_1_global_route.guide --def $(RESULTS)/6_final.def \
 	    $(CONGESTION_WINDOWS) --png $@ | tee $(REPORTS)/congestion_map.txt
+
+# the worst path of each timing group on a final block, from its extracted
+# wires; TIMING_RESULTS and TIMING_SDC name another block, such as release
+# 2.1's rebuilt by make release-def
+TIMING_RESULTS ?= $(RESULTS)
+TIMING_SDC ?= $(SDC_FUNC)
+.PHONY: timing-groups
+timing-groups: $(TIMING_RESULTS)/6_final.odb scripts/timing_groups.tcl
+	@mkdir -p $(TIMING_RESULTS)/reports $(TIMING_RESULTS)/logs
+	RESULTS_DIR=$(TIMING_RESULTS) REPORTS_DIR=$(TIMING_RESULTS)/reports TIMING_SDC=$(TIMING_SDC) \
+	    TIMING_TABLE=$(TIMING_RESULTS)/reports/timing_groups.txt $(RUN_LAYOUT) scripts/timing_groups.tcl \
+	    > $(TIMING_RESULTS)/logs/timing_groups.log 2>&1 || { tail -5 $(TIMING_RESULTS)/logs/timing_groups.log; exit 1; }
+	@cat $(TIMING_RESULTS)/reports/timing_groups.txt
 
 # one spare moved, one resized, one removed and four spare inputs moved off
 # their ties or clock on the placed block must fail the spare check

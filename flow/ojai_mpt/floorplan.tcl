@@ -150,11 +150,39 @@ set south_pins [port_names {ahb_* clk_dsp rst_dsp_n hclk scan_en test_mode scan_
 set placed [expr {[llength $lane0_pins] + [llength $lane1_pins] + [llength $report_pins] + [llength $south_pins]}]
 if {$placed != [llength [get_ports *]]} { error "pins: $placed of [llength [get_ports *]] ports have a side" }
 
-set_io_pin_constraint -pin_names $lane0_pins -region left:$lane0_low-$lane0_high
-set_io_pin_constraint -pin_names $lane1_pins -region left:$lane1_low-$lane1_high
-set_io_pin_constraint -pin_names $report_pins -region right:$sequencer_low-$sequencer_high
-set_io_pin_constraint -pin_names $south_pins -region bottom:$central_left-$central_right
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# every pin where release 2.1 has it, so that the chip's routes to the block
+# stand; the table holds each pin's layer, centre and size
+set pin_table [open $env(BLOCK_DIR)/pins.txt]
+set tabled {}
+foreach line [split [read $pin_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend tabled $name
+}
+close $pin_table
+if {[lsort $tabled] ne [lsort [port_names *]]} { error "pins: the pin table and the ports differ" }
+
+# each pin on its side and within its span
+proc check_pin_side {names side low high} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach name $names {
+        set box [[$block findBTerm $name] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        switch $side {
+            left { set edge [expr {[$box xMin] == [$die xMin]}]; set along $y }
+            right { set edge [expr {[$box xMax] == [$die xMax]}]; set along $y }
+            bottom { set edge [expr {[$box yMin] == [$die yMin]}]; set along $x }
+        }
+        if {!$edge || $along < $low || $along > $high} { error "pins: $name is not on the $side edge between $low and $high" }
+    }
+}
+check_pin_side $lane0_pins left $lane0_low $lane0_high
+check_pin_side $lane1_pins left $lane1_low $lane1_high
+check_pin_side $report_pins right $sequencer_low $sequencer_high
+check_pin_side $south_pins bottom $central_left $central_right
 
 check_macros {R0 MX}
 check_constrained floorplan
