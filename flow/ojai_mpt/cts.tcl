@@ -63,8 +63,14 @@ check_supplies
 check_constrained cts
 save_stage 4_cts
 
-# timing against the guard band, then against the sign-off constraints alone
+# timing against the guard band, then against the sign-off constraints alone.
+# The early macros' reads must meet this stage's band, since no later step
+# can move their taps
 report_groups cts guard_band
+foreach {group names} {snapshot u_snap steering u_steer} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -from [macro_pins $names output]] 0]
+    if {[get_property $path slack] < 0} { error "cts: the $group reads miss the tree's guard band by [expr {-[get_property $path slack]}] ns" }
+}
 apply_stage_margins route $sdc_func
 report_groups cts signoff
 report_summary cts

@@ -12,10 +12,13 @@ set max_slew 0.8
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 
-# clock pins of the snapshot and steering macros, by master and instance
+# clock pins of the snapshot and steering macros, by master and instance.
+# At 135 MHz their reads need a lead of about 0.58 ns over their capture flops
+# to meet the tree's guard band, once the derate of the clock paths that they
+# do not share is counted, so the tree's taps aim at 0.7 ns
 set early_macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set early_macro_names {u_snap u_steer}
-set early_macro_latency -0.5
+set early_macro_latency -0.7
 
 # the SDC's own setup uncertainty of a clock, which no timer command returns
 proc sdc_setup_uncertainty {sdc clock} {
@@ -50,7 +53,7 @@ proc apply_stage_margins {stage sdc} {
     }
 
     # before the tree the macros' clocks are ideal: the capture of their read
-    # data gets the 0.5 ns that an earlier tap of the tree will give them
+    # data gets the lead that an earlier tap of the tree will give them
     if {$stage in {synthesis placement}} {
         set pins [early_macro_clock_pins]
         if {[llength $pins] != 5} { error "expected 5 early macro clock pins, found [llength $pins]" }
