@@ -21,7 +21,7 @@ Ports
    * - ``clk_dsp``
      - in
      -
-     - processing clock, 117.5 MHz
+     - processing clock, 135 MHz
    * - ``rst_dsp_n``
      - in
      - async
@@ -451,13 +451,14 @@ Contention and ordering
        a rewrite of its bin can mix old and new words. Rewrite a bin in use
        only with ``CTRL.enable`` at 0, or switch calibration banks instead
    * - host writes a calibration word of the bank that a pass updates
-     - the pass reads each word and writes it back seven cycles later. In
-       release 2.1 a host write that falls between the two is lost. Write
-       the active bank there only with ``CTRL.enable`` at 0 and ``STATUS``
-       bit 2 (calibration pass pending) at 0, since a pending pass still runs
-       while ``CTRL.enable`` is 0, or write the other bank and switch. In
-       release 2.2 the write is held until the word has been written back,
-       and no host write is lost (`Host writes during a calibration pass`_)
+     - the pass reads each word and writes it back seven cycles later. A
+       host write that falls between the two is held until the word has
+       been written back, so no host write is lost, and a write made before
+       the read is updated by the pass (`Host writes during a calibration
+       pass`_). For the word to stay as written, write the active bank with
+       ``CTRL.enable`` at 0 and ``STATUS`` bit 2 (calibration pass pending)
+       at 0, since a pending pass still runs while ``CTRL.enable`` is 0, or
+       write the other bank and switch
    * - host writes ``ANGLE_SCALE`` or ``FILTER_GAIN`` while gates are
        processed
      - each gate reads the azimuth scale 11 cycles and the elevation scale
@@ -510,25 +511,21 @@ which a write of channel c in the pass's bank is made:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 30 70
 
    * - step g
-     - release 2.1
-     - release 2.2
+     - table afterwards
    * - g < 2c
      - the pass reads the host's word and writes back its update of it
-     - as release 2.1
    * - 2c < g < 2c + 7
-     - the host's word is lost under the pass's write-back
      - never made there, the write is held
    * - g > 2c + 7
      - the host's half over the pass's write-back
-     - as release 2.1
 
-Writes to the other bank, reads, and every access while no pass runs are
-served as in release 2.1. Release 2.2 holds a write to the pass's bank at a
-free step at which the pass holds its word, and makes it at the next free step
-at which the word is no longer in flight:
+Writes to the other bank and reads are made at the first free step. A write
+to the pass's bank that is pending at a free step at which the pass holds its
+word is held, and made at the next free step at which the word is no longer
+in flight:
 
 .. list-table::
    :header-rows: 1
@@ -557,30 +554,26 @@ at which the word is no longer in flight:
      - 70
 
 The bus sees the hold as wait states. With hclk at 50 MHz and clk_dsp at
-117.5 MHz the figures are:
+135 MHz the figures are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 40
 
    * - calibration table write
-     - release 2.1
-     - release 2.2
+     - figure
    * - writes lost to a pass
-     - channel c made between steps 2c and 2c + 7
      - none
-   * - longest hold by the change
-     - none
-     - 63 clk_dsp cycles (536 ns)
+   * - longest hold
+     - 63 clk_dsp cycles (466.6 ns)
    * - wait states, table free
-     - 6
-     - 6
+     - 5 or 6
    * - wait states, longest held write
-     - none
-     - 32 or 33 (27 more at most)
+     - 29
 
 The longest hold is that of a write of channel 0 pending at step 1, whose
 request came at step 0 or in the cycle before the pass. It is made at step 64
 and not at step 1. How the wait states follow from the handshake is given in
-the Ojai-MPT specification (Calibration). In release 2.2 a host whose bus has
-a time-out must allow at least 33 wait states for a calibration write.
+the Ojai-MPT specification (Calibration). A host whose bus has a time-out
+must allow at least 29 wait states for a calibration write, or 33 where
+clk_dsp runs at 117.5 MHz.

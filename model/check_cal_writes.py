@@ -8,15 +8,15 @@ from types import SimpleNamespace
 
 ROOT = os.path.dirname(os.path.abspath(__file__))
 
-# the pass schedule and the held writes as the interface document and the
-# change order give them
+# the pass schedule and the held writes as the interface document gives them
 FREE_STEPS = (1, 3, 5, 64, 66, 68)
 PASS_END = 70
 HELD = {1: (0,), 3: (0, 1), 5: (0, 1, 2), 64: (29, 30, 31), 66: (30, 31), 68: (31,)}
 LONGEST_HOLD = 63
 LONGEST_HOLD_STEPS = (-1, 0)
 STEPS = range(-3, PASS_END + 3)
-RELEASES = (("release 2.1", False), ("release 2.2", True))
+# the model's default must hold, and release 2.1's outcome is kept as an option
+OUTCOMES = (("release 2.1", False, False), ("default", None, True))
 
 
 def load_model(path):
@@ -55,9 +55,9 @@ class Setup:
                          for _ in range(om.CHANNELS)]
         self.host = [rng.getrandbits(32) for _ in range(2 * om.CHANNELS)]
 
-    def model(self, bank, hold, cal_enable=True):
+    def model(self, bank, option, cal_enable=True):
         om = self.om
-        mpt = om.OjaiMpt(cal_write_hold=hold)
+        mpt = om.OjaiMpt() if option is None else om.OjaiMpt(cal_write_hold=option)
         mpt.write(om.REG_CTRL, (int(cal_enable) << 1) | (bank << 2))
         mpt.write(om.REG_CAL_CONFIG, 0x4001)
         for word, halves in enumerate(self.table):
@@ -103,7 +103,7 @@ def check(om):
 
     made_steps = {}
     counts = {False: {}, True: {}}
-    for name, hold in RELEASES:
+    for name, option, hold in OUTCOMES:
         failed_before = len(failures)
         for bank in range(2):
             for word in range(2 * om.CHANNELS):
@@ -111,7 +111,7 @@ def check(om):
                 in_pass_bank = written_bank == bank
                 for half in range(2):
                     for step in STEPS:
-                        mpt = setup.model(bank, hold)
+                        mpt = setup.model(bank, option)
                         address = om.CAL_BASE + 8 * word + 4 * half
                         try:
                             made, outcome = mpt.pass_write(address, setup.host[word], step)
@@ -145,10 +145,10 @@ def check(om):
                                    for outcome in (om.READ_BY_PASS, om.LOST, om.KEPT, om.OUTSIDE_PASS)),
             "PASS" if len(failures) == failed_before else "FAIL"))
 
-    # no write lost with the hold, and its longest wait over release 2.1
+    # no write lost by default, and the longest wait that the hold adds
     lost = counts[True].get(om.LOST, 0)
     if lost or not counts[False].get(om.LOST, 0):
-        fail("%d writes lost in release 2.2 and %d in release 2.1" % (lost, counts[False].get(om.LOST, 0)))
+        fail("%d writes lost by default and %d in release 2.1" % (lost, counts[False].get(om.LOST, 0)))
     waits = {}
     for (hold, channel, step), made in made_steps.items():
         if hold and (False, channel, step) in made_steps:
@@ -158,21 +158,21 @@ def check(om):
     want_at = [(0, step) for step in LONGEST_HOLD_STEPS]
     verdict = "PASS" if longest == LONGEST_HOLD and at == want_at and not lost else "FAIL"
     if verdict == "FAIL":
-        fail("release 2.2: longest added wait %s cycles at %s, expected %d at %s"
+        fail("default: longest added wait %s cycles at %s, expected %d at %s"
              % (longest, at, LONGEST_HOLD, want_at))
     places = ", ".join("channel %d at step %d" % place for place in at[:4]) + (", ..." if len(at) > 4 else "")
-    lines.append("release 2.2 against 2.1: longest added wait %s clk_dsp cycles (%s), %d writes lost: %s"
+    lines.append("default against release 2.1: longest added wait %s clk_dsp cycles (%s), %d writes lost: %s"
                  % (longest, places, lost, verdict))
 
     # a pass that does not run leaves every write as made
     failed_before = len(failures)
-    for hold in (False, True):
-        mpt = setup.model(0, hold, cal_enable=False)
+    for name, option, _ in OUTCOMES:
+        mpt = setup.model(0, option, cal_enable=False)
         made, outcome = mpt.pass_write(om.CAL_BASE + 8, setup.host[1], 4)
         expected = [list(words) for words in setup.table]
         expected[1][0] = setup.host[1]
         if (made, outcome) != (5, om.OUTSIDE_PASS) or table_of(mpt) != expected:
-            fail("skipped pass, hold %s: made at %d, %s" % (hold, made, outcome))
+            fail("skipped pass, %s: made at %d, %s" % (name, made, outcome))
     lines.append("skipped pass: write made as it comes: %s" % ("PASS" if len(failures) == failed_before else "FAIL"))
     return lines, failures
 

@@ -65,8 +65,8 @@ def pass_holds(channel, step):
 
 # step at which a host write to a channel is made when its request reaches the
 # registers at pass step `step`; it is pending from the next step. With
-# cal_write_hold (release 2.2) a write to the pass's bank also waits while the
-# pass holds the channel's word
+# cal_write_hold a write to the pass's bank also waits while the pass holds
+# the channel's word
 def cal_write_step(channel, step, in_pass_bank, cal_write_hold):
     made = step + 1
     while pass_uses_table(made) or (cal_write_hold and in_pass_bank and pass_holds(channel, made)):
@@ -289,9 +289,10 @@ def alpha_beta(position, rate, residual, alpha, beta):
 
 
 class OjaiMpt:
-    # cal_write_hold gives release 2.2's outcome of a host write that meets a
-    # calibration pass (design review E4), and the default gives release 2.1's
-    def __init__(self, cal_write_hold=False):
+    # a host write that meets a calibration pass waits while the pass holds
+    # its word (design review E4). cal_write_hold=False gives release 2.1's
+    # outcome, in which such a write is lost
+    def __init__(self, cal_write_hold=True):
         self.cal_write_hold = cal_write_hold
         self.tracks = [None] * TRACKS
         self.steer = [[None, None] for _ in range(512)]

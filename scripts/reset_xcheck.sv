@@ -2,7 +2,7 @@
 
 module reset_xcheck;
 
-  localparam real DSP_PERIOD = 8.51;
+  localparam real DSP_PERIOD = 7.407;
   localparam real HOST_PERIOD = 20.0;
   localparam int CYCLES = 300;
   localparam int OUTPUTS = 6;

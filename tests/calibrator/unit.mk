@@ -6,6 +6,11 @@ CALIBRATOR_LOCKSTEP_BENCH := tests/calibrator/calibrator_lockstep_tb.sv tests/ca
 
 .PHONY: calibrator-lockstep-sim calibrator-lockstep-sim-fails
 
+# the benches leave open the pass_step output, which only the registers'
+# write hold reads
+calibrator-sim: VERILATE_CALIBRATOR += -Wno-PINMISSING
+calibrator-lockstep-sim calibrator-lockstep-sim-fails: VERILATE_UNIT := $(subst --top-module,-Wno-PINMISSING --top-module,$(VERILATE_UNIT))
+
 # $(1) the calibrator's source, $(2) the folder of the logs and exit codes
 define calibrator_lockstep_runs
 	@rm -rf $(2) && mkdir -p $(2)

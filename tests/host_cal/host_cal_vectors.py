@@ -17,11 +17,13 @@ TRACK = 9
 STEER_BIN = 10
 CASE1_CHANNEL = 5
 CASE1_WORD = ((20000, -15000), (1500, -2500))
-# host coefficients for the writes timed against the pass, channels 0 to 2
-CONTENDED = ((0, (-21000, 17000)), (1, (19000, 22000)), (2, (-25000, -9000)))
+# host coefficients for the writes timed against the pass: channels 0 to 2,
+# which the pass holds at steps 1 to 5, and 29 to 31, held at steps 64 to 68
+CONTENDED = ((0, (-21000, 17000)), (1, (19000, 22000)), (2, (-25000, -9000)),
+             (29, (23000, -18000)), (30, (-17000, -24000)), (31, (12000, 26000)))
 # planned attempts: entry of CONTENDED and the pass step at which the request
 # reaches the registers. Entry 1 also serves the probe
-PLANS = ((1, 2), (0, 2), (2, 2), (1, 0), (1, 4), (1, 30))
+PLANS = ((1, 2), (0, 2), (2, 2), (1, 0), (1, 4), (1, 30), (3, 30), (4, 65), (5, 63), (3, 65))
 OUTCOME_CODES = {om.READ_BY_PASS: 0, om.LOST: 1, om.KEPT: 2}
 
 CTRL_RUN = 0x3
@@ -108,13 +110,13 @@ def report_of(mpt, beats):
     return report.beats()
 
 
-def write_vectors(folder, cal_write_hold=False):
+def write_vectors(folder):
     rng = random.Random(11)
     setup = setup_writes(rng)
     beats = gate_beats(rng)
     summary = []
 
-    mpt = om.OjaiMpt(cal_write_hold=cal_write_hold)
+    mpt = om.OjaiMpt()
     apply(mpt, setup)
 
     # case 1: the pass of gate 0 runs with CTRL.enable at 0, then the host writes
@@ -165,29 +167,29 @@ def write_vectors(folder, cal_write_hold=False):
                        % (channel, host_low, lost_word[0], lost_word[1], taken_word[0], taken_word[1],
                           after_word[0], after_word[1]))
 
-    # each planned attempt as the model gives it, and beside it the other release's outcome
+    # each planned attempt as the model gives it, and beside it release 2.1's outcome
     plans = []
     for index, (entry, step) in enumerate(PLANS):
         channel, coef = CONTENDED[entry]
         outcomes = {}
-        for hold in (cal_write_hold, not cal_write_hold):
+        for release in ("default", "2.1"):
             planned = copy.deepcopy(attempt)
-            planned.cal_write_hold = hold
+            if release == "2.1":
+                planned.cal_write_hold = False
             made, outcome = planned.pass_write(cal_address(0, channel, 0), om.pack_complex(coef), step)
             planned.run_passes(planned.requests - 1)
             words = bank_words(planned, 0)
             others = [2 * c + half for c in range(om.CHANNELS) if c != channel for half in range(2)]
             if any(words[i] != bank0_pass[i] for i in others):
                 raise AssertionError("attempt %d: the write changed another word" % (index + 1))
-            outcomes[hold] = (made, outcome, words[2 * channel:2 * channel + 2])
-        made, outcome, word = outcomes[cal_write_hold]
+            outcomes[release] = (made, outcome, words[2 * channel:2 * channel + 2])
+        made, outcome, word = outcomes["default"]
         if outcome not in OUTCOME_CODES:
             raise AssertionError("attempt %d: outcome %s" % (index + 1, outcome))
         plans += [entry, step, made, OUTCOME_CODES[outcome]] + word
-        other_made, other_outcome, _ = outcomes[not cal_write_hold]
-        summary.append("attempt %d: channel %d, request at step %d, made at %d, %s; %s the hold at %d, %s"
-                       % (index + 1, channel, step, made, outcome, "without" if cal_write_hold else "with",
-                          other_made, other_outcome))
+        old_made, old_outcome, _ = outcomes["2.1"]
+        summary.append("attempt %d: channel %d, request at step %d, made at %d, %s (release 2.1: at %d, %s)"
+                       % (index + 1, channel, step, made, outcome, old_made, old_outcome))
 
     # case 2, after the attempts and one more restore: bank 1 written during
     # the first gate, the switch made before the second gate's weights
@@ -239,12 +241,11 @@ def write_vectors(folder, cal_write_hold=False):
     return summary
 
 
-def main(cal_write_hold=False):
+def main():
     parser = argparse.ArgumentParser(description="write the host calibration test's vectors from the reference model")
     parser.add_argument("--out", required=True, help="folder for the .hex files")
     arguments = parser.parse_args()
-    print("model outcome: %s" % ("release 2.2, writes held" if cal_write_hold else "release 2.1"))
-    for line in write_vectors(arguments.out, cal_write_hold):
+    for line in write_vectors(arguments.out):
         print(line)
 
 

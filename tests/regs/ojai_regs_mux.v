@@ -51,6 +51,8 @@ module ojai_regs_mux (
   input  wire [5:0]   cal_addr,
   input  wire [63:0]  cal_wdata,
   output wire         cal_gnt,
+  input  wire         pass_bank,
+  input  wire [6:0]   pass_step,
 
   output wire         track_mem_enable,
   output wire         track_mem_write,
@@ -180,10 +182,18 @@ module ojai_regs_mux (
     end
   end
 
+  // a host write to the pass's bank waits while the pass holds the word of
+  // its channel c, from the read at step 2c to the write-back at step 2c + 7.
+  // The bench drives the step only at rest and at the steps that leave the
+  // table free, where the unit decodes the same hold from four step bits
+  wire [6:0] read_step = {1'b0, host_addr[7:3], 1'b0};
+  wire cal_write_held = host_write & (host_addr[8] == pass_bank) & (pass_step > read_step)
+      & (pass_step < read_step + 7'd7);
+
   // table arbitration, internal clients first
   wire host_track_gnt = track_pending & ~track_filter_req & ~track_seq_req;
   wire host_steer_gnt = steer_pending & ~steer_req;
-  wire host_cal_gnt = cal_pending & ~cal_req;
+  wire host_cal_gnt = cal_pending & ~cal_write_held & ~cal_req;
   wire host_table_gnt = host_track_gnt | host_steer_gnt | host_cal_gnt;
 
   assign track_filter_gnt = track_filter_req;
@@ -226,7 +236,7 @@ module ojai_regs_mux (
   assign steer_mem_write_data = half_data;
   assign steer_mem_write_mask = half_mask;
 
-  assign cal_mem_enable = cal_req | cal_pending;
+  assign cal_mem_enable = cal_req | (cal_pending & ~cal_write_held);
   assign cal_mem_write = cal_req ? cal_write : host_write;
   assign cal_mem_addr = cal_req ? cal_addr : host_addr[8:3];
   assign cal_mem_write_data = cal_req ? cal_wdata : half_data;

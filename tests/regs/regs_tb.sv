@@ -30,6 +30,8 @@ module regs_tb;
   logic [127:0]  track_rdata = '0;
   logic [63:0]   steer_rdata = '0;
   logic [63:0]   cal_rdata = '0;
+  logic          pass_bank = '0;
+  logic [6:0]    pass_step = '0;
 
   // outputs of the unit and of its hold-mux copy
   logic          host_done;
@@ -130,6 +132,11 @@ module regs_tb;
     .cal_write            (cal_write),
     .cal_addr             (cal_addr),
     .cal_wdata            (cal_wdata),
+    // release 2.1's unit has no pass inputs
+`ifndef WITHOUT_PASS_INPUTS
+    .pass_bank            (pass_bank),
+    .pass_step            (pass_step),
+`endif
     .track_rdata          (track_rdata),
     .steer_rdata          (steer_rdata),
     .cal_rdata            (cal_rdata),
@@ -196,6 +203,8 @@ module regs_tb;
     .cal_write            (cal_write),
     .cal_addr             (cal_addr),
     .cal_wdata            (cal_wdata),
+    .pass_bank            (pass_bank),
+    .pass_step            (pass_step),
     .track_rdata          (track_rdata),
     .steer_rdata          (steer_rdata),
     .cal_rdata            (cal_rdata),
@@ -301,6 +310,10 @@ module regs_tb;
   int counted_reports = 0;
   int resets = 0;
   int resets_pending = 0;
+  int held_early = 0;
+  int held_late = 0;
+  int held_pairs = 0;
+  bit held_seen [0:127][0:31];
 
   task automatic finish_test();
     $display("run %0d cycles, %0d register reads, %0d table reads, %0d gate counts",
@@ -309,9 +322,12 @@ module regs_tb;
              writes[0], writes[2], writes[4], writes[5], writes[6], writes[7]);
     $display("resets %0d, %0d with a table access waiting, %0d cycles with frame errors saturated",
              resets, resets_pending, saturated_cycles);
+    $display("held calibration writes: %0d cycles at steps 1 to 5, %0d at steps 64 to 68, %0d of the 12 step and channel pairs",
+             held_early, held_late, held_pairs);
     if (errors == 0 && cycle >= 100000 && table_reads >= 5000 && register_reads >= 5000 && saturated_cycles >= 100
         && writes[0] >= 500 && writes[2] >= 500 && writes[4] >= 500 && writes[5] >= 500 && writes[6] >= 500
-        && writes[7] >= 500 && resets >= 20 && resets_pending >= 5)
+        && writes[7] >= 500 && resets >= 20 && resets_pending >= 5 && held_early >= 50 && held_late >= 50
+        && held_pairs == 12)
       $display("regs_sim: PASS (%0d cycles compared)", cycle);
     else begin
       if (errors == 0)
@@ -355,14 +371,23 @@ module regs_tb;
           counted_reports++;
         if (reference.frame_errors == 16'hffff && framing_error)
           saturated_cycles++;
+        if (reference.cal_pending && reference.cal_write_held && !cal_req) begin
+          if (pass_step < 7'd64)
+            held_early++;
+          else
+            held_late++;
+          if (!held_seen[pass_step][host_addr[7:3]])
+            held_pairs++;
+          held_seen[pass_step][host_addr[7:3]] = 1'b1;
+        end
       end
 
-      count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                       reset, host_valid, host_write, host_addr, host_wdata, status, framing_error,
                       report_issued, track_filter_req, track_filter_write, track_filter_addr,
                       track_filter_wdata, track_seq_req, track_seq_addr, steer_req, steer_addr, cal_req,
-                      cal_write, cal_addr, cal_wdata, track_rdata, steer_rdata, cal_rdata);
-      if (count != 23) begin
+                      cal_write, cal_addr, cal_wdata, track_rdata, steer_rdata, cal_rdata, pass_bank, pass_step);
+      if (count != 25) begin
         if (!$feof(fd))
           fail($sformatf("vector line %0d holds %0d fields", cycle + 1, count));
         finish_test();

@@ -13,6 +13,10 @@ CYCLES = 140000
 SATURATION = 66000
 RESET_EVERY = (300, 3000)
 
+# the pass step as the registers see it between table accesses of a pass: at
+# rest (0 or 70) or at a step that leaves the table free
+PASS_STEPS = (0, 70) + tuple(step for step in range(70) if not om.pass_uses_table(step))
+
 REGISTERS = (om.REG_CTRL, om.REG_STATUS, om.REG_FRAME_ERRORS, om.REG_GATE_COUNT, om.REG_FILTER_GAIN,
              om.REG_ANGLE_SCALE, om.REG_CAL_THRESHOLD, om.REG_CAL_CONFIG, om.REG_ID)
 
@@ -52,6 +56,7 @@ def cycle_fields(rng, load, clear_allowed, framing):
 
 def write_vectors(folder, seed):
     rng = random.Random(seed)
+    pass_rng = random.Random(seed + 1)
 
     # the frame error count runs up to its limit once, with no clear and no reset
     saturation_start = rng.randrange(CYCLES // 4, CYCLES - SATURATION - 1000)
@@ -75,6 +80,7 @@ def write_vectors(folder, seed):
         saturating = saturation_start <= cycle < saturation_end
         framing = saturating or rng.random() < framing_rate
         fields = (int(resets[cycle]),) + cycle_fields(rng, load, not saturating, framing)
+        fields += (pass_rng.getrandbits(1), pass_rng.choice(PASS_STEPS))
         lines.append(" ".join("%x" % field for field in fields))
 
     os.makedirs(folder, exist_ok=True)
