@@ -272,7 +272,7 @@ VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-v
 # each beside the run that shows it failing on a bad input
 own-layout-checks: check-floorplan check-floorplan-fails check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
     scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails spare-report-fails \
-    $(VIEW_CHECKS)
+    kept-write-netlist-sim kept-write-netlist-sim-fails $(VIEW_CHECKS)
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro, a
