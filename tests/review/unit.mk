@@ -7,17 +7,20 @@ REVIEW_LINT := -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-ZERODLY -Wn
 
 .PHONY: review-sim review-sim-fails
 
-# release 1.1 with every module renamed, and the weight former of the main
-# line, whose skip fix is a deliberate change against release 1.1. The RTL of
-# release 1.1 (commit 2dd478a) is kept in tests/review/release_1_1, so that
-# the test needs no history
+# release 1.1 with every module renamed, the weight former of the main line,
+# whose skip fix is a deliberate change against release 1.1, and design review
+# E4's patch, the other one. The RTL of release 1.1 (commit 2dd478a) is kept
+# in tests/review/release_1_1, so that the test needs no history
 REVIEW_R11 := tests/review/release_1_1
-$(REVIEW_RELEASE)/stamp: tests/review/unit.mk rtl/ojai_weight_former.v $(wildcard $(REVIEW_R11)/*.v)
-	@rm -rf $(REVIEW_RELEASE) && mkdir -p $(REVIEW_RELEASE)
+$(REVIEW_RELEASE)/stamp: tests/review/unit.mk rtl/ojai_weight_former.v eco/e4_cal_write_hold.patch $(wildcard $(REVIEW_R11)/*.v)
+	@rm -rf $(REVIEW_RELEASE) $(REVIEW)/release_src && mkdir -p $(REVIEW_RELEASE) $(REVIEW)/release_src/rtl
 	@for file in $(notdir $(RTL_FILES)); do \
 	    [ -f $(REVIEW_R11)/$$file ] || { echo "no release 1.1 copy of $$file"; exit 1; }; \
-	    if [ $$file = ojai_weight_former.v ]; then cat rtl/$$file; else cat $(REVIEW_R11)/$$file; fi \
-	    | sed 's/\bojai_\([a-z0-9_]*\)\b/ojai_\1_r11/g' > $(REVIEW_RELEASE)/$$file || exit 1; done
+	    if [ $$file = ojai_weight_former.v ]; then cp rtl/$$file $(REVIEW)/release_src/rtl/; \
+	    else cp $(REVIEW_R11)/$$file $(REVIEW)/release_src/rtl/; fi || exit 1; done
+	@patch -s -p1 -F0 --no-backup-if-mismatch -d $(REVIEW)/release_src < eco/e4_cal_write_hold.patch
+	@for file in $(notdir $(RTL_FILES)); do \
+	    sed 's/\bojai_\([a-z0-9_]*\)\b/ojai_\1_r11/g' $(REVIEW)/release_src/rtl/$$file > $(REVIEW_RELEASE)/$$file || exit 1; done
 	@touch $@
 
 # $(1) the design under review, $(2) the folder of the logs and exit codes
