@@ -130,6 +130,34 @@ module host_regs_tb;
   always @(posedge clk_dsp)
     cycle <= cycle + 1;
 
+  // clk_dsp edge grid in ps. Each half period is rounded to the 1 ps
+  // precision, so +period_ns=7.407 runs at 7.408 ns, and the grid takes the
+  // period from the edges themselves
+  longint dsp_edge = 0;
+  longint dsp_edge_ps = 0;
+  longint dsp_period_ps = 0;
+
+  // $realtime goes through a real variable because Verilator takes it in
+  // whole ns inside a product
+  always @(posedge clk_dsp) begin : edge_grid
+    real    now;
+    longint now_ps;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    dsp_period_ps = now_ps - dsp_edge_ps;
+    dsp_edge_ps = now_ps;
+    dsp_edge = cycle;
+  end
+
+  // the first clk_dsp edge after a time, or -1 if an edge falls on it
+  function automatic longint first_edge_after(real at);
+    longint span;
+    span = longint'(at * 1000.0) - dsp_edge_ps;
+    if (span % dsp_period_ps == 0)
+      return -1;
+    return dsp_edge + span / dsp_period_ps + 1;
+  endfunction
+
   // vectors
   string       folder = "build/host_regs/vectors";
   logic [47:0] setup_list [0:MAX_SETUP-1];
@@ -223,12 +251,15 @@ module host_regs_tb;
     end
   end
 
-  // timing probes: the gate's peak cell and track read, and the first cycle
-  // in which the watched register holds the written value
+  // timing probes: the gate's peak cell and track read, the first clk_dsp
+  // edge that samples the timed request, and the first cycle in which the
+  // watched register holds the written value
   bit          watch_gain = 1'b0;
   logic [31:0] watch_value = '0;
+  bit          watch_request = 1'b0;
   longint      peak_cycle = -1;
   longint      read_cycle = -1;
+  longint      request_cycle = -1;
   longint      landing_cycle = -1;
 
   always @(posedge clk_dsp) begin : timing_probe
@@ -236,6 +267,8 @@ module host_regs_tb;
       peak_cycle <= cycle;
     if (dut.track_filter_req && dut.track_filter_gnt && !dut.track_filter_write)
       read_cycle <= cycle;
+    if (watch_request && request_cycle < 0 && dut.u_cdc.request)
+      request_cycle <= cycle;
     if (landing_cycle < 0 && (watch_gain ? dut.u_regs.filter_gain : dut.u_regs.angle_scale) === watch_value)
       landing_cycle <= cycle;
   end
@@ -341,8 +374,9 @@ module host_regs_tb;
   int gates_run = 0;
 
   // one write of the new value, timed against a gate of the track. The beats
-  // are released lead cycles before the write's request reaches the clk_dsp
-  // side, so that the write's cycle against the gate moves one for one with lead
+  // are released lead clk_dsp edges before the edge that first samples the
+  // write's request, so the write's cycle against the gate moves one for one
+  // with lead at any clock ratio
   task automatic timed_write(bit gain, int lead, bit planned, longint planned_step, output longint step);
     logic [15:0] address;
     logic [31:0] data;
@@ -350,7 +384,8 @@ module host_regs_tb;
     longint      start;
     longint      reference;
     real         anchor;
-    real         release_time;
+    longint      sample_edge;
+    longint      release_edge;
     bit          az_new;
     bit          el_new;
     bit          gain_new;
@@ -372,13 +407,25 @@ module host_regs_tb;
     write_word(REG_CTRL, CTRL_HOLD);
 
     // the address phase goes out on the hclk edge at anchor, and the request
-    // reaches the clk_dsp side two hclk cycles later
+    // rises two hclk edges later. A request that rises on a clk_dsp edge
+    // leaves its sampling edge to the event order, so that anchor moves on by
+    // one hclk cycle
     @(posedge hclk);
     anchor = $realtime + HCLK_PERIOD * (20.0 + $ceil(real'((lead > 0) ? lead : 0) * dsp_period / HCLK_PERIOD));
-    release_time = anchor + 2.0 * HCLK_PERIOD - real'(lead) * dsp_period;
+    sample_edge = first_edge_after(anchor + 2.0 * HCLK_PERIOD);
+    while (sample_edge < 0) begin
+      anchor += HCLK_PERIOD;
+      sample_edge = first_edge_after(anchor + 2.0 * HCLK_PERIOD);
+    end
+    release_edge = sample_edge - lead;
+
+    // the map takes the release on edge release_edge
+    request_cycle = -1;
+    watch_request = 1'b1;
     fork
       begin
-        #(release_time - $realtime);
+        while (cycle < release_edge)
+          @(negedge clk_dsp);
         released_gates = gates_run + 1;
       end
       begin
@@ -388,6 +435,10 @@ module host_regs_tb;
     join
     gates_run++;
     wait_reports(gates_run);
+    watch_request = 1'b0;
+    if (request_cycle != sample_edge)
+      fail($sformatf("%s write %0d: request first sampled on clk_dsp edge %0d, placed for edge %0d",
+                     gain ? "FILTER_GAIN" : "ANGLE_SCALE", attempts, request_cycle, sample_edge));
 
     if (peak_cycle <= start || read_cycle <= start || landing_cycle <= start) begin
       fail($sformatf("%s write %0d: no gate or no register write seen", gain ? "FILTER_GAIN" : "ANGLE_SCALE",

@@ -17,10 +17,10 @@ $(HOST_REGS_VECTORS)/outcomes.hex: tests/host_regs/host_regs_vectors.py model/oj
 # $(1) the RTL, $(2) the folder of the logs and exit codes
 define host_regs_runs
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(RUN_UNIT_SIM) host_regs_tb $(HOST_REGS_BENCH) $(1) $(SIM_MODELS) +vectors=$(HOST_REGS_VECTORS) \
+	@$(RUN_UNIT_SIM) host_regs_tb $(HOST_REGS_BENCH) $(1) $(SIM_MODELS) +vectors=$(HOST_REGS_VECTORS) +period_ns=$(DSP_PERIOD_NS) \
 	    > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
 	@{ $(VERILATE_UNIT) host_regs_tb $(HOST_REGS_LINT) -Mdir $(abspath $(2))/verilator -o host_regs_tb $(HOST_REGS_BENCH) $(1) \
-	    $(SIM_MODELS) && $(2)/verilator/host_regs_tb +vectors=$(HOST_REGS_VECTORS); } > $(2)/verilator.log 2>&1; \
+	    $(SIM_MODELS) && $(2)/verilator/host_regs_tb +vectors=$(HOST_REGS_VECTORS) +period_ns=$(DSP_PERIOD_NS); } > $(2)/verilator.log 2>&1; \
 	    echo $$? > $(2)/verilator.exit
 endef
 
