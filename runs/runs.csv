@@ -33,3 +33,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 26_e4_metal_eco,e70cd7f,sign-off (release 2.2 on 2.1's final database; --record; SIGNOFF PASS; rc_correlation pending),0.943,0.000,0.050,0,0,846450,50898,runs/26_e4_metal_eco.rst
 27_release_2_2,f3ab2de,sign-off (whole; --release; 2.1 base and 2.2; SIGNOFF PASS both; rc_correlation pending),0.943,0.000,0.050,0,0,846450,50898,runs/27_release_2_2.rst
 28_release_2_2_extra_drc,ff22890,drc (kit's extra rules on the release 2.2 layout; --only drc; PASS),,,,,0,,,runs/28_release_2_2_extra_drc.rst
+29_speed_grade_baseline,03fbe1b-dirty,route (release 2.2's RTL at 7.407 ns; --only slack electrical clocks PASS),0.166,0.000,0.064,0,,861379,52612,runs/29_speed_grade_baseline.rst
+30_pins_moved,315da72,sign-off (stopped; frozen pins and pin_order FAIL; rebuilt FAIL),,,,,,,,runs/30_pins_moved.rst
