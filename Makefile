@@ -636,7 +636,7 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     report-sim-fails sequencer-sim sequencer-sim-fails regs-sim regs-sim-fails regs-hold-fails weight-former-sim \
     weight-former-sim-fails lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails kept-write-sim-fails \
     cal-write-model cal-write-model-fails host-regs-sim host-regs-sim-fails review-sim review-sim-fails seed2-survivors-fails \
-    lockstep-sim lockstep-sim-fails
+    lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails
 CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
     $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
 
