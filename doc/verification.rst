@@ -55,9 +55,10 @@ that the host has not written are unknown, and a read of one stops the model.
        ``ahb_reset`` clears the write buffer
    * - host calibration writes during a pass
      - ``pass_write`` runs the next pass with a host write whose request
-       comes at a given pass step, made at the first free step, or with
-       ``cal_write_hold`` at the first free step at which the pass does not
-       hold the word (release 2.2, design review E4)
+       comes at a given pass step. A write to the pass's bank is made at the
+       first free step at which the pass does not hold its word (design
+       review E4). ``OjaiMpt(cal_write_hold=False)`` gives release 2.1's
+       outcome, in which the write is made at the first free step
 
 A gate is handled as a request (track, state read, bin, weights), then its
 beats (framing, beams, filter, report), then the next request. This gives the
@@ -405,19 +406,20 @@ Self-checks
   17. ``make model-drift-fails`` runs the check on the former turn,
   ``cmul(coef, (32767, +/-step))``, which must fail.
 
-``python3 model/check_cal_writes.py`` (``make eco-e4-model``) checks
-``pass_write`` in both releases. Every channel of both banks is written,
-each half, with its request at each step from -3 to 72 of a pass, 19,456
-writes a release. The step at which a write is made must be the first free
-step after its request, and with ``cal_write_hold`` the first at which the
-interface document's table holds no write of its channel. The calibration
-table after the pass must equal the pass alone for a lost write, the pass
-over the write for one read by the pass, and the host's half over the pass
-for a kept one. Release 2.1 loses 780 of these writes and release 2.2 none,
-and the longest added wait is 63 cycles, for channel 0 with its request at
-step -1 or 0. ``make eco-e4-model-fails`` runs the check on a copy of the
-model that ignores the option and on one that always holds, and each must
-fail the other release's outcomes alone.
+``python3 model/check_cal_writes.py`` (``make cal-write-model``) checks
+``pass_write`` with the model's default and with release 2.1's outcome
+(``cal_write_hold=False``). Every channel of both banks is written, each
+half, with its request at each step from -3 to 72 of a pass, 19,456 writes
+for each outcome. The step at which a write is made must be the first free
+step after its request, and by default the first at which the interface
+document's table holds no write of its channel. The calibration table after
+the pass must equal the pass alone for a lost write, the pass over the write
+for one read by the pass, and the host's half over the pass for a kept one.
+Release 2.1's outcome loses 780 of these writes and the default none, and the
+longest added wait is 63 cycles, for channel 0 with its request at step -1 or
+0. ``make cal-write-model-fails`` runs the check on a copy of the model whose
+default loses the write, which must fail the default alone, and on one that
+holds whatever the option, which must fail release 2.1's outcome alone.
 
 Regenerating
 ------------
@@ -458,15 +460,19 @@ Testbench
 The testbench ``tb/ojai_mpt_tb.sv`` (module ``ojai_mpt_tb``) holds the block
 once, as ``dut``, and plays the range-Doppler map, the report consumer and the
 AHB-Lite host. A run is chosen with ``+test=NAME`` and reads its case from
-``tests/cases`` with ``$readmemh``. ``+period_ns`` sets the clk_dsp period
-(8.51 ns by default). ``hclk`` has a period of 20 ns, and the clocks start at
-7.3 ns (``hclk``) and 1.9 ns (``clk_dsp``), so that at the default period their
-rising edges never coincide. Both resets are low from time 0. ``rst_dsp_n`` is
-released between clock edges and ``ahb_hresetn`` on an ``hclk`` edge, as
-AHB-Lite requires. The bench's last line is ``BENCH PASS``, or ``BENCH FAIL``
-after a list of the errors, and a watchdog fails a run that has not ended after
-4 ms of simulated time. The bench is built with the kit's SRAM models (``FUNCTIONAL``
-defined) and the kit's model of the clock-gate cell.
+``tests/cases`` with ``$readmemh``. ``+period_ns`` sets the clk_dsp period,
+which every make target that runs the bench (``bench``, ``gate-cycles-fails``
+and ``steer-turns-fails``) sets to 7.407 ns (135 MHz). The bench's default is
+8.51 ns, the period of releases 1.0 to 2.2. ``hclk`` has a period of 20 ns,
+and the clocks start at 7.3 ns (``hclk``) and 1.9 ns (``clk_dsp``). At
+7.407 ns each half period rounds to 3.704 ns at the bench's 1 ps precision,
+so clk_dsp runs at 7.408 ns in simulation. Both resets are low from
+time 0. ``rst_dsp_n`` is released between clock edges and ``ahb_hresetn`` on
+an ``hclk`` edge, as AHB-Lite requires. The bench's last line is
+``BENCH PASS``, or ``BENCH FAIL`` after a list of the errors, and a watchdog
+fails a run that has not ended after 4 ms of simulated time. The bench is
+built with the kit's SRAM models (``FUNCTIONAL`` defined) and the kit's model
+of the clock-gate cell.
 
 .. list-table::
    :header-rows: 1
@@ -1067,6 +1073,14 @@ reason, and the write state now always returns to ``STATE_IDLE``.
 The else branch at ``rtl/ojai_sequencer.v:140``, where the sequencer's state
 read waits for the track table, is reached by the bank_traffic run.
 
+On release 3.0's RTL the coverage check and the default draw passed in the
+first sign-off of the release (run 30). The second draw on that RTL
+(``--only mutants --seed 2``) caught 27 of 30 and 18 of 20, with the same
+survivors as on release 2.0. Mutants 4, 14 and 21 keep their numbers, and
+release 2.0's mutants 105 and 108 are now 106 and 109, since E4's hold and
+the snapshot port add points ahead of them in the draw. Each keeps its unit
+test or proof (``make seed2-survivors-fails``, ``make mutant-proofs-held``).
+
 Functional ECO 1
 ~~~~~~~~~~~~~~~~
 
@@ -1076,42 +1090,193 @@ carries that patch in place, so the sign-off's functional checks and the
 mutant proofs run on the sources as they stand (``make function``, ``make
 mutant-proofs``).
 
-Release 2.2
+Release 3.0
 ~~~~~~~~~~~
 
-Release 2.2 makes E4's change order on a copy of the sources with the patch
-applied, and ``make eco-e4-function`` runs the sign-off's lock, design,
-bench, coverage and mutant checks on that copy, with the release's testbench
-and cases. All twelve runs pass.
+Release 3.0 carries design review E4's fix in ``rtl/``, so the testbench, the
+sign-off's functional checks (``make function``) and the unit tests all run
+on the RTL with the held write. Release 2.2 made the same change as a
+metal-only change order on release 2.1's spare cells. Its stage, sign-off
+configuration and tests stay with its commit, which ``make release-def
+RELEASE=ojai_mpt-2.2`` rebuilds.
+
+The hold's own tests run on ``rtl/`` and on the final routed netlist of 3.0.
+Their failing runs use release 2.1, whose RTL is made from ``rtl/`` by
+reversing ``eco/e4_cal_write_hold.patch`` without fuzz, and whose final
+netlist ``make release-def RELEASE=ojai_mpt-2.1`` rebuilds. The host
+calibration test places ten writes at chosen steps of a pass, after a first
+write that measures the step at which a request lands. Release 2.1 makes
+six of them, the loss attempts, between the pass's read and write-back of
+their channel, where the write-back overwrites the host's word.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 26 46
 
-   * - check
-     - result on the patched copy
-   * - lines
-     - 1,086 of 1,088 (99.8%); not covered: the filter's full-queue
-       assertion, ``ojai_filter.v`` lines 333 and 334
-   * - branches
-     - 534 of 535 (99.8%); not covered: the same assertion's ``if``
-   * - mutants, default draw
-     - 30 of 30, control 20 of 20
-   * - mutants, ``--seed 2``
-     - 28 of 30 and 18 of 20; survivors 4 and 14, the power bits of
-       ``seed2-survivors-fails``, 106 (``calibrating`` held at 0 in the
-       snapshot controller's discard) and 109 (``resolve_run`` held out of
-       the weight former's datapath enable, as in ``resolve_clock``)
+   * - target
+     - design
+     - required outcome
+   * - ``host-cal-sim``
+     - ``rtl/``
+     - both simulators pass setup, case 1, the eleven attempts and cases 2a
+       and 2b, with the host's word kept at each of the six loss attempts
+   * - ``kept-write-sim-fails``
+     - release 2.1's RTL
+     - both simulators make the write of every loss attempt between the
+       pass's read and write-back, read back the pass's word there, and fail
+       nowhere else
+   * - ``kept-write-netlist-sim``
+     - final netlist of 3.0
+     - as ``host-cal-sim``, in the simulator alone
+   * - ``kept-write-netlist-sim-fails``
+     - final netlist of release 2.1
+     - as ``kept-write-sim-fails``, in the simulator alone
+   * - ``regs-sim``
+     - ``ojai_regs`` against its hold-mux copy
+     - every output equal in every cycle, with the pass step at rest (0 or
+       70) or at one of the six free steps and the pass bank drawn at
+       random; at least 50 held cycles at steps 1 to 5 and 50 at steps 64
+       to 68, and all 12 pairs of free step and held channel
+   * - ``regs-hold-fails``
+     - release 2.1's ``ojai_regs``, which has no pass inputs
+     - both simulators mismatch first at the end (``host_done``) of a write
+       that the copy holds
+   * - ``cal-write-model``, ``cal-write-model-fails``
+     - reference model
+     - as in Self-checks
 
-No mutant of either draw falls on the hold. Its lines are continuous
-assignments, which the testbench covers without ever holding a write: every
-run of the testbench also passes on a copy of the patched RTL with the hold
-removed (``cal_offered = cal_pending``) in the simulator, because no case writes a word of the
-pass's bank while the pass holds it. A mutant that turns the hold off would
-therefore survive the sign-off's runs. The hold is checked by
-``eco-e4-sim``, which fails on the release RTL at the six loss attempts
-(``eco-e4-sim-fails``), by ``eco-e4-spare`` for its spare mapping, and by
-the model's outcome check (``eco-e4-model``).
+``make lockstep-sim`` runs the whole block beside release 2.2's RTL under the
+same stimulus, once in the simulator, once in Verilator, and a third time in
+the simulator with the main line's map answering 5 cycles later. That run
+changes the main line's timing and nothing else, so a comparison that
+depended on timing would fail there and not at the next timing change of the
+main line. Release 2.2's RTL is that of commit 03fbe1b. Its files are listed
+with their checksums in ``tests/lockstep/release_2_2.sha256``. The one file
+that the main line has changed since, ``ojai_snap_port.v``, is kept in
+``tests/lockstep/release_2_2``, and every other file is taken from ``rtl/``
+and must still match its checksum. Every module of release 2.2 is renamed
+with the suffix ``_r22``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - scenario
+     - stimulus
+   * - stream
+     - map latencies of 1 to 64 cycles, stalls and gaps inside gates,
+       framing errors, report and request back-pressure, ``CTRL.enable``
+       toggled in flight, and reads and writes of words that no gate uses,
+       with calibration off
+   * - commits
+     - a track committed right after the map has taken its request, so that
+       the gate's write-back is dropped and the next gate reads the
+       committed state; every commit must drop a write-back
+   * - back_to_back
+     - short discarded gates right behind a reference gate at the least
+       latency, so that the port holds the next gate's first beat
+   * - cal_writes
+     - host writes to the calibration table while passes run, every track a
+       reference track on bank 1. Channels 0 to 2 and 29 to 31 are steered
+       with zero in every bin, so a pass writes their words back unchanged
+       and writes to them can sweep across the pass on both buses at once.
+       Writes to channels 3 to 28 and reads are aimed on each side at its
+       own pass, at steps 6 to 60. Each side must hold at least 5 writes at
+       steps 1 to 5 and 15 at steps 64 to 68
+   * - settings
+     - gains, scales, threshold, averaging, bank, ``CTRL.cal_enable``, a
+       steering bin and ``FRAME_ERRORS`` changed between drained stretches
+
+Reports are compared track by track in gate order, together with the order
+of the tracks over the whole stream. After each scenario both sides are
+drained to the same number of requests, and the track words that the
+scenario wrote (all 256 tracks after the last one), every calibration and
+steering word and the registers are read over each side's bus and compared.
+A calibration word written to channels 0 to 2 or 29 to 31 is also read back
+at once, and must read as written on both sides. The simulator and Verilator
+runs each compare 840 reports and 7,495 table and register words. ``make
+lockstep-sim-fails`` runs two faulty copies, each of which must give a
+report or table mismatch in both simulators: a snapshot port that passes the
+newer beat while the skid entry holds the older one (``skid_order.sed``),
+and an ``ojai_regs`` without E4's hold, as in release 2.1
+(``unheld_write.sed``).
+
+The snapshot port, whose pin register now loads in every cycle in which it
+is empty or its beat moves on, has a random unit test of its own (``make
+snap-port-sim``, in the simulator and in Verilator). Both inputs keep the
+valid and ready rule, idle cycles carry random data or X, ``beat_ready``,
+``snap_req_ready`` and ``context_room`` are drawn in every cycle, and
+``rst_n`` is asserted 3,000 times in mid-traffic. A scoreboard of each path
+checks every beat and gate request in order, and the bench also checks for X
+on valid outputs, the ready outputs against the entries held, the context
+outputs, the outputs in reset and a final drain. Seed 0 checks 159,002 beats
+and 142,098 gate requests in both simulators. A run fails below 100,000 of
+either, below 20,000 cycles with both entries full on either path, or below
+3,000 resets. ``make snap-port-sim-fails`` runs three faulty copies, each of
+which must fail in both simulators on its own path and on no other: a pin
+register that loads in every cycle, a skid entry that takes the pin's beat
+only in a cycle that accepts a new one, and a request output register that
+skips the request held in its skid entry. A run of the unit as it is with 10
+resets must fail on the coverage floor alone.
+
+The host register test places each write on the clk_dsp edge grid that the
+bench measures from the simulated edges, counted from the edge on which the
+request synchroniser first samples the request, and the map releases the
+gate's beats a chosen number of edges before that one. At 7.407 ns each half
+period rounds to 3.704 ns, and the earlier placement in real time from the
+nominal period drifted by a cycle at write 5. A write now also fails when its
+request is first sampled on another edge than the one it was placed for. The
+test passes at 7.407 ns and at 8.51 ns. The sampled-edge check was seen to
+fail once, in Verilator, before the bench took ``$realtime`` through a real
+variable, since Verilator takes it in whole ns inside a product.
+
+The unit tests of the host calibration writes and of the host register
+writes, the lockstep test against release 2.2 and the reset X check run with
+clk_dsp at 7.407 ns. The review lockstep test against release 1.1
+(``review-sim``) stays at 8.51 ns. At 7.407 ns its soak scenario puts a
+``CTRL`` write between the two sides' calibration passes, which lag each
+other by up to 3,668 cycles, so the two sides take different passes (design
+review T6).
+
+The interface document (Contention and ordering) gives 5 or 6 wait states
+for a calibration write that finds the table free and 29 for the longest held
+one, at 135 MHz. These are counted from the handshake in the Ojai-MPT
+specification (Calibration). They were seen in a sweep in the simulator
+during the review of the timing plan, in which 27 of 200 free writes took 5
+(design review T5), but no test of the project measures them.
+
+The testbench never holds a write, because no case writes a word of the
+pass's bank while the pass holds it. In release 2.2 every run also passed a
+copy of the patched RTL with the hold removed. A mutant that removed the
+hold would therefore survive the sign-off's runs. The hold is caught by
+``host-cal-sim`` and ``kept-write-netlist-sim``, which fail without it on
+release 2.1 (``kept-write-sim-fails``, ``kept-write-netlist-sim-fails``), by
+``regs-hold-fails`` and by ``lockstep-sim-fails``.
+
+These weaknesses of release 3.0's verification are known:
+
+* The lockstep test compares what the two sides give and not when. The
+  cycles of reports, requests, grants and bus responses are not compared.
+* Cases whose outcome depends on timing are left out of the lockstep test.
+  Calibration is off in the stream scenario, since a toggle of
+  ``CTRL.enable`` would decide which coefficients a gate uses, and table
+  accesses during a pass go to steps where the outcome does not depend on
+  the exact step, or to channels that the pass writes back unchanged.
+* The lockstep test resets both sides once, at the start, and never in
+  mid-run.
+* A write held in the lockstep test is checked only by the table comparison
+  after the drain and by the read-back of its word, on channels 0 to 2 or 29
+  to 31. Its step and its wait states are not compared.
+* The lockstep test reads internal nets of both designs (completion, pass
+  start and step, and the register unit's pending and held write) to aim its
+  accesses and count held writes, so it runs on the RTL alone.
+* In the four-state simulator the words of tracks that no scenario wrote
+  read X on both sides, which the lockstep test's comparison takes as equal,
+  so they are not checked there.
+* The host register test's sampled-edge check has no failing run of its own.
+* The review lockstep test against release 1.1 runs at 8.51 ns only.
+* No test measures the wait states at 135 MHz.
+* The sign-off's testbench never holds a write.
 
 Own checks
 ----------
@@ -1180,11 +1345,6 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
        the largest group, and gives the worst distance of a standard cell to
        a complete group.
      - one spare of group g00 taken out of the DEF
-   * - ``eco-e4-reach-fails``
-     - The spare groups within 200 um of the flops that E4's spare mapping
-       connects to must hold three times each cell of the mapping
-       (``eco/e4_spares.txt``, written by ``make final``).
-     - ten times the mapping
    * - ``check-views-lef``
      - The abstract against the final DEF: the outline, and each pin's name,
        direction, layers, edge and shapes.
@@ -1213,6 +1373,16 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
        equal the bit shifted in that many cycles before. The spare flops are
        on no chain and are counted apart.
      - a scan input tied low at the first chain flop
+   * - ``kept-write-netlist-sim``
+     - The host calibration test on the final routed netlist, four-state
+       from X with the kit's cell models, ``scan_en`` and ``test_mode`` at 0,
+       with the verdict of ``host-cal-sim`` (Release 3.0, above). The bench
+       reads the pass step and the crossing at their flops and the table at
+       its macro's pins. The netlist has no ``cal_req`` net, so a table write
+       with half of its bit mask clear is taken as the host's.
+     - release 2.1's final netlist, rebuilt by ``make release-def
+       RELEASE=ojai_mpt-2.1``, which must lose the word at exactly the six
+       loss attempts
    * - ``rc-correlation``
      - Wire capacitance of every signal and clock net routed over 50 um, from
        two estimates at the typical corner against extraction with the kit's
@@ -1332,15 +1502,16 @@ about ``step / 2^16`` with its angle, 0.31% at step 200. The +0.300% of run 1
 is that swing, with rounding, between the loaded angle of 114 degrees and the
 final one of 55 degrees.
 
-Unit tests of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Unit tests
+~~~~~~~~~~
 
-Each unit reworked for area in release 2.0 has a testbench of its own in
-``tests/UNIT/``, run four-state in the simulator with the kit's cell models
-and two-state in Verilator, with vectors generated at run time under
-``build/``. A test that compares against an earlier unit keeps a renamed copy
-of it beside the bench. Each has a failing run on a planted fault, which must
-fail for the named reason. All of them run in CI.
+The units reworked for area in release 2.0 and the snapshot port of release
+3.0 have testbenches of their own in ``tests/UNIT/``, as have the tests of
+the whole block below. Each runs four-state in the simulator with the kit's
+cell models and two-state in Verilator, with vectors generated at run time
+under ``build/``. A test that compares against an earlier unit keeps a
+renamed copy of it beside the bench. Each has a failing run on a planted
+fault, which must fail for the named reason. All of them run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -1396,11 +1567,14 @@ fail for the named reason. All of them run in CI.
      - a capture that waits on a commit
    * - ``regs-sim``, ``weight-former-sim``
      - ``ojai_regs`` and ``ojai_weight_former`` against the units before
-       their registers were clock-gated, every output every cycle
+       their registers were clock-gated, the register unit's copy with E4's
+       hold, every output every cycle
      - 140,000 and 150,000 cycles of random host writes, jobs and passes,
-       with resets
+       with resets; the pass step at rest and at the free steps, with held
+       writes
      - a gain register opened on another write; steering captured on every
-       channel
+       channel; release 2.1's register unit, which makes a held write at
+       once (``regs-hold-fails``)
    * - ``lane-sim``
      - ``ojai_lane`` against release 1.1's unit, every output every cycle,
        and each product against the model
@@ -1410,7 +1584,8 @@ fail for the named reason. All of them run in CI.
    * - ``review-sim``
      - the whole block against release 1.1's RTL (kept in
        ``tests/review/release_1_1``) under the same stimulus, every report
-       beat, table word, weight job and pass
+       beat, table word, weight job and pass. The release side takes the
+       two deliberate changes, the weight former's skip fix and E4's patch
      - report stalls, resets in both divisions and in mid-update, zero and
        saturated beams, discarded gates at a map latency of 1, reference
        gates with bank switches, and a long mixed run
@@ -1420,40 +1595,35 @@ fail for the named reason. All of them run in CI.
      - the whole block against the model, table words read back over AHB
        and reports
      - a reference track: the safe order with ``STATUS`` bit 2 polled, a
-       write to the other bank and a switch, writes placed at pass steps 1,
-       3, 5 and 64
+       write to the other bank and a switch, ten writes placed at chosen
+       pass steps, six of them held by E4's hold
      - ``STATUS`` bit 2 held at 0 (``host-cal-sim-fails``); a pass resolved
-       on a skip's pulse, as in release 1.1 (``host-cal-skip-fails``)
+       on a skip's pulse, as in release 1.1 (``host-cal-skip-fails``);
+       release 2.1's RTL, which loses the six held writes
+       (``kept-write-sim-fails``)
    * - ``host-regs-sim``
      - the whole block against the model, reports and track words read back
        over AHB
      - a track that is not a reference track; ``ANGLE_SCALE`` written so
        that its new value is first present 11, 12, 19 and 20 cycles after
        ``peak_valid``, ``FILTER_GAIN`` 3 and 4 cycles after the filter's
-       track read, each placed from a first write long before the gate
+       track read, each placed on the clk_dsp edge grid from a first write
+       long before the gate
      - both registers sampled a cycle early, and a cycle late, by two copies
        of ``ojai_regs`` (``host-regs-sim-fails``)
-   * - ``eco-e4-sim``
-     - the host calibration test with the outcomes of E4's change order, on
-       a copy of the RTL with ``eco/e4_cal_write_hold.patch`` applied; the
-       step and word of each planned attempt come from the model with
-       ``cal_write_hold``
-     - as ``host-cal-sim``, with the loss attempts planned as kept writes
-       and four more attempts on channels 29 to 31
-     - the release RTL, which must fail at exactly the six loss attempts
-       (``eco-e4-sim-fails``)
-   * - ``eco-e4-spare``
-     - E4's mapping onto spare cells (``eco/e4_spare_netlist.v``) against the
-       patched ``ojai_regs``
-     - all 131,072 combinations of its inputs
-     - one pin of the mapping on the wrong step bit (``eco-e4-spare-fails``)
-   * - ``eco-e4-unit-tests``
-     - ``regs-sim``, ``calibrator-sim``, ``calibrator-lockstep-sim``,
-       ``host-regs-sim`` and ``review-sim`` on the patched copy
-     - as each test; the register bench drives the new ``pass_step`` input
-       at its resting values 0 and 70
-     - the register bench with the step at 5, which holds writes to
-       channels 0 to 2 (``eco-e4-regs-sim-fails``)
+   * - ``lockstep-sim``
+     - the whole block against release 2.2's RTL, every report and table
+       word (Release 3.0, above)
+     - five scenarios of traffic, commits, back-to-back gates, calibration
+       writes during passes and settings; a third run with a slower map
+     - a skid entry read out of order; E4's hold removed
+   * - ``snap-port-sim``
+     - ``ojai_snap_port`` against a scoreboard of each path (Release 3.0,
+       above)
+     - random traffic with junk and X on idle cycles, back-pressure on
+       every side, resets in mid-traffic
+     - three faults, each failing on its own path; a short run below the
+       coverage floor
 
 The shared resources carry RTL assertions (no two users in one cycle, no
 operand changing in flight), which run in every simulation of the RTL, the
