@@ -9,7 +9,7 @@ and an elevation difference beam in each cell, measures the angle offset of the
 strongest cell by monopulse, and updates the track with an alpha-beta filter,
 which also predicts the track's next gate. Reference tracks also update the
 per-channel calibration coefficients. The block is ``ojai_mpt``, flat, on IHP
-SG13G2, with its processing on ``clk_dsp`` at 117.5 MHz and its host port on
+SG13G2, with its processing on ``clk_dsp`` at 135 MHz and its host port on
 ``hclk`` at 50 MHz. Ports, registers and tables are given in the Ojai-MPT
 interface document.
 
@@ -263,13 +263,13 @@ then on.
 
 A pass runs for 70 cycles. It reads the word of channel c at step 2c and
 writes it back at step 2c + 7, and leaves the table free at steps 1, 3, 5,
-64, 66 and 68, where a waiting host write is made. In release 2.1 a host write
-to the pass's bank made between the read and the write-back of its word is
-lost. Release 2.2 fixes this (design review E4): ``ojai_regs`` holds such a
-write until a free step at which the word is no longer in flight, decoding
-the channel from the host address, the bank from ``pass_bank`` and the
-position from ``pass_step``. The write is then made over the pass's
-write-back, and no host write is lost. The hold adds no flop, and the step
+64, 66 and 68, where a waiting host write is made. A host write to the pass's
+bank made between the read and the write-back of its word would be lost under
+the write-back, so ``ojai_regs`` holds such a write until a free step at which
+the word is no longer in flight (design review E4). It decodes the channel
+from the host address, the bank from ``pass_bank`` and the position from
+``pass_step``. The write is then made over the pass's write-back, and no host
+write is lost. The hold adds no flop, and the step
 rests at 0 or 70 between passes, where nothing is held. The held channels of
 each free step are given in the interface document (Contention and
 ordering).
@@ -280,32 +280,35 @@ that finds the table free sets the handshake's request on the hclk edge after
 its address phase (H1). Counting clk_dsp edges from the first after H1, the
 request passes two flops into clk_dsp on edges 1 and 2 and is taken on edge
 3, the write is pending from edge 4 and made on edge 5, and the acknowledge is
-set on edge 6, five periods (42.55 ns) after edge 1. The acknowledge passes
-two flops into hclk, and ``ahb_hreadyout`` rises on the next hclk edge.
+set on edge 6, five periods (37.0 ns at 135 MHz) after edge 1. The
+acknowledge passes two flops into hclk, and ``ahb_hreadyout`` rises on the
+next hclk edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - calibration write
+   * - calibration write, clk_dsp at 135 MHz
      - acknowledge set after H1
      - wait states
    * - table free
-     - 42.6 to 51.1 ns
-     - 6
-   * - held 63 cycles (536.1 ns)
-     - 578.7 to 587.2 ns
-     - 32 or 33
+     - 37.0 to 44.4 ns
+     - 5 or 6
+   * - held 63 cycles (466.6 ns)
+     - 503.7 to 511.1 ns
+     - 29
 
-The acknowledge of a free write is set between the third and the fourth hclk
-edge after H1 at every phase of the two clocks. A hold of 536.1 ns is 26.8
-hclk periods, so a held write takes 26 or 27 more wait states, 33 at most.
+The acknowledge of a free write is set between the second and the fourth
+hclk edge after H1, depending on the phase of the two clocks. A hold of
+466.6 ns is 23.3 hclk periods, so a held write takes 29 wait states at most.
+With clk_dsp at 117.5 MHz, as in releases 1.0 to 2.2, the same count gives 6
+wait states for a free write and 32 or 33 for the longest held one.
 
-The pass already kept a write waiting in release 2.1, since the table is
-taken at every step from 6 to 63: a write whose request arrives at step 6
-waits until step 64, and the longest calibration write there took 31 wait
-states. The hold adds at most 2 to that worst case, and a host bus time-out
-must allow 33 wait states for a calibration write in release 2.2.
+A write that is not held also waits for the pass, which takes the table at
+every step from 6 to 63. Such a write whose request arrives at step 6 is made
+at step 64 and takes up to 27 wait states (31 at 117.5 MHz). A host bus
+time-out must allow 29 wait states for a calibration write, or 33 where
+clk_dsp runs at 117.5 MHz.
 
 A reference track is steered by the bin named in its track word, which the host
 loads with the steering vector of the reference's known direction. The
@@ -372,7 +375,7 @@ testbench's update run at a map latency of 1 (figure ``update_cycles``).
    * - step
      - ends with
      - cycles, release 1.1
-     - cycles, release 2.0
+     - cycles, releases 2.0 to 3.0
    * - port flops, bank write and read, last product, last accumulation
      - the last cell's ``beam_valid`` at the merge
      - 9
@@ -404,6 +407,13 @@ extra cycles of its single multiplier and divider, the merge one for its
 shifter pair and the filter two for its two gain multipliers. A gate lasts at
 least 144 cycles, so none of these units is busy when the next gate's peak
 cell arrives, and the gate rate does not change.
+
+Each pipeline stage added on this path costs one cycle, so two stages fit
+within the 48. Release 3.0 adds none. Its snapshot port change keeps the
+port's latency, and the lanes, monopulse unit and filter meet 135 MHz
+without a new stage (`Timing at 135 MHz`_). A calibrating reference gate runs
+its pass in the calibrator beside the update, and a host write held by a pass
+waits on the bus side, so neither lengthens the update.
 
 Shared arithmetic
 -----------------
@@ -567,23 +577,11 @@ Memories
 
 The wrappers tie A_DLY and B_DLY to 1 and the BIST inputs to 0, and drive the
 bit masks only where a 32-bit host write needs them. Every macro output goes
-straight into a flop, with no logic between.
+straight into a flop, with no logic between, except the track macros' outputs,
+which pass a multiplexer on their way to the filter's capture registers.
 
-At the slow corner the snapshot macros give read data 6.59 to 6.73 ns after
-the clock (6.93 ns with the 5% derate) and the steering macro about 6.5 ns.
-With 3% uncertainty (0.255 ns) and the scan flop's 0.34 ns setup, a capture
-flop must see its data by 7.92 ns, which leaves 0.99 ns for wire and skew.
-Under the synthesis guard band (1.28 ns) that is -0.29 ns whatever the RTL
-does. These three macros are therefore clocked about 0.5 ns before their
-capture flops: before the tree as clock latency on their clock pins, and
-after it from an earlier tap of the tree. Their own address and data inputs
-pay for it with 0.5 ns less setup time, which they have to spare.
-
-Address and data hold into the macros is 0.92 to 1.06 ns at the slow corner
-and about 0.4 ns at the fast corner. Hold repair is budgeted at two delay
-cells a bit, three on the early-clocked macros, about 1,200 cells, and three
-rows beside each pin-edge halo are kept free for them until the tree is
-built.
+The read and write timing of the macros at 135 MHz is given in
+`Timing at 135 MHz`_.
 
 Clocks, resets and modes
 ------------------------
@@ -597,7 +595,7 @@ Clocks, resets and modes
      - shift period
    * - clk_dsp
      - ``clk_dsp``
-     - 8.51 ns (117.5 MHz)
+     - 7.407 ns (135 MHz)
      - 40 ns
    * - hclk
      - ``hclk``
@@ -636,10 +634,10 @@ Port budgets count from the mean clock arrival at the port registers:
      - left inside, setup
    * - snapshot and gate request
      - 5.5 ns of clk_dsp
-     - 2.75 ns
+     - 1.685 ns
    * - report
      - 3.8 ns of clk_dsp
-     - 4.45 ns
+     - 3.385 ns
    * - AHB-Lite
      - 10 ns of hclk
      - 9.4 ns
@@ -649,6 +647,150 @@ Port budgets count from the mean clock arrival at the port registers:
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF, and every
 port with a functional budget is registered at the port.
+
+Timing at 135 MHz
+-----------------
+
+Releases 1.0 to 2.2 run ``clk_dsp`` at 117.5 MHz (8.51 ns). Release 3.0 is the
+faster grade at 135 MHz (7.407 ns) with the same function, outline and pins.
+Its RTL is release 2.2's function with design review E4's fix in the RTL and
+one timing change in the snapshot port, and it is frozen: a later RTL change
+needs a reason from a report, a review or a failing test.
+Every figure below is at the slow corner (1.08 V, 125 C) with the 5% derate on
+cells and nets, and hold figures are at the fast corner (1.32 V, -40 C).
+
+A register-to-register path has the period less the setup uncertainty
+(0.222 ns), the stage's guard band and the scan flop's setup time of about
+0.34 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - guard band
+     - flop to flop
+     - snapshot port input
+   * - synthesis
+     - 15%, 1.111 ns
+     - 5.734 ns
+     - 0.234 ns
+   * - placement
+     - 10%, 0.741 ns
+     - 6.104 ns
+     - 0.604 ns
+   * - clock tree
+     - 5%, 0.370 ns
+     - 6.475 ns
+     - 0.72 ns
+   * - routing and sign-off
+     - none
+     - 6.845 ns
+     - 1.09 ns
+
+Memory reads
+~~~~~~~~~~~~
+
+The read data of the snapshot, steering, weight and calibration macros goes
+straight into a flop, so a read path is the macro's access time, a short wire
+and the flop's setup. The track macros' data reaches the filter's capture
+registers through a multiplexer of about 0.8 ns. With the derate the access
+times are 6.92 ns for the snapshot macros, 6.80 ns for the steering macro,
+5.57 ns for the weight macros and 5.45 to 5.48 ns for the calibration and
+track macros. A macro needs its clock ahead of its capture flops by the
+access time less the flop-to-flop figure of the stage. Once the tree is
+built, the derate of the clock paths that the macro and its flops do not
+share adds about 0.15 ns for the snapshot macros and 0.10 ns for the steering
+macro, since a tap leaves the tree near its root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - synthesis
+     - placement
+     - clock tree
+     - sign-off
+   * - snapshot
+     - 1.19 ns
+     - 0.82 ns
+     - 0.58 ns
+     - 0.21 ns
+   * - steering
+     - 1.07 ns
+     - 0.70 ns
+     - 0.42 ns
+     - 0.06 ns
+
+The snapshot and steering macros are clocked 0.7 ns early before the tree, as
+latency on their clock pins, and from an earlier tap of the tree after it,
+which the tree stage takes at least 0.65 ns ahead of the capture flops. The
+taps give 0.68 to 0.77 ns at the slow corner and 0.29 to 0.31 ns at the fast
+corner. The tree stage stops if either read misses its guard band. The
+synthesised netlist misses its band on these reads by up to 0.49 ns, and the
+placed design misses its band by up to 0.11 ns (1.4% of the period), which
+nothing in the RTL or the placement can recover.
+
+The weight and calibration macros are clocked with their flops and keep
+1.3 ns or more at sign-off. The track reads keep about 1 ns at sign-off, but
+with the multiplexer they meet the placement band by only a few picoseconds
+and miss the synthesis band by about 0.2 ns. A plain capture register would
+cost a cycle of the track update, which the update budget allows, but the
+placement's repair meets the path, so the filter's capture stays as it is.
+
+At the fast corner the earliest read data comes 1.77 ns after a macro's clock,
+so the capture flops, clocked at most 0.31 ns later, hold with more than 1 ns
+to spare.
+
+Memory inputs
+~~~~~~~~~~~~~
+
+Addresses, enables and write data are launched by flops on the ordinary tree.
+An early macro captures them as much earlier as its tap leads, after its own
+setup time of 0.43 to 0.61 ns. The snapshot inputs keep 4.2 ns, the steering
+inputs 3.0 ns, the calibration inputs 2.0 ns and the track inputs 2.1 ns at
+sign-off, so no tap is bounded by its inputs. Hold into the macros is repaired
+with a 0.1 ns margin after the tree and is the block's closest hold check
+(0.06 ns on a macro's data input).
+
+Ports
+~~~~~
+
+The snapshot and gate-request ports have 7.407 - 5.5 - 0.222 = 1.685 ns from
+the mean clock arrival at the registers, for the capture of an input with its
+setup time and for the clock-to-output of ``snap_ready`` and the request
+outputs. Every port register sits at the port's edge. The snapshot data
+registers load whenever their entry is free, whatever ``snap_valid`` says, so
+that the input wires reach a multiplexer and a flop and not a tree of enables.
+The budget counts from the late arrival at the reference register, while the
+port register captures on its own early arrival, so the derate takes about
+0.25 ns of it (the table above includes this once the tree is built).
+``snap_req_ready`` still loads the request registers through their enables.
+It misses the placement band by about 0.06 ns and keeps about 0.4 ns at
+sign-off.
+
+The report port has 7.407 - 3.8 - 0.222 = 3.385 ns. The AHB-Lite port keeps
+its 10 ns of the 20 ns hclk period. Port inputs have no minimum delay, so they
+hold against the registers' own clock arrival.
+
+Arithmetic
+~~~~~~~~~~
+
+The lanes' three-multiplier complex product (17 by 16 bits) and the weight
+former's four 16 by 16-bit products each take one cycle. At synthesis they miss
+the 15% guard band by about 0.3 ns, and the placement's repair brings them
+within it. At sign-off they keep about 0.75 ns. A pipeline stage in either
+would cost one cycle of the track update (see `Track update budget`_).
+
+Resets and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ojai_reset_sync`` releases the clk_dsp reset on the tree, and its output
+reaches every reset pin within the period with more than 2 ns to spare
+(recovery). The clk_dsp tree has a mean insertion of about 2.5 ns at the slow
+corner and 1.1 ns at the fast corner. Port budgets count from that mean, so the
+insertion costs port time only through the derate (Ports). The derate costs 5% of the clock path
+that launch and capture do not share, about 0.2 ns between flops that share
+only the root.
 
 Floorplan
 ---------
