@@ -16,7 +16,9 @@ spare procedure. F1 was found by the kept-write test on the first routed
 netlist of release 2.2 and by its equivalence check, and F2 onwards come
 from the review of release 2.2, which read the change order, the stage and
 its frozen table and ran the change on the patched RTL and the routed
-netlist. Test names are
+netlist. T1 onwards come from the review of release 3.0's timing plan at
+135 MHz, which read the requirements and the specification and worked each
+case on the routed block and in simulation. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -429,6 +431,72 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
        most in 2.2 (31 in 2.1), and the integration notes the change. The
        register unit test's gap is a listed weakness.
      - ``make eco-e4-model``; ``make eco-e4-unit-tests``
+   * - T1
+     - At 135 MHz the early taps met the tree's guard band on the snapshot
+       reads only by the tap that the builder happened to give. The plan's
+       lead table left out the derate of the clock paths that a macro and its
+       flops do not share (0.151 ns on lane 1), and a tap at the script's own
+       0.5 ns target would miss the band by about 0.08 ns, with nothing in
+       the flow to stop it.
+     - medium
+     - The taps aim at 0.7 ns and the tree stage stops when a snapshot or
+       steering read misses its band. The specification's table counts the
+       derate (0.58 ns at the tree's band for the snapshot reads).
+     - tree stage stop; ``make timing-groups``; run 31
+   * - T2
+     - The specification said that the tree's insertion costs no port time.
+       The input delay counts from the reference register's late arrival and
+       the port register captures on its early arrival, so the derate takes
+       0.2 to 0.25 ns of the 1.685 ns snapshot budget.
+     - low
+     - The specification's port column and text count it. The routed
+       figures already did.
+     - ``make timing-groups``; sign-off slack
+   * - T3
+     - The placed design missed the placement band on the request port too
+       (``snap_req_ready`` to the request registers' enables, -0.053 ns),
+       not only on the macro reads as the plan said.
+     - low
+     - Stated in the specification: the miss is within 5% of the period and
+       the path keeps about 0.4 ns at sign-off, so the request registers keep
+       their enables.
+     - placement report of the port groups; run 31
+   * - T4
+     - The specification said that every macro output goes straight into a
+       flop. The track reads pass a multiplexer of 0.81 ns to the filter's
+       capture registers, and meet the placement band by only 0.004 ns.
+     - low
+     - The specification gives the multiplexer and the track reads' figures
+       at each band.
+     - ``make timing-groups`` (track 0 and track 1 reads)
+   * - T5
+     - The handshake figures were 117.5 MHz's. At 7.407 ns a free
+       calibration write's acknowledge is set 37.0 to 44.4 ns after its
+       address phase, across an hclk edge, so 27 of 200 free writes took 5
+       wait states, not 6, and the longest held write takes 29, not 33.
+     - low
+     - The specification and the interface document give 5 or 6 and 29 at
+       135 MHz, and 6 and 33 at 117.5 MHz.
+     - the review's wait-state sweep in the simulator
+   * - T6
+     - The unit tests of the host calibration writes, the host register
+       writes, the review lockstep test and the reset X check ran at
+       8.51 ns only.
+     - low
+     - They run at 7.407 ns, but for the review lockstep test against
+       release 1.1: at 7.407 ns its soak scenario puts a ``CTRL`` write
+       between the two sides' calibration passes, which lag each other by up
+       to 3,668 cycles, so the sides take different passes. It stays at
+       8.51 ns, a listed weakness, and the lockstep test against release 2.2
+       runs at 7.407 ns.
+     - ``make host-cal-sim``, ``make host-regs-sim``, ``make lockstep-sim``
+   * - T7
+     - The plan gave no power figure at 135 MHz, and the spare section still
+       measured the spare flops' 1.69 mW against the 43.28 mW goal of 2.0.
+     - low
+     - The specification gives the sign-off's power at 135 MHz against the
+       45.0 mW goal and the spares' share of it.
+     - sign-off power check; run 31
 
 The review of release 2.2 wrote each of the 32 channels at each request
 step from -2 to 70 of a pass, in every combination of pass bank and write
