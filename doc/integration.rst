@@ -3,8 +3,62 @@ Integration notes
 
 These notes are for the chip team that places ``ojai_mpt``. Ports, registers
 and tables are in the Ojai-MPT interface document. Figures come from the block
-of release 2.1 as ``make signoff`` built it (run 23), unless they are named
+of release 3.0 as ``make signoff`` built it (run 31), unless they are named
 as another release's.
+
+Release 3.0
+-----------
+
+Release 3.0 is the faster grade of the block: ``clk_dsp`` at 135 MHz
+(7.407 ns) at the same slow corner, with every other target as before.
+Releases 1.0 to 2.2 are the 117.5 MHz grade (8.51 ns). A gate still takes at
+most 160 cycles and the track update 46 of its 48, so the block serves 15%
+more gates a second. The block keeps release 2.1's slot: its outline, pins
+and pin order are 2.1's (the sign-off's frozen check against 2.1's final DEF,
+run 31), and so are the supply straps and pin shapes of the abstract. For the
+chip the change means the following.
+
+* The clock. ``clk_dsp`` runs at 7.407 ns with 3% setup uncertainty. The
+  port budgets are unchanged in nanoseconds (Port budgets), so the snapshot
+  and gate-request ports leave 1.685 ns inside the block and the report port
+  3.385 ns. The insertion at the port registers rises by about 0.19 ns at the
+  slow corner, to 2.427 ns at the mean (Clocks), and the chip's tree must be
+  balanced to the new figures.
+* The Liberty views (``views/ojai_mpt_*.lib``) are new. Every arc comes from
+  the new layout, and the setup arcs of the clk_dsp ports follow the new
+  insertion. The abstract's pin shapes equal 2.1's, and only its antenna
+  figures change.
+* Power on the workload run is 41.34 mW at 135 MHz (2.1: 35.52 mW at
+  117.5 MHz), within the 45.0 mW of the goal. The clock network takes
+  8.50 mW of it.
+* E4 is in the RTL. A host write to a calibration word that a pass holds is
+  held until the word is back, as in release 2.2, and answered after 29 wait
+  states at most at 135 MHz (33 at 117.5 MHz). A host bus time-out must
+  allow that.
+* Every mask is new. The block is placed and routed afresh, with the spare
+  cells of release 2.1's plan (``views/ojai_mpt_spares.txt``), so a later
+  metal-only change to 3.0 starts from 3.0's spare list and not from 2.2's.
+* The grade of each release:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - release
+       - clk_dsp
+       - function
+     * - 1.0, 1.1, 2.0, 2.1
+       - 117.5 MHz
+       - host calibration writes can be lost to a pass (E4)
+     * - 2.2
+       - 117.5 MHz
+       - E4 fixed on 2.1's spares, metal masks only
+     * - 3.0
+       - 135 MHz
+       - 2.2's, with E4 in the RTL
+
+  Release 3.0 can also run ``clk_dsp`` at 117.5 MHz: its port budgets are
+  in nanoseconds, so a longer period only adds setup time, and hold does not
+  depend on the period.
 
 Release 2.2
 -----------
@@ -28,11 +82,12 @@ chip the change means the following.
   clk_dsp cycles longer, and the AHB slave answers a calibration write after
   33 wait states at most (2.1: 31) at hclk 50 MHz and clk_dsp 117.5 MHz
   (specification, calibration pass). A host bus time-out must allow that.
-* The Liberty views are ``views/e4/ojai_mpt_*.lib``. Their arcs differ from
+* The Liberty views are ``views/e4/ojai_mpt_*.lib`` in release 2.2's commit
+  (f3ab2de). Their arcs differ from
   2.1's by at most 12.7 ps at the slow corner and 6 ps at the others.
 * Power on the workload run is 35.52 mW, as in 2.1, setup slack +0.943 ns
   and hold slack +0.050 ns at the sign-off's corners (run 26).
-* ``views/e4/ojai_mpt_spares.txt`` marks each spare used or free and gives,
+* ``views/e4/ojai_mpt_spares.txt`` in that commit marks each spare used or free and gives,
   for each group that the change used, its used and remaining cells. A later
   change must take its spares from the free ones.
 
@@ -153,25 +208,23 @@ north and south edges. The chip's grid joins them from above. Inside,
 TopMetal1 straps on the same pitch, Metal5 straps every 60.48 um (every
 15.12 um over the macros) and the Metal1 rails carry the supplies down.
 The block's own static drop, computed by the sign-off with every TopMetal2
-strap as an ideal supply, is 0.077% on ``VDD`` and 0.072% on ``VSS`` (0.93
-and 0.87 mV, run 23).
+strap as an ideal supply, is 0.091% on ``VDD`` and 0.084% on ``VSS`` (1.09
+and 1.00 mV, run 31).
 That is the block's share of the chip's 2% limit on each rail, and the chip's
 grid down to the straps may take the rest.
 
 Clocks
 ------
 
-``clk_dsp`` (117.5 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift
+``clk_dsp`` (135 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift
 both run at 25 MHz. Each has its own tree inside the block. The chip's tree
 should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of run 23. The spare flops are sinks of the clk_dsp tree, which has 416
-buffers and 14 levels below its root buffer (2.0: 316 and 12), so its
-insertion is about 0.28 ns longer at the slow corner than 2.0's (1.950 ns at
-the mean). The clock network takes 7.42 mW of the workload run's power (2.0:
-6.29), of which the spare flops' clock pins take 0.55 mW. hclk's tree
-changed with the placement around the spares.
+block of run 31. The spare flops are sinks of the clk_dsp tree. The snapshot
+and steering macros take their clock from taps 0.68 to 0.77 ns ahead of
+their capture flops at the slow corner. The clock network takes 8.50 mW of
+the workload run's power (2.1: 7.42 at 117.5 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -185,39 +238,39 @@ changed with the placement around the spares.
    * - clk_dsp
      - slow
      - 217
-     - 2.190
-     - 2.234
-     - 2.280
+     - 2.364
+     - 2.427
+     - 2.482
    * - clk_dsp
      - typical
      - 217
-     - 1.371
-     - 1.396
-     - 1.425
+     - 1.471
+     - 1.511
+     - 1.543
    * - clk_dsp
      - fast
      - 217
-     - 0.926
-     - 0.941
-     - 0.960
+     - 0.988
+     - 1.016
+     - 1.039
    * - hclk
      - slow
      - 224
-     - 0.833
-     - 0.841
-     - 0.850
+     - 0.839
+     - 0.852
+     - 0.863
    * - hclk
      - typical
      - 224
-     - 0.537
-     - 0.542
-     - 0.547
+     - 0.539
+     - 0.549
+     - 0.559
    * - hclk
      - fast
      - 224
-     - 0.377
-     - 0.380
+     - 0.376
      - 0.385
+     - 0.393
 
 Port budgets
 ------------
@@ -247,10 +300,10 @@ ns.
      - 10.0
    * - ``rst_dsp_n``
      - none
-     - bounded by one clk_dsp period from the pin (8.51 ns)
+     - bounded by one clk_dsp period from the pin (7.407 ns)
    * - ``scan_in``, ``scan_out`` in the functional mode
      - none
-     - bounded by one clk_dsp period (8.51 ns)
+     - bounded by one clk_dsp period (7.407 ns)
 
 The constraints drive every input through an ``sg13g2_buf_4`` and load every
 output with 20 fF. The snapshot and gate-request budgets leave 5.5 ns because the
@@ -324,7 +377,7 @@ Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
    * - ``func``
      - 0
      - 0
-     - clk_dsp 8.51 ns, hclk 20 ns
+     - clk_dsp 7.407 ns, hclk 20 ns
    * - ``shift``
      - 1
      - 1
@@ -409,7 +462,7 @@ Checks
 The view checks run in ``make signoff`` after the sign-off command, with the
 project's other layout checks, and each has a run on a deliberately wrong
 view that must fail. The figures are from ``make views`` and the checks on
-the final block of run 23.
+the final block of run 31.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +479,8 @@ the final block of run 23.
      - each port's setup and hold, or late and early clock-to-output, against
        each clock, timed from the clock's edge at the port with the same
        constraints on the routed block and on the view, within 20 ps
-     - pass at 549 arcs a corner, worst 4.4 ps slow, 3.4 ps typical and
-       2.7 ps fast
+     - pass at 549 arcs a corner, worst 5.9 ps slow, 4.9 ps typical and
+       3.4 ps fast
    * - ``check-views-sdc``
      - each mode's flat SDC read on ``ojai_mpt.v``, with no name unmatched
        and no endpoint unconstrained
@@ -439,14 +492,14 @@ the final block of run 23.
 
 The Liberty check takes the port budgets and the ``set_max_delay`` bounds on
 ports out of both sides, since no Liberty arc can hold them. Its worst
-difference, at every corner, is the setup of ``ahb_haddr[15]`` against hclk.
+difference, at every corner, is the setup of an ``ahb_haddr`` bit against hclk.
 The view lumps a port's wire into its pin, so the driving cell sees all of
 it, and a port with a long wire reads a few picoseconds later in the view
 than in the block. Neither the SPEF nor the netlists have a check of their
 own beyond the sessions that read them, and the GDS is judged by the
-sign-off. The GDS of release 2.1 passed the kit's DRC rules in the sign-off
-(runs 23 and 24), and the kit's extra rules in a run of their own (run 25),
-as on the layouts of releases 1.0, 1.1 and 2.0 (runs 14, 16 and 22).
+sign-off. The GDS of release 3.0 passed the kit's DRC rules in the sign-off
+(run 31). The kit's extra rules run once on each release's layout in a run of
+their own, as on releases 1.0 to 2.2 (runs 14, 16, 22, 25 and 28).
 
 Known limitations
 -----------------
@@ -455,15 +508,13 @@ Known limitations
   and on the share of reference tracks, as given under Range-Doppler map.
 * In releases up to 2.1 a host write to a calibration word of the active
   bank can be lost while a calibration pass runs (the interface document,
-  Contention and ordering). Write that bank there with ``CTRL.enable`` and
-  ``STATUS`` bit 2 at 0, or write the other bank and switch. ``make
-  host-cal-sim`` tests both orders and the loss. Release 2.2 holds such a
-  write instead (design review E4), and ``make eco-e4-sim`` and ``make
-  eco-e4-netlist-sim`` test that the word is kept on its RTL and routed
-  netlist.
+  Contention and ordering). Releases 2.2 and 3.0 hold such a write instead
+  (design review E4). ``make host-cal-sim`` and ``make
+  kept-write-netlist-sim`` test that the word is kept on the RTL and the
+  routed netlist, and fail on release 2.1's.
 * The Liberty views hold the functional mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC.
 * The wire estimates before routing miss the specification's 95th-percentile
   target for RC correlation, as the RC correlation record of run 11 shows
-  and run 23 repeats on release 2.1 (both means are met). This concerns the flow's stages before routing, not
+  and run 31 repeats on release 3.0 (both means are met). This concerns the flow's stages before routing, not
   the routed block, which is timed and characterised on extraction.

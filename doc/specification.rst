@@ -957,7 +957,11 @@ sinks, often far from other flops, took the clk_dsp tree from 316 to 416
 buffers and from 12 to 14 levels, its insertion 0.28 ns longer at the slow
 corner, and its power from 6.29 to 7.42 mW on the workload run, of which the
 flops' own clock pins take 0.55 mW. The whole block draws 1.69 mW (5%) more
-than release 2.0, within the 43.28 mW of the goal. Tying the clock pins
+than release 2.0 at 117.5 MHz, within the 43.28 mW of that release's goal.
+At 135 MHz release 3.0 draws 41.34 mW, of which the spare cells take 0.63 mW
+and the clock network 8.50 mW, within the 45.0 mW of its goal (run 31).
+Gating the spare flops with their group's clock gate, enable tied low, would
+save most of the flops' share, and is not needed for the goal. Tying the clock pins
 instead would save this, but a change that used a flop would then load a
 tree leaf that was balanced without it, and many leaves are at the
 library's fanout limit of 8.
