@@ -19,6 +19,8 @@ module regs_clock_proof (
   input wire         next_cal_write,
   input wire [5:0]   next_cal_addr,
   input wire [63:0]  next_cal_wdata,
+  input wire         next_pass_bank,
+  input wire [6:0]   next_pass_step,
   input wire [127:0] next_track_rdata,
   input wire [63:0]  next_steer_rdata,
   input wire [63:0]  next_cal_rdata
@@ -39,6 +41,8 @@ module regs_clock_proof (
   reg         cal_req, cal_write;
   reg [5:0]   cal_addr;
   reg [63:0]  cal_wdata;
+  reg         pass_bank;
+  reg [6:0]   pass_step;
   reg [127:0] track_rdata;
   reg [63:0]  steer_rdata;
   reg [63:0]  cal_rdata;
@@ -61,6 +65,8 @@ module regs_clock_proof (
     cal_write <= next_cal_write;
     cal_addr <= next_cal_addr;
     cal_wdata <= next_cal_wdata;
+    pass_bank <= next_pass_bank;
+    pass_step <= next_pass_step;
     track_rdata <= next_track_rdata;
     steer_rdata <= next_steer_rdata;
     cal_rdata <= next_cal_rdata;

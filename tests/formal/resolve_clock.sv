@@ -40,6 +40,7 @@ module resolve_clock_proof (
 
   wire        pass_start, pass_skip, pass_bank;
   wire        pass_ready, pass_centre_ok, pass_done;
+  wire [6:0]  pass_step;
   wire        pass_table_req, pass_table_write;
   wire [5:0]  pass_table_addr;
   wire        multiply_valid, multiply_conjugate;

@@ -20,6 +20,7 @@ module steer_read_proof (
   input wire [7:0]   next_gate,
   input wire [7:0]   next_pass,
   input wire [63:0]  next_pass_table_wdata,
+  input wire [6:0]   next_pass_step,
   input wire [1:0]   next_multiply,
   input wire [31:0]  next_multiply_a,
   input wire [31:0]  next_multiply_b
@@ -42,6 +43,7 @@ module steer_read_proof (
   reg [7:0]   gate;
   reg [7:0]   pass;
   reg [63:0]  pass_table_wdata;
+  reg [6:0]   pass_step;
   reg [1:0]   multiply;
   reg [31:0]  multiply_a, multiply_b;
 
@@ -64,6 +66,7 @@ module steer_read_proof (
     gate <= next_gate;
     pass <= next_pass;
     pass_table_wdata <= next_pass_table_wdata;
+    pass_step <= next_pass_step;
     multiply <= next_multiply;
     multiply_a <= next_multiply_a;
     multiply_b <= next_multiply_b;

@@ -35,6 +35,7 @@ module steer_read_observer (
   input  wire         pass_table_write,
   input  wire [5:0]   pass_table_addr,
   input  wire [63:0]  pass_table_wdata,
+  input  wire [6:0]   pass_step,
   input  wire         multiply_valid,
   input  wire         multiply_conjugate,
   input  wire [31:0]  multiply_a,
@@ -55,6 +56,7 @@ module steer_read_observer (
   wire         cal_req, cal_write, cal_gnt;
   wire [5:0]   cal_addr;
   wire [63:0]  cal_wdata;
+  wire         pass_bank;
 
   ojai_regs u_regs (
     .*,
@@ -98,7 +100,6 @@ module steer_read_observer (
     .weight_data1(),
     .pass_start(),
     .pass_skip(),
-    .pass_bank(),
     .multiply_result()
   );
 
