@@ -34,8 +34,7 @@ all: final
 # their hashes and is rewritten only when one differs
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 KIT_INPUTS := $(FLOW)/kit.tcl $(BLOCK)/wiring.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
@@ -45,8 +44,7 @@ SETUP := $(KIT_FILES) $(BLOCK)/setup.tcl
 
 $(KIT)/kit.stamp: $(KIT_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(KIT_INPUTS); echo $(MACROS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(KIT_INPUTS); echo $(MACROS); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(KIT_FILES) &: $(KIT)/kit.stamp
 	tclsh $(FLOW)/kit.tcl $(KIT) $(BLOCK)/wiring.tcl $(MACROS)
@@ -637,15 +635,39 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     weight-former-sim-fails lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails kept-write-sim-fails \
     cal-write-model cal-write-model-fails host-regs-sim host-regs-sim-fails review-sim review-sim-fails seed2-survivors-fails \
     lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails
-CI_STEPS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails calibrator-sim calibrator-sim-fails steer-turns-fails \
-    $(UNIT_TESTS) mutant-proofs-held mutant-proofs-held-fails ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+# continuous integration in four lanes side by side, each a chain of steps
+# that share no built file with another lane: the flow to the placed block
+# and its checks, the model and testbench checks, the unit tests, and the
+# mutant proofs. Every step runs even when an earlier one fails, and the last
+# line counts them
+CI_FLOW := ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
+CI_CHECKS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails steer-turns-fails
+CI_UNITS := calibrator-sim calibrator-sim-fails $(UNIT_TESTS)
+CI_PROOFS := mutant-proofs-held mutant-proofs-held-fails
+CI_STEPS := $(CI_FLOW) $(CI_CHECKS) $(CI_UNITS) $(CI_PROOFS)
+CI_LOGS := $(BUILD)/ci
+
+define ci_lane
+	{ for step in $(2); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "ci step $$step: PASS"; else echo "ci step $$step: FAIL"; fi; \
+	done; } > $(CI_LOGS)/$(1).log 2>&1 &
+endef
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: PASS"; \
-	    else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory kit
+	@$(call ci_lane,flow,$(CI_FLOW)) \
+	    $(call ci_lane,checks,$(CI_CHECKS)) \
+	    $(call ci_lane,units,$(CI_UNITS)) \
+	    $(call ci_lane,proofs,$(CI_PROOFS)) \
+	    wait
+	@for lane in flow checks units proofs; do echo "==== lane $$lane"; cat $(CI_LOGS)/$$lane.log; done
+	@passed=$$(cat $(CI_LOGS)/*.log | grep -c "^ci step .*: PASS$$"); \
+	    failed=$$(cat $(CI_LOGS)/*.log | grep -c "^ci step .*: FAIL$$"); \
+	    grep -h "^ci step .*: FAIL$$" $(CI_LOGS)/*.log; \
+	    echo "$$passed passed, $$failed failed"; \
+	    test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 # placement picture for the documents
 picture: $(RESULTS)/3_place.odb
