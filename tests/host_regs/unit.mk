@@ -6,7 +6,7 @@ HOST_REGS_BENCH := tests/host_regs/host_regs_tb.sv
 # and the bench drives the bus with nonblocking assignments from its tasks
 HOST_REGS_LINT := -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: host-regs-sim host-regs-sim-fails
+.PHONY: host-regs-sim host-regs-sim-fails host-regs-edge-fails
 
 $(HOST_REGS_VECTORS)/outcomes.hex: tests/host_regs/host_regs_vectors.py model/ojai_model.py model/gen_cases.py
 	@rm -rf $(HOST_REGS_VECTORS) && mkdir -p $(HOST_REGS)
@@ -14,12 +14,13 @@ $(HOST_REGS_VECTORS)/outcomes.hex: tests/host_regs/host_regs_vectors.py model/oj
 	    || { cat $(HOST_REGS)/vectors.log; exit 1; }
 	@cat $(HOST_REGS)/vectors.log
 
-# $(1) the RTL, $(2) the folder of the logs and exit codes
+# $(1) the RTL, $(2) the folder of the logs and exit codes, $(3) the bench
+# if not the test's own
 define host_regs_runs
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(RUN_UNIT_SIM) host_regs_tb $(HOST_REGS_BENCH) $(1) $(SIM_MODELS) +vectors=$(HOST_REGS_VECTORS) +period_ns=$(DSP_PERIOD_NS) \
+	@$(RUN_UNIT_SIM) host_regs_tb $(or $(3),$(HOST_REGS_BENCH)) $(1) $(SIM_MODELS) +vectors=$(HOST_REGS_VECTORS) +period_ns=$(DSP_PERIOD_NS) \
 	    > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
-	@{ $(VERILATE_UNIT) host_regs_tb $(HOST_REGS_LINT) -Mdir $(abspath $(2))/verilator -o host_regs_tb $(HOST_REGS_BENCH) $(1) \
+	@{ $(VERILATE_UNIT) host_regs_tb $(HOST_REGS_LINT) -Mdir $(abspath $(2))/verilator -o host_regs_tb $(or $(3),$(HOST_REGS_BENCH)) $(1) \
 	    $(SIM_MODELS) && $(2)/verilator/host_regs_tb +vectors=$(HOST_REGS_VECTORS) +period_ns=$(DSP_PERIOD_NS); } > $(2)/verilator.log 2>&1; \
 	    echo $$? > $(2)/verilator.exit
 endef
@@ -69,3 +70,27 @@ host-regs-sim-fails: $(HOST_REGS_VECTORS)/outcomes.hex
 	$(call host_regs_fails,tests/host_regs/early_sample.sed,$(HOST_REGS)/early_sample,$(HOST_REGS_AT_SAMPLE))
 	$(call host_regs_fails,tests/host_regs/write_through.sed,$(HOST_REGS)/write_through,$(HOST_REGS_AFTER_SAMPLE))
 	@echo "the host register test fails when both registers are sampled a cycle early or a cycle late, as it must"
+
+# A bench whose grid names the last clk_dsp edge before each request instead
+# of the first one after it. The beats move with the grid, so every write
+# still lands on its planned step with its planned report, and each of the
+# eight must fail on its sampled edge alone, one edge after the placed one
+HOST_REGS_EDGE := $(HOST_REGS)/edge_early
+
+host-regs-edge-fails: $(HOST_REGS_VECTORS)/outcomes.hex
+	@mkdir -p $(HOST_REGS_EDGE)
+	@sed -f tests/host_regs/edge_early.sed $(HOST_REGS_BENCH) > $(HOST_REGS_EDGE)/host_regs_tb.sv
+	@! cmp -s $(HOST_REGS_BENCH) $(HOST_REGS_EDGE)/host_regs_tb.sv || { echo "edge_early.sed changed nothing"; exit 1; }
+	$(call host_regs_runs,$(RTL_FILES),$(HOST_REGS_EDGE)/runs,$(HOST_REGS_EDGE)/host_regs_tb.sv)
+	@for run in simulator verilator; do \
+	    log=$(HOST_REGS_EDGE)/runs/$$run.log; echo "== $$run"; \
+	    [ "$$(cat $(HOST_REGS_EDGE)/runs/$$run.exit)" != 0 ] || { tail -5 $$log; echo "$$run passed the early grid"; exit 1; }; \
+	    grep "^ERROR" $$log | head -3; \
+	    late=$$(sed -n "s/^ERROR .*: request first sampled on clk_dsp edge \([0-9]*\), placed for edge \([0-9]*\)$$/\1 \2/p" $$log \
+	        | awk '$$1 == $$2 + 1' | wc -l); \
+	    [ $$late -eq 8 ] && [ $$(grep -c "^ERROR" $$log) -eq 8 ] \
+	        || { grep "^ERROR" $$log | head -12; echo "$$run: $$late of 8 writes sampled one edge after the placed one, or other errors"; exit 1; }; \
+	    [ $$(grep -c "^\(ANGLE_SCALE\|FILTER_GAIN\) write .*: FAIL (1 errors)$$" $$log) -eq 8 ] \
+	        || { grep "^\(ANGLE_SCALE\|FILTER_GAIN\) write " $$log; echo "$$run did not fail every write once"; exit 1; }; \
+	    grep "^host_regs_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; done
+	@echo "the host register test fails on its sampled-edge check alone when the bench's grid is an edge early, as it must"

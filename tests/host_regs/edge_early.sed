@@ -1,0 +1,1 @@
+s/^\(    return dsp_edge + span \/ dsp_period_ps\) + 1;/\1;/
