@@ -635,7 +635,7 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     weight-former-sim-fails lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails kept-write-sim-fails \
     cal-write-model cal-write-model-fails host-regs-sim host-regs-sim-fails host-regs-edge-fails ahb-wait-sim \
     ahb-wait-sim-fails review-sim review-sim-fails seed2-survivors-fails \
-    lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails
+    lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails lockstep30-sim lockstep30-sim-fails
 # continuous integration in four lanes side by side, each a chain of steps
 # that share no built file with another lane: the flow to the placed block
 # and its checks, the model and testbench checks, the unit tests, and the
