@@ -179,6 +179,87 @@ timing-groups: $(TIMING_RESULTS)/6_final.odb scripts/timing_groups.tcl
 	    > $(TIMING_RESULTS)/logs/timing_groups.log 2>&1 || { tail -5 $(TIMING_RESULTS)/logs/timing_groups.log; exit 1; }
 	@cat $(TIMING_RESULTS)/reports/timing_groups.txt
 
+# the block's power at the typical corner on the workload run, from the
+# toggles of every net of a stage's netlist simulated two-state with no
+# delays; POWER_STAGE and POWER_SPEF name another stage with its extracted
+# wires, such as 6_final, and POWER_RESULTS another block, whose figures go to
+# POWER_OUT
+POWER_RESULTS ?= $(RESULTS)
+POWER_STAGE ?= 3_place
+POWER_SPEF ?=
+POWER_OUT ?= $(POWER_RESULTS)
+POWER_DIR = $(POWER_OUT)/power/$(POWER_STAGE)
+POWER_REPORT = $(POWER_OUT)/reports/power_$(POWER_STAGE)
+POWER_SIM_FILES := tb/ojai_mpt_tb.sv scripts/power_cells.v scripts/power_activity.cpp scripts/power_activity.vlt \
+    $(wildcard tests/cases/workload/*)
+# the kit's flop, latch and clock gate models are replaced by those of
+# scripts/power_cells.v, which come first
+VERILATE_POWER = verilator --cc --exe --build --timing -j $(THREADS) -CFLAGS -O0 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP +define+FUNCTIONAL --top-module ojai_mpt_tb --prefix Vpower_bench
+POWER_LAYOUT = POWER_STAGE=$(POWER_STAGE) POWER_SPEF=$(POWER_SPEF) RESULTS_DIR=$(POWER_RESULTS) REPORTS_DIR=$(POWER_DIR) \
+    $(RUN_LAYOUT) scripts/power_estimate.tcl
+
+# $(1) plusargs put ahead of the workload run's own, $(2) its log, $(3) its
+# counts: the run must end in the bench's PASS
+power_run = $(POWER_DIR)/power_bench $(1) +test=workload +period_ns=$(DSP_PERIOD_NS) +counts=$(3) > $(2) 2>&1; status=$$?; \
+    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(2) || grep -q "BENCH FAIL\|^ERROR\|%Error" $(2); then \
+        grep -m 3 "^ERROR\|%Error\|BENCH FAIL\|power_activity:" $(2); \
+        echo "power_estimate: FAIL (the workload run did not pass, $(2))"; exit 1; fi
+
+.PHONY: power-estimate power-estimate-fails
+$(POWER_DIR)/counts.txt: $(POWER_RESULTS)/$(POWER_STAGE).odb $(POWER_SIM_FILES)
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@sed '/^ *sg13g2_fill_[0-9]* /d' $(POWER_RESULTS)/$(POWER_STAGE).v > $(POWER_DIR)/netlist.v
+	@start=$$(date +%s); $(VERILATE_POWER) -Mdir $(abspath $(POWER_DIR))/obj -o power_bench scripts/power_activity.vlt \
+	    tb/ojai_mpt_tb.sv $(POWER_DIR)/netlist.v scripts/power_cells.v $(SIM_MODELS) $(abspath scripts/power_activity.cpp) \
+	    > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }; \
+	    echo "power_estimate: $(POWER_STAGE).v built in $$(( $$(date +%s) - start )) s"
+	@mv $(POWER_DIR)/obj/power_bench $(POWER_DIR)/power_bench && rm -rf $(POWER_DIR)/obj $(POWER_DIR)/netlist.v
+	@start=$$(date +%s); $(call power_run,,$(POWER_DIR)/bench.log,$(POWER_DIR)/counts.run); \
+	    echo "power_estimate: workload run in $$(( $$(date +%s) - start )) s"
+	@mv $(POWER_DIR)/counts.run $@
+
+power-estimate: $(POWER_DIR)/counts.txt scripts/power_activity.py scripts/power_estimate.tcl scripts/power_summary.py
+	@mkdir -p $(POWER_OUT)/reports
+	@python3 scripts/power_activity.py --counts $< --out $(POWER_DIR)/activity.txt
+	@POWER_ACTIVITY=$(POWER_DIR)/activity.txt POWER_TABLE=$(POWER_REPORT)_instances.tsv POWER_FACTS=$(POWER_DIR)/facts.txt \
+	    POWER_UNANNOTATED=$(POWER_REPORT)_unannotated.txt $(POWER_LAYOUT) > $(POWER_DIR)/power.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/power.log; exit 1; }
+	@python3 scripts/power_summary.py --instances $(POWER_REPORT)_instances.tsv --facts $(POWER_DIR)/facts.txt \
+	    --activity $(POWER_DIR)/activity.txt --out $(POWER_REPORT).txt
+
+# a run that ends without the bench's PASS, a truncated count file, a
+# twentieth of the nets left out of the activity and a summary without its
+# units must each fail
+POWER_WRONG = $(POWER_DIR)/wrong
+power-estimate-fails: $(POWER_DIR)/counts.txt
+	@rm -rf $(POWER_WRONG) && mkdir -p $(POWER_WRONG)
+	@if ( $(call power_run,+test=workload_unknown,$(POWER_WRONG)/bench.log,$(POWER_WRONG)/counts.txt) ) \
+	    > $(POWER_WRONG)/run.txt 2>&1; then echo "power_estimate passed a failed run"; exit 1; fi
+	@grep "^power_estimate: FAIL (the workload run did not pass" $(POWER_WRONG)/run.txt \
+	    || { cat $(POWER_WRONG)/run.txt; echo "power_estimate missed the failed run"; exit 1; }
+	@head -n $$(( $$(wc -l < $<) / 2 )) $< > $(POWER_WRONG)/truncated.txt
+	@if python3 scripts/power_activity.py --counts $(POWER_WRONG)/truncated.txt --out $(POWER_WRONG)/truncated_activity.txt \
+	    > $(POWER_WRONG)/truncated.log 2>&1; then echo "power_activity passed a truncated count file"; exit 1; fi
+	@grep "^power_activity: FAIL (.* is truncated: no end line)" $(POWER_WRONG)/truncated.log \
+	    || { cat $(POWER_WRONG)/truncated.log; echo "power_activity missed the truncation"; exit 1; }
+	@python3 scripts/power_activity.py --counts $< --out $(POWER_WRONG)/activity.txt > /dev/null
+	@awk 'NR <= 2 || NR % 20 != 0' $(POWER_WRONG)/activity.txt > $(POWER_WRONG)/thinned.txt
+	@POWER_ACTIVITY=$(POWER_WRONG)/thinned.txt POWER_TABLE=$(POWER_WRONG)/instances.tsv POWER_FACTS=$(POWER_WRONG)/facts.txt \
+	    POWER_UNANNOTATED=$(POWER_WRONG)/unannotated.txt $(POWER_LAYOUT) > $(POWER_WRONG)/power.log 2>&1 \
+	    || { tail -5 $(POWER_WRONG)/power.log; exit 1; }
+	@if python3 scripts/power_summary.py --instances $(POWER_WRONG)/instances.tsv --facts $(POWER_WRONG)/facts.txt \
+	    --activity $(POWER_WRONG)/thinned.txt --out $(POWER_WRONG)/summary.txt > $(POWER_WRONG)/summary.log 2>&1; then \
+	    echo "power_estimate passed a thinned activity"; exit 1; fi
+	@grep "^power_estimate: FAIL ([0-9]* of [0-9]* pins unannotated, over 1%)" $(POWER_WRONG)/summary.log \
+	    || { tail -3 $(POWER_WRONG)/summary.log; echo "power_estimate missed the unannotated pins"; exit 1; }
+	@sed '/^by unit/,/^$$/d' $(POWER_WRONG)/summary.txt > $(POWER_WRONG)/no_units.txt
+	@if python3 scripts/power_summary.py --check $(POWER_WRONG)/no_units.txt > $(POWER_WRONG)/no_units.log 2>&1; then \
+	    echo "power_estimate passed a summary without units"; exit 1; fi
+	@grep "^power_estimate: FAIL (.* has no section by unit)" $(POWER_WRONG)/no_units.log \
+	    || { cat $(POWER_WRONG)/no_units.log; echo "power_estimate missed the missing units"; exit 1; }
+	@echo "power_estimate fails on a failed run, a truncated count file, unannotated pins and a summary without units, as it must"
+
 # one spare moved, one resized, one removed and four spare inputs moved off
 # their ties or clock on the placed block must fail the spare check
 .PHONY: spare-check-fails
