@@ -11,8 +11,8 @@ module ojai_sram_1p_512x64 (
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(enable),
-    .A_WEN(write),
-    .A_REN(~write),
+    .A_WEN(enable & write),
+    .A_REN(enable & ~write),
     .A_ADDR(addr),
     .A_DIN(write_data),
     .A_DLY(1'b1),

@@ -1,0 +1,1 @@
+s/\.A_REN(enable & ~write)/.A_REN(~write)/
