@@ -45,7 +45,7 @@ module ojai_sequencer (
   localparam SCAN_CAPTURE = 3'd3;
   localparam SCAN_FORM    = 3'd4;
 
-  reg  [255:0] track_active;
+  wire [255:0] track_active;
   reg  [2:0]   scan_state;
   reg  [7:0]   scan_index;
   reg  [7:0]   candidate;
@@ -172,15 +172,23 @@ module ojai_sequencer (
   wire [15:0] commit_column = 16'd1 << commit_track[3:0];
   wire [15:0] set_column = commit_active ? commit_column : 16'd0;
   wire [15:0] clear_column = commit_active ? 16'd0 : commit_column;
-  integer row;
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      track_active <= 256'd0;
-    else
-      for (row = 0; row < 16; row = row + 1)
-        if (commit_row[row])
-          track_active[16 * row +: 16] <= (track_active[16 * row +: 16] & ~clear_column) | set_column;
-  end
+  // each row clocked only by a commit to it; the gates stay open in reset so
+  // that a simulation starting in reset still loads the reset values
+  genvar row;
+  generate
+    for (row = 0; row < 16; row = row + 1) begin : active_row
+      wire row_clk;
+      ojai_clock_gate u_row_gate (.clk(clk), .enable(commit_row[row] | !rst_n), .test_enable(scan_en), .gated_clk(row_clk));
+      reg [15:0] active;
+      always @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n)
+          active <= 16'd0;
+        else
+          active <= (active & ~clear_column) | set_column;
+      end
+      assign track_active[16 * row +: 16] = active;
+    end
+  endgenerate
 
   // gate contexts
   always @(posedge clk or negedge rst_n) begin
