@@ -118,15 +118,12 @@ module ojai_sequencer (
     if (!rst_n) begin
       scan_state <= SCAN_FIND;
       scan_index <= 8'd0;
-      candidate <= 8'd0;
-      last_track <= 8'hff;
     end else begin
       case (scan_state)
         SCAN_FIND: begin
           if (commit_valid)
             scan_index <= last_track + 8'd1;
           else if (group_hits != 16'd0) begin
-            candidate <= {scan_index[7:4], group_first};
             scan_state <= SCAN_CHECK;
           end else
             scan_index <= {scan_index[7:4] + 4'd1, 4'd0};
@@ -140,7 +137,6 @@ module ojai_sequencer (
         end
         SCAN_READ: begin
           if (track_seq_gnt) begin
-            last_track <= candidate;
             scan_state <= SCAN_CAPTURE;
           end
         end
@@ -153,12 +149,38 @@ module ojai_sequencer (
     end
   end
 
-  // the state word loads in every cycle, so the form state must directly
-  // follow the capture
+  // candidate and last track on clocks of their own; the gates stay open in
+  // reset so that a simulation starting in reset still loads the reset values
+  wire candidate_clk;
+  wire last_clk;
+
+  ojai_clock_gate u_candidate_gate (.clk(clk), .enable(((scan_state == SCAN_FIND) && !commit_valid && (group_hits != 16'd0)) || !rst_n),
+    .test_enable(scan_en), .gated_clk(candidate_clk));
+  ojai_clock_gate u_last_gate (.clk(clk), .enable(allocate || !rst_n), .test_enable(scan_en), .gated_clk(last_clk));
+
+  always @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n)
+      candidate <= 8'd0;
+    else
+      candidate <= {scan_index[7:4], group_first};
+  end
+
+  always @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n)
+      last_track <= 8'hff;
+    else
+      last_track <= candidate;
+  end
+
+  // the state word loads in the capture state alone, so the form state must
+  // directly follow the capture
   wire [2:0] read_azimuth = track_rdata[47:45];
   wire [1:0] read_elevation = track_rdata[95:94];
+  wire read_clk;
 
-  always @(posedge clk) begin
+  ojai_clock_gate u_read_gate (.clk(clk), .enable(scan_state == SCAN_CAPTURE), .test_enable(scan_en), .gated_clk(read_clk));
+
+  always @(posedge read_clk) begin
     read_range <= track_rdata[15:4];
     read_doppler <= track_rdata[79:68];
     read_reference <= track_rdata[113];
