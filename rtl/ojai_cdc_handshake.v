@@ -2,6 +2,7 @@ module ojai_cdc_handshake (
   input  wire         hclk,
   input  wire         hresetn,
   input  wire         test_mode,
+  input  wire         scan_en,
   input  wire         cross_start,
   input  wire         cross_write,
   input  wire [15:0]  cross_addr,
@@ -93,12 +94,14 @@ module ojai_cdc_handshake (
   end
 
   // held access, written only while the clk_dsp side is idle
-  always @(posedge hclk) begin
-    if (cross_start) begin
-      held_write <= cross_write;
-      held_addr <= cross_addr;
-      held_wdata <= cross_wdata;
-    end
+  wire held_clk;
+
+  ojai_clock_gate u_held_gate (.clk(hclk), .enable(cross_start), .test_enable(scan_en), .gated_clk(held_clk));
+
+  always @(posedge held_clk) begin
+    held_write <= cross_write;
+    held_addr <= cross_addr;
+    held_wdata <= cross_wdata;
   end
 
   // clk_dsp side
@@ -132,19 +135,23 @@ module ojai_cdc_handshake (
   end
 
   // held access taken over when the request is first seen
-  always @(posedge clk) begin
-    if (capture) begin
-      host_write <= held_write;
-      host_addr <= held_addr;
-      host_wdata <= held_wdata;
-    end
+  wire capture_clk;
+
+  ojai_clock_gate u_capture_gate (.clk(clk), .enable(capture), .test_enable(scan_en), .gated_clk(capture_clk));
+
+  always @(posedge capture_clk) begin
+    host_write <= held_write;
+    host_addr <= held_addr;
+    host_wdata <= held_wdata;
   end
 
   // answer held while the acknowledge is up
-  always @(posedge clk) begin
-    if (host_done) begin
-      response_data <= host_rdata;
-    end
+  wire response_clk;
+
+  ojai_clock_gate u_response_gate (.clk(clk), .enable(host_done), .test_enable(scan_en), .gated_clk(response_clk));
+
+  always @(posedge response_clk) begin
+    response_data <= host_rdata;
   end
 
 endmodule

@@ -296,6 +296,7 @@ module ojai_mpt (
     .hclk(hclk),
     .hresetn(ahb_hresetn),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .cross_start(cross_start),
     .cross_write(cross_write),
     .cross_addr(cross_addr),
