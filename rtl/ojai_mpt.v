@@ -429,6 +429,7 @@ module ojai_mpt (
   ojai_snap_port u_snap_port (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .snap_valid(snap_valid),
     .snap_ready(snap_ready),
     .snap_data(snap_data),

@@ -1,6 +1,7 @@
 module ojai_snap_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        snap_valid,
   output wire        snap_ready,
@@ -66,20 +67,25 @@ module ojai_snap_port (
   end
 
   // the pin register loads whenever its beat moves on or is empty, so that
-  // snap_valid reaches only the valid and ready flops and not every data enable
+  // snap_valid reaches only the valid and ready flops. A port input on a gate's
+  // enable would put the gate on a port path, and its clock is early
   wire pin_load = ~(skid_keep & pin_keep);
+  wire pin_clk;
+  wire skid_clk;
 
-  always @(posedge clk) begin
-    if (pin_load) begin
-      pin_data <= snap_data;
-      pin_last <= snap_last;
-      pin_tag <= snap_tag;
-    end
-    if (pin_to_skid) begin
-      skid_data <= pin_data;
-      skid_last <= pin_last;
-      skid_tag <= pin_tag;
-    end
+  ojai_clock_gate u_pin_gate (.clk(clk), .enable(pin_load), .test_enable(scan_en), .gated_clk(pin_clk));
+  ojai_clock_gate u_skid_gate (.clk(clk), .enable(pin_to_skid), .test_enable(scan_en), .gated_clk(skid_clk));
+
+  always @(posedge pin_clk) begin
+    pin_data <= snap_data;
+    pin_last <= snap_last;
+    pin_tag <= snap_tag;
+  end
+
+  always @(posedge skid_clk) begin
+    skid_data <= pin_data;
+    skid_last <= pin_last;
+    skid_tag <= pin_tag;
   end
 
   assign snap_ready = snap_ready_q;
@@ -116,14 +122,24 @@ module ojai_snap_port (
     end
   end
 
-  always @(posedge clk) begin
+  // the output is clocked only with a request to send, and keeps its hold on
+  // snap_req_ready in a multiplexer, since that port input must reach no gate.
+  // The hold entry may load on every request taken, since a request is only
+  // taken while it is free
+  wire out_clk;
+  wire hold_clk;
+
+  ojai_clock_gate u_out_gate (.clk(clk), .enable(hold_valid | take), .test_enable(scan_en), .gated_clk(out_clk));
+  ojai_clock_gate u_hold_gate (.clk(clk), .enable(take), .test_enable(scan_en), .gated_clk(hold_clk));
+
+  always @(posedge out_clk) begin
     if (out_free) begin
       out_data <= hold_valid ? hold_data : request_data;
     end
-    if (~out_free & take) begin
-      hold_data <= request_data;
-    end
   end
+
+  always @(posedge hold_clk)
+    hold_data <= request_data;
 
   assign snap_req_valid = out_valid;
   assign snap_req_data = out_data;

@@ -1,1 +1,1 @@
-s/wire pin_load = ~(skid_keep & pin_keep);/wire pin_load = 1'b1;/
+s/\.enable(pin_load)/.enable(1'b1)/

@@ -1,1 +1,1 @@
-s/if (pin_to_skid) begin/if (pin_to_skid \& accept) begin/
+s/\.enable(pin_to_skid)/.enable(pin_to_skid \& accept)/

@@ -2,6 +2,7 @@
 # beat and request by request, in the simulator and in Verilator
 SNAP_PORT := $(BUILD)/snap_port
 SNAP_PORT_BENCH := tests/snap_port/snap_port_tb.sv
+SNAP_PORT_CELLS = rtl/ojai_clock_gate.v $(SIM_MODELS)
 
 .PHONY: snap-port-sim snap-port-sim-fails
 
@@ -9,8 +10,8 @@ SNAP_PORT_BENCH := tests/snap_port/snap_port_tb.sv
 # $(3) the bench's plusargs
 define snap_port_runs
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(RUN_UNIT_SIM) snap_port_tb $(SNAP_PORT_BENCH) $(1) $(3) > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
-	@{ $(VERILATE_UNIT) snap_port_tb -Mdir $(abspath $(2))/verilator -o snap_port_tb $(SNAP_PORT_BENCH) $(1) \
+	@$(RUN_UNIT_SIM) snap_port_tb $(SNAP_PORT_BENCH) $(1) $(SNAP_PORT_CELLS) $(3) > $(2)/simulator.log 2>&1; echo $$? > $(2)/simulator.exit
+	@{ $(VERILATE_UNIT) snap_port_tb -Mdir $(abspath $(2))/verilator -o snap_port_tb $(SNAP_PORT_BENCH) $(1) $(SNAP_PORT_CELLS) \
 	    && $(2)/verilator/snap_port_tb $(3); } > $(2)/verilator.log 2>&1; echo $$? > $(2)/verilator.exit
 endef
 
