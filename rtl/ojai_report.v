@@ -81,6 +81,22 @@ module ojai_report (
     end
   endgenerate
 
+  // the port's data is clocked only with a beat to send, and keeps its hold on
+  // rpt_ready in the multiplexer, since that port input must reach no gate.
+  // The gate stays open in reset so that a simulation starting in reset still
+  // loads the reset value
+  wire data_clk;
+
+  ojai_clock_gate u_data_gate (.clk(clk), .enable(send_second || (queue_count != 3'd0) || !rst_n), .test_enable(scan_en),
+    .gated_clk(data_clk));
+
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n)
+      rpt_data <= 64'd0;
+    else
+      rpt_data <= port_next;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_read <= 2'd0;
@@ -89,7 +105,6 @@ module ojai_report (
       queue_count <= 3'd0;
       rpt_valid <= 1'b0;
       rpt_last <= 1'b0;
-      rpt_data <= 64'd0;
       report_issued <= 1'b0;
       credit_return <= 1'b0;
     end else begin
@@ -107,7 +122,6 @@ module ojai_report (
       else if (pop && !report_push)
         queue_count <= queue_count - 3'd1;
 
-      rpt_data <= port_next;
       if (port_free) begin
         rpt_valid <= load_beat;
         rpt_last <= load_beat && send_second;
