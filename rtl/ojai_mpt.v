@@ -459,6 +459,7 @@ module ojai_mpt (
   ojai_snap_ctrl u_snap_ctrl (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_last(beat_last),

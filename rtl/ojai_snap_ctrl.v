@@ -1,6 +1,7 @@
 module ojai_snap_ctrl (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
 
   input  wire       beat_valid,
   output wire       beat_ready,
@@ -35,9 +36,9 @@ module ojai_snap_ctrl (
 );
 
   // expected-gate contexts, kept from the request until the result
-  reg [31:0] ctx_track;
-  reg [7:0]  ctx_slot;
-  reg [3:0]  ctx_reference;
+  wire [31:0] ctx_track;
+  wire [7:0]  ctx_slot;
+  wire [3:0]  ctx_reference;
   reg [3:0]  ctx_discard;
   reg [3:0]  ctx_half;
   reg [3:0]  ctx_started;
@@ -223,9 +224,6 @@ module ojai_snap_ctrl (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_busy <= 2'b00;
-      ctx_track <= 32'd0;
-      ctx_slot <= 8'd0;
-      ctx_reference <= 4'd0;
       ctx_discard <= 4'd0;
       ctx_half <= 4'd0;
       ctx_started <= 4'd0;
@@ -243,9 +241,6 @@ module ojai_snap_ctrl (
 
       for (index = 0; index < 4; index = index + 1) begin
         if (context_push & (tail_ptr[1:0] == index)) begin
-          ctx_track[index * 8 +: 8] <= context_track;
-          ctx_slot[index * 2 +: 2] <= context_slot;
-          ctx_reference[index] <= context_reference;
           ctx_discard[index] <= 1'b0;
           ctx_started[index] <= 1'b0;
         end else begin
@@ -270,6 +265,37 @@ module ojai_snap_ctrl (
       end
     end
   end
+
+  // each context's request fields on a clock of its own; the gates stay open
+  // in reset so that a simulation starting in reset still loads the reset values
+  genvar place;
+  generate
+    for (place = 0; place < 4; place = place + 1) begin : context_place
+      wire request_clk;
+      reg [7:0] track;
+      reg [1:0] slot;
+      reg       reference;
+
+      ojai_clock_gate u_request_gate (.clk(clk), .enable((context_push & (tail_ptr[1:0] == place)) | !rst_n),
+        .test_enable(scan_en), .gated_clk(request_clk));
+
+      always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          track <= 8'd0;
+          slot <= 2'd0;
+          reference <= 1'b0;
+        end else begin
+          track <= context_track;
+          slot <= context_slot;
+          reference <= context_reference;
+        end
+      end
+
+      assign ctx_track[place * 8 +: 8] = track;
+      assign ctx_slot[place * 2 +: 2] = slot;
+      assign ctx_reference[place] = reference;
+    end
+  endgenerate
 
   assign result_track = ctx_track[head_ptr[1:0] * 8 +: 8];
 
