@@ -55,17 +55,36 @@ module ojai_merge (
       square_valid <= 1'b0;
       power_valid <= 1'b0;
       load_valid <= 1'b0;
-      end_delay <= 6'd0;
-      discard_delay <= 6'd0;
     end else begin
       add_valid <= beam_valid;
       norm_valid <= add_valid;
       square_valid <= norm_valid;
       power_valid <= square_valid;
       load_valid <= power_valid;
-      end_delay <= {end_delay[4:0], beam_end};
-      discard_delay <= {discard_delay[4:0], beam_discard};
     end
+  end
+
+  // end and discard marks, clocked only while one is on its way; the gates
+  // stay open in reset so that a simulation starting in reset still clears them
+  wire end_clk;
+  wire discard_clk;
+
+  ojai_clock_gate u_end_gate (.clk(clk), .enable(beam_end | (|end_delay) | !rst_n), .test_enable(scan_en), .gated_clk(end_clk));
+  ojai_clock_gate u_discard_gate (.clk(clk), .enable(beam_discard | (|discard_delay) | !rst_n), .test_enable(scan_en),
+    .gated_clk(discard_clk));
+
+  always @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n)
+      end_delay <= 6'd0;
+    else
+      end_delay <= {end_delay[4:0], beam_end};
+  end
+
+  always @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n)
+      discard_delay <= 6'd0;
+    else
+      discard_delay <= {discard_delay[4:0], beam_discard};
   end
 
   // cell beams
@@ -192,15 +211,18 @@ module ojai_merge (
     norm_sum_im <= shifted_im[17:0];
   end
 
-  // one squarer: the real part, then the imaginary part added to it; a zero
-  // input from then on holds the power to the load stage
+  // one squarer: the real part, then the imaginary part added to it; the
+  // power then holds to the load stage
   reg [35:0] power;
+  wire power_clk;
 
   wire signed [17:0] square_in = ({18{norm_valid}} & norm_sum_re) | ({18{square_valid}} & norm_sum_im);
   wire signed [35:0] square = square_in * square_in;
   wire        [35:0] square_base = norm_valid ? 36'd0 : power;
 
-  always @(posedge clk) begin
+  ojai_clock_gate u_power_gate (.clk(clk), .enable(norm_valid | square_valid), .test_enable(scan_en), .gated_clk(power_clk));
+
+  always @(posedge power_clk) begin
     power <= square_base + square;
   end
 
