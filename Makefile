@@ -270,14 +270,20 @@ spare-check-fails: $(RESULTS)/3_place.odb
 	    || { tail -5 $(OWN)/spare_check_wrong.log; exit 1; }
 	@for what in "spare_g00_inv_1_0 moved" "spare_g01_nand2_1_0 resized" "spare_g02_nor2_1_0 removed" \
 	    "spare_g23_nand2_1_0/A not on its group's tie low" "spare_g10_nor2_1_0/B not on its group's tie low" \
-	    "spare_g30_sdfrbpq_1_0/CLK clocked from hclk" "spare_g31_sdfrbpq_1_0/RESET_B not on its group's tie high"; do \
+	    "spare_g30_sdfrbpq_1_0/CLK not on its group's clock gate" "spare_g32_slgcp_1_0/CLK clocked from hclk" \
+	    "spare_g31_sdfrbpq_1_0/RESET_B not on its group's tie high"; do \
 	    grep -F "  $$what" $(OWN)/spares_edited.txt || { echo "spare check missed: $$what"; exit 1; }; done
 	@SPARE_DATABASE=$(RESULTS)/3_place.odb SPARE_RECORD=$(RESULTS)/spares.txt SPARE_REPORT=$(OWN)/spares_used.txt \
 	    SPARE_USED=$(OWN)/spares_used.list $(RUN_LAYOUT) tests/own_checks/spare_use.tcl > $(OWN)/spare_use.log 2>&1 \
 	    || { tail -5 $(OWN)/spare_use.log; exit 1; }
-	@grep "^spares used: 1188 recorded, 0 differences" $(OWN)/spare_use.log || { echo "spare check failed a listed used spare"; exit 1; }
+	@grep "^spares used: 1134 recorded, 0 differences" $(OWN)/spare_use.log || { echo "spare check failed a listed used spare"; exit 1; }
 	@grep -F "  spare_g05_nand2_1_0/Y connected" $(OWN)/spares_used.txt || { echo "spare check missed an unlisted used spare"; exit 1; }
-	@echo "the spare check fails on spares moved, resized, removed, off their ties or clock, or used unlisted, as it must"
+	@SPARE_DATABASE=$(RESULTS)/3_place.odb SPARE_RECORD=$(RESULTS)/spares.txt SPARE_REPORT=$(OWN)/spares_flop_used.txt \
+	    SPARE_USED=$(OWN)/spares_flop_used.list $(RUN_LAYOUT) tests/own_checks/spare_flop_use.tcl > $(OWN)/spare_flop_use.log 2>&1 \
+	    || { tail -5 $(OWN)/spare_flop_use.log; exit 1; }
+	@grep "^used-spare check, plain use: .*holds off" $(OWN)/spare_flop_use.log && grep "^spares flop_used: 1134 recorded, 0 differences" \
+	    $(OWN)/spare_flop_use.log || { echo "spare flop use not checked as it must be"; exit 1; }
+	@echo "the spare check fails on spares moved, resized, removed, off their ties or clock, or used unlisted, and on a flop used behind its closed gate, as it must"
 
 # hand-off views of a final routed block: GDS, abstract, netlists, SPEF and
 # Liberty at each corner, and stand-alone constraints of both modes; $(1) is

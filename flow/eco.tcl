@@ -98,6 +98,58 @@ proc eco_use_spare {name inputs output net_name} {
     return $inst
 }
 set ::eco_spares_used {}
+set ::eco_spares_kept {}
+
+# A spare flop of the base taken into use. Its group's flops hang on the
+# group's clock gate, whose enable the group's first flop holds off after the
+# first edge, so the gate's enable moves to the change's enable ({instance
+# pin} or a net) or, with none, to the group's tie-high, and the first flop's
+# output is freed. The gate is listed as used; the flop is then taken as any
+# spare, and both flops of the group run on the gate's new enable.
+proc eco_use_spare_flop {name inputs output net_name {enable ""}} {
+    set block [ord::get_db_block]
+    set flop [$block findInst $name]
+    if {$flop eq "NULL" || ![is_spare $flop] || [[$flop getMaster] getName] ni $::spare(clocked)} { error "eco: no spare flop $name" }
+    set gate [spare_net_driver [[$flop findITerm $::spare(clock_pin)] getNet]]
+    if {$gate eq "NULL" || ![spare_is_gate [[$gate getMaster] getName]] || [spare_group $gate] ne [spare_group $flop]} {
+        error "eco: $name is not on its group's clock gate"
+    }
+    lassign $::spare(gate) gate_master gate_clock gated_clock enable_pin flop_output
+    set gate_master_cell [$gate getMaster]
+    set enable_iterm [$gate findITerm $enable_pin]
+    set old [$enable_iterm getNet]
+    if {[$gate getName] ni $::eco_spares_used} {
+        if {$enable eq ""} {
+            set net NULL
+            foreach inst [spare_cells] {
+                if {[spare_group $inst] eq [spare_group $gate] && [[$inst getMaster] getName] eq [lindex $::spare(tie_high) 0]} {
+                    set net [[$inst findITerm [lindex $::spare(tie_high) 1]] getNet]
+                }
+            }
+            lappend ::eco_spares_kept [$gate getName] $enable_pin
+        } elseif {[llength $enable] == 2} {
+            set net [eco_pin_net {*}$enable]
+        } else {
+            set net [$block findNet $enable]
+        }
+        if {$net eq "NULL"} { error "eco: no enable net for [$gate getName]" }
+        $gate setDoNotTouch 0
+        $enable_iterm disconnect
+        $net setDoNotTouch 0
+        $enable_iterm connect $net
+        if {$enable eq ""} { $net setDoNotTouch 1 }
+        eco_touch $net
+
+        # the first flop's output is left open, a spare again
+        foreach iterm [$old getITerms] { if {[$iterm isOutputSignal]} { $iterm disconnect } }
+        odb::dbNet_destroy $old
+        lappend ::eco_spares_used [$gate getName]
+        foreach pin [spare_input_pins $gate_master_cell] {
+            if {$pin ni [list $gate_clock $enable_pin]} { lappend ::eco_spares_kept [$gate getName] $pin }
+        }
+    }
+    eco_use_spare $name $inputs $output $net_name
+}
 
 # a spare that no change has taken: its outputs open and each input on a
 # tie cell of its own group, or for a flop's clock on a clock net; an earlier
@@ -122,6 +174,7 @@ proc eco_spare_free {inst} {
 # the pins named in kept {instance pin ...}, and is listed once
 proc eco_check_used_spares {kept} {
     set block [ord::get_db_block]
+    foreach {name pin} $::eco_spares_kept { lappend kept [list $name $pin] }
     set errors {}
     if {[llength [lsort -unique $::eco_spares_used]] != [llength $::eco_spares_used]} { lappend errors "a spare listed twice" }
     foreach name $::eco_spares_used {
@@ -140,6 +193,17 @@ proc eco_check_used_spares {kept} {
                 && [[$driver getMaster] getName] in [list [lindex $::spare(tie_low) 0] [lindex $::spare(tie_high) 0]]}]
             if {$on_tie && [list $name $pin] ni $kept} { lappend errors "$name/$pin left on its tie" }
             if {!$on_tie && [list $name $pin] in $kept} { lappend errors "$name/$pin taken off its tie" }
+        }
+
+        # a used flop must hang on a gate that no spare flop holds off
+        if {[[$inst getMaster] getName] in $::spare(clocked) && [llength $::spare(gate)]} {
+            set gate [spare_net_driver [[$inst findITerm $::spare(clock_pin)] getNet]]
+            if {$gate ne "NULL" && [spare_is_gate [[$gate getMaster] getName]]} {
+                set holder [spare_net_driver [[$gate findITerm [lindex $::spare(gate) 3]] getNet]]
+                if {$holder ne "NULL" && [is_spare $holder] && [[$holder getMaster] getName] in $::spare(clocked)} {
+                    lappend errors "$name on a gate that [$holder getName] holds off"
+                }
+            }
         }
     }
     if {[llength $errors]} { error "eco: used spares: [lrange $errors 0 4]" }

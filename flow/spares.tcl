@@ -1,8 +1,11 @@
 # Spare cell groups for metal-only change orders. A block sets spare() in its
 # own spares.tcl: prefix, mix {master count ...}, pitch {x y} and offset {x y}
 # of the grid in um, rows of a group, tie cells {master pin}, the tie fanout,
-# the input pins tied high, the masters whose clock pin joins a clock net, and
-# boxes kept free of spares.
+# the input pins tied high, the masters whose clock pin joins a clock net, the
+# group's clock gate {master clock_pin gated_clock_pin enable_pin flop_output}
+# (empty for none), and boxes kept free of spares. With a gate, the clocked
+# masters hang on its output, and its enable on the output of the group's
+# first flop, whose data input is tied low.
 
 proc is_spare {inst} {
     string match "$::spare(prefix)*" [$inst getName]
@@ -16,6 +19,25 @@ proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} { error "spares: no master $name" }
     return $master
+}
+
+# a clocked master's clock pin, or the group clock gate's own clock pin
+proc spare_clock_input {master pin} {
+    expr {($master in $::spare(clocked) && $pin eq $::spare(clock_pin))
+        || ([llength $::spare(gate)] && $master eq [lindex $::spare(gate) 0] && $pin eq [lindex $::spare(gate) 1])}
+}
+
+proc spare_is_gate {master} {
+    expr {[llength $::spare(gate)] && $master eq [lindex $::spare(gate) 0]}
+}
+
+proc spare_gate_enable {master pin} {
+    expr {[spare_is_gate $master] && $pin eq [lindex $::spare(gate) 3]}
+}
+
+# the group's first clocked flop, whose output holds the gate's enable
+proc spare_enable_flop {inst} {
+    expr {[[$inst getMaster] getName] eq [lindex $::spare(clocked) 0] && [string match *_0 [$inst getName]]}
 }
 
 proc spare_input_pins {master} {
@@ -37,7 +59,7 @@ proc spare_group_cells {} {
         for {set index 0} {$index < $count} {incr index} {
             lappend cells [list $name $index]
             foreach pin [spare_input_pins $master] {
-                if {$name in $::spare(clocked) && $pin eq $::spare(clock_pin)} continue
+                if {[spare_clock_input $name $pin] || [spare_gate_enable $name $pin]} continue
                 incr loads([expr {$pin in $::spare(high_pins) ? "high" : "low"}])
             }
         }
@@ -220,6 +242,22 @@ proc spare_build_group {name layout x y rows clock_net} {
         lappend cells $inst
     }
 
+    # the group's clock gate, if any, clocks its flops; its enable is the
+    # first flop's output, which the first edge clears for good
+    set flop_clock $clock_net
+    foreach inst $cells {
+        if {[spare_is_gate [[$inst getMaster] getName]]} {
+            set flop_clock [odb::dbNet_create $block ${name}_gated_clock]
+            [$inst findITerm [lindex $::spare(gate) 2]] connect $flop_clock
+            set enable [odb::dbNet_create $block ${name}_gate_enable]
+            [$inst findITerm [lindex $::spare(gate) 3]] connect $enable
+            foreach flop $cells {
+                if {[spare_enable_flop $flop]} { [$flop findITerm [lindex $::spare(gate) 4]] connect $enable }
+            }
+            break
+        }
+    }
+
     # ties: each value's loads in order, tie_fanout to a tie cell
     set nets {}
     foreach value {low high} {
@@ -231,9 +269,14 @@ proc spare_build_group {name layout x y rows clock_net} {
         foreach pin [spare_input_pins [$inst getMaster]] {
             set iterm [$inst findITerm $pin]
             if {$master_name in $::spare(clocked) && $pin eq $::spare(clock_pin)} {
+                $iterm connect $flop_clock
+                continue
+            }
+            if {[spare_clock_input $master_name $pin]} {
                 $iterm connect $clock_net
                 continue
             }
+            if {[spare_gate_enable $master_name $pin]} continue
             set value [expr {$pin in $::spare(high_pins) ? "high" : "low"}]
             set tie [lindex $ties($value) [expr {$used($value) / $::spare(tie_fanout)}]]
             set tie_pin [$tie findITerm [lindex $::spare(tie_$value) 1]]
@@ -251,7 +294,8 @@ proc spare_build_group {name layout x y rows clock_net} {
     foreach net $nets { $net setDoNotTouch 1 }
     set record {}
     foreach inst $cells {
-        if {[[$inst getMaster] getName] ni $::spare(clocked)} { $inst setDoNotTouch 1 }
+        set master_name [[$inst getMaster] getName]
+        if {$master_name ni $::spare(clocked) && ![spare_is_gate $master_name]} { $inst setDoNotTouch 1 }
         set location [$inst getLocation]
         lappend record [list [$inst getName] [[$inst getMaster] getName] {*}$location [$inst getOrient]]
     }
@@ -330,7 +374,7 @@ proc check_spare_cells {stage record_file report_file {used_file ""}} {
         }
         if {![$inst isFixed]} { lappend errors "$name not held in place" }
         if {$in_use} continue
-        if {$master ni $::spare(clocked) && ![$inst isDoNotTouch]} { lappend errors "$name not dont_touch" }
+        if {$master ni $::spare(clocked) && ![spare_is_gate $master] && ![$inst isDoNotTouch]} { lappend errors "$name not dont_touch" }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
@@ -338,9 +382,19 @@ proc check_spare_cells {stage record_file report_file {used_file ""}} {
             if {[$iterm isInputSignal]} {
                 if {$net eq "NULL"} {
                     lappend errors "$name/$pin floating"
-                } elseif {$master in $::spare(clocked) && $pin eq $::spare(clock_pin)} {
+                } elseif {$master in $::spare(clocked) && $pin eq $::spare(clock_pin) && [llength $::spare(gate)]} {
+                    set gate [spare_net_driver $net]
+                    if {$gate eq "NULL" || ![spare_is_gate [[$gate getMaster] getName]] || [spare_group $gate] ne [spare_group $inst]} {
+                        lappend errors "$name/$pin not on its group's clock gate"
+                    }
+                } elseif {[spare_clock_input $master $pin]} {
                     set root [spare_clock_root $net]
                     if {$root ne $::spare(clock_net)} { lappend errors "$name/$pin clocked from $root" }
+                } elseif {[spare_gate_enable $master $pin]} {
+                    set flop [spare_net_driver $net]
+                    if {$flop eq "NULL" || ![spare_enable_flop $flop] || [spare_group $flop] ne [spare_group $inst]} {
+                        lappend errors "$name/$pin not on its group's first flop"
+                    }
                 } else {
                     set value [expr {$pin in $::spare(high_pins) ? "high" : "low"}]
                     set tie [spare_net_driver $net]
@@ -350,7 +404,8 @@ proc check_spare_cells {stage record_file report_file {used_file ""}} {
                     }
                 }
             }
-            if {[$iterm isOutputSignal] && $net ne "NULL" && $master ni $ties} {
+            if {[$iterm isOutputSignal] && $net ne "NULL" && $master ni $ties && ![spare_is_gate $master]
+                && !([llength $::spare(gate)] && [spare_enable_flop $inst] && $pin eq [lindex $::spare(gate) 4])} {
                 lappend errors "$name/$pin connected"
             }
         }

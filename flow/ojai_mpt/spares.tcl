@@ -22,6 +22,10 @@ set spare(high_pins) {RESET_B}
 set spare(clocked) {sg13g2_sdfrbpq_1}
 set spare(clock_pin) CLK
 set spare(clock_net) clk_dsp
+# the group's flops stay off the clock behind its gate. A tied enable would make
+# their clock a constant, which no timer counts as clocked, so the enable comes
+# from the first flop, whose tied data clears it on the first edge
+set spare(gate) {sg13g2_slgcp_1 CLK GCLK GATE Q}
 set spare(rows) 3
 set spare(site_width) 0.48
 set spare(macro_halo) 20.0

@@ -1,5 +1,5 @@
-# one spare moved by a site, one resized, one removed and four inputs moved:
-# the spare check of every stage must name all seven
+# one spare moved by a site, one resized, one removed and five inputs moved:
+# the spare check of every stage must name all eight
 source $env(FLOW_DIR)/common.tcl
 read_db $env(SPARE_DATABASE)
 set block [ord::get_db_block]
@@ -21,8 +21,9 @@ foreach iterm [$removed getITerms] {
 }
 odb::dbInst_destroy $removed
 
-# four spare inputs moved: onto a logic net, onto a logic tie, a flop's
-# clock onto hclk, and a flop's reset onto its group's tie-low
+# five spare inputs moved: onto a logic net, onto a logic tie, a flop's clock
+# and a group clock gate's clock onto hclk, and a flop's reset onto its
+# group's tie-low
 proc move_pin {inst_name pin net} {
     set inst [[ord::get_db_block] findInst $inst_name]
     set iterm [$inst findITerm $pin]
@@ -44,6 +45,7 @@ foreach inst [$block getInsts] {
 }
 move_pin spare_g10_nor2_1_0 B $logic_tie
 move_pin spare_g30_sdfrbpq_1_0 CLK [$block findNet hclk]
+move_pin spare_g32_slgcp_1_0 CLK [$block findNet hclk]
 move_pin spare_g31_sdfrbpq_1_0 RESET_B [[[$block findInst spare_g31_tielo_0] findITerm L_LO] getNet]
 
 if {![catch {check_spare_cells edited $env(SPARE_RECORD) $env(SPARE_REPORT)} message]} {

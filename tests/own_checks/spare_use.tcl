@@ -4,7 +4,7 @@ source $env(FLOW_DIR)/common.tcl
 source $env(FLOW_DIR)/eco.tcl
 read_db $env(SPARE_DATABASE)
 
-eco_use_spare spare_g05_nand2_1_0 {A {{u_regs.cal_pending$_DFF_PP0_} Q} B {{u_cdc.host_write$_DFFE_PP_} Q}} Y spare_use_test
+eco_use_spare spare_g05_nand2_1_0 {A {{u_regs.cal_pending$_DFF_PP0_} Q} B {{u_cdc.host_write$_DFF_P_} Q}} Y spare_use_test
 eco_write_spares_used $env(SPARE_USED)
 
 check_spare_cells used $env(SPARE_RECORD) $env(SPARE_REPORT) $env(SPARE_USED)
