@@ -337,12 +337,14 @@ final: $(RESULTS)/6_final.gds doc/layout.png doc/layout_small.png doc/congestion
 # the whole sign-off on a build from nothing, on 8 threads
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # later whole runs are held to; then the project's own layout checks. Release
-# 2.1's final DEF is rebuilt first, since the outline, pins and pin order are
-# held to it
+# 3.0's final DEF is rebuilt first, since the outline, pins and pin order are
+# held to it, and release 2.1's synthesised netlist, on which the kept-write
+# netlist test must fail
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) release-def RELEASE=ojai_mpt-2.1
+	$(MAKE) release-def RELEASE=ojai_mpt-3.0
+	$(MAKE) release-synth RELEASE=ojai_mpt-2.1
 	$(MAKE) final views
 	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); verdict=$$?; \
 	    $(MAKE) -k own-layout-checks; own=$$?; \
@@ -690,6 +692,17 @@ release-def:
 	    [ "$$sum" = "$(word 5,$(RELEASE_ROW))" ] || { echo "release-def $(RELEASE): FAIL"; exit 1; }; \
 	    echo "release-def $(RELEASE): PASS"
 
+# an earlier release's synthesised netlist alone, in the same folder, for a
+# test that must fail on that release's function
+.PHONY: release-synth
+release-synth:
+	@[ -n "$(RELEASE_ROW)" ] || { echo "release $(RELEASE) is not in runs/releases.txt"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/src
+	git archive --format=tar $(word 2,$(RELEASE_ROW)) | tar -x -C $(RELEASE_DIR)/src
+	$(MAKE) -C $(RELEASE_DIR)/src synth > $(RELEASE_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_DIR)/make.log; exit 1; }
+	@echo "release-synth $(RELEASE): $(RELEASE_DIR)/src/build/$(DESIGN)/1_synth.v"
+
 # unit tests of single units, each beside its failing run
 include $(sort $(wildcard tests/*/unit.mk))
 
@@ -728,8 +741,10 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
 # and its checks, the model and testbench checks, the unit tests, and the
 # mutant proofs. Every step runs even when an earlier one fails, and the last
 # line counts them
-CI_FLOW := ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails
-CI_CHECKS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails steer-turns-fails
+CI_FLOW := ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
+    power-estimate power-estimate-fails
+CI_CHECKS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails steer-turns-fails \
+    memory-enables memory-enables-fails
 CI_UNITS := calibrator-sim calibrator-sim-fails $(UNIT_TESTS)
 CI_PROOFS := mutant-proofs-held mutant-proofs-held-fails
 CI_STEPS := $(CI_FLOW) $(CI_CHECKS) $(CI_UNITS) $(CI_PROOFS)

@@ -79,21 +79,20 @@ reason = "held read data, captured in hclk on the synchronised acknowledge"
 [decks]
 extra_rules = false
 
-# release 3.0's own targets: release 2.1's 39,879 synthesised cells and
-# 35.52 mW (at 117.5 MHz) each with about 10% on top, the power scaled to
-# 135 MHz first (40.8 mW)
+# release 3.1's own targets: release 3.0's goal of 44,000 synthesised cells
+# (it had 41,166), and its 41.34 mW less about a tenth
 [[goal]]
 figure = "synth_cells"
 max = 44000
 
 [[goal]]
 figure = "power_mw"
-max = 45.0
+max = 37.0
 
 # the chip keeps the block's slot: outline, pins and pin order as in release
-# 2.1's final DEF, which make signoff rebuilds from its commit
+# 3.0's final DEF, which make signoff rebuilds from its commit
 [frozen]
-start = "build/release/ojai_mpt-2.1/src/build/ojai_mpt/6_final.def"
+start = "build/release/ojai_mpt-3.0/src/build/ojai_mpt/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # outline at the 2.0 RTL freeze: 880,786 um2 of macros and 647,510 um2 of

@@ -119,9 +119,10 @@ kept-write-sim-fails: $(HOST_CAL_VECTORS)/contended.hex $(HOST_CAL_RELEASE)/.rev
 # the same test on the final routed netlist, from X with the kit's cell
 # models, scan_en and test_mode held at 0. Each netlist is checked in the
 # recipe and is no prerequisite, so that no make run starts the layout.
-# Release 2.1's is the one that make release-def RELEASE=ojai_mpt-2.1 rebuilds
+# Release 2.1's is its synthesised netlist, which make release-synth
+# RELEASE=ojai_mpt-2.1 rebuilds
 HOST_CAL_NETLIST ?= $(RESULTS)/6_final.v
-HOST_CAL_NETLIST_RELEASE ?= $(BUILD)/release/ojai_mpt-2.1/src/build/$(DESIGN)/6_final.v
+HOST_CAL_NETLIST_RELEASE ?= $(BUILD)/release/ojai_mpt-2.1/src/build/$(DESIGN)/1_synth.v
 HOST_CAL_NETLIST_RUNS := $(HOST_CAL)/netlist
 HOST_CAL_NETLIST_SIM = $(patsubst scan_shift_sim,host_cal_tb,$(RUN_SCAN_SIM)) +define+NETLIST
 .PHONY: kept-write-netlist-sim kept-write-netlist-sim-fails
