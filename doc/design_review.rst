@@ -18,7 +18,10 @@ from the review of release 2.2, which read the change order, the stage and
 its frozen table and ran the change on the patched RTL and the routed
 netlist. T1 onwards come from the review of release 3.0's timing plan at
 135 MHz, which read the requirements and the specification and worked each
-case on the routed block and in simulation. Test names are
+case on the routed block and in simulation. G1 onwards come from the review of
+release 3.1's power plan, which read the requirements, the Power section and
+the changes, built the block to its final database and ran the lockstep,
+unit and formal tests. Test names are
 runs of the top-level testbench (``+test=NAME``) and model self-checks
 (``model/gen_cases.py --check``). Flow runs are recorded under ``runs/``.
 
@@ -497,6 +500,67 @@ runs of the top-level testbench (``+test=NAME``) and model self-checks
      - The specification gives the sign-off's power at 135 MHz against the
        45.0 mW goal and the spares' share of it.
      - sign-off power check; run 31
+   * - G1
+     - ``snap_valid`` on the snapshot pin register's gate enable put the
+       gate on the port's path. Its 73 flops lie in both lane channels, so
+       the tree clocked the gate at 1.36 ns against 2.45 ns at the port
+       registers, and the enable missed setup by 0.237 ns after the tree and
+       0.411 ns routed. The request output's gate on ``snap_req_ready`` and
+       the report data's on ``rpt_ready`` were clocked 0.53 and 0.66 ns
+       early, over the sign-off's 300 ps at port registers.
+     - high
+     - No port input reaches a gate's enable. The pin register's gate opens
+       whenever its entry is free, and the request output and report data
+       keep their hold on the ready in a multiplexer, behind a gate that
+       opens while something waits to go out. The pin register's saving is
+       mostly lost.
+     - run 34; flow's tree-stage groups and interface clocks
+   * - G2
+     - ``snap_req_data`` now holds the last request while
+       ``snap_req_valid`` is 0, and is unknown from reset to the first
+       request, where release 3.0 showed the request's source: it differs
+       on 807,665 of 862,151 idle cycles of the lockstep run. No transfer
+       differs, and ``rpt_data`` never differs.
+     - low
+     - The interface document defines an output's data only while its valid
+       is 1. Cycle for cycle at the ports means valid, ready and the data
+       transferred.
+     - ``make lockstep30-sim``
+   * - G3
+     - A change could not take a gated spare flop: the change-order procedure
+       refused the gate and first flop, the gate's tie-high is dont_touch,
+       and a second flop taken alone stayed on a gate that the first flop
+       holds off, never clocked in silicon while the timer counted it
+       clocked. In four-state simulation a spare group stays unknown, and
+       the restitch recipe left the gate's ``SCE`` low.
+     - medium
+     - ``eco_use_spare_flop`` opens the group's gate on its tie-high or the
+       change's enable, frees the first flop and lists the gate as used; the
+       used-spare check names a flop behind a gate that a spare flop holds
+       off; the specification adds the gate's ``SCE`` to the restitch.
+     - ``make spare-check-fails``
+   * - G4
+     - The specification still named only the units gated in release 3.0,
+       said that ``snap_req_ready`` loads the request registers through their
+       enables, and the sign-off configuration gave 44,000 as 3.0's cells.
+     - low
+     - Rewritten with the Power section.
+     - reading
+
+The review of release 3.1 found every new gate's enable equal to release
+3.0's load condition or implied by it, every gated register with a reset
+keeping it, and every new gate's test enable on ``scan_en``, the hclk one
+included. The lockstep test against release 3.0 passed with 27 clk_dsp and
+22 bus resets and 304 held calibration writes, as did the unit tests, the
+six formal proofs, the four-state reset check on the RTL and the synthesised
+netlist, the scan shift simulation of the placed netlist and the
+equivalence of the placed netlist. The enables from ``group_hits``, the
+commit rows and ``cross_start`` keep 2.3 ns or more after the tree. Hold
+after repair was +0.045 ns on the reviewer's build (release 3.0: +0.061 ns).
+In the kit's memory model a write needs the macro enable and the write
+enable and a read the macro enable and the read enable, so the single-port
+macros' enables change no access. Power on the workload run, the sign-off
+command and shift-mode hold after the tree were not checked by the review.
 
 The review of release 2.2 wrote each of the 32 channels at each request
 step from -2 to 70 of a pass, in every combination of pass bank and write

@@ -108,6 +108,10 @@ Ports
 Every valid/ready port follows the usual rule: a transfer takes place on a
 rising clock edge where valid and ready are both 1, and an asserted valid and
 its data stay unchanged until that transfer.
+The data of an output is defined only while its valid is 1. While
+``snap_req_valid`` is 0, ``snap_req_data`` holds the last request sent (from
+release 3.1; release 3.0 showed the word at its internal source), and it is
+unknown from reset until the first request.
 
 Gate request
 ~~~~~~~~~~~~

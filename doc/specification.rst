@@ -621,8 +621,10 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 asynchronous reset inactive. Eight scan chains are stitched by placement:
 chains 0 to 6 on clk_dsp and chain 7 on hclk, none ending on a synchroniser's
 first stage. Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``)
-enable the lane datapaths, the weight former, the monopulse stage, the filter
-and the calibrator, and are transparent in shift.
+enable the lane datapaths, the weight former, the monopulse stage, the filter,
+the calibrator, the report and sequencer stores, and from release 3.1 the
+registers of Power (Changes), among them one on hclk for the handshake's held
+access, and are transparent in shift.
 
 Port budgets count from the mean clock arrival at the port registers:
 
@@ -655,7 +657,8 @@ Releases 1.0 to 2.2 run ``clk_dsp`` at 117.5 MHz (8.51 ns). Release 3.0 is the
 faster grade at 135 MHz (7.407 ns) with the same function, outline and pins.
 Its RTL is release 2.2's function with design review E4's fix in the RTL and
 one timing change in the snapshot port, and it is frozen: a later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Release 3.1 lifted
+that freeze for its power changes alone (Power).
 Every figure below is at the slow corner (1.08 V, 125 C) with the 5% derate on
 cells and nets, and hold figures are at the fast corner (1.32 V, -40 C).
 
@@ -760,13 +763,20 @@ the mean clock arrival at the registers, for the capture of an input with its
 setup time and for the clock-to-output of ``snap_ready`` and the request
 outputs. Every port register sits at the port's edge. The snapshot data
 registers load whenever their entry is free, whatever ``snap_valid`` says, so
-that the input wires reach a multiplexer and a flop and not a tree of enables.
+that the input wires reach a flop alone and not a tree of enables. From
+release 3.1 they load through a clock gate whose enable is internal. No port
+input reaches the enable of a clock gate, since the gate is then a register
+on the port's path, clocked early at its place in the tree (by 1.06 ns at the
+slow corner in the first build of release 3.1, against the sign-off's 300 ps
+from the mean).
 The budget counts from the late arrival at the reference register, while the
 port register captures on its own early arrival, so the derate takes about
 0.25 ns of it (the table above includes this once the tree is built).
-``snap_req_ready`` still loads the request registers through their enables.
-It misses the placement band by about 0.06 ns and keeps about 0.4 ns at
-sign-off.
+``snap_req_ready`` still loads the request registers through their
+multiplexers, behind a gate that opens only while a request waits to go out.
+It misses the placement band by about 0.06 ns in release 3.0 and keeps about
+0.4 ns at sign-off. The report port's data keeps its hold on ``rpt_ready`` in
+the same way.
 
 The report port has 7.407 - 3.8 - 0.222 = 3.385 ns. The AHB-Lite port keeps
 its 10 ns of the 20 ns hclk period. Port inputs have no minimum delay, so they
@@ -791,6 +801,374 @@ corner and 1.1 ns at the fast corner. Port budgets count from that mean, so the
 insertion costs port time only through the derate (Ports). The derate costs 5% of the clock path
 that launch and capture do not share, about 0.2 ns between flops that share
 only the root.
+
+Power
+-----
+
+Release 3.0 draws 41.34 mW on the testbench's workload run at the typical
+corner (1.20 V, 25 C), by the sign-off's power check of run 31 with the
+activity of that run. Release 3.1 must draw at most 37.0 mW, about a tenth
+less, with the same function cycle for cycle at the ports and the same
+outline, pins and timing. The figures of release 3.0 below come from run 32,
+whose final DEF is run 31's (``scripts/power_table.py`` on its power and
+activity tables).
+
+.. list-table:: Release 3.0 by class
+   :header-rows: 1
+
+   * - class
+     - mW
+   * - flops (6,542 scan flops, clock pin and data)
+     - 16.12
+   * - memories
+     - 10.49
+   * - clock tree buffers
+     - 8.30
+   * - combinational logic
+     - 4.11
+   * - buffers and inverters of the data nets
+     - 2.12
+   * - clock gates
+     - 0.20
+
+A flop whose clock runs on every edge takes 3.6 to 7 uW whether its value
+changes or not, and one behind a clock gate that is mostly off takes 0.2 to
+0.9 uW, so the flops' share follows from which registers sit on the free
+clock:
+
+.. list-table:: Release 3.0's flops by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - mW
+     - uW a flop
+   * - lanes (two)
+     - 745
+     - 4.25
+     - 5.7
+   * - accumulators (two)
+     - 451
+     - 2.00
+     - 4.4
+   * - sequencer
+     - 491
+     - 1.89
+     - 3.8
+   * - snapshot port
+     - 217
+     - 1.55
+     - 7.2
+   * - calibrator
+     - 1,394
+     - 1.29
+     - 0.9
+   * - clock-domain crossing
+     - 330
+     - 1.20
+     - 3.6
+   * - weight former
+     - 502
+     - 0.88
+     - 1.8
+   * - snapshot controller
+     - 138
+     - 0.76
+     - 5.5
+   * - spare flops
+     - 108
+     - 0.63
+     - 5.8
+   * - merge
+     - 479
+     - 0.60
+     - 1.3
+   * - report
+     - 504
+     - 0.38
+     - 0.8
+   * - AHB slave
+     - 150
+     - 0.29
+     - 2.0
+   * - monopulse, filter, registers
+     - 1,031
+     - 0.38
+     - 0.2 to 0.9
+
+Registers that hold
+~~~~~~~~~~~~~~~~~~~
+
+On the workload run, 1,128 flops of release 3.0 are clocked on every clk_dsp
+edge and keep their value on at least 90% of the edges. They take 6.10 mW.
+The largest are below, with the most that any bit of the register changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flops
+     - mW
+     - edges with a change
+   * - ``u_sequencer.track_active``
+     - 256
+     - 1.475
+     - none
+   * - ``u_cdc.host_wdata``, ``host_addr``, ``host_write``
+     - 141
+     - 0.71
+     - 1.3% to 2.1%
+   * - ``u_snap_port.skid_data``, ``skid_tag``, ``skid_last``
+     - 73
+     - 0.44
+     - none
+   * - ``u_report.rpt_data``
+     - 64
+     - 0.303
+     - 0.7%
+   * - ``u_snap_port.hold_data``
+     - 32
+     - 0.185
+     - none
+   * - ``u_merge.power``
+     - 36
+     - 0.180
+     - 3.5%
+   * - ``u_cdc.response_data``
+     - 32
+     - 0.165
+     - 0.4%
+   * - ``u_snap_ctrl.ctx_track``, ``ctx_slot``, ``ctx_reference``
+     - 44
+     - 0.22
+     - 0.06%
+   * - ``u_snap_port.out_data``
+     - 32
+     - 0.157
+     - 0.4%
+   * - ``u_sequencer.read_range``, ``read_doppler``, ``read_bin``, ``read_reference``
+     - 30
+     - 0.14
+     - 0.6%
+   * - ``u_sequencer.candidate``, ``last_track``
+     - 16
+     - 0.076
+     - 0.2%
+   * - ``u_merge.end_delay``, ``discard_delay``
+     - 12
+     - 0.070
+     - 0.7%
+
+The rest are counters, flags and stage registers of one to eight flops. The
+snapshot port's pin register (73 flops, 0.73 mW) is clocked on every edge
+and changes on about half, because it takes the port's data whether or not
+``snap_valid`` is set. The lanes' tag stages and snapshot write data, and the
+snapshot controller's read stage, change on about half the edges of a gate,
+so a clock gate would save little there. The hclk side of the handshake holds
+its 141 flops of the host access through multiplexers too (about 0.27 mW).
+
+The memories' enable pins were counted on every clock edge of the workload
+run (``make memory-enables``, on release 3.0's RTL). The snapshot and weight
+macros' ports are enabled only for an access. The single-port macros take
+their read enable from the inverted write select and their write enable from
+the select itself, with the macro enable off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - reads
+     - writes
+     - edges with a read enable, macro off
+     - edges with a write enable, macro off
+   * - ``u_cal``
+     - 3,008
+     - 704
+     - 8,605
+     - 7,808
+   * - ``u_steer``
+     - 1,152
+     - 256
+     - 10,909
+     - 7,808
+   * - ``u_track0``, ``u_track1``
+     - 169
+     - 78
+     - 11,718
+     - 8,160
+
+of 20,125 edges. The kit's model gives such an edge 0.3 to 1.2 pJ against
+36 to 48 pJ for an access.
+
+Changes
+~~~~~~~
+
+Each change gates a register that holds through the block's clock-gate
+wrapper (``sg13g2_slgcp_1``, test enable on ``scan_en``), with no hold
+multiplexer left, or drives a memory enable only with its access. A gate on
+a register with a reset stays open while the reset is asserted, as the
+existing ones do. Where a gated register's value is only used under a valid
+flag, the gate may open on fewer edges than the multiplexer's select did,
+and the value that such a register shows while invalid changes, never a port
+transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 40 12 10
+
+   * - change
+     - unit
+     - registers and enable
+     - flops
+     - saving expected, mW
+   * - P1
+     - sequencer
+     - each row of ``track_active`` on a commit to that row (16 gates)
+     - 256
+     - 1.3
+   * - P2
+     - sequencer
+     - the state word read in the capture state; the candidate when a
+       group has a hit; the last track on an allocation
+     - 46
+     - 0.19
+   * - P3
+     - handshake
+     - the clk_dsp copy of the host access on its capture, the answer on
+       ``host_done``, the hclk copy on a transfer's start
+     - 318
+     - 1.0
+   * - P4
+     - snapshot port
+     - the pin register whenever its entry is free, the skid entry on a move
+       from the pin, the request output while a request waits to go out,
+       the held request on a request taken
+     - 210
+     - 0.7
+   * - P5
+     - report
+     - the port's data while a beat waits to go out
+     - 64
+     - 0.27
+   * - P6
+     - snapshot controller
+     - each context's track, slot and reference on its push (4 gates)
+     - 44
+     - 0.19
+   * - P7
+     - merge
+     - the power during the squares, the end and discard marks while one is
+       on its way
+     - 48
+     - 0.20
+   * - P8
+     - memory wrappers
+     - read and write enables of the single-port macros only with the macro
+       enable
+     - none
+     - 0.2
+   * - P9
+     - spare cells
+     - the group's two flops behind its clock gate (`Spare cells`_)
+     - 108
+     - 0.55
+
+The expected savings are the registers' power less about 0.5 uW a flop and
+1.5 uW a gate, and come to 4.6 mW with the clock tree as in release 3.0. The
+tree should also lose power, since about 1,100 more sinks sit behind gates
+that are mostly off.
+
+No port input reaches a gate's enable. A gate on a port's path is a register
+of that path for the sign-off, which holds every such register within 300 ps
+of the mean clock arrival, and the tree clocks a gate ahead of its flops. The
+first build gated the pin register on ``snap_valid``, the request output on
+``snap_req_ready`` and the report data on ``rpt_ready``: those gates were
+clocked 1.06, 0.53 and 0.66 ns ahead of the mean at the slow corner, and the
+pin gate's enable missed the tree stage's band by 0.607 ns (design review
+G1). So the pin register's gate opens whenever the entry is free, which
+saves little, and the request output and the report data keep their hold on
+the ready in a multiplexer, behind a gate that opens only while something
+waits to go out.
+
+Every change keeps the function at the ports cycle for cycle: the same
+valid, ready and last on every edge, and the same data on every transfer
+(``make lockstep30-sim``). Only ``snap_req_data`` differs while
+``snap_req_valid`` is 0, where it now holds the last request.
+
+Placement
+~~~~~~~~~
+
+Each change was judged at placement by the flow's power estimate (``make
+power-estimate``): the placed netlist runs the workload case, and the timer
+takes each pin's activity from the run, at the typical corner with the
+placement's wire estimates and ideal clocks. Release 3.0's placed block gives
+27.52 mW and release 3.1's 23.26 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 3.0, mW
+     - release 3.1, mW
+     - saving, mW
+   * - P1
+     - 0.750
+     - 0.035
+     - 0.715
+   * - P2
+     - 0.138
+     - 0.010
+     - 0.128
+   * - P3
+     - 0.679
+     - 0.042
+     - 0.637
+   * - P4
+     - 1.004
+     - 0.684
+     - 0.320
+   * - P5
+     - 0.191
+     - 0.006
+     - 0.185
+   * - P6
+     - 0.130
+     - 0.009
+     - 0.121
+   * - P7
+     - 0.153
+     - 0.026
+     - 0.127
+   * - P8
+     - 2.175
+     - 0.435
+     - 1.740
+   * - P9
+     - 0.316
+     - 0.111
+     - 0.205
+
+Each row counts the change's registers and gates (the single-port macros for
+P8, the spare cells for P9). The removed hold multiplexers fall in the logic,
+which is 0.06 mW lower in all. The estimate gives a flop about half the
+internal power that the sign-off's power check gives it, so the flops'
+savings should count more at sign-off.
+
+P8's figure is mostly the estimate's own. The timer takes each pin's state
+as independent of the others, so with the read and write enables set only
+with the macro enable it counts far fewer accesses than the 3,712, 1,408 and
+247 that the calibration, steering and each track macro make on the run.
+Counted from the census and the kit's energies, those macros draw 1.88 mW
+for their accesses (1.03 calibration, 0.67 steering, 0.09 each track macro),
+where the estimate now gives 0.44 mW, and P8 saves the energy of the idle
+edges, 0.31 mW (0.15 calibration, 0.06 steering, 0.05 each track macro). The
+sign-off's power check reads the macros in the same way, so its figure for
+release 3.1 is given below beside one with these macros counted from their
+accesses.
+
+Release 3.1's RTL is release 3.0's with the changes P1 to P8, and it is
+frozen: a later RTL change needs a reason from a report, a review or a
+failing test.
 
 Floorplan
 ---------
@@ -903,9 +1281,9 @@ with its own tie cells, in three rows of 36.48 um.
    * - ``sg13g2_slgcp_1``
      - 1
      - 30.8
-     - the block's own clock gate
+     - clock gate of the group's flops
    * - ``sg13g2_tielo``
-     - 5
+     - 4
      - 7.3
      - ties of the low inputs
    * - ``sg13g2_tiehi``
@@ -913,11 +1291,11 @@ with its own tie cells, in three rows of 36.48 um.
      - 7.3
      - ties of the flops' ``RESET_B``
 
-A group is 22 cells and 330.5 um². The clock gate is the only cell of the
+A group is 21 cells and 323.2 um². The clock gate is the only cell of the
 mix on the flow's don't-use list, which the kit's platform gives to both of
 its clock-gate cells so that synthesis and repair never choose them. The
-block instantiates ``sg13g2_slgcp_1`` by hand for its own 79 clock gates, and
-the spare is the same cell. Every spare instance is named
+block instantiates ``sg13g2_slgcp_1`` by hand for its own clock gates, and the
+group's gate is the same cell. Every spare instance is named
 ``spare_g<group>_<cell>_<index>`` (``spare_g07_nand2_1_1``). The hand-off list
 ``views/ojai_mpt_spares.txt`` gives each spare's place and cell, and the
 worst distance below.
@@ -933,8 +1311,8 @@ the spare keep-out, the group takes the nearest free place within half a
 pitch, and a point without one carries no group. The keep-out covers the
 passage west of the calibration and track 0 pair with 40 um around it,
 because every wire between the weight-former and sequencer channels runs
-through it. This places 54 groups (16 points carry none): 1,188 cells and
-17,847 um², about 2% of the standard-cell area. Every standard cell must lie
+through it. This places 54 groups (16 points carry none): 1,134 cells and
+17,453 um², about 2% of the standard-cell area. Every standard cell must lie
 within about 200 um (Manhattan) of a complete group, measured from the cell's
 centre to the group's outline. On the final layout of release 2.1 the worst
 is 198.3 um (run 23).
@@ -942,42 +1320,51 @@ is 198.3 um (run 23).
 Connections
 ~~~~~~~~~~~
 
-Every input is tied inside its own group, and every output is left open. Data,
+Every input is tied inside its own group, and every output is left open, but
+for the group's clock gate and its first flop (below). Data,
 select, scan and enable inputs are tied low, and the flops' ``RESET_B`` is
 tied high. A tie cell drives at most 8 inputs, the library's fanout limit, and
 never an input of another group or of the logic.
 
-The spare flops' ``CLK`` pins are on the ``clk_dsp`` tree. The tree builder
-takes them as sinks like any other flop, so a change that uses one finds its
-clock balanced with its neighbours' (each is clocked within 53 ps before the
-latest flop within 100 um of it) and adds no load to a tree that was balanced
-without it. With ``D`` tied and ``Q`` open, a spare flop starts and ends no
-timing path, so it costs no hold margin. The cost is in the tree: 108 more
+The spare flops hang on their group's clock gate, which takes its ``CLK``
+from the ``clk_dsp`` tree like any gate of the block. Its ``SCE`` is tied low
+and its ``GATE`` is driven by the ``Q`` of the group's first flop
+(``spare_g<group>_sdfrbpq_1_0``), whose ``D`` is tied low, so the first clock
+edge after power-up closes the gate for good and the spare flops draw no
+clock power. A ``GATE`` tied to a constant would close it too, but the timer
+then sees a constant clock at the flops and counts 108 register clock pins
+without a clock, which the flow's and the sign-off's checks of constrained
+paths both refuse. The gate is a single sink of the tree in place of two
+flops, so the tree builder balances it with its neighbours, and the flops
+behind it lag the tree's leaves by the gate's delay (about 0.1 ns at the fast
+corner). With ``D`` tied and only the gate's enable on a ``Q``, a spare flop
+starts no path of the logic and costs no hold margin.
+
+In release 3.0 the flops' clock pins were on the tree themselves. Their 108
 sinks, often far from other flops, took the clk_dsp tree from 316 to 416
 buffers and from 12 to 14 levels, its insertion 0.28 ns longer at the slow
-corner, and its power from 6.29 to 7.42 mW on the workload run, of which the
-flops' own clock pins take 0.55 mW. The whole block draws 1.69 mW (5%) more
-than release 2.0 at 117.5 MHz, within the 43.28 mW of that release's goal.
-At 135 MHz release 3.0 draws 41.34 mW, of which the spare cells take 0.63 mW
-and the clock network 8.50 mW, within the 45.0 mW of its goal (run 31).
-Gating the spare flops with their group's clock gate, enable tied low, would
-save most of the flops' share, and is not needed for the goal. Tying the clock pins
-instead would save this, but a change that used a flop would then load a
-tree leaf that was balanced without it, and many leaves are at the
-library's fanout limit of 8.
+corner, and the spare cells drew 0.63 mW on the workload run. Tying the clock
+pins instead would save this, but a change that used a flop would then load a
+tree leaf that was balanced without it, and many leaves are at the library's
+fanout limit of 8.
 
-The spare clock gate's ``CLK``, ``GATE`` and ``SCE`` are tied low. A change
-that uses it joins its ``CLK`` to a ``clk_dsp`` leaf net with a free place
-(10 of the 54 gates have their nearest leaf at 8 sinks already, and the
-nearest free one can be up to about 300 um away), its ``SCE`` to the scan
-enable, so that the gated flops shift, and gates flops that then lag their
-neighbours by the gate's delay (about 0.1 ns at the fast corner). Its use
-needs a timing and hold check of those flops.
+A change that uses a spare flop moves its group gate's ``GATE`` from the first
+flop's ``Q`` to the group's tie-high, or to the change's own enable, which
+makes the flop a clock-gated register with no hold multiplexer; the first
+flop's ``Q`` is then free (the flow's ``eco_use_spare_flop``, which lists the
+gate as used). A flop taken as any other spare would stay on a gate that the
+first flop holds off, and never be clocked after power-up, although the timer
+counts it clocked; the check of used spares names such a flop. The gate adds the same delay for every flop of the
+group, so the change needs a timing and hold check of the flops that it uses
+against the logic that they talk to. The group's clock gate is no longer a
+spare of its own, since the flops take it.
 
 The spare flops stay out of the scan chains, whose lengths and ports are those
 of release 2.0. A flop that a change uses stays out of them unless the change
 also restitches a chain, by metal alone (``SCD`` from one chain flop, ``Q``
-into the next one's ``SCD``, ``SCE`` onto the scan enable). That lengthens the
+into the next one's ``SCD``, ``SCE`` onto the scan enable, and the group
+gate's ``SCE`` onto the scan enable too, so that the flop shifts whatever the
+gate's enable). That lengthens the
 chain by one and changes the test patterns. Off the chains, the flop and the
 logic that only it observes are tested through functional paths alone, so the
 stuck-at coverage of the change's logic is lower than the rest of the block's.
@@ -987,12 +1374,13 @@ Layout
 
 The flow creates the groups after global placement and the tie clean-up,
 before any repair. Every spare is fixed in place (the legaliser moves other
-cells around it) and dont_touch, except the flops, whose clock pins the tree
-builder must connect. After placement, the clock tree, global routing,
+cells around it) and dont_touch, except the clock gate, whose clock pin the
+tree builder must connect, and the flops behind it. After placement, the clock tree, global routing,
 detailed routing, the change orders and the final database, the flow checks
 that every spare is still there, in its place, of its cell, with each input
-on a tie cell of its own group with the pin's value (a flop's clock on the
-clk_dsp tree) and its outputs open, and stops on any difference.
+on a tie cell of its own group with the pin's value (a flop's clock on its
+group's gate, the gate's clock on the clk_dsp tree and its enable on the first
+flop's output) and its outputs open, and stops on any difference.
 
 Use by a change
 ~~~~~~~~~~~~~~~

@@ -1253,29 +1253,87 @@ hold would therefore survive the sign-off's runs. The hold is caught by
 release 2.1 (``kept-write-sim-fails``, ``kept-write-netlist-sim-fails``), by
 ``regs-hold-fails`` and by ``lockstep-sim-fails``.
 
-These weaknesses of release 3.0's verification are known:
+Release 3.1
+~~~~~~~~~~~
 
-* The lockstep test compares what the two sides give and not when. The
-  cycles of reports, requests, grants and bus responses are not compared.
-* Cases whose outcome depends on timing are left out of the lockstep test.
-  Calibration is off in the stream scenario, since a toggle of
-  ``CTRL.enable`` would decide which coefficients a gate uses, and table
-  accesses during a pass go to steps where the outcome does not depend on
-  the exact step, or to channels that the pass writes back unchanged.
-* The lockstep test resets both sides once, at the start, and never in
-  mid-run.
-* A write held in the lockstep test is checked only by the table comparison
-  after the drain and by the read-back of its word, on channels 0 to 2 or 29
-  to 31. Its step and its wait states are not compared.
-* The lockstep test reads internal nets of both designs (completion, pass
-  start and step, and the register unit's pending and held write) to aim its
-  accesses and count held writes, so it runs on the RTL alone.
-* In the four-state simulator the words of tracks that no scenario wrote
-  read X on both sides, which the lockstep test's comparison takes as equal,
-  so they are not checked there.
-* The host register test's sampled-edge check has no failing run of its own.
+Release 3.1 puts registers that hold behind clock gates and drives the
+single-port macros' read and write enables only with their macro enable
+(specification, Power). Its function at the ports is release 3.0's, which
+``make lockstep30-sim`` checks cycle by cycle against release 3.0's RTL, kept
+as the test against release 2.2 keeps its release (``tests/lockstep``, with the
+suffix ``_r30``). One environment drives both designs with the same inputs in
+every cycle, reacting to release 3.0's outputs: map back-pressure and stalls
+inside gates, framing faults, report back-pressure, host traffic with
+calibration writes held by passes, reads and writes of every table, commits
+of tracks in flight, illegal transfers and other slaves' wait states, 11
+mid-run clk_dsp resets and 13 bus resets alone, all asserted off the clock
+edges. ``snap_ready``, ``snap_req_valid``, ``rpt_valid``, ``rpt_last``,
+``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` are compared on every edge,
+``snap_req_data`` and ``rpt_data`` whenever either side's valid is set and
+``ahb_hrdata`` on every OKAY read, and at the end 2,192 register and table
+words over the bus and 1,600 memory words directly. Seed 30 compares 869,810
+clk_dsp and 322,177 hclk cycles, 7,186 report beats, 738 calibration passes
+and 179 held writes, in the simulator and in Verilator, with a third run at
+map latencies of 1 to 4. ``lockstep30-sim-fails`` plants a report store's gate
+opened a cycle late, ``snap_ready`` a cycle late and one extra bus wait
+state; the last two keep every report and word, and the test against release
+2.2 passes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it shows
+   * - ``host-regs-edge-fails``
+     - the host register test's sampled-edge check fails alone, on all eight
+       timed writes, when the bench's clk_dsp edge grid is one edge early
+   * - ``ahb-wait-sim``, ``ahb-wait-sim-fails``
+     - the wait states of calibration writes on the whole block at 135 MHz
+       against the interface document: 5 or 6 for 64 free writes spread over
+       the clock phase (both seen), 29 for every held write (channel 0 at
+       steps -1 and 0, eight phases each), and none over 29 in 1,474
+       transfers. One more acknowledge stage gives 7 and 30 and fails. At
+       8.51 ns the same test gives 6, 32 to 33 and at most 33
+   * - ``memory-enables``, ``memory-enables-fails``
+     - every memory port's enables on every edge of the workload run: no
+       read or write enable without the macro enable and no macro enable
+       without one of them; the calibration macro's read enable left on as
+       in release 3.0 is named
+   * - ``power-estimate``, ``power-estimate-fails``
+     - the flow's power estimate of the placed block on the workload run;
+       fails on a failed run, a truncated count file, over 1% of pins
+       unannotated or a summary without a section
+   * - ``spare-check-fails``
+     - also takes a spare flop as any spare, behind a gate that the group's
+       first flop holds off, which the used-spare check must name, and with
+       its gate opened, which must pass
+
+The unit tests of the sequencer, snapshot port, report unit and merge, the
+host calibration and register tests, the six formal proofs, the four-state
+reset check and the scan shift simulation run on the gated RTL and netlist
+as before.
+
+These weaknesses of release 3.1's verification are known:
+
+* The lockstep test against release 3.0 holds ``scan_en`` and ``test_mode`` at
+  0, runs one pair of clock periods whose clocks never stop, samples outputs
+  once a cycle, compares data only while valid, takes X against X as equal in
+  the four-state simulator, and runs on the RTL alone. Its coverage counts
+  read three internal nets of release 3.0.
+* The lockstep test against release 2.2 compares what the two sides give and
+  not when; calibration is off in its stream scenario and it resets only at
+  the start.
+* In four-state simulation a spare group's gate, enable and flops stay
+  unknown, since the first flop is never reset. Only silicon and the
+  two-state runs see the gate close.
+* The wait-state test measures free and held writes but not the write that
+  is not held and whose request arrives at step 6, and it runs on the RTL
+  alone.
+* The power estimate gives a flop about half the internal power that the
+  sign-off's check gives it, and, like the sign-off's check, takes the
+  macros' enable pins as independent.
 * The review lockstep test against release 1.1 runs at 8.51 ns only.
-* No test measures the wait states at 135 MHz.
 * The sign-off's testbench never holds a write.
 
 Own checks
