@@ -1151,8 +1151,9 @@ the simulator with the main line's map answering 5 cycles later. That run
 changes the main line's timing and nothing else, so a comparison that
 depended on timing would fail there and not at the next timing change of the
 main line. Release 2.2's RTL is that of commit 03fbe1b. Its files are listed
-with their checksums in ``tests/lockstep/release_2_2.sha256``. The one file
-that the main line has changed since, ``ojai_snap_port.v``, is kept in
+with their checksums in ``tests/lockstep/release_2_2.sha256``. The files
+that the main line has changed since (the snapshot port in release 3.0, and
+the nine that release 3.1's power changes touch) are kept in
 ``tests/lockstep/release_2_2``, and every other file is taken from ``rtl/``
 and must still match its checksum. Every module of release 2.2 is renamed
 with the suffix ``_r22``.
