@@ -741,11 +741,13 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
 # and its checks, the model and testbench checks, the unit tests, and the
 # mutant proofs. Every step runs even when an earlier one fails, and the last
 # line counts them
+# the whole-block lockstep tests run in the checks lane, which is otherwise short
+CI_LOCKSTEP := lockstep-sim lockstep-sim-fails lockstep30-sim lockstep30-sim-fails
 CI_FLOW := ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
     power-estimate power-estimate-fails
 CI_CHECKS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails steer-turns-fails \
-    memory-enables memory-enables-fails
-CI_UNITS := calibrator-sim calibrator-sim-fails $(UNIT_TESTS)
+    memory-enables memory-enables-fails $(CI_LOCKSTEP)
+CI_UNITS := calibrator-sim calibrator-sim-fails $(filter-out $(CI_LOCKSTEP),$(UNIT_TESTS))
 CI_PROOFS := mutant-proofs-held mutant-proofs-held-fails
 CI_STEPS := $(CI_FLOW) $(CI_CHECKS) $(CI_UNITS) $(CI_PROOFS)
 CI_LOGS := $(BUILD)/ci
