@@ -13,14 +13,16 @@ if [ ${#proofs[@]} -eq 0 ]; then
   proofs=(lane_reset regs_clock resolve_clock snap_discard steer_read)
 fi
 
-# The first two proofs compare the RTL with a mutated copy of one file. The
-# other three prove an invariant of the RTL as written, under which the
+# The lane and register proofs compare the RTL with a mutated copy of one
+# file; lane_discard_reset takes the lane's reset from the block's reset
+# synchroniser, which holds it over at least one edge. The other three prove
+# an invariant of the RTL as written, under which the
 # mutated term changes no value that is read, and need no copy. The
 # report_credit proof, which is not run by default, proves the report store's
 # occupancy on the RTL as written.
 source_file() {
   case $1 in
-    lane_reset) echo rtl/ojai_lane.v ;;
+    lane_reset | lane_discard_reset) echo rtl/ojai_lane.v ;;
     regs_clock) echo rtl/ojai_regs.v ;;
     report_credit | resolve_clock | snap_discard | steer_read) echo "" ;;
     *) return 1 ;;
