@@ -259,35 +259,36 @@ module host_cal_tb;
   longint      grant_cycle = -1;
 
 `ifdef NETLIST
-  // the netlist is flat, so the probes read the flops of pass_step and of the
-  // crossing's clk_dsp side by instance name, and the calibration table at
+  // the netlist is flat, so the probes read the nets that the flops of
+  // pass_step and of the crossing's clk_dsp side drive, which keep their
+  // register names whatever the flops' cells, and the calibration table at
   // the pins of its macro
   wire [6:0] pass_step = {
-      dut.\u_calibrator.pass_step[6]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[5]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[4]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[3]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[2]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[1]$_DFFE_PP0P_ .Q,
-      dut.\u_calibrator.pass_step[0]$_DFFE_PP0P_ .Q};
-  wire host_valid = dut.\u_cdc.host_valid$_DFF_PP0_ .Q;
-  wire host_write = dut.\u_cdc.host_write$_DFFE_PP_ .Q;
+      dut.\u_calibrator.pass_step[6] ,
+      dut.\u_calibrator.pass_step[5] ,
+      dut.\u_calibrator.pass_step[4] ,
+      dut.\u_calibrator.pass_step[3] ,
+      dut.\u_calibrator.pass_step[2] ,
+      dut.\u_calibrator.pass_step[1] ,
+      dut.\u_calibrator.pass_step[0] };
+  wire host_valid = dut.\u_cdc.host_valid ;
+  wire host_write = dut.\u_cdc.host_write ;
 
   // host_addr[15:14] and [1:0] are unused and have no flops in the netlist,
   // so the address is compared on bits 13 to 2
   wire [13:2] host_addr = {
-      dut.\u_cdc.host_addr[13]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[12]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[11]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[10]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[9]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[8]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[7]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[6]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[5]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[4]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[3]$_DFFE_PP_ .Q,
-      dut.\u_cdc.host_addr[2]$_DFFE_PP_ .Q};
+      dut.\u_cdc.host_addr[13] ,
+      dut.\u_cdc.host_addr[12] ,
+      dut.\u_cdc.host_addr[11] ,
+      dut.\u_cdc.host_addr[10] ,
+      dut.\u_cdc.host_addr[9] ,
+      dut.\u_cdc.host_addr[8] ,
+      dut.\u_cdc.host_addr[7] ,
+      dut.\u_cdc.host_addr[6] ,
+      dut.\u_cdc.host_addr[5] ,
+      dut.\u_cdc.host_addr[4] ,
+      dut.\u_cdc.host_addr[3] ,
+      dut.\u_cdc.host_addr[2] };
 
   wire       cal_mem_enable = dut.\u_cal.u_macro .A_MEN;
   wire       cal_mem_write = dut.\u_cal.u_macro .A_WEN;
