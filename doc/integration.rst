@@ -6,6 +6,41 @@ and tables are in the Ojai-MPT interface document. Figures come from the block
 of release 3.0 as ``make signoff`` built it (run 31), unless they are named
 as another release's.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with less power: the same function cycle for
+cycle at the ports, ``clk_dsp`` at 135 MHz and the same outline, pins and pin
+order (the sign-off's frozen check against 3.0's final DEF, run 35). For the
+chip the change means the following.
+
+* Power on the workload run is 33.43 mW at the typical corner by the
+  sign-off's check (3.0: 41.34 mW), within the goal of 37.0 mW. That check
+  counts the single-port macros' accesses low since their enables follow
+  the macro enable (specification, Power); counted from their accesses the
+  block draws 34.88 mW. The clock network takes 7.26 mW, the flops 11.33 mW
+  and the memories 8.76 mW. Registers that hold sit behind about 90 more
+  clock gates, so the block's current follows its activity more closely
+  than 3.0's: an idle block draws less, and a burst of traffic after idle
+  steps the current up.
+* The Liberty views (``views/ojai_mpt_*.lib``) are new. Every arc comes from
+  the new layout. The insertion at the port registers changes (Clocks):
+  clk_dsp's falls by about 0.22 ns and hclk's rises by about 0.24 ns at the
+  slow corner, and the chip's trees must be balanced to the new figures. The abstract's pin shapes equal
+  3.0's; only its antenna figures change.
+* ``snap_req_data`` holds the last request sent while ``snap_req_valid`` is
+  0, and is unknown from reset to the first request. The data of every
+  output is defined only while its valid is 1, as the interface document
+  now says.
+* The spare flops hang on their group's clock gate, which the group's first
+  flop closes from the first clock edge. A metal-only change that uses a
+  spare flop must open that gate, on the group's tie-high or on its own
+  enable (``eco_use_spare_flop``), and each group has one tie-low fewer
+  (1,134 spare cells in 54 groups, ``views/ojai_mpt_spares.txt``). In
+  four-state simulation of the netlist the spare groups stay unknown.
+* Every mask is new, so a later metal-only change to 3.1 starts from 3.1's
+  spare list.
+
 Release 3.0
 -----------
 
@@ -55,6 +90,9 @@ chip the change means the following.
      * - 3.0
        - 135 MHz
        - 2.2's, with E4 in the RTL
+     * - 3.1
+       - 135 MHz
+       - 3.0's, with less power
 
   Release 3.0 can also run ``clk_dsp`` at 117.5 MHz: its port budgets are
   in nanoseconds, so a longer period only adds setup time, and hold does not
@@ -221,10 +259,10 @@ both run at 25 MHz. Each has its own tree inside the block. The chip's tree
 should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of run 31. The spare flops are sinks of the clk_dsp tree. The snapshot
-and steering macros take their clock from taps 0.68 to 0.77 ns ahead of
-their capture flops at the slow corner. The clock network takes 8.50 mW of
-the workload run's power (2.1: 7.42 at 117.5 MHz).
+block of run 35. The spare flops hang on their groups' clock gates, which are
+sinks of the clk_dsp tree. The snapshot and steering macros take their clock
+from taps ahead of their capture flops at the slow corner. The clock network
+takes 7.26 mW of the workload run's power (3.0: 8.50 mW).
 
 .. list-table::
    :header-rows: 1
@@ -237,40 +275,45 @@ the workload run's power (2.1: 7.42 at 117.5 MHz).
      - max (ns)
    * - clk_dsp
      - slow
-     - 217
-     - 2.364
-     - 2.427
-     - 2.482
+     - 185
+     - 2.122
+     - 2.208
+     - 2.266
    * - clk_dsp
      - typical
-     - 217
-     - 1.471
-     - 1.511
-     - 1.543
+     - 185
+     - 1.324
+     - 1.388
+     - 1.427
    * - clk_dsp
      - fast
-     - 217
-     - 0.988
-     - 1.016
-     - 1.039
+     - 185
+     - 0.892
+     - 0.936
+     - 0.963
    * - hclk
      - slow
      - 224
-     - 0.839
-     - 0.852
-     - 0.863
+     - 1.076
+     - 1.088
+     - 1.114
    * - hclk
      - typical
      - 224
-     - 0.539
-     - 0.549
-     - 0.559
+     - 0.681
+     - 0.693
+     - 0.717
    * - hclk
      - fast
      - 224
-     - 0.376
-     - 0.385
-     - 0.393
+     - 0.464
+     - 0.474
+     - 0.493
+
+Against release 3.0 (run 31) the clk_dsp figures are about 0.22 ns lower at
+the slow corner and the hclk figures about 0.24 ns higher, since the hclk
+tree now also drives a clock gate of the handshake's held access. The views
+count 185 clk_dsp port registers where 3.0's counted 217.
 
 Port budgets
 ------------
@@ -386,7 +429,8 @@ Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
 ``test_mode`` holds every internal asynchronous reset inactive and makes the
 clock gates transparent. The scan outputs are 0 in the RTL and are connected
 by scan insertion in the layout. The 108 spare flops are on no chain, with
-their scan inputs and enables tied low.
+their scan inputs and enables tied low, and their groups' clock gates have
+their test enable tied low.
 
 Hand-off views
 --------------

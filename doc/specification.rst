@@ -1166,6 +1166,59 @@ sign-off's power check reads the macros in the same way, so its figure for
 release 3.1 is given below beside one with these macros counted from their
 accesses.
 
+The placement estimate and the sign-off's power check side by side, by
+class, in mW (release 3.0's sign-off from run 32, release 3.1's from run
+35). The estimate has no clock tree and gives a flop about half the
+sign-off's internal power; the changes take 4.26 mW off the estimate and
+7.91 mW off the sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placement, 3.0
+     - placement, 3.1
+     - sign-off, 3.0
+     - sign-off, 3.1
+   * - flops
+     - 10.33
+     - 7.64
+     - 16.12
+     - 11.33
+   * - memories
+     - 10.54
+     - 8.81
+     - 10.49
+     - 8.76
+   * - clock tree buffers
+     - none
+     - none
+     - 8.30
+     - 6.88
+   * - combinational logic
+     - 3.95
+     - 3.92
+     - 4.11
+     - 4.03
+   * - buffers and inverters of the data nets
+     - 2.13
+     - 2.11
+     - 2.12
+     - 2.05
+   * - clock gates
+     - 0.56
+     - 0.79
+     - 0.20
+     - 0.38
+   * - all
+     - 27.52
+     - 23.26
+     - 41.34
+     - 33.43
+
+With the single-port macros counted from their accesses, release 3.1 draws
+34.88 mW.
+
 Release 3.1's RTL is release 3.0's with the changes P1 to P8, and it is
 frozen: a later RTL change needs a reason from a report, a review or a
 failing test.
