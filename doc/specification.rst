@@ -1095,6 +1095,56 @@ valid, ready and last on every edge, and the same data on every transfer
 (``make lockstep30-sim``). Only ``snap_req_data`` differs while
 ``snap_req_valid`` is 0, where it now holds the last request.
 
+The new gates sit beside their flops, where the placer puts them, and the
+tree builder takes each gate's clock pin as a sink of the free tree and
+builds a subtree from its output. On the final block of run 35
+(``scripts/clock_tree_stats.py`` with the final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - gates
+     - place, um
+     - flops behind each
+   * - P1
+     - 16 row gates
+     - 1,018 to 1,054 x 98 to 133, beside the track-active bits
+     - 16
+   * - P2
+     - read, candidate, last track
+     - 1,450 x 314; 1,073 to 1,079 x 193 to 234
+     - 30, 8, 8
+   * - P3
+     - capture, response; held (hclk)
+     - 1,795 x 295, 1,250 x 117; 1,782 x 306
+     - 141, 32; 141
+   * - P4
+     - pin, skid, output, hold
+     - 736 x 669 to 680; 685 to 746 x 314 to 321
+     - 73, 73, 32, 32
+   * - P5
+     - report data
+     - 1,717 x 250
+     - 64
+   * - P6
+     - four context gates
+     - 803 to 836 x 352 to 359
+     - 11
+   * - P7
+     - power, end, discard
+     - 1,178 x 646; 879 to 887 x 454 to 488
+     - 36, 6, 6
+   * - P9
+     - one gate in each of the 54 spare groups
+     - in its group
+     - 2
+
+No gate's enable comes from a port (above), and the snapshot port's and
+report unit's gated port registers stay within 80 ps of the mean clock
+arrival of their ports at the slow corner (run 35), inside the sign-off's
+300 ps.
+
 Placement
 ~~~~~~~~~
 

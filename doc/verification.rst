@@ -1311,9 +1311,23 @@ state; the last two keep every report and word, and the test against release
        its gate opened, which must pass
 
 The unit tests of the sequencer, snapshot port, report unit and merge, the
-host calibration and register tests, the six formal proofs, the four-state
-reset check and the scan shift simulation run on the gated RTL and netlist
-as before.
+host calibration and register tests, the formal proofs, the four-state reset
+check and the scan shift simulation run on the gated RTL and netlist as
+before. The host calibration test reads the nets that the handshake's flops
+drive, since the gated flops' cells are named apart from the enable flops of
+earlier releases.
+
+The sign-off's first mutant draw on release 3.1's RTL caught 30 of 30 and 19
+of 20 (runs 34 and 35). Survivor 112 removes the reset of lane 0's
+``partial_discard``, which then takes the reset stage's 0 on the next edge;
+since the block's reset synchroniser holds a lane's reset over at least one
+edge, it cannot show at the ports. The proof ``lane_discard_reset`` (in
+``make mutant-proofs-held``) compares the lane with the mutant lane, both
+reset through that synchroniser, and fails on a removed reset that shows. The
+second draw (``--only mutants --seed 2``) caught 28 of 30 and 18 of 20; its
+survivors 4, 16, 107 and 111 are release 3.0's 4, 14, 106 and 109, with the
+same unit tests and proofs, and 3.0's survivor 21 is caught, since the
+steering macro's read enable now follows its macro enable.
 
 These weaknesses of release 3.1's verification are known:
 

@@ -27,6 +27,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--clock", default="clk_dsp")
+    parser.add_argument("--def", dest="def_file", help="final DEF, to list each clock gate with its place and sinks")
+    parser.add_argument("--match", default="", help="list only the gates whose name holds this")
     args = parser.parse_args()
     cells = read_netlist(args.netlist)
 
@@ -62,6 +64,27 @@ def main():
     print(f"clock {args.clock}: {buffers} buffers and inverters, {gates} clock gates, up to {deepest} levels to a sink")
     for (kind, gated), count in sorted(sinks.items()):
         print(f"  {kind}s {'behind a gate' if gated else 'on the free tree'}: {count}")
+
+    if args.def_file:
+        text = open(args.def_file).read()
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        places = {name.replace("\\", ""): (int(x) / units, int(y) / units)
+                  for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+sg13g2_s?lgcp\S*.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)}
+        print("gate, place in um, flops behind it")
+        for master, name, pins in cells:
+            if not GATE.match(master) or args.match not in name:
+                continue
+            flops = []
+            frontier = [pins["GCLK"]]
+            while frontier:
+                net = frontier.pop()
+                for load_master, load_name, pin, load_pins in loads[net]:
+                    if BUFFER.match(load_master) and pin == "A":
+                        frontier.append(load_pins.get("X") or load_pins.get("Y"))
+                    elif pin in SINK_PINS:
+                        flops.append(load_name)
+            x, y = places.get(name, (float("nan"), float("nan")))
+            print(f"  {name:48} ({x:7.1f}, {y:7.1f})  {len(flops):4d}")
 
 
 if __name__ == "__main__":
