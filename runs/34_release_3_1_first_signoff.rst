@@ -46,5 +46,5 @@ Failures and fixes
 The static drop rose from 0.091% (release 3.0, run 31) to 0.187%, far inside
 its limit; the cause was not looked into.
 
-The kit's extra DRC rules were started on this run's layout (DEF md5 above),
-in a run of their own (run 36).
+The kit's extra DRC rules ran on this run's layout (DEF md5 above),
+in a run of their own, and passed (run 36).

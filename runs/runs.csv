@@ -40,4 +40,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 33_release_3_0_extra_drc,4b5194f,drc (kit's extra rules on the release 3.0 layout; --only drc; PASS),,,,,0,,,runs/33_release_3_0_extra_drc.rst
 34_release_3_1_first_signoff,41d03de,sign-off (whole; --record; SIGNOFF FAIL on rebuilt views; kept-write netlist probe FAIL; rc_correlation pending),0.376,0.000,0.060,0,0,848210,51105,runs/34_release_3_1_first_signoff.rst
 35_release_3_1_signoff,06563a8,sign-off (whole; --record; SIGNOFF PASS; rc_correlation pending),0.376,0.000,0.060,0,0,848210,51105,runs/35_release_3_1_signoff.rst
+36_release_3_1_extra_drc,41d03de,drc (kit's extra rules on the release 3.1 layout; --only drc; PASS),,,,,0,,,runs/36_release_3_1_extra_drc.rst
 37_release_3_1,9738ec1,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.376,0.000,0.060,0,0,848210,51105,runs/37_release_3_1.rst
