@@ -68,8 +68,8 @@ chip the change means the following.
   8.50 mW of it.
 * E4 is in the RTL. A host write to a calibration word that a pass holds is
   held until the word is back, as in release 2.2, and answered after 29 wait
-  states at most at 135 MHz (33 at 117.5 MHz). A host bus time-out must
-  allow that.
+  states at most at 135 MHz (33 at 117.5 MHz), or 31 (35) right behind
+  another access. A host bus time-out must allow that.
 * Every mask is new. The block is placed and routed afresh, with the spare
   cells of release 2.1's plan (``views/ojai_mpt_spares.txt``), so a later
   metal-only change to 3.0 starts from 3.0's spare list and not from 2.2's.
@@ -254,9 +254,10 @@ grid down to the straps may take the rest.
 Clocks
 ------
 
-``clk_dsp`` (135 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift
-both run at 25 MHz. Each has its own tree inside the block. The chip's tree
-should reach each clock pin earlier than the chip's own registers by the
+``clk_dsp`` (135 MHz) and ``hclk`` (50 MHz) are asynchronous. ``hclk`` may
+stop between transfers while the clk_dsp domain goes on tracking. In scan
+shift both run at 25 MHz. Each has its own tree inside the block. The chip's
+tree should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
 block of run 35. The spare flops hang on their groups' clock gates, which are
@@ -426,11 +427,11 @@ Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
      - 1
      - both 40 ns
 
-``test_mode`` holds every internal asynchronous reset inactive and makes the
-clock gates transparent. The scan outputs are 0 in the RTL and are connected
-by scan insertion in the layout. The 108 spare flops are on no chain, with
-their scan inputs and enables tied low, and their groups' clock gates have
-their test enable tied low.
+``test_mode`` holds every internal asynchronous reset inactive, and
+``scan_en`` makes the clock gates transparent. The scan outputs are 0 in the
+RTL and are connected by scan insertion in the layout. The 108 spare flops
+are on no chain, with their scan inputs and enables tied low, and their
+groups' clock gates have their test enable tied low.
 
 Hand-off views
 --------------

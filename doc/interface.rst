@@ -286,6 +286,39 @@ register offsets from 0x024 to 0xFFF read as 0.
    * - 0x3000 to 0x31FF
      - calibration table: word a (0 to 63) at 0x3000 + 8 a, low half at +0, high half at +4
 
+A host whose bus has a time-out must allow the wait states below, with hclk
+at 50 MHz. They count an access right behind another one, which first waits
+one or two hclk cycles for the handshake to return to idle, and the longest
+time that an internal client holds the table (the filter and the sequencer
+on the track table, a weight job on the steering table, a calibration pass
+on the calibration table). The first access after ``ahb_hresetn`` can also
+wait for one that the reset cut off (`Contention and ordering`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states, clk_dsp at 135 MHz
+     - wait states, clk_dsp at 117.5 MHz
+   * - register read or write
+     - 7
+     - 8
+   * - track word 0, 1 or 2 write
+     - 0
+     - 0
+   * - track word 3 write, track read
+     - 10
+     - 10
+   * - steering read or write
+     - 9
+     - 9
+   * - calibration read
+     - 30
+     - 34
+   * - calibration write
+     - 31
+     - 35
+
 Registers
 ~~~~~~~~~
 
@@ -387,7 +420,9 @@ address. Positions and rates wrap modulo 2^16.
      - elevation rate, signed angle units per gate
    * - 3
      - [16]
-     - active
+     - active. A commit with this bit at 1 starts the track's gates, and one
+       with it at 0 stops them. ``rst_dsp_n`` stops every track and leaves the
+       stored bit
    * - 3
      - [17]
      - reference track
@@ -396,7 +431,7 @@ address. Positions and rates wrap modulo 2^16.
      - steering bin of a reference track
    * - 3
      - [23]
-     - 0
+     - reserved, write 0. It is stored and read back as written
    * - 3
      - [31:24]
      - update count, wrapping
@@ -470,6 +505,14 @@ Contention and ordering
        cycles after its track read, so a gate processed during the write can
        use an old and a new value. Change them with ``CTRL.enable`` at 0 and
        no gate outstanding for every gate to use one set
+   * - host writes ``CAL_CONFIG``, ``CAL_THRESHOLD`` or ``CTRL.cal_enable``
+       while passes run
+     - each pass step reads ``CAL_CONFIG`` as it runs, so a pass during the
+       write can use old and new values, even within one channel.
+       ``CAL_THRESHOLD`` is read when a gate's centre cell is measured, and
+       ``CTRL.cal_enable`` when the engine takes up the gate's pass. Change
+       them with ``CTRL.enable`` at 0 and ``STATUS`` bit 2 at 0 for every
+       pass to use one set
    * - host writes ``CTRL.bank_select``
      - the weight former takes the new bank at the start of its next job.
        Gates whose weights were formed from the other bank skip their
@@ -485,8 +528,9 @@ Contention and ordering
      - see `Snapshot stream`_; the track is released and requested again
    * - ``rst_dsp_n`` alone
      - the clk_dsp domain returns to its reset state: outstanding gates and
-       queued reports are lost, registers take their reset values, the active
-       bits of all tracks are cleared (the tables keep their contents), and
+       queued reports are lost, registers take their reset values, no track
+       is requested until the host commits it again, the tables keep their
+       contents, word 3 bit 16 included, and
        ``snap_ready``, ``snap_req_valid`` and ``rpt_valid`` are 0 while the
        reset lasts. An AHB access that is waiting ends with ERROR once the
        reset has been seen in the hclk domain, and so does every new access
@@ -500,7 +544,9 @@ Contention and ordering
        transfer, also one in the first cycle after the release, and inserts
        wait states until the clk_dsp side is idle
    * - both resets
-     - as each alone
+     - as each alone. After ``ahb_hresetn`` the hclk side sees a clk_dsp
+       reset 3 hclk cycles later, and a write to track word 0, 1 or 2 before
+       then is taken with OKAY
 
 Host writes during a calibration pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,13 +617,13 @@ The bus sees the hold as wait states. With hclk at 50 MHz and clk_dsp at
    * - longest hold
      - 63 clk_dsp cycles (466.6 ns)
    * - wait states, table free
-     - 5 or 6
+     - 5 or 6 for a write that finds the handshake idle, and up to 2 more
+       for one right behind another access
    * - wait states, longest held write
-     - 29
+     - 29, and up to 2 more right behind another access
 
 The longest hold is that of a write of channel 0 pending at step 1, whose
 request came at step 0 or in the cycle before the pass. It is made at step 64
 and not at step 1. How the wait states follow from the handshake is given in
-the Ojai-MPT specification (Calibration). A host whose bus has a time-out
-must allow at least 29 wait states for a calibration write, or 33 where
-clk_dsp runs at 117.5 MHz.
+the Ojai-MPT specification (Calibration), and the longest wait of every
+access under `AHB-Lite slave`_.

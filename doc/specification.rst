@@ -185,7 +185,9 @@ The gate of a track is requested from the state read at request time: range
 bin ``R = range[15:4]``, Doppler bin ``F = doppler[15:4]`` and the steering bin
 (from the interface document, Steering table). At the gate's end the filter
 reads the track again; it holds the same state unless the host committed the
-track in between, in which case the write-back is dropped.
+track in between, in which case the write-back is dropped. With the write-back
+dropped, the filter computes from the committed state that it reads at the
+gate's end, with the request's R, F, steering bin and reference flag.
 
 Measurements, modulo 2^16, with the peak cell's offsets dr and dd:
 
@@ -231,7 +233,8 @@ With the centre cell's shift s0 and normalised sum beam S0, and
 ``sigma = S0 >>> 2`` per part, for each channel c of bank b:
 
 * ``pn = sat16(p >>> s0)`` per part
-* ``z = cmul(pn, conj(sigma))``
+* ``z = cmul(pn, conj(sigma))``, where conj is exact, so a ``sigma.im`` of
+  -32768 enters ``cmul`` as +32768
 * ``avg' = avg + ((z - avg) >>> K)`` per part, with K from ``CAL_CONFIG``
 * if ``avg'.im < 0``, a turn forward by two shears, the second taking the
   first's result: ``coef'.re = sat16(coef.re - rnd15(step coef.im))``, then
@@ -306,9 +309,14 @@ wait states for a free write and 32 or 33 for the longest held one.
 
 A write that is not held also waits for the pass, which takes the table at
 every step from 6 to 63. Such a write whose request arrives at step 6 is made
-at step 64 and takes up to 27 wait states (31 at 117.5 MHz). A host bus
-time-out must allow 29 wait states for a calibration write, or 33 where
-clk_dsp runs at 117.5 MHz.
+at step 64 and takes up to 27 wait states (31 at 117.5 MHz).
+
+These counts hold for a write that finds the handshake idle. A write right
+behind another access sets its request one or two hclk cycles later, because
+the clk_dsp side clears the earlier acknowledge on the third clk_dsp edge
+after that request falls, and the clear passes two flops into hclk. Such a
+write takes up to 2 more wait states at either clk_dsp grade. The longest wait of
+every access is given in the interface document (AHB-Lite slave).
 
 A reference track is steered by the bin named in its track word, which the host
 loads with the steering vector of the reference's known direction. The
@@ -320,13 +328,14 @@ Gate schedule
 -------------
 
 The sequencer scans the tracks in index order from the one after the last
-requested track, wrapping at 255. It takes the first active track and waits
-if that track still has a gate outstanding, so the order of gates is fixed by
-the table alone. A gate needs a free weight slot and a free report place;
-at most four gates are outstanding. Each issued gate ends with exactly one
-completion: its write-back, a dropped write-back, or a discard. The completion
-releases the track, and the weight slot, snapshot half and report place are
-released when they are no longer used.
+requested track, wrapping at 255. After ``rst_dsp_n`` the scan starts at
+track 0. It takes the first active track and waits if that track still has a
+gate outstanding, so the order of gates is fixed by the table alone. A gate
+needs a free weight slot and a free report place; at most four gates are
+outstanding. Each issued gate ends with exactly one completion: its
+write-back, a dropped write-back, or a discard. The completion releases the
+track, and the weight slot, snapshot half and report place are released when
+they are no longer used.
 
 Weights and calibration passes are jobs of one engine, in the order given in
 the interface document (Contention and ordering). A calibration pass takes at
@@ -365,8 +374,10 @@ Track update budget
 -------------------
 
 From the last accepted snapshot beat to the first report beat, the update must
-take at most 48 cycles when nothing else contends. The table counts each step
-from the event that ends the step before it. The cycles are those of the
+take at most 48 cycles when nothing else contends. A gate whose beats arrive
+while the lanes still work on earlier gates, as after reference gates at the
+full map rate, reports later by the lanes' lag, at most 144 cycles. The table
+counts each step from the event that ends the step before it. The cycles are those of the
 testbench's update run at a map latency of 1 (figure ``update_cycles``).
 
 .. list-table::

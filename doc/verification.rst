@@ -436,18 +436,6 @@ Open points
 The specification leaves these points open. The model takes the plainest
 reading, and the cases avoid depending on it where they can.
 
-* After a reset the scan starts at track 0, as if track 255 had been the last
-  one requested.
-* ``CTRL.cal_enable`` and ``CTRL.bank_select`` are taken when a calibration
-  pass runs, not when its gate ends. The cases keep both constant, and a run
-  ends with ``CTRL`` bits 1 and 2 unchanged.
-* ``conj(sigma)`` is exact, so ``sigma.im`` of -32768 enters ``cmul`` as
-  +32768. The 16-bit ``sigma`` reaches -32768 only for a centre-cell
-  ``S0.im`` from -131,072 to -131,069.
-* When a write-back is dropped, the filter computes from the committed state
-  that it reads at the gate's end, with the ``R``, ``F`` and steering bin of
-  the request, and beat 1 reports that result. No case commits a track in
-  mid-gate.
 * A gate whose beat 143 lacks ``snap_last`` is discarded up to the next beat
   with ``snap_last``. The framing case sends one extra beat to end it, so the
   following gates stay in frame.
