@@ -10,9 +10,9 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
-# functional mode: scan shift off
+# functional mode: scan shift off, and the clock gates' test enable low
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: the reset synchronisers and clock gates work as in the design
+# functional mode: the internal resets follow the reset synchronisers
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ojai_mpt_common.sdc
@@ -61,7 +61,7 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 
 # rst_dsp_n
-# the reset arrives at any time and ojai_reset_sync releases it on clk_dsp, so
+# the reset arrives at any time and ojai_reset_sync takes it on clk_dsp, so
 # its wire to the synchroniser is bounded by one period and has no hold check
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]

@@ -10,9 +10,9 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 1.2 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
-# shift mode: every flop takes its scan input
+# shift mode: every flop takes its scan input, and the clock gates open
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: internal resets held off and clock gates open
+# shift mode: internal resets held off
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ojai_mpt_common.sdc
