@@ -226,6 +226,9 @@ module ojai_mpt (
   wire [4:0]   job_bin;
   wire         job_reference;
   wire         weight_issue;
+  wire         weight_busy;
+  wire         rewind;
+  wire [3:0]   rewind_slots;
   wire         completion_valid;
   wire         completion_discard;
   wire         credit_return;
@@ -679,6 +682,9 @@ module ojai_mpt (
     .job_bin(job_bin),
     .job_reference(job_reference),
     .weight_issue(weight_issue),
+    .weight_busy(weight_busy),
+    .rewind(rewind),
+    .rewind_slots(rewind_slots),
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_data(request_data),
@@ -709,6 +715,9 @@ module ojai_mpt (
     .job_bin(job_bin),
     .job_reference(job_reference),
     .weight_issue(weight_issue),
+    .weight_busy(weight_busy),
+    .rewind(rewind),
+    .rewind_slots(rewind_slots),
     .weight_write(weight_write),
     .weight_addr(weight_addr),
     .weight_data0(weight_data0),

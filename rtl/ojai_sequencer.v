@@ -21,6 +21,9 @@ module ojai_sequencer (
   output wire [4:0]   job_bin,
   output wire         job_reference,
   input  wire         weight_issue,
+  input  wire         weight_busy,
+  output wire         rewind,
+  output wire [3:0]   rewind_slots,
 
   output wire         request_valid,
   input  wire         request_ready,
@@ -60,6 +63,7 @@ module ojai_sequencer (
 
   reg  [3:0]   context_valid;
   reg  [3:0]   context_dirty;
+  reg          rewind_pending;
   wire [7:0]   context_track [0:3];
   wire [11:0]  context_range [0:3];
   wire [11:0]  context_doppler [0:3];
@@ -102,7 +106,29 @@ module ojai_sequencer (
   wire [1:0] allocate_slot = allocate_count[1:0];
   wire [1:0] head_slot = head_count[1:0];
   wire [1:0] request_pointer = request_count[1:0];
-  wire issue_ready = ctrl_enable && !candidate_busy && (credits != 3'd0) && !context_valid[allocate_slot];
+
+  // gates prepared but not requested, and those of them with a weight job
+  wire [2:0] prepared_count = allocate_count - request_count;
+  wire [2:0] formed_count = job_count - request_count;
+  reg  [3:0] prepared;
+  reg  [3:0] formed;
+  integer slot_index;
+  always @(*) begin
+    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+      prepared[slot_index] = {1'b0, slot_index[1:0] - request_pointer} < prepared_count;
+      formed[slot_index] = {1'b0, slot_index[1:0] - request_pointer} < formed_count;
+    end
+  end
+
+  // A commit to a track whose gate is prepared but not requested drops every
+  // prepared gate, and the scan prepares them again from the committed state.
+  // The drop waits for a running weight job and for the scan to leave the read
+  assign rewind = rewind_pending && !weight_busy && ((scan_state == SCAN_FIND) || (scan_state == SCAN_CHECK));
+  assign rewind_slots = rewind ? formed : 4'd0;
+  wire rewind_scan = rewind && (prepared_count != 3'd0);
+  wire [7:0] rewind_track = context_track[request_pointer];
+
+  wire issue_ready = ctrl_enable && !rewind_pending && !candidate_busy && (credits != 3'd0) && !context_valid[allocate_slot];
   wire allocate = (scan_state == SCAN_READ) && track_seq_gnt;
   wire request_taken = request_valid && request_ready;
 
@@ -118,6 +144,9 @@ module ojai_sequencer (
     if (!rst_n) begin
       scan_state <= SCAN_FIND;
       scan_index <= 8'd0;
+    end else if (rewind_scan) begin
+      scan_index <= rewind_track;
+      scan_state <= SCAN_FIND;
     end else begin
       case (scan_state)
         SCAN_FIND: begin
@@ -156,7 +185,8 @@ module ojai_sequencer (
 
   ojai_clock_gate u_candidate_gate (.clk(clk), .enable(((scan_state == SCAN_FIND) && !commit_valid && (group_hits != 16'd0)) || !rst_n),
     .test_enable(scan_en), .gated_clk(candidate_clk));
-  ojai_clock_gate u_last_gate (.clk(clk), .enable(allocate || !rst_n), .test_enable(scan_en), .gated_clk(last_clk));
+  ojai_clock_gate u_last_gate (.clk(clk), .enable(allocate || rewind_scan || !rst_n), .test_enable(scan_en),
+    .gated_clk(last_clk));
 
   always @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n)
@@ -168,6 +198,8 @@ module ojai_sequencer (
   always @(posedge last_clk or negedge rst_n) begin
     if (!rst_n)
       last_track <= 8'hff;
+    else if (rewind_scan)
+      last_track <= rewind_track - 8'd1;
     else
       last_track <= candidate;
   end
@@ -217,6 +249,7 @@ module ojai_sequencer (
     if (!rst_n) begin
       context_valid <= 4'd0;
       context_dirty <= 4'd0;
+      rewind_pending <= 1'b0;
       credits <= 3'd4;
       allocate_count <= 3'd0;
       job_count <= 3'd0;
@@ -225,22 +258,32 @@ module ojai_sequencer (
       head_count <= 3'd0;
     end else begin
       context_dirty <= context_dirty | commit_match;
+      rewind_pending <= !rewind && (rewind_pending || ((commit_match & prepared) != 4'd0));
       if (completion_valid) begin
         context_valid[head_slot] <= 1'b0;
         head_count <= head_count + 3'd1;
       end
-      if (allocate) begin
-        context_valid[allocate_slot] <= 1'b1;
-        context_dirty[allocate_slot] <= 1'b0;
-        allocate_count <= allocate_count + 3'd1;
+
+      if (rewind) begin
+        context_valid <= context_valid & ~prepared & ~({3'd0, completion_valid} << head_slot);
+        allocate_count <= request_count;
+        job_count <= request_count;
+        weight_count <= request_count;
+        credits <= credits + prepared_count + {2'd0, credit_return} + {2'd0, completion_valid && completion_discard};
+      end else begin
+        if (allocate) begin
+          context_valid[allocate_slot] <= 1'b1;
+          context_dirty[allocate_slot] <= 1'b0;
+          allocate_count <= allocate_count + 3'd1;
+        end
+
+        credits <= credits - {2'd0, allocate} + {2'd0, credit_return} + {2'd0, completion_valid && completion_discard};
+
+        if (job_ready)
+          job_count <= job_count + 3'd1;
+        if (weight_issue)
+          weight_count <= weight_count + 3'd1;
       end
-
-      credits <= credits - {2'd0, allocate} + {2'd0, credit_return} + {2'd0, completion_valid && completion_discard};
-
-      if (job_ready)
-        job_count <= job_count + 3'd1;
-      if (weight_issue)
-        weight_count <= weight_count + 3'd1;
       if (request_taken)
         request_count <= request_count + 3'd1;
     end
@@ -274,12 +317,12 @@ module ojai_sequencer (
     end
   endgenerate
 
-  assign job_valid = (form_count != job_count);
+  assign job_valid = (form_count != job_count) && !rewind_pending;
   assign job_slot = job_count[1:0];
   assign job_bin = context_bin[job_slot];
   assign job_reference = context_reference[job_slot];
 
-  assign request_valid = (weight_count != request_count) && ctrl_enable;
+  assign request_valid = (weight_count != request_count) && ctrl_enable && !rewind_pending;
   assign request_slot = request_pointer;
   assign request_reference = context_reference[request_pointer];
   assign request_data = {context_track[request_pointer], context_doppler[request_pointer], context_range[request_pointer]};

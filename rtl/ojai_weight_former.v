@@ -15,6 +15,9 @@ module ojai_weight_former (
   input  wire [4:0]  job_bin,
   input  wire        job_reference,
   output reg         weight_issue,
+  output wire        weight_busy,
+  input  wire        rewind,
+  input  wire [3:0]  rewind_slots,
 
   output reg         weight_write,
   output wire [7:0]  weight_addr,
@@ -118,7 +121,7 @@ module ojai_weight_former (
   wire start_weight = engine_idle && job_valid && weight_allowed && ctrl_enable;
   // the calibrator drops pass_ready on the cycle after a skip, so no pass is
   // resolved on that cycle, or the next one would start on the skipped gate's products
-  wire pass_front = engine_idle && !start_weight && pass_allowed && !pass_skip;
+  wire pass_front = engine_idle && !start_weight && pass_allowed && !pass_skip && !rewind;
 
   // a pass is resolved once its gate is known to be plain, discarded or measured
   wire pass_plain = !gate_reference[pass_slot];
@@ -132,6 +135,12 @@ module ojai_weight_former (
   wire weight_last = weight_result && (result_channel == 5'd31);
 
   assign job_ready = start_weight;
+  assign weight_busy = (engine_state == ENGINE_WEIGHT);
+
+  // a rewind drops the jobs of gates not yet requested, and the passes
+  // resolved ahead of them
+  wire [2:0] jobs_dropped = weight_count - request_count;
+  wire pass_dropped_ahead = jobs_ahead < jobs_dropped;
   assign status_active_bank = active_bank;
   // passes of requested gates; a gate held back by CTRL.enable may already have been skipped
   wire [2:0] passes_behind = request_count - pass_count;
@@ -180,6 +189,12 @@ module ojai_weight_former (
           end
         end
       endcase
+
+      if (rewind) begin
+        weight_count <= request_count;
+        if (pass_dropped_ahead)
+          pass_count <= request_count;
+      end
     end
   end
 
@@ -197,6 +212,8 @@ module ojai_weight_former (
         request_count <= request_count + 3'd1;
       if (slot_release)
         slot_busy[slot_release_slot] <= 1'b0;
+      if (rewind)
+        slot_busy <= slot_busy & ~rewind_slots & ~({3'd0, slot_release} << slot_release_slot);
       if (result_valid) begin
         result_count <= result_count + 2'd1;
         if (result_discard)

@@ -8,5 +8,5 @@ i\
       request_wait <= 6'd36;\
     else if (request_wait != 6'd0)\
       request_wait <= request_wait - 6'd1;
-s/ctrl_enable;/ctrl_enable \&\& (request_wait == 6'd0);/
+s/ctrl_enable \(.*\);$/ctrl_enable \1 \&\& (request_wait == 6'd0);/
 }

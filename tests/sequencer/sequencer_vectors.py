@@ -51,6 +51,71 @@ def phase(rng):
     }
 
 
+# the second part: commits that meet prepared gates, with the bench's own
+# neighbours answering the unit
+REWIND_CYCLES = 120000
+REWIND_TRACKS = 6
+
+
+def rewind_phase(rng):
+    return {
+        "cycles": rng.randint(200, 2000),
+        "enable": rng.choice((1.0, 1.0, 0.97)),
+        "commit": rng.choice((0.005, 0.02, 0.05, 0.2)),
+        "activate": rng.choice((1.0, 0.9, 0.7)),
+        "hot": rng.choice((0.8, 0.95, 1.0)),
+        "grant": rng.uniform(0.3, 1.0),
+        "job": rng.uniform(0.2, 1.0),
+        "length": rng.choice(((1, 4), (4, 20), (20, 60))),
+        "request": rng.choice((0.02, 0.1, 0.5, 1.0)),
+        "complete": rng.choice((0.05, 0.2, 0.5)),
+        "discard": rng.choice((0.0, 0.2)),
+        "credit": rng.uniform(0.05, 0.6),
+    }
+
+
+def write_rewind_vectors(folder, seed):
+    rng = random.Random(seed + 1)
+    hot = rng.sample(range(256), REWIND_TRACKS)
+    lines = []
+    resets = 0
+    next_reset = rng.randint(5000, 15000)
+    reset_left = 4
+    while len(lines) < REWIND_CYCLES:
+        chance = rewind_phase(rng)
+        for _ in range(chance["cycles"]):
+            cycle = len(lines)
+            if cycle == next_reset:
+                reset_left = rng.randint(1, 3)
+                next_reset += rng.randint(5000, 15000)
+                resets += 1
+            reset = reset_left > 0
+            reset_left -= 1
+            track = rng.choice(hot) if rng.random() < chance["hot"] else rng.randrange(256)
+            flags = (int(reset) << 0
+                     | int(rng.random() < chance["enable"]) << 1
+                     | int(rng.random() < chance["commit"]) << 2
+                     | track << 3
+                     | int(rng.random() < chance["activate"]) << 11
+                     | int(rng.random() < chance["grant"]) << 12
+                     | int(rng.random() < chance["job"]) << 13
+                     | rng.randint(*chance["length"]) << 14
+                     | int(rng.random() < chance["request"]) << 20
+                     | int(rng.random() < chance["complete"]) << 21
+                     | int(rng.random() < chance["discard"]) << 22
+                     | int(rng.random() < chance["credit"]) << 23
+                     | int(rng.random() < 0.5) << 24
+                     | int(rng.random() < 0.5) << 25
+                     | 1 << 31)
+            word, steer_bin = track_word(rng)
+            lines.append("%08x%02x%032x" % (flags, steer_bin, word))
+    lines = lines[:REWIND_CYCLES]
+
+    with open(os.path.join(folder, "rewind.hex"), "w") as handle:
+        handle.write("\n".join([HEADER] + lines) + "\n")
+    return "%d cycles of commits on %d tracks, %d resets" % (REWIND_CYCLES, REWIND_TRACKS, resets)
+
+
 def write_vectors(folder, seed):
     rng = random.Random(seed)
     hot = [rng.randrange(256) for _ in range(HOT_TRACKS)]
@@ -103,6 +168,7 @@ def main():
     parser.add_argument("--seed", type=int, default=5)
     arguments = parser.parse_args()
     print(write_vectors(arguments.out, arguments.seed))
+    print(write_rewind_vectors(arguments.out, arguments.seed))
 
 
 if __name__ == "__main__":

@@ -27,14 +27,16 @@ weight-former-sim: $(WEIGHT_FORMER_VECTORS)/cycles.hex
 	$(call weight_former_runs,rtl/ojai_weight_former.v,$(WEIGHT_FORMER)/rtl)
 	@failed=0; for run in simulator verilator; do \
 	    log=$(WEIGHT_FORMER)/rtl/$$run.log; echo "== $$run"; \
-	    grep "ERROR\|Error\|^run \|^multiplies \|^resets \|^weight_former_sim:" $$log || tail -5 $$log; \
+	    grep "ERROR\|Error\|^run \|^multiplies \|^resets \|^rewinds \|^weight_former_sim:" $$log || tail -5 $$log; \
 	    if [ "$$(cat $(WEIGHT_FORMER)/rtl/$$run.exit)" != 0 ] || ! grep -q "^weight_former_sim: PASS" $$log; then \
 	        failed=$$((failed + 1)); fi; done; \
 	[ $$failed -eq 0 ] || { echo "weight-former-sim: FAIL ($$failed of 2 runs)"; exit 1; }
 
 # the steering capture's gate opened on odd channels as well must show as
-# weight data mismatches in both runs
+# weight data mismatches in both runs, and a rewind that keeps the passes
+# resolved ahead of the requested gates must fail the third rewind alone
 WEIGHT_FORMER_FAULT := $(WEIGHT_FORMER)/steer_gate
+WEIGHT_FORMER_PASSES := $(WEIGHT_FORMER)/rewind_passes
 
 weight-former-sim-fails: $(WEIGHT_FORMER_VECTORS)/cycles.hex
 	@mkdir -p $(WEIGHT_FORMER_FAULT)
@@ -47,4 +49,15 @@ weight-former-sim-fails: $(WEIGHT_FORMER_VECTORS)/cycles.hex
 	    grep -m 1 "^ERROR cycle .*weight_data" $$log || { tail -5 $$log; echo "$$run saw no weight_data mismatch"; exit 1; }; \
 	    grep -m 1 "^weight_former_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; \
 	done
-	@echo "the weight former unit test fails on the steering gate fault, as it must"
+	@mkdir -p $(WEIGHT_FORMER_PASSES)
+	@sed -f tests/weight_former/rewind_passes.sed rtl/ojai_weight_former.v > $(WEIGHT_FORMER_PASSES)/ojai_weight_former.v
+	@! cmp -s rtl/ojai_weight_former.v $(WEIGHT_FORMER_PASSES)/ojai_weight_former.v || { echo "rewind fault not planted"; exit 1; }
+	$(call weight_former_runs,$(WEIGHT_FORMER_PASSES)/ojai_weight_former.v,$(WEIGHT_FORMER_PASSES)/runs)
+	@for run in simulator verilator; do \
+	    log=$(WEIGHT_FORMER_PASSES)/runs/$$run.log; echo "== rewind, $$run"; \
+	    [ "$$(cat $(WEIGHT_FORMER_PASSES)/runs/$$run.exit)" != 0 ] || { echo "$$run passed the rewind fault"; exit 1; }; \
+	    grep -m 2 "^ERROR cycle .*: rewind 3" $$log || { tail -5 $$log; echo "$$run saw no error at the third rewind"; exit 1; }; \
+	    ! grep "^ERROR" $$log | grep -v ": rewind 3" || { echo "$$run failed elsewhere"; exit 1; }; \
+	    grep -m 1 "^weight_former_sim: FAIL" $$log || { echo "$$run gave no verdict"; exit 1; }; \
+	done
+	@echo "the weight former unit test fails on the steering gate fault and on a rewind that keeps the passes resolved ahead, as it must"

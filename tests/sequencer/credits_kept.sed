@@ -1,0 +1,1 @@
+s/^\( *credits <= credits\) + prepared_count\( + .*\)$/\1\2/

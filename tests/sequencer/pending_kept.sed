@@ -1,0 +1,1 @@
+s/^\( *rewind_pending <= \)!rewind && (\(.*\));$/\1\2;/
