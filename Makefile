@@ -179,6 +179,33 @@ timing-groups: $(TIMING_RESULTS)/6_final.odb scripts/timing_groups.tcl
 	    > $(TIMING_RESULTS)/logs/timing_groups.log 2>&1 || { tail -5 $(TIMING_RESULTS)/logs/timing_groups.log; exit 1; }
 	@cat $(TIMING_RESULTS)/reports/timing_groups.txt
 
+# the domain's clear, launched on clk_dsp by the reset synchroniser, through
+# the registers' clear pins to the table memories, at the slow and fast
+# corners, one a session. The failing run adds 3 ns of hold uncertainty,
+# which the clear cannot meet
+CLEAR_DIR = $(RESULTS)/clear_timing
+define clear_timing_run
+	@mkdir -p $(CLEAR_DIR)
+	@failed=0; for corner in $(2); do \
+	    report=$(CLEAR_DIR)/$(1)$$corner.txt; rm -f $$report; \
+	    CLEAR_CORNER=$$corner CLEAR_REPORT=$$report $(3) $(RUN_LAYOUT) scripts/clear_timing.tcl \
+	        > $(CLEAR_DIR)/$(1)$$corner.log 2>&1; \
+	    if [ -f $$report ]; then cat $$report; else tail -5 $(CLEAR_DIR)/$(1)$$corner.log; fi; \
+	    grep -q "^clear_timing $$corner: PASS$$" $$report 2>/dev/null || failed=$$((failed + 1)); done; \
+	    echo $$failed > $(CLEAR_DIR)/$(1)failed
+endef
+
+.PHONY: clear-timing clear-timing-fails
+clear-timing: $(RESULTS)/6_final.odb scripts/clear_timing.tcl
+	$(call clear_timing_run,,slow fast,)
+	@[ "$$(cat $(CLEAR_DIR)/failed)" = 0 ] || { echo "clear-timing: FAIL"; exit 1; }
+	@echo "clear-timing: PASS"
+
+clear-timing-fails: $(RESULTS)/6_final.odb scripts/clear_timing.tcl
+	$(call clear_timing_run,wrong_,fast,CLEAR_EXTRA_HOLD=3.0)
+	@grep -q "^clear_timing fast: FAIL (.*hold" $(CLEAR_DIR)/wrong_fast.txt || { echo "clear-timing passed 3 ns of extra hold"; exit 1; }
+	@echo "clear-timing-fails: the check fails on 3 ns of extra hold, as it must"
+
 # the block's power at the typical corner on the workload run, from the
 # toggles of every net of a stage's netlist simulated two-state with no
 # delays; POWER_STAGE and POWER_SPEF name another stage with its extracted
@@ -359,7 +386,7 @@ VIEW_CHECKS := check-views-lef check-views-lef-fails check-views-liberty check-v
 # each beside the run that shows it failing on a bad input
 own-layout-checks: check-floorplan check-floorplan-fails check-constants check-constants-fails reset-xcheck reset-xcheck-fails scan-shift-sim \
     scan-shift-sim-fails rc-correlation rc-correlation-fails stage-drift stage-drift-fails spare-report-fails \
-    kept-write-netlist-sim kept-write-netlist-sim-fails $(VIEW_CHECKS)
+    kept-write-netlist-sim kept-write-netlist-sim-fails $(VIEW_CHECKS) clear-timing clear-timing-fails table-reset-check
 
 # CI: synthesis and the flow through placement, which stops on a name in the
 # SDC that matches nothing, an unconstrained endpoint, a misplaced macro, a
@@ -559,7 +586,7 @@ reset-xcheck:
 # the report's valid flop without its reset must leave rpt_valid unknown
 reset-xcheck-fails:
 	@mkdir -p $(OWN)/no_reset
-	@sed '/^ *rpt_valid <= 1.b0;/d' $(XCHECK_REPORT_RTL) > $(OWN)/no_reset/ojai_report.v
+	@sed 's/^\( *\)rpt_valid <= 1.b0;/\1;/' $(XCHECK_REPORT_RTL) > $(OWN)/no_reset/ojai_report.v
 	@! cmp -s $(XCHECK_REPORT_RTL) $(OWN)/no_reset/ojai_report.v || { echo "reset_xcheck fault not planted"; exit 1; }
 	@if $(RUN_XCHECK) scripts/reset_xcheck.sv $(filter-out $(XCHECK_REPORT_RTL),$(XCHECK_RTL)) $(OWN)/no_reset/ojai_report.v \
 	    $(SIM_MODELS) > $(OWN)/reset_xcheck_wrong.log 2>&1; then echo "reset_xcheck passed a flop without reset"; exit 1; fi
@@ -735,7 +762,8 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
     weight-former-sim-fails lane-sim lane-sim-fails host-cal-sim host-cal-sim-fails host-cal-skip-fails kept-write-sim-fails \
     cal-write-model cal-write-model-fails host-regs-sim host-regs-sim-fails host-regs-edge-fails ahb-wait-sim \
     ahb-wait-sim-fails review-sim review-sim-fails seed2-survivors-fails \
-    lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails lockstep30-sim lockstep30-sim-fails
+    lockstep-sim lockstep-sim-fails snap-port-sim snap-port-sim-fails lockstep30-sim lockstep30-sim-fails \
+    commit-prepared-sim commit-prepared-sim-fails reset-sweep-sim reset-sweep-sim-fails table-reset-check-fails
 # continuous integration in four lanes side by side, each a chain of steps
 # that share no built file with another lane: the flow to the placed block
 # and its checks, the model and testbench checks, the unit tests, and the
@@ -744,7 +772,7 @@ UNIT_TESTS := monopulse-sim monopulse-sim-fails filter-sim filter-sim-fails filt
 # the whole-block lockstep tests run in the checks lane, which is otherwise short
 CI_LOCKSTEP := lockstep-sim lockstep-sim-fails lockstep30-sim lockstep30-sim-fails
 CI_FLOW := ci-flow equivalence early reset-xcheck reset-xcheck-fails scan-shift-sim scan-shift-sim-fails \
-    power-estimate power-estimate-fails
+    power-estimate power-estimate-fails table-reset-check
 CI_CHECKS := check-tools model-check model-drift-fails cases-check bench function gate-cycles-fails steer-turns-fails \
     memory-enables memory-enables-fails $(CI_LOCKSTEP)
 CI_UNITS := calibrator-sim calibrator-sim-fails $(filter-out $(CI_LOCKSTEP),$(UNIT_TESTS))

@@ -36,6 +36,8 @@ module ojai_mpt (
 );
 
   wire         rst_n;
+  wire         rst_port_n;
+  wire         tables_open;
 
   // registers
   wire         ctrl_enable;
@@ -266,7 +268,9 @@ module ojai_mpt (
     .clk(clk_dsp),
     .rst_in_n(rst_dsp_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_n)
+    .rst_out_n(rst_n),
+    .rst_port_n(rst_port_n),
+    .tables_open(tables_open)
   );
 
   // host side
@@ -387,10 +391,10 @@ module ojai_mpt (
     .cal_rdata(cal_rdata)
   );
 
-  // shared tables
+  // shared tables, idle from the edge that launches the domain's clear
   ojai_sram_1p_256x64 u_track0 (
     .clk(clk_dsp),
-    .enable(track_mem_enable),
+    .enable(track_mem_enable & tables_open),
     .write(track_mem_write),
     .addr(track_mem_addr),
     .write_data(track_mem_write_data[63:0]),
@@ -400,7 +404,7 @@ module ojai_mpt (
 
   ojai_sram_1p_256x64 u_track1 (
     .clk(clk_dsp),
-    .enable(track_mem_enable),
+    .enable(track_mem_enable & tables_open),
     .write(track_mem_write),
     .addr(track_mem_addr),
     .write_data(track_mem_write_data[127:64]),
@@ -410,7 +414,7 @@ module ojai_mpt (
 
   ojai_sram_1p_512x64 u_steer (
     .clk(clk_dsp),
-    .enable(steer_mem_enable),
+    .enable(steer_mem_enable & tables_open),
     .write(steer_mem_write),
     .addr(steer_mem_addr),
     .write_data(steer_mem_write_data),
@@ -420,7 +424,7 @@ module ojai_mpt (
 
   ojai_sram_1p_64x64 u_cal (
     .clk(clk_dsp),
-    .enable(cal_mem_enable),
+    .enable(cal_mem_enable & tables_open),
     .write(cal_mem_write),
     .addr(cal_mem_addr),
     .write_data(cal_mem_write_data),
@@ -432,6 +436,7 @@ module ojai_mpt (
   ojai_snap_port u_snap_port (
     .clk(clk_dsp),
     .rst_n(rst_n),
+    .rst_port_n(rst_port_n),
     .scan_en(scan_en),
     .snap_valid(snap_valid),
     .snap_ready(snap_ready),
@@ -830,6 +835,7 @@ module ojai_mpt (
     .clk(clk_dsp),
     .scan_en(scan_en),
     .rst_n(rst_n),
+    .rst_port_n(rst_port_n),
     .report_push(report_push),
     .report_beat0(report_beat0),
     .report_beat1(report_beat1),
@@ -840,5 +846,11 @@ module ojai_mpt (
     .rpt_data(rpt_data),
     .rpt_last(rpt_last)
   );
+
+  // the clear leaves every table memory idle as well
+  always @(posedge clk_dsp) begin
+    if (!rst_n)
+      tables_idle_in_reset : assert (!track_mem_enable && !steer_mem_enable && !cal_mem_enable);
+  end
 
 endmodule

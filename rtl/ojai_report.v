@@ -1,6 +1,7 @@
 module ojai_report (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_port_n,
   input  wire        scan_en,
 
   input  wire        report_push,
@@ -103,7 +104,6 @@ module ojai_report (
       first_write <= 2'd0;
       second_read <= 2'd0;
       queue_count <= 3'd0;
-      rpt_valid <= 1'b0;
       rpt_last <= 1'b0;
       report_issued <= 1'b0;
       credit_return <= 1'b0;
@@ -122,11 +122,17 @@ module ojai_report (
       else if (pop && !report_push)
         queue_count <= queue_count - 3'd1;
 
-      if (port_free) begin
-        rpt_valid <= load_beat;
+      if (port_free)
         rpt_last <= load_beat && send_second;
-      end
     end
+  end
+
+  // port flop
+  always @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
+      rpt_valid <= 1'b0;
+    else if (port_free)
+      rpt_valid <= load_beat;
   end
 
   // store bounds

@@ -1,6 +1,7 @@
 module ojai_snap_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_port_n,
   input  wire        scan_en,
 
   input  wire        snap_valid,
@@ -56,14 +57,20 @@ module ojai_snap_port (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_ready_q <= 1'b0;
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      snap_ready_q <= ~(skid_valid_next & pin_valid_next);
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
     end
+  end
+
+  // port flops
+  always @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
+      snap_ready_q <= 1'b0;
+    else
+      snap_ready_q <= ~(skid_valid_next & pin_valid_next);
   end
 
   // the pin register loads whenever its beat moves on or is empty, so that
@@ -109,17 +116,20 @@ module ojai_snap_port (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_ready_q <= 1'b0;
-      out_valid <= 1'b0;
       hold_valid <= 1'b0;
       sent_q <= 1'b0;
     end else begin
       request_ready_q <= ~hold_valid_next & context_room;
-      if (out_free) begin
-        out_valid <= hold_valid | take;
-      end
       hold_valid <= hold_valid_next;
       sent_q <= out_valid & snap_req_ready;
     end
+  end
+
+  always @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n)
+      out_valid <= 1'b0;
+    else if (out_free)
+      out_valid <= hold_valid | take;
   end
 
   // the output is clocked only with a request to send, and keeps its hold on

@@ -18,11 +18,11 @@ module lane_discard_reset_proof (
   input wire        read_discard
 );
 
-  // the lanes take the block's reset from its synchroniser, which releases
-  // it on a clock edge after at least one edge in reset
+  // the lanes take the block's reset from its synchroniser, which asserts
+  // and releases it on clock edges, with at least one edge in reset
   wire rst_n;
 
-  ojai_reset_sync reset_sync (.clk(clk), .rst_in_n(rst_dsp_n), .test_mode(1'b0), .rst_out_n(rst_n));
+  ojai_reset_sync reset_sync (.clk(clk), .rst_in_n(rst_dsp_n), .test_mode(1'b0), .rst_out_n(rst_n), .rst_port_n());
 
   wire [3:0] original_cell, mutant_cell;
   wire [3:0] original_pair, mutant_pair;
@@ -67,9 +67,17 @@ module lane_discard_reset_proof (
       assume (!rst_dsp_n);
   end
 
+  // The synchroniser's clear flops have no reset, so the lanes are compared
+  // from the first edge at which the domain was in reset
+  reg cleared = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      cleared <= 1'b1;
+
   // product_re and product_im come from the datapath, which the discard flag
   // does not reach
-  always @(*) begin
+  always @(*) if (cleared || !rst_n) begin
     assert (original_valid == mutant_valid);
     assert (!original_valid || original_cal == mutant_cal);
     assert (original_cell == mutant_cell);

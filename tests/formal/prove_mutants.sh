@@ -31,6 +31,7 @@ source_file() {
 
 task=mutant
 [ $wrong -eq 1 ] && task=wrong
+build=${BUILD:-build}
 failed=0
 printf '%-14s %-8s %-8s %s\n' proof task verdict seconds
 
@@ -40,7 +41,7 @@ for proof in "${proofs[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  folder=build/formal/$proof
+  folder=$build/formal/$proof
   mkdir -p "$folder"
 
   # plant the mutant: the renamed module and one changed or deleted line
@@ -57,9 +58,11 @@ for proof in "${proofs[@]}"; do
     fi
   fi
 
+  # the job file names its mutant under build/, which moves with the build folder
   arguments=()
-  grep -q '^\[tasks\]' "tests/formal/$proof.sby" && arguments=("$task")
-  sby -f -d "$folder/$task" "tests/formal/$proof.sby" "${arguments[@]}" > "$folder/$task.log" 2>&1
+  grep -q '^\[tasks\]' "tests/formal/$proof.sby" && arguments=(-T "$task")
+  sed "s|^build/formal/|$build/formal/|" "tests/formal/$proof.sby" \
+    | sby -f -d "$folder/$task" "${arguments[@]}" > "$folder/$task.log" 2>&1
   status=$?
   verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$folder/$task/logfile.txt" 2>/dev/null | tail -1)
   seconds=$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$/\1/p' "$folder/$task/logfile.txt" 2>/dev/null | tail -1)

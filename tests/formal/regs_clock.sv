@@ -78,6 +78,8 @@ module regs_clock_proof (
   wire        framing_error = status[3];
   wire        report_issued = status[4];
 
+  // the table side's clear is a copy of the domain's, from the same edge
+
   wire        original_done, mutant_done;
   wire [31:0] original_rdata, mutant_rdata;
   wire [280:0] original_others, mutant_others;

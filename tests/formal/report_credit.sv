@@ -12,6 +12,7 @@ module report_credit_proof (
   input wire         request_ready,
   input wire         job_ready,
   input wire         weight_issue,
+  input wire         weight_busy,
   input wire         result_valid,
   input wire         result_discard,
   input wire [7:0]   result_track,
@@ -61,6 +62,9 @@ module report_credit_proof (
     .job_bin(),
     .job_reference(),
     .weight_issue(weight_issue),
+    .weight_busy(weight_busy),
+    .rewind(),
+    .rewind_slots(),
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_data(),
@@ -120,6 +124,7 @@ module report_credit_proof (
   ojai_report u_report (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_port_n(rst_n),
     .scan_en(scan_en),
     .report_push(report_push),
     .report_beat0(report_beat0),
@@ -209,6 +214,11 @@ module report_credit_proof (
     // once
     assume (!job_ready || job_valid);
     assume (!weight_issue || jobs_taken != 3'd0);
+
+    // the engine is busy from the cycle after job_ready to the end of the
+    // job, which comes after its weight_issue
+    assume (!job_ready || !weight_busy);
+    assume (jobs_taken == 3'd0 || weight_busy);
 
     // proved in snap_discard: a result only with a live snapshot context
     assume (!result_valid || gates_sent != 3'd0);

@@ -9,6 +9,8 @@ module resolve_clock_proof (
   input wire [1:0]  job_slot,
   input wire [4:0]  job_bin,
   input wire        job_reference,
+  input wire        rewind,
+  input wire [3:0]  rewind_slots,
   input wire        request_valid,
   input wire        request_ready,
   input wire        slot_release,
@@ -45,6 +47,7 @@ module resolve_clock_proof (
   wire [5:0]  pass_table_addr;
   wire        multiply_valid, multiply_conjugate;
   wire [31:0] multiply_result;
+  wire        weight_busy;
 
   ojai_weight_former u_weight_former (
     .*,
@@ -84,6 +87,9 @@ module resolve_clock_proof (
     assume (!scan_en);
     if (!started)
       assume (!rst_n);
+
+    // the sequencer drops prepared jobs only while no weight job runs
+    assume (!rewind || !weight_busy);
   end
 
   // the mutant's datapath clock enable, from the same state

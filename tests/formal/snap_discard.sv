@@ -50,6 +50,9 @@ module snap_discard_proof (
   wire        slot_release;
   wire [1:0]  slot_release_slot;
 
+  // the port flops leave reset with the domain; the proof takes one reset
+  wire        rst_port_n = rst_n;
+
   ojai_snap_port u_snap_port (.*);
 
   ojai_snap_ctrl u_snap_ctrl (.*);

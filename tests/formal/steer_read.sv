@@ -17,6 +17,7 @@ module steer_read_proof (
   input wire [63:0]  next_steer_rdata,
   input wire [63:0]  next_cal_rdata,
   input wire [10:0]  next_job,
+  input wire [4:0]   next_rewind,
   input wire [7:0]   next_gate,
   input wire [7:0]   next_pass,
   input wire [63:0]  next_pass_table_wdata,
@@ -40,6 +41,7 @@ module steer_read_proof (
   reg [63:0]  steer_rdata;
   reg [63:0]  cal_rdata;
   reg [10:0]  job;
+  reg [4:0]   rewind;
   reg [7:0]   gate;
   reg [7:0]   pass;
   reg [63:0]  pass_table_wdata;
@@ -63,6 +65,7 @@ module steer_read_proof (
     steer_rdata <= next_steer_rdata;
     cal_rdata <= next_cal_rdata;
     job <= next_job;
+    rewind <= next_rewind;
     gate <= next_gate;
     pass <= next_pass;
     pass_table_wdata <= next_pass_table_wdata;
@@ -91,6 +94,8 @@ module steer_read_proof (
     .job_reference(job[8]),
     .request_valid(job[9]),
     .request_ready(job[10]),
+    .rewind(rewind[0]),
+    .rewind_slots(rewind[4:1]),
     .slot_release(gate[0]),
     .slot_release_slot(gate[2:1]),
     .result_valid(gate[3]),

@@ -22,6 +22,8 @@ module steer_read_observer (
   input  wire [1:0]   job_slot,
   input  wire [4:0]   job_bin,
   input  wire         job_reference,
+  input  wire         rewind,
+  input  wire [3:0]   rewind_slots,
   input  wire         request_valid,
   input  wire         request_ready,
   input  wire         slot_release,
@@ -57,6 +59,9 @@ module steer_read_observer (
   wire [5:0]   cal_addr;
   wire [63:0]  cal_wdata;
   wire         pass_bank;
+  wire         weight_busy;
+
+  // the table side's clear is a copy of the domain's, from the same edge
 
   ojai_regs u_regs (
     .*,

@@ -27,6 +27,7 @@ module report_tb;
   ojai_report dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_port_n    (rst_n),
     .scan_en       (1'b0),
     .report_push   (report_push),
     .report_beat0  (report_beat0),

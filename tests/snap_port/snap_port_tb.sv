@@ -45,6 +45,7 @@ module snap_port_tb;
   ojai_snap_port u_snap_port (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_port_n(rst_n),
     .scan_en(1'b0),
     .snap_valid(snap_valid),
     .snap_ready(snap_ready),
