@@ -145,6 +145,36 @@ module lockstep30_tb;
     else
       ahb_hresetn <= 1'b1;
 
+  // Release 3.0 takes a reset of its own. The main line's domain clears on
+  // the second clk_dsp edge after rst_dsp_n falls and leaves reset two cycles
+  // later than release 3.0's, so release 3.0 is reset 0.1 ns after that edge
+  // and released two clk_dsp periods after rst_dsp_n. Until its reset the
+  // clk_dsp ports are not compared, since the main line's port flops clear at
+  // once
+  logic rst_release_n = 1'b0;
+  bit   reset_window = 1'b1;
+  bit   powered = 1'b0;
+
+  initial begin
+    repeat (2) @(posedge clk_dsp);
+    #0.1;
+    reset_window = 1'b0;
+    powered = 1'b1;
+  end
+
+  always @(negedge rst_dsp_n) begin
+    reset_window = 1'b1;
+    repeat (2) @(posedge clk_dsp);
+    #0.1;
+    rst_release_n = 1'b0;
+    reset_window = 1'b0;
+  end
+
+  always @(posedge rst_dsp_n) begin
+    #(2.0 * dsp_period);
+    rst_release_n = 1'b1;
+  end
+
   // inputs, the same for both sides
   logic        snap_valid = 1'b0;
   logic [63:0] snap_data = '0;
@@ -191,7 +221,7 @@ module lockstep30_tb;
     .scan_en(1'b0), .test_mode(1'b0), .scan_in(scan_in), .scan_out(scan_out[0]));
 
   ojai_mpt_r30 u_release (
-    .clk_dsp(clk_dsp), .rst_dsp_n(rst_dsp_n), .hclk(hclk), .ahb_hresetn(ahb_hresetn),
+    .clk_dsp(clk_dsp), .rst_dsp_n(rst_release_n), .hclk(hclk), .ahb_hresetn(ahb_hresetn),
     .snap_valid(snap_valid), .snap_ready(snap_ready[1]), .snap_data(snap_data), .snap_last(snap_last),
     .snap_tag(snap_tag), .snap_req_valid(snap_req_valid[1]), .snap_req_ready(snap_req_ready),
     .snap_req_data(snap_req_data[1]),
@@ -207,6 +237,71 @@ module lockstep30_tb;
   wire pass_probe = u_release.pass_start;
   wire held_probe = u_release.u_regs.cal_pending & u_release.u_regs.cal_write_hold;
 
+  // A commit of a track whose gate is prepared but not yet requested is held
+  // back in both designs until the gate is requested, because the main line
+  // then drops the prepared gates and prepares them again from the committed
+  // state, where release 3.0 requests the gate with its old state. The hold
+  // keeps the register unit's track grant low, with the host's part of the
+  // track memory enable, so the commit waits as it does behind the table's
+  // own clients. Prepared gates are taken from release 3.0's sequencer
+  function automatic bit release_prepared(logic [7:0] track);
+    logic [2:0] count;
+    logic [1:0] place;
+    count = u_release.u_sequencer.allocate_count - u_release.u_sequencer.request_count;
+    for (int slot = 0; slot < 4; slot++) begin
+      place = 2'(slot) - u_release.u_sequencer.request_count[1:0];
+      if (u_release.u_sequencer.context_valid[slot] && u_release.u_sequencer.context_track[slot] == track
+          && {1'b0, place} < count)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  int     held_commits = 0;
+  longint held_cycles = 0;
+  longint hold_start = 0;
+  longint longest_hold = 0;
+  bit     holding = 1'b0;
+
+  always @(negedge clk_dsp) begin : commit_hold
+    bit meets;
+    meets = u_release.u_regs.track_pending && u_release.u_regs.host_write
+            && release_prepared(u_release.u_regs.host_addr[11:4]);
+    if (meets) begin
+      force u_design.u_regs.host_track_gnt = 1'b0;
+      force u_release.u_regs.host_track_gnt = 1'b0;
+    end else begin
+      release u_design.u_regs.host_track_gnt;
+      release u_release.u_regs.host_track_gnt;
+    end
+
+    // the enable is forced low only while no client of the table requests,
+    // as a constant, because a forced expression is not followed in Verilator
+    if (meets && !u_design.u_regs.track_filter_req && !u_design.u_regs.track_seq_req)
+      force u_design.u_regs.track_mem_enable = 1'b0;
+    else
+      release u_design.u_regs.track_mem_enable;
+    if (meets && !u_release.u_regs.track_filter_req && !u_release.u_regs.track_seq_req)
+      force u_release.u_regs.track_mem_enable = 1'b0;
+    else
+      release u_release.u_regs.track_mem_enable;
+
+    if (meets && !holding) begin
+      held_commits++;
+      hold_start = dsp_cycle;
+    end
+    if (!meets && holding && dsp_cycle - hold_start > longest_hold)
+      longest_hold = dsp_cycle - hold_start;
+    if (meets)
+      held_cycles++;
+    holding = meets;
+    if (holding && dsp_cycle - hold_start > 100000) begin
+      fail($sformatf("a commit of track %0d held back for %0d cycles", u_release.u_regs.host_addr[11:4],
+                     dsp_cycle - hold_start));
+      finish_test();
+    end
+  end
+
   // port comparison: every output in every cycle, data whenever either
   // side marks it valid. Outputs are sampled at the falling edge, where
   // every input of the cycle has settled
@@ -221,27 +316,45 @@ module lockstep30_tb;
   longint reads_compared = 0;
   int     readout_words = 0;
 
-  always @(negedge clk_dsp) begin : dsp_ports
-    dsp_compared++;
-    if (snap_ready[0] !== snap_ready[1])
-      port_error("clk_dsp", dsp_cycle, "snap_ready", snap_ready[0], snap_ready[1]);
-    if (snap_req_valid[0] !== snap_req_valid[1])
-      port_error("clk_dsp", dsp_cycle, "snap_req_valid", snap_req_valid[0], snap_req_valid[1]);
-    if (rpt_valid[0] !== rpt_valid[1])
-      port_error("clk_dsp", dsp_cycle, "rpt_valid", rpt_valid[0], rpt_valid[1]);
-    if (rpt_last[0] !== rpt_last[1])
-      port_error("clk_dsp", dsp_cycle, "rpt_last", rpt_last[0], rpt_last[1]);
-    if (scan_out[0] !== scan_out[1])
-      port_error("clk_dsp", dsp_cycle, "scan_out", scan_out[0], scan_out[1]);
-    if (snap_req_valid[0] !== 1'b0 || snap_req_valid[1] !== 1'b0) begin
-      data_beats_compared++;
-      if (snap_req_data[0] !== snap_req_data[1])
-        port_error("clk_dsp", dsp_cycle, "snap_req_data", snap_req_data[0], snap_req_data[1]);
+  longint dsp_left_out = 0;
+  longint reset_cycles = 0;
+
+  // the main line's domain reset must be release 3.0's in every cycle
+  always @(negedge clk_dsp) begin : domain_reset
+    if (powered) begin
+      if (u_design.rst_n !== u_release.rst_n)
+        fail($sformatf("clk_dsp cycle %0d: domain reset: %b, release 3.0 %b", dsp_cycle, u_design.rst_n,
+                       u_release.rst_n));
+      if (u_release.rst_n === 1'b0)
+        reset_cycles++;
     end
-    if (rpt_valid[0] !== 1'b0 || rpt_valid[1] !== 1'b0) begin
-      data_beats_compared++;
-      if (rpt_data[0] !== rpt_data[1])
-        port_error("clk_dsp", dsp_cycle, "rpt_data", rpt_data[0], rpt_data[1]);
+  end
+
+  always @(negedge clk_dsp) begin : dsp_ports
+    if (reset_window) begin
+      dsp_left_out++;
+    end else begin
+      dsp_compared++;
+      if (snap_ready[0] !== snap_ready[1])
+        port_error("clk_dsp", dsp_cycle, "snap_ready", snap_ready[0], snap_ready[1]);
+      if (snap_req_valid[0] !== snap_req_valid[1])
+        port_error("clk_dsp", dsp_cycle, "snap_req_valid", snap_req_valid[0], snap_req_valid[1]);
+      if (rpt_valid[0] !== rpt_valid[1])
+        port_error("clk_dsp", dsp_cycle, "rpt_valid", rpt_valid[0], rpt_valid[1]);
+      if (rpt_last[0] !== rpt_last[1])
+        port_error("clk_dsp", dsp_cycle, "rpt_last", rpt_last[0], rpt_last[1]);
+      if (scan_out[0] !== scan_out[1])
+        port_error("clk_dsp", dsp_cycle, "scan_out", scan_out[0], scan_out[1]);
+      if (snap_req_valid[0] !== 1'b0 || snap_req_valid[1] !== 1'b0) begin
+        data_beats_compared++;
+        if (snap_req_data[0] !== snap_req_data[1])
+          port_error("clk_dsp", dsp_cycle, "snap_req_data", snap_req_data[0], snap_req_data[1]);
+      end
+      if (rpt_valid[0] !== 1'b0 || rpt_valid[1] !== 1'b0) begin
+        data_beats_compared++;
+        if (rpt_data[0] !== rpt_data[1])
+          port_error("clk_dsp", dsp_cycle, "rpt_data", rpt_data[0], rpt_data[1]);
+      end
     end
   end
 
@@ -693,6 +806,23 @@ module lockstep30_tb;
   logic [31:0] bus_rdata [BUS_SLOTS];
   int          other_left = 0;
 
+  // Release 3.0 keeps its prepared gates while CTRL.enable is 0, so a commit
+  // of one of their tracks could not be held back until its gate is
+  // requested, and would stop the bus. The master sends no such commit: a
+  // posted one waits at the head of the queue, with background traffic going
+  // on, until CTRL.enable is set, and a background one is dropped
+  int     commits_dropped = 0;
+  int     commits_waited = 0;
+  int     waited_id = -1;
+  longint commit_wait_cycles = 0;
+
+  function automatic bit commit_waits(bus_op_t op);
+    if (op.other || !op.write || op.size != 3'd2 || op.address[15:12] != 4'h1 || op.address[3:0] != 4'hc
+        || u_release.ctrl_enable !== 1'b0)
+      return 1'b0;
+    return release_prepared(op.address[11:4]);
+  endfunction
+
   function automatic logic [31:0] bus_junk();
     return junk_x ? 32'bx : draw(BUS_JUNK_STREAM);
   endfunction
@@ -760,15 +890,23 @@ module lockstep30_tb;
       end
       issue = 0;
       if (!chance(BUS_STREAM, gap_percent)) begin
-        if (bus_queue.size() > 0) begin
+        if (bus_queue.size() > 0 && !commit_waits(bus_queue[0])) begin
           op = bus_queue.pop_front();
           id = bus_queue_id.pop_front();
           issue = 1;
         end else if (background_on && chance(BUS_STREAM, host_percent)) begin
           op = random_op();
           id = -1;
-          issue = 1;
+          issue = !commit_waits(op);
+          if (!issue)
+            commits_dropped++;
         end
+      end
+      if (bus_queue.size() > 0 && commit_waits(bus_queue[0])) begin
+        commit_wait_cycles++;
+        if (bus_queue_id[0] != waited_id)
+          commits_waited++;
+        waited_id = bus_queue_id[0];
       end
       if (issue) begin
         address_op = op;
@@ -1157,7 +1295,10 @@ module lockstep30_tb;
              framing_errors, passes, held_writes, dropped_writebacks);
     $display("host: %0d reads compared, %0d writes, %0d error responses, %0d transfers to another slave, %0d abandoned at a bus reset",
              reads_compared, bus_writes, bus_errors, other_transfers, abandoned);
-    $display("resets: %0d clk_dsp (%0d with the map flushed), %0d bus", dsp_resets, flushed_resets, bus_resets);
+    $display("resets: %0d clk_dsp (%0d with the map flushed), %0d bus, %0d clk_dsp cycles in the domain's reset, %0d left out before release 3.0's reset",
+             dsp_resets, flushed_resets, bus_resets, reset_cycles, dsp_left_out);
+    $display("commits: %0d held back while their gate was prepared (%0d clk_dsp cycles, %0d at most), with CTRL.enable at 0 %0d background ones dropped and %0d posted ones delayed (%0d hclk cycles)",
+             held_commits, held_cycles, longest_hold, commits_dropped, commits_waited, commit_wait_cycles);
     $display("tables: %0d words read over the bus at the end, %0d memory words compared", readout_words, memory_words);
     finish_test();
   end

@@ -48,6 +48,8 @@ module lockstep_tb;
       fail("no report was compared");
     $display("lockstep_sim: %0d reports compared (%0d beats, %0d of reference tracks), %0d table words compared",
              reports_compared, 2 * reports_compared, reference_reports, words_compared);
+    $display("lockstep_sim: %0d commits held back while their gate was prepared (release 2.2 %0d), %0d requests taken past the limit for them (release 2.2 %0d)",
+             held_commits[0], held_commits[1], opened_requests[0], opened_requests[1]);
     if (errors == 0) begin
       $display("lockstep_sim: PASS");
     end else begin
@@ -203,6 +205,29 @@ module lockstep_tb;
   logic        cal_pending_probe [SIDES];
   logic        beat_stall_probe;
 
+  // A commit of a track whose gate is prepared but not yet requested is held
+  // back on each side until the gate is requested, because the main line
+  // then drops the prepared gates and prepares them again from the committed
+  // state, where release 2.2 requests the gate with its old state. The sides
+  // keep their own time, so each side's commit is held on its own sequencer.
+  // The hold keeps the register unit's track grant low, with the host's part
+  // of the track memory enable, so the commit waits as it does behind the
+  // table's own clients
+  function automatic bit prepared_track(logic [2:0] allocated, logic [2:0] requested, logic [3:0] valid,
+                                        logic [31:0] tracks, logic [7:0] track);
+    logic [1:0] place;
+    for (int slot = 0; slot < 4; slot++) begin
+      place = 2'(slot) - requested[1:0];
+      if (valid[slot] && tracks[8 * slot +: 8] == track && {1'b0, place} < 3'(allocated - requested))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  bit          commit_held [SIDES];
+  int          held_commits [SIDES];
+  int          opened_requests [SIDES];
+
   for (genvar s = 0; s < SIDES; s++) begin : side
 
     if (s == 0) begin : chip
@@ -222,6 +247,29 @@ module lockstep_tb;
       assign cal_held_probe[s] = u_design.u_regs.cal_pending & u_design.u_regs.cal_write_hold;
       assign cal_pending_probe[s] = u_design.u_regs.cal_pending;
       assign beat_stall_probe = u_design.beat_valid & ~u_design.beat_ready;
+
+      // the enable is forced low only while no client of the table requests,
+      // as a constant, because a forced expression is not followed in Verilator
+      always @(negedge clk_dsp) begin : commit_hold
+        bit meets;
+        meets = u_design.u_regs.track_pending && u_design.u_regs.host_write
+                && prepared_track(u_design.u_sequencer.allocate_count, u_design.u_sequencer.request_count,
+                                  u_design.u_sequencer.context_valid,
+                                  {u_design.u_sequencer.context_track[3], u_design.u_sequencer.context_track[2],
+                                   u_design.u_sequencer.context_track[1], u_design.u_sequencer.context_track[0]},
+                                  u_design.u_regs.host_addr[11:4]);
+        if (meets)
+          force u_design.u_regs.host_track_gnt = 1'b0;
+        else
+          release u_design.u_regs.host_track_gnt;
+        if (meets && !u_design.u_regs.track_filter_req && !u_design.u_regs.track_seq_req)
+          force u_design.u_regs.track_mem_enable = 1'b0;
+        else
+          release u_design.u_regs.track_mem_enable;
+        if (meets && !commit_held[s])
+          held_commits[s]++;
+        commit_held[s] = meets;
+      end
     end else begin : chip
       ojai_mpt_r22 u_release (
         .clk_dsp(clk_dsp), .rst_dsp_n(rst_dsp_n), .hclk(hclk), .ahb_hresetn(ahb_hresetn),
@@ -238,6 +286,27 @@ module lockstep_tb;
       assign pass_step_probe[s] = u_release.pass_step;
       assign cal_held_probe[s] = u_release.u_regs.cal_pending & u_release.u_regs.cal_write_hold;
       assign cal_pending_probe[s] = u_release.u_regs.cal_pending;
+
+      always @(negedge clk_dsp) begin : commit_hold
+        bit meets;
+        meets = u_release.u_regs.track_pending && u_release.u_regs.host_write
+                && prepared_track(u_release.u_sequencer.allocate_count, u_release.u_sequencer.request_count,
+                                  u_release.u_sequencer.context_valid,
+                                  {u_release.u_sequencer.context_track[3], u_release.u_sequencer.context_track[2],
+                                   u_release.u_sequencer.context_track[1], u_release.u_sequencer.context_track[0]},
+                                  u_release.u_regs.host_addr[11:4]);
+        if (meets)
+          force u_release.u_regs.host_track_gnt = 1'b0;
+        else
+          release u_release.u_regs.host_track_gnt;
+        if (meets && !u_release.u_regs.track_filter_req && !u_release.u_regs.track_seq_req)
+          force u_release.u_regs.track_mem_enable = 1'b0;
+        else
+          release u_release.u_regs.track_mem_enable;
+        if (meets && !commit_held[s])
+          held_commits[s]++;
+        commit_held[s] = meets;
+      end
     end
 
     // range-Doppler map
@@ -262,6 +331,7 @@ module lockstep_tb;
       int latency;
       int request_wait;
       int stall_tries;
+      bit taken;
       logic stall;
       logic [31:0] noise;
       if (!rst_dsp_n) begin
@@ -276,7 +346,10 @@ module lockstep_tb;
         snap_data[s] <= '0;
         snap_tag[s] <= '0;
       end else begin
-        if (snap_req_valid[s] && snap_req_ready[s]) begin
+        taken = snap_req_valid[s] && snap_req_ready[s];
+        if (taken) begin
+          if (requests >= request_limit)
+            opened_requests[s]++;
           request_track[requests % MAX_GATES] = snap_req_data[s][31:24];
           accept_cycle[requests % MAX_GATES] = cycle;
           track_requests[s][snap_req_data[s][31:24]]++;
@@ -296,7 +369,9 @@ module lockstep_tb;
           end
         end
         noise = mix(32'(requests) ^ 32'h07e0_0000);
-        snap_req_ready[s] <= requests < request_limit && !(request_gaps && request_wait < int'(noise[4:0]) - 8);
+        // a commit held back opens the map for one request at a time
+        snap_req_ready[s] <= (requests < request_limit || (commit_held[s] && !taken))
+                             && !(request_gaps && request_wait < int'(noise[4:0]) - 8);
         if (!snap_valid[s] || snap_ready[s]) begin
           gate = send_gate % MAX_GATES;
           latency = gate_latency[gate] + extra_latency[s];

@@ -135,7 +135,7 @@ lockstep30-sim: $(LOCKSTEP30_RELEASE)/stamp
 	    $(LOCKSTEP30_ARGS) $(LOCKSTEP30_SHORT) > $(LOCKSTEP30)/rtl/short.log 2>&1; echo $$? > $(LOCKSTEP30)/rtl/short.exit
 	@failed=0; for run in simulator verilator short; do \
 	    log=$(LOCKSTEP30)/rtl/$$run.log; echo "== $$run"; \
-	    grep "^ERROR\|^lockstep30_sim:\|^ports: \|^clk_dsp side: \|^gates: \|^host: \|^resets: \|^tables: " $$log \
+	    grep "^ERROR\|^lockstep30_sim:\|^ports: \|^clk_dsp side: \|^gates: \|^host: \|^resets: \|^commits: \|^tables: " $$log \
 	        || tail -5 $$log; \
 	    if [ "$$(cat $(LOCKSTEP30)/rtl/$$run.exit)" != 0 ] || ! grep -q "^lockstep30_sim: PASS" $$log; then \
 	        failed=$$((failed + 1)); fi; done; \
@@ -165,9 +165,10 @@ LOCKSTEP30_WRONG := $(LOCKSTEP30)/wrong_sums
 
 # the first-beat store of the report unit loading through a clock gate whose
 # enable comes one cycle late, a snapshot port whose snap_ready rises one
-# cycle late, which delays beats and loses none, and a bus slave that adds
-# a wait state to every access that crosses to clk_dsp. The last two change
-# timing alone, which the test against release 2.2 passes
+# cycle late, which delays beats and loses none, a bus slave that adds a wait
+# state to every access that crosses to clk_dsp, and a domain reset that
+# clears at once, as release 3.0's did. The middle two change timing alone,
+# which the test against release 2.2 passes
 lockstep30-sim-fails: $(LOCKSTEP30_RELEASE)/stamp
 	@rm -rf $(LOCKSTEP30_WRONG) && mkdir -p $(LOCKSTEP30_WRONG)
 	@awk 'BEGIN { OFS = "  " } $$2 == "ojai_sync.v" { $$1 = "0" } 1' $(LOCKSTEP30_SUMS) > $(LOCKSTEP30_WRONG)/sums
@@ -178,4 +179,5 @@ lockstep30-sim-fails: $(LOCKSTEP30_RELEASE)/stamp
 	$(call lockstep30_fault,report_late_store,ojai_report.v,rpt_data)
 	$(call lockstep30_fault,ready_late,ojai_snap_port.v,snap_ready)
 	$(call lockstep30_fault,hready_late,ojai_ahb_slave.v,ahb_hreadyout)
+	$(call lockstep30_fault,reset_at_once,ojai_reset_sync.v,domain reset)
 	@echo "the lockstep test against release 3.0 fails on each fault, as it must"
