@@ -34,7 +34,7 @@ module ojai_reset_sync (
   // test_mode falls
   always @(posedge clk) begin
     applied <= !stage2 && (applied || (!clear2 && !test_mode));
-    if (!stage2 && !applied)
+    if (!stage2 && !applied && (clear2 || test_mode))
       owed <= 1'b1;
     else if (!clear2 && !test_mode)
       owed <= 1'b0;
