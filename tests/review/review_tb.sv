@@ -8,6 +8,7 @@ module review_tb;
   localparam int MAX_BEATS = 65536;
   localparam int TRACKS = 8;
   localparam real HCLK_PERIOD = 20.0;
+  localparam real DSP_PERIOD = 8.51;
 
   localparam logic [15:0] REG_CTRL = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
@@ -49,7 +50,7 @@ module review_tb;
   initial begin
     clk_dsp = 1'b0;
     #1.9;
-    forever #(8.51 / 2.0) clk_dsp = ~clk_dsp;
+    forever #(DSP_PERIOD / 2.0) clk_dsp = ~clk_dsp;
   end
 
   initial begin
@@ -70,6 +71,7 @@ module review_tb;
   logic       gate_stall [MAX_GATES];
   int         epoch_base = 0;
   logic       request_hold = 1'b0;
+  int         request_limit = 0;
   int         ready_mode = 0;
 
   function automatic logic [31:0] mix(logic [31:0] value);
@@ -173,7 +175,8 @@ module review_tb;
   logic [7:0]  scan_out [SIDES];
 
   // reset of one side on an event of its own: 1 the peak cell, 2 the
-  // filter's track read, counted from arm_count events after arming
+  // filter's track read, counted from arm_count events after arming, with
+  // rst_dsp_n falling reset_delay edges after the event
   int          reset_event = 0;
   int          reset_count = 0;
   int          reset_delay = 0;
@@ -190,10 +193,28 @@ module review_tb;
   logic       probe_pass_start;
   logic       probe_pass_skip;
   logic       probe_pass_write;
-  logic [4:0] probe_monopulse_step;
-  logic [6:0] probe_filter_step;
   int         map_requests [SIDES];
   int         map_gate [SIDES];
+
+  // release 1.1's reset, and probes for the reset check and the commit hold
+  logic       release_rst_n [SIDES];
+  logic       design_rst_probe;
+  logic       design_rewind_probe;
+  logic       release_commit_probe;
+  logic [7:0] release_commit_track;
+  logic [2:0] release_allocated;
+  logic [2:0] release_requested;
+  logic [3:0] release_contexts;
+  logic [7:0] release_tracks [4];
+  logic [4:0] cleared_monopulse_step;
+  logic [2:0] cleared_pending;
+  logic [6:0] cleared_filter_step;
+
+  // While the map is held, a side that has taken fewer requests than the
+  // other still takes them, so that both hold the same gates however far
+  // the design is behind
+  always @(negedge clk_dsp)
+    request_limit = (map_requests[0] > map_requests[1]) ? map_requests[0] : map_requests[1];
 
   for (genvar s = 0; s < SIDES; s++) begin : side
 
@@ -225,11 +246,20 @@ module review_tb;
       assign probe_pass_start = u_design.pass_start;
       assign probe_pass_skip = u_design.pass_skip;
       assign probe_pass_write = u_design.pass_table_req & u_design.pass_table_write;
-      assign probe_monopulse_step = u_design.u_monopulse.step;
-      assign probe_filter_step = u_design.u_filter.step;
+      assign design_rst_probe = u_design.rst_n;
+      assign design_rewind_probe = u_design.u_sequencer.rewind;
+
+      // The steps that the domain's clear meets. The units' registers are
+      // read directly, since a probe's assignment may not yet have followed
+      // the edge before the clear
+      always @(negedge u_design.rst_n) begin
+        cleared_monopulse_step = u_design.u_monopulse.step;
+        cleared_pending = u_design.u_monopulse.pending;
+        cleared_filter_step = u_design.u_filter.step;
+      end
     end else begin : chip
       ojai_mpt_r11 u_release (
-        .clk_dsp(clk_dsp), .rst_dsp_n(rst_dsp_n[s]), .hclk(hclk), .ahb_hresetn(ahb_hresetn),
+        .clk_dsp(clk_dsp), .rst_dsp_n(release_rst_n[s]), .hclk(hclk), .ahb_hresetn(ahb_hresetn),
         .snap_req_valid(snap_req_valid[s]), .snap_req_ready(snap_req_ready[s]), .snap_req_data(snap_req_data[s]),
         .snap_valid(snap_valid[s]), .snap_ready(snap_ready[s]), .snap_data(snap_data[s]),
         .snap_last(snap_last[s]), .snap_tag(snap_tag[s]),
@@ -246,6 +276,34 @@ module review_tb;
       assign ctrl_probe[s] = {u_release.ctrl_bank_select, u_release.ctrl_cal_enable};
       assign completion_probe[s] = u_release.completion_valid;
       assign filter_read_probe[s] = u_release.track_filter_req & ~u_release.track_filter_write & u_release.track_filter_gnt;
+      assign release_commit_probe = u_release.commit_valid;
+      assign release_commit_track = u_release.commit_track;
+      assign release_allocated = u_release.u_sequencer.allocate_count;
+      assign release_requested = u_release.u_sequencer.request_count;
+      assign release_contexts = u_release.u_sequencer.context_valid;
+      for (genvar slot = 0; slot < 4; slot++) begin : release_context
+        assign release_tracks[slot] = u_release.u_sequencer.context_track[slot];
+      end
+    end
+
+    // Release 1.1 clears its domain as soon as rst_dsp_n falls, and the
+    // design on the second clk_dsp edge after that, leaving reset two cycles
+    // later than release 1.1. Release 1.1 therefore takes a reset of its own,
+    // asserted 0.1 ns after that edge and released two clk_dsp periods after
+    // rst_dsp_n, so that both finish the same work before they clear. Its
+    // port transfers in between are lost in its reset, and neither side's
+    // map or collector counts them
+    initial release_rst_n[s] = 1'b0;
+
+    always @(negedge rst_dsp_n[s]) begin
+      repeat (2) @(posedge clk_dsp);
+      #0.1;
+      release_rst_n[s] = 1'b0;
+    end
+
+    always @(posedge rst_dsp_n[s]) begin
+      #(2.0 * DSP_PERIOD);
+      release_rst_n[s] = 1'b1;
     end
 
     // range-Doppler map
@@ -293,7 +351,7 @@ module review_tb;
             send_beat = 0;
           end
         end
-        snap_req_ready[s] <= !request_hold;
+        snap_req_ready[s] <= !request_hold || requests < request_limit;
         if (!snap_valid[s] || snap_ready[s]) begin
           gate = send_gate % MAX_GATES;
           noise = mix(32'(cycle) ^ 32'(gate << 20));
@@ -341,11 +399,11 @@ module review_tb;
         end else if ((reset_event == 1 && peak_probe[s]) || (reset_event == 2 && filter_read_probe[s])
                      || (reset_event == 3 && peak_probe[s] && discard_probe[s])) begin
           if (seen == reset_count) begin
-            countdown = reset_delay - 1;
-            if (countdown == 0) begin
+            if (reset_delay == 0) begin
               rst_dsp_n[s] <= 1'b0;
               reset_done[s] <= 1'b1;
-            end
+            end else
+              countdown = reset_delay - 1;
           end
           seen++;
         end
@@ -401,6 +459,60 @@ module review_tb;
     end
   end
 
+  // The design's own rst_dsp_n, through release 1.1's synchroniser under
+  // the rule above, must give the design's domain reset in every cycle
+  logic   rule_rst_n;
+  logic   checked_rst_n;
+  int     domain_resets = 0;
+  longint reset_checked = 0;
+  longint reset_cycles = 0;
+
+  ojai_reset_sync_r11 u_reset_rule (.clk(clk_dsp), .rst_in_n(release_rst_n[0]), .test_mode(1'b0),
+    .rst_out_n(rule_rst_n));
+
+  // the design's clear is unknown until its second edge at power-on
+  always @(negedge clk_dsp) begin : reset_rule_check
+    if (cycle >= 2) begin
+      reset_checked++;
+      if (design_rst_probe !== rule_rst_n)
+        fail($sformatf("clk_dsp cycle %0d: design's domain reset %b, release 1.1's under the reset rule %b", cycle,
+                       design_rst_probe, rule_rst_n));
+      if (design_rst_probe === 1'b0) begin
+        reset_cycles++;
+        if (checked_rst_n === 1'b1)
+          domain_resets++;
+      end
+      checked_rst_n = design_rst_probe;
+    end
+  end
+
+  // gates that release 1.1 has allocated and not yet requested
+  function automatic bit release_prepared(logic [7:0] track);
+    logic [2:0] count;
+    logic [1:0] place;
+    count = release_allocated - release_requested;
+    for (int slot = 0; slot < 4; slot++) begin
+      place = 2'(slot) - release_requested[1:0];
+      if (release_contexts[slot] && release_tracks[slot] == track && {1'b0, place} < count)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a commit that meets a prepared gate on either side is one the hold
+  // below has missed
+  int commits_held = 0;
+  int scenario_held = 0;
+  int hold_requests = 0;
+
+  always @(negedge clk_dsp) begin : commit_check
+    if (release_commit_probe && release_prepared(release_commit_track))
+      fail($sformatf("clk_dsp cycle %0d: a commit of track %0d met a prepared gate of release 1.1", cycle,
+                     release_commit_track));
+    if (design_rewind_probe)
+      fail($sformatf("clk_dsp cycle %0d: the design dropped its prepared gates on a commit", cycle));
+  end
+
   // what the design under review went through
   int most_queued = 0;
   int stalled_pushes = 0;
@@ -412,7 +524,6 @@ module review_tb;
   int passes = 0;
   int skips = 0;
   int pass_writes = 0;
-  int reset_step = -1;
   int ratio_saturated = 0;
 
   always @(posedge clk_dsp) begin : coverage
@@ -448,14 +559,6 @@ module review_tb;
       end
     end
   end
-
-  always @(negedge rst_dsp_n[0])
-    if (reset_event == 3)
-      reset_step = probe_pending;
-    else if (reset_event == 1)
-      reset_step = probe_monopulse_step;
-    else if (reset_event == 2)
-      reset_step = probe_filter_step;
 
   // a scenario that never reached its case is a failure
   task automatic expect_reached(string label, bit reached, string detail);
@@ -545,22 +648,19 @@ module review_tb;
     compare_word(label, REG_STATUS);
     if (report_count[0] != report_count[1])
       fail($sformatf("%s: %0d report beats, release 1.1 %0d", label, report_count[0], report_count[1]));
-    $display("scenario %s: %0d report beats compared, design at most %0d cycles behind, tables %s", label,
-             compared, most_lag, (errors == errors_before) ? "equal" : "differ");
+    $display("scenario %s: %0d report beats compared, design at most %0d cycles behind, %0d commits held back, tables %s",
+             label, compared, most_lag, scenario_held, (errors == errors_before) ? "equal" : "differ");
     most_lag = 0;
+    scenario_held = 0;
   endtask
 
-  // the map stops taking requests and every gate, pass and report ends. Each
-  // side then prepares gates up to its limit and holds them, so both hold the
-  // same gates whatever the timing of their credits
-  task automatic drain(logic [31:0] ctrl);
-    logic [31:0] status [SIDES];
-    int          polls;
-    request_hold = 1'b1;
-    ready_mode = 0;
-    write_both(REG_CTRL, ctrl | 32'h1);
+  // both maps have taken the same requests, and every gate, pass and report
+  // ends
+  task automatic settle();
+    int polls;
     polls = 0;
-    while (completions_seen[0] != requests_seen[0] || completions_seen[1] != requests_seen[1]) begin
+    while (completions_seen[0] != requests_seen[0] || completions_seen[1] != requests_seen[1]
+           || map_requests[0] != map_requests[1]) begin
       @(negedge clk_dsp);
       if (++polls > 400000) begin
         fail("the sides never went idle");
@@ -568,6 +668,44 @@ module review_tb;
       end
     end
     wait_dsp(2000);
+  endtask
+
+  // the map stops taking requests and every gate, pass and report ends. Each
+  // side then prepares gates up to its limit and holds them, so both hold the
+  // same gates whatever the timing of their credits
+  task automatic drain(logic [31:0] ctrl);
+    request_hold = 1'b1;
+    ready_mode = 0;
+    write_both(REG_CTRL, ctrl | 32'h1);
+    settle();
+  endtask
+
+  // A commit of a track whose gate release 1.1 has prepared waits until the
+  // gate is requested. The design would drop its prepared gates and prepare
+  // them again from the committed state, where release 1.1 requests the gate
+  // with the state it read. Commits come after a drain, so the map takes
+  // requests until the gate is requested, and the sides settle again before
+  // the commit
+  task automatic hold_commit(logic [7:0] track);
+    int polls;
+    int requests_before;
+    if (!release_prepared(track))
+      return;
+    commits_held++;
+    scenario_held++;
+    requests_before = requests_seen[1];
+    request_hold = 1'b0;
+    polls = 0;
+    while (release_prepared(track)) begin
+      @(negedge clk_dsp);
+      if (++polls > 400000) begin
+        fail($sformatf("the gate of track %0d was never requested", track));
+        finish_test();
+      end
+    end
+    request_hold = 1'b1;
+    settle();
+    hold_requests += requests_seen[1] - requests_before;
   endtask
 
   // a reset loses the outstanding gates
@@ -627,8 +765,11 @@ module review_tb;
 
   task automatic write_tracks(int reference_mask);
     for (int track = 0; track < TRACKS; track++)
-      for (int word = 0; word < 4; word++)
+      for (int word = 0; word < 4; word++) begin
+        if (word == 3)
+          hold_commit(8'(track));
         write_both(TRACK_BASE + 16'(16 * track + 4 * word), track_word(track, word, reference_mask[track]));
+      end
   endtask
 
   task automatic power_on();
@@ -715,9 +856,13 @@ module review_tb;
                              stalled_pushes));
   endtask
 
-  // scenario 2: a reset during a division and during a filter update
+  // scenario 2: a reset during a division and during a filter update. The
+  // domains clear two clk_dsp edges after rst_dsp_n falls, so rst_dsp_n falls
+  // two edges before the step that the clear is meant for, except with the
+  // discarded gates, where it falls on the event's own edge
   task automatic scenario_reset(int event_kind, int delay, int low_step, int high_step, string label);
     int base;
+    int step;
     fresh_tables(32'h00);
     base = ((requests_seen[1] + 99) / 100) * 100 + 100;
     epoch_base = base;
@@ -736,11 +881,11 @@ module review_tb;
     while (!(reset_done[0] && reset_done[1]))
       @(negedge clk_dsp);
     wait_dsp(20);
-    expect_reached(label, (event_kind != 2) ? (reset_step >= low_step && reset_step <= high_step)
-                                            : ((reset_step & (reset_step - 1)) == 0 && reset_step >= low_step
-                                               && reset_step <= high_step),
+    step = (event_kind == 1) ? cleared_monopulse_step : (event_kind == 2) ? cleared_filter_step : cleared_pending;
+    expect_reached(label, (event_kind != 2) ? (step >= low_step && step <= high_step)
+                                            : ((step & (step - 1)) == 0 && step >= low_step && step <= high_step),
                    $sformatf("reset with the design's %s at %0d", (event_kind == 1) ? "monopulse step"
-                             : (event_kind == 2) ? "filter step" : "queue of discarded gates", reset_step));
+                             : (event_kind == 2) ? "filter step" : "queue of discarded gates", step));
     reset_event = 0;
     epoch_base = base + 50;
     forget_gates();
@@ -887,14 +1032,18 @@ module review_tb;
     power_on();
     write_setup();
     scenario_report_stalls();
-    scenario_reset(1, 6, 3, 10, "reset_in_azimuth_division");
-    scenario_reset(1, 15, 11, 18, "reset_in_elevation_division");
-    scenario_reset(2, 3, 2, 32, "reset_in_filter_update");
-    scenario_reset(3, 1, 1, 7, "reset_with_discards_queued");
+    scenario_reset(1, 4, 3, 10, "reset_in_azimuth_division");
+    scenario_reset(1, 13, 11, 18, "reset_in_elevation_division");
+    scenario_reset(2, 1, 2, 32, "reset_in_filter_update");
+    scenario_reset(3, 0, 1, 7, "reset_with_discards_queued");
     scenario_saturation();
     scenario_back_to_back();
     scenario_calibration();
     scenario_soak();
+    $display("resets: %0d after power-on, the design's domain reset checked against release 1.1's under the reset rule in %0d clk_dsp cycles, %0d of them in reset",
+             domain_resets, reset_checked, reset_cycles);
+    $display("commits: %0d held back while release 1.1 had their track's gate prepared, %0d gates requested to end the holds",
+             commits_held, hold_requests);
     finish_test();
   end
 
