@@ -344,7 +344,8 @@ Registers
      - RO
      - 0x0000_0000
      - [0] active calibration bank, as taken at the start of the engine's
-       last job; [1] gates outstanding between request and completion; [2]
+       last job; [1] gates outstanding, from request to completion (a
+       prepared gate is not counted, see `Contention and ordering`_); [2]
        calibration pass of a requested gate not yet run or skipped
    * - 0x008
      - ``FRAME_ERRORS``
@@ -477,10 +478,20 @@ Contention and ordering
 
    * - case
      - outcome
-   * - host commits a track that has a gate outstanding
+   * - host commits a track that has a gate outstanding (requested and not
+       completed)
      - the commit is stored at once; the filter's write-back for that gate is
        dropped and its report has bit 14 set; the track's next gate reads the
        committed state
+   * - host commits a track whose next gate is prepared but not requested
+     - the sequencer reads a track's state and forms the gate's weights when it
+       prepares the gate, up to four gates ahead of its request, and holds a
+       prepared request while ``CTRL.enable`` is 0. A commit to a track whose
+       gate is prepared drops every prepared gate, and they are prepared
+       again, in the same order, from the state then stored. So the gate is
+       requested with the committed state, its write-back is made and its
+       report has bit 14 at 0, and a commit that clears the active bit
+       leaves the track without a request. A prepared gate is not outstanding
    * - host commits a track with no gate outstanding
      - the next gate of that track reads the committed state; clearing the
        active bit stops further requests after any outstanding gate
@@ -532,10 +543,14 @@ Contention and ordering
        is requested until the host commits it again, the tables keep their
        contents, word 3 bit 16 included, and
        ``snap_ready``, ``snap_req_valid`` and ``rpt_valid`` are 0 while the
-       reset lasts. An AHB access that is waiting ends with ERROR once the
-       reset has been seen in the hclk domain, and so does every new access
-       to a register or table until the reset has ended there. An access that
-       ends so may or may not have taken effect
+       reset lasts. The domain's registers clear on the second or third
+       clk_dsp edge after ``rst_dsp_n`` falls, and these three outputs at
+       once. Each table write is made whole or not at all, and no other
+       table word changes. The domain leaves reset on the fourth or
+       fifth edge after ``rst_dsp_n`` rises. An AHB access that is waiting
+       ends with ERROR once the reset has been seen in the hclk domain, and so
+       does every new access to a register or table until the reset has ended
+       there. An access that ends so may or may not have taken effect
    * - ``ahb_hresetn`` alone
      - the slave and the write buffer return to their reset state and
        ``ahb_hreadyout`` is 1 while the reset lasts. An access that was

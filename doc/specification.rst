@@ -181,13 +181,17 @@ reaches up to 4.
 Track filter
 ------------
 
-The gate of a track is requested from the state read at request time: range
-bin ``R = range[15:4]``, Doppler bin ``F = doppler[15:4]`` and the steering bin
-(from the interface document, Steering table). At the gate's end the filter
-reads the track again; it holds the same state unless the host committed the
-track in between, in which case the write-back is dropped. With the write-back
-dropped, the filter computes from the committed state that it reads at the
-gate's end, with the request's R, F, steering bin and reference flag.
+The gate of a track is requested with the state that is stored at its
+request: range bin ``R = range[15:4]``, Doppler bin ``F = doppler[15:4]`` and
+the steering bin (from the interface document, Steering table). The sequencer
+reads the state when it prepares the gate, and a commit before the request
+prepares the gate again (interface document, Contention and ordering). At the
+gate's end the filter reads the track again; it holds the same state unless
+the host committed the track after the request, in which case the write-back
+is dropped. With the write-back dropped, the filter computes from the state
+that it reads at the gate's end, with the request's R, F, steering bin and
+reference flag. That state is the committed one, unless the commit falls in
+the six cycles between the read and the write-back.
 
 Measurements, modulo 2^16, with the peak cell's offsets dr and dd:
 
@@ -335,7 +339,9 @@ needs a free weight slot and a free report place; at most four gates are
 outstanding. Each issued gate ends with exactly one completion: its
 write-back, a dropped write-back, or a discard. The completion releases the
 track, and the weight slot, snapshot half and report place are released when
-they are no longer used.
+they are no longer used. A commit to a track whose gate is prepared but not
+yet requested drops every prepared gate, once no weight job runs, and the scan
+resumes at the first dropped gate's track, so the gates keep their order.
 
 Weights and calibration passes are jobs of one engine, in the order given in
 the interface document (Contention and ordering). A calibration pass takes at
@@ -621,8 +627,21 @@ applied by the flow as extra uncertainty and are not part of the sign-off
 constraints.
 
 ``rst_dsp_n`` is asynchronous and is synchronised in the clk_dsp domain by
-``ojai_reset_sync``. ``ahb_hresetn`` resets the hclk flops directly; AHB-Lite
-releases it synchronously to hclk. Every crossing between the clocks is the
+``ojai_reset_sync``, which asserts the domain's clear on clk_dsp edges as well
+as releasing it there. The memories sample their pins on the clock, so a
+register that drives a memory pin must not clear between edges. The clear
+comes two registers after the synchroniser, on the second or third edge after
+``rst_dsp_n`` falls, and the domain leaves reset on the fourth or fifth edge
+after it rises. Only the port flags ``snap_ready``, ``snap_req_valid`` and
+``rpt_valid`` clear at once, and each reaches a table memory only through
+three registers or more, so nothing that they change reaches a table before
+its clear. The registers that drive the table memories' enables (the
+sequencer's scan and contexts, the weight former, the calibrator, the filter
+and the host's pending flags) take a copy of the clear from a register and a
+net of their own, so that every enable is off before the next edge. A pulse
+that ``test_mode`` ends before any edge leaves the clear owed, and it is
+applied when ``test_mode`` falls. ``ahb_hresetn`` resets the hclk flops
+directly; AHB-Lite releases it synchronously to hclk. Every crossing between the clocks is the
 host handshake (request into clk_dsp, acknowledge, busy and the clk_dsp reset
 state into hclk, each through ``ojai_sync``) with held address, data and read
 data.

@@ -1339,6 +1339,90 @@ These weaknesses of release 3.1's verification are known:
 * The review lockstep test against release 1.1 runs at 8.51 ns only.
 * The sign-off's testbench never holds a write.
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 mends two faults of release 3.1's function: a commit to a track
+whose gate is prepared but not requested (specification, Track filter and
+Gate schedule), and the clear of ``rst_dsp_n`` reaching the table memories
+between clock edges (specification, Clocks, resets and modes). Each has a
+test that fails on release 3.1, whose RTL is kept in ``tests/release_3_1``
+with its checksums, and passes on the main line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it shows
+   * - ``commit-prepared-sim``, ``commit-prepared-sim-fails``
+     - the whole block with tracks 20 and 21, every request word and report
+       beat against the model. The host clears ``CTRL.enable`` while the
+       next gate of track 20 is prepared, waits for ``STATUS`` to read 0,
+       commits both tracks switched off (no request or report in 3,000
+       cycles after ``CTRL`` is set again) or moved to other bins and
+       steering bins (the first gate carries the committed state, bit 14 at
+       0, and the next gate reads its write-back), and commits track 20
+       between preparation and request with ``CTRL.enable`` at 1. Release
+       3.1 fails all three cases with the old request word and bit 14 set
+   * - ``table-reset-check``, ``table-reset-check-fails``
+     - structural, on the RTL, the synthesised and the routed netlist: no
+       register whose clear comes unclocked from a reset port reaches a
+       table memory's enable, write, address, data or mask pin through
+       logic, and none reaches one through fewer than three registers.
+       Release 3.1 fails on 18 registers (the host's pending flags, the
+       calibrator's pass, the filter's and the sequencer's state and the
+       weight former's engine); planted copies fail on a unit moved to the
+       port flags' clear and on a report credit one register nearer the
+       tables
+   * - ``reset-sweep-sim``, ``reset-sweep-sim-fails``
+     - ``rst_dsp_n`` asserted 0.2 ns after and 0.2 ns before an edge at
+       every cycle of a calibration pass, two filter write-backs and host
+       writes of each table, 578 runs in both simulators: every table word
+       is its value at the reset or the value that the uninterrupted run
+       writes, a track's four words together, and a gate after the reset is
+       reported as the model gives it. A pass that keeps running in reset,
+       and write data forced to 0 in reset, fail
+   * - ``clear-timing``, ``clear-timing-fails`` (own check, below)
+     - the clear's paths through the registers' clear arcs to the table
+       memories meet hold at the launching edge, and the register that
+       closes the memories' enables meets setup to all twelve
+   * - ``lockstep30-sim``
+     - release 3.0 takes the main line's reset timing (its own reset 0.1 ns
+       after the second edge after ``rst_dsp_n`` falls, released two
+       cycles after it rises), the main line's internal reset must equal
+       it on every edge, and the clk_dsp ports are left out for the cycle
+       between ``rst_dsp_n`` and that reset. A commit that would meet a
+       prepared gate of either side waits (100 in seed 30). A domain
+       cleared at once as in release 3.0 fails (``reset_at_once``)
+   * - ``lockstep-sim``, ``review-sim``
+     - the same two rules against releases 2.2 and 1.1; against 1.1 a held
+       commit waits until the map has taken the prepared gate (18 held),
+       and a copy of the bench without the hold fails
+   * - ``sequencer-sim``, ``weight-former-sim``
+     - the comparison with release 1.1 holds back commits that would meet a
+       prepared context of the copy (699); a second part with commits on
+       six tracks checks 539 drops of one to four gates against the bench's
+       own model, with three planted faults in the drop; the weight former's
+       directed check takes back jobs, slots and passes resolved ahead
+
+The locked testbench gives its figures unchanged (152, 159, 160 and 46).
+
+These weaknesses of release 3.2's verification are known:
+
+* The drop of prepared gates is exercised on the whole block only by
+  ``commit-prepared-sim``: two plain tracks, one prepared gate at a time,
+  map latency 1, calibration off and the RTL alone. The lockstep and review
+  tests hold such commits back, since their releases behave otherwise.
+* The reset sweep runs with zero delay at 7.407 ns, so it shows what the
+  logic does in the edges before the clear but not the memories' timing,
+  which rests on the structural check and ``clear-timing``. It does not
+  cover a reset that ``test_mode`` ends or both resets together.
+* A metastable first stage of the synchroniser is not simulated; the
+  documents' third edge rests on the structure.
+* ``clear-timing`` relies on the timer's clear arcs and on the Liberty views'
+  clear timing of the flops.
+
 Own checks
 ----------
 
@@ -1388,6 +1472,15 @@ and scan checks, which need no routed layout. ``make signoff`` runs the layout c
        outside its group (item ``spare ties``).
      - wrong flow settings, a buffer and an inverter planted behind tie
        cells, and a logic input moved onto a spare's tie
+   * - ``clear-timing``
+     - The final database at the slow and fast corners, one a session, with
+       the timer's clear arcs on: the reset synchroniser's clear register
+       reaches no table memory pin without a clear arc; through them, every
+       pin meets its hold at the edge that launches the clear; the
+       synchroniser's open register reaches all twelve enables of the four
+       table memories and meets their setup, since the enables are held off
+       from that edge while the clear spreads.
+     - 3 ns of hold uncertainty at the fast corner
    * - ``check-constants``
      - The ``constant repeaters`` and ``spare ties`` items on the final
        database.
@@ -1623,9 +1716,13 @@ fault, which must fail for the named reason. All of them run in CI.
      - 150,000 cycles, random stalls, four reports queued, 112 resets
      - a first-beat store of two places
    * - ``sequencer-sim``
-     - ``ojai_sequencer`` against release 1.1's unit, every output every cycle
-     - 200,000 cycles, random neighbours and track words, 115 resets
-     - a capture that waits on a commit
+     - ``ojai_sequencer`` against release 1.1's unit, every output every
+       cycle, with commits that would meet a prepared context held back;
+       then commits on prepared gates against the bench's own model
+     - 200,000 cycles, random neighbours and track words, 115 resets;
+       120,000 cycles with 539 drops of prepared gates
+     - a capture that waits on a commit; a drop never cleared, credits not
+       returned, the scan resumed at the last dropped track
    * - ``regs-sim``, ``weight-former-sim``
      - ``ojai_regs`` and ``ojai_weight_former`` against the units before
        their registers were clock-gated, the register unit's copy with E4's
@@ -1651,7 +1748,7 @@ fault, which must fail for the named reason. All of them run in CI.
        saturated beams, discarded gates at a map latency of 1, reference
        gates with bank switches, and a long mixed run
      - the elevation ratio scaled by the azimuth scale; a report store of
-       two first-beat places
+       two first-beat places; a domain cleared at once; a commit not held
    * - ``host-cal-sim``
      - the whole block against the model, table words read back over AHB
        and reports
