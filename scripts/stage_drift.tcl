@@ -89,6 +89,8 @@ set failures {}
 puts "stage            compared  worst drift ns  limit ns  over  endpoint"
 foreach {stage band} $stages {
     set file $reports/${stage}_endpoints.txt
+    # a change order after routing reports the routed block that it leaves
+    if {$stage eq "route" && [file exists $reports/eco_endpoints.txt]} { set file $reports/eco_endpoints.txt }
     if {![file exists $file]} {
         puts [format "%-16s no report %s" [dict get $stage_names $stage] $file]
         lappend failures "no $stage report"

@@ -14,10 +14,50 @@ set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slac
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
 puts [format "eco: routed setup %.3f hold %.3f" $setup $hold]
 
-# with both met the routed files pass on unchanged, since extraction has
-# dropped the router's patches from the database in memory
-if {$setup >= 0 && $hold >= 0} {
+# Hold cells that the tree stage sized on estimated wires can delay a port
+# path by more than the routed wires need, and that delay comes on top of the
+# placement's guard band. On the 200 worst setup endpoints each such cell
+# takes the next shorter delay where hold keeps the margin that this stage
+# repairs to (0.05 ns) at the fast corner
+set trim_margin 0.05
+proc hold_trims {apply} {
+    global kit trim_margin
+    set shorter {}
+    set masters [lsort $kit(hold_cells)]
+    foreach longer [lrange $masters 1 end] next [lrange $masters 0 end-1] { dict set shorter $longer $next }
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cell] && [dict exists $shorter [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
+        }
+    }
+    # hold in both modes, as the tree stage repaired it
+    set mode_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $mode_ports
+    set trimmed {}
+    foreach name [lsort [dict keys $cells]] {
+        set master [get_property [get_cells $name] ref_name]
+        replace_cell $name [dict get $shorter $master]
+        set paths [find_timing_paths -through [get_pins $name/X] -path_delay min -group_path_count 1]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] >= $trim_margin} {
+            lappend trimmed "$name $master"
+        }
+        if {!$apply || ![llength $paths] || [get_property [lindex $paths 0] slack] < $trim_margin} {
+            replace_cell $name $master
+        }
+    }
+    set_case_analysis 0 $mode_ports
+    return $trimmed
+}
+set trims [hold_trims 0]
+puts "eco: [llength $trims] hold cells on the worst setup endpoints can take a shorter delay"
+
+# with both met and nothing to trim the routed files pass on unchanged, since
+# extraction has dropped the router's patches from the database in memory
+if {$setup >= 0 && $hold >= 0 && ![llength $trims]} {
     foreach suffix {odb def} { file copy -force $results/5_route.$suffix $results/5_2_eco.$suffix }
+    file delete -force $reports/eco_endpoints.txt $reports/eco_hold_trims.txt
     puts "eco: no change"
 } else {
     # change order: repair on the extracted wires, then route the touched
@@ -25,6 +65,11 @@ if {$setup >= 0 && $hold >= 0} {
     remove_fillers
     global_route -start_incremental
     set mode_ports [get_ports {scan_en test_mode}]
+    set trims [hold_trims 1]
+    set channel [open $reports/eco_hold_trims.txt w]
+    foreach trim $trims { puts $channel $trim }
+    close $channel
+    puts "eco: [llength $trims] hold cells trimmed"
     if {$setup < 0} { repair_timing -setup }
     unset_case_analysis $mode_ports
     if {$hold < 0} { repair_timing -hold -hold_margin 0.05 }
