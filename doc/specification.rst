@@ -688,7 +688,10 @@ faster grade at 135 MHz (7.407 ns) with the same function, outline and pins.
 Its RTL is release 2.2's function with design review E4's fix in the RTL and
 one timing change in the snapshot port, and it is frozen: a later RTL change
 needs a reason from a report, a review or a failing test. Release 3.1 lifted
-that freeze for its power changes alone (Power).
+that freeze for its power changes alone (Power), and release 3.2 for the mends
+of two faults, each with a failing test: the commit to a prepared gate (Track
+filter) and the clear of the table memories' registers between edges (Clocks,
+resets and modes).
 Every figure below is at the slow corner (1.08 V, 125 C) with the 5% derate on
 cells and nets, and hold figures are at the fast corner (1.32 V, -40 C).
 
