@@ -548,7 +548,7 @@ mutant-proofs-fails:
 	@tests/formal/prove_mutants.sh --wrong
 
 # the proofs that CI runs, all of which hold on release 2.0's RTL
-HELD_PROOFS := lane_reset lane_discard_reset regs_clock report_credit resolve_clock snap_discard steer_read
+HELD_PROOFS := lane_reset lane_discard_reset lane_cal_reset regs_clock report_credit resolve_clock snap_discard steer_read
 .PHONY: mutant-proofs-held mutant-proofs-held-fails
 mutant-proofs-held:
 	@tests/formal/prove_mutants.sh $(HELD_PROOFS)

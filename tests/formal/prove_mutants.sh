@@ -14,7 +14,7 @@ if [ ${#proofs[@]} -eq 0 ]; then
 fi
 
 # The lane and register proofs compare the RTL with a mutated copy of one
-# file; lane_discard_reset takes the lane's reset from the block's reset
+# file; lane_discard_reset and lane_cal_reset take the lane's reset from the block's reset
 # synchroniser, which holds it over at least one edge. The other three prove
 # an invariant of the RTL as written, under which the
 # mutated term changes no value that is read, and need no copy. The
@@ -22,7 +22,7 @@ fi
 # occupancy on the RTL as written.
 source_file() {
   case $1 in
-    lane_reset | lane_discard_reset) echo rtl/ojai_lane.v ;;
+    lane_reset | lane_discard_reset | lane_cal_reset) echo rtl/ojai_lane.v ;;
     regs_clock) echo rtl/ojai_regs.v ;;
     report_credit | resolve_clock | snap_discard | steer_read) echo "" ;;
     *) return 1 ;;

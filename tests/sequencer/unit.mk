@@ -50,8 +50,9 @@ endef
 
 # a capture that waits on a commit leaves a stale state word in the read
 # registers; the form assertion must trip, and the formed gate must differ.
-# Then a drop that never ends, the dropped gates' credits kept, and the scan
-# restarted at the last dropped gate's track
+# Then a drop that never ends, the dropped gates' credits kept, the scan
+# restarted at the last dropped gate's track, and the scan not restarted at all
+# (mutant 26 of the sign-off's second draw on release 3.2)
 SEQUENCER_WAIT := $(SEQUENCER)/capture_wait
 
 sequencer-sim-fails: $(SEQUENCER_VECTORS)/cycles.hex
@@ -70,4 +71,5 @@ sequencer-sim-fails: $(SEQUENCER_VECTORS)/cycles.hex
 	$(call sequencer_model_fault,pending_kept,rewind 1)
 	$(call sequencer_model_fault,credits_kept,credits)
 	$(call sequencer_model_fault,rescan_last,state read of track)
-	@echo "the sequencer unit test fails on the capture wait and on three faults in the drop of prepared gates, as it must"
+	$(call sequencer_model_fault,mutant_rewind_scan,state read of track)
+	@echo "the sequencer unit test fails on the capture wait and on four faults in the drop of prepared gates, as it must"
