@@ -6,6 +6,39 @@ and tables are in the Ojai-MPT interface document. Figures come from the block
 of release 3.0 as ``make signoff`` built it (run 31), unless they are named
 as another release's.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with two faults of its function mended: a commit
+to a track whose gate is prepared but not yet requested, and the clear of
+``rst_dsp_n`` reaching the table memories between clock edges. ``clk_dsp``
+runs at 135 MHz, and the outline, pins and pin order are 3.0's (the
+sign-off's frozen check against 3.0's final DEF, run 39). For the chip the
+change means the following.
+
+* A commit to a track whose next gate is prepared and not yet requested
+  now drops the prepared gates, and the block prepares them again from the
+  committed state (interface document, Contention and ordering). A host that
+  clears ``CTRL.enable``, waits for ``STATUS`` to read 0 and commits a track
+  gets the committed state in that track's next gate, and no request of a
+  track that it switched off. In 3.1 the prepared gate went out with the
+  old state and dropped its write-back.
+* ``rst_dsp_n`` clears the clk_dsp domain on the second clk_dsp edge after
+  it falls (third after a metastable first stage), and ``snap_ready``,
+  ``snap_req_valid`` and ``rpt_valid`` at once, as before. The domain leaves
+  reset on the fourth edge after ``rst_dsp_n`` rises (fifth after a
+  metastable first stage), two edges later than 3.1. The tables keep every
+  word at any phase of the assertion. A reset that comes while ``clk_dsp``
+  is stopped clears the port flags at once and the rest of the domain on
+  the clock's first edges, even if ``rst_dsp_n`` has risen by then.
+* Power on the workload run is 33.28 mW at the typical corner by the
+  sign-off's check (3.1: 33.43 mW), within the goal of 37.0 mW.
+* The Liberty views and the abstract are new, from the new layout; the pin
+  shapes equal 3.0's. The insertion at the port registers moves by 0.02 ns
+  or less (Clocks).
+* Every mask is new, so a later metal-only change to 3.2 starts from 3.2's
+  spare list (``views/ojai_mpt_spares.txt``).
+
 Release 3.1
 -----------
 
@@ -260,7 +293,7 @@ shift both run at 25 MHz. Each has its own tree inside the block. The chip's
 tree should reach each clock pin earlier than the chip's own registers by the
 block's insertion delay at its port registers, given below from the views'
 Liberty sessions (one corner each, no driving cell at the clock pin) on the
-block of run 35. The spare flops hang on their groups' clock gates, which are
+block of run 39. The spare flops hang on their groups' clock gates, which are
 sinks of the clk_dsp tree. The snapshot and steering macros take their clock
 from taps ahead of their capture flops at the slow corner. The clock network
 takes 7.26 mW of the workload run's power (3.0: 8.50 mW).
@@ -277,44 +310,46 @@ takes 7.26 mW of the workload run's power (3.0: 8.50 mW).
    * - clk_dsp
      - slow
      - 185
-     - 2.122
-     - 2.208
-     - 2.266
+     - 2.127
+     - 2.196
+     - 2.217
    * - clk_dsp
      - typical
      - 185
-     - 1.324
-     - 1.388
-     - 1.427
+     - 1.326
+     - 1.381
+     - 1.396
    * - clk_dsp
      - fast
      - 185
-     - 0.892
-     - 0.936
-     - 0.963
+     - 0.890
+     - 0.930
+     - 0.943
    * - hclk
      - slow
      - 224
-     - 1.076
-     - 1.088
-     - 1.114
+     - 1.095
+     - 1.103
+     - 1.116
    * - hclk
      - typical
      - 224
-     - 0.681
-     - 0.693
-     - 0.717
+     - 0.699
+     - 0.706
+     - 0.720
    * - hclk
      - fast
      - 224
-     - 0.464
-     - 0.474
-     - 0.493
+     - 0.485
+     - 0.489
+     - 0.498
 
-Against release 3.0 (run 31) the clk_dsp figures are about 0.22 ns lower at
-the slow corner and the hclk figures about 0.24 ns higher, since the hclk
-tree now also drives a clock gate of the handshake's held access. The views
-count 185 clk_dsp port registers where 3.0's counted 217.
+Against release 3.1 (run 35) the clk_dsp figures are about 0.01 ns lower
+and the hclk figures about 0.02 ns higher at the slow corner. Against release
+3.0 (run 31) the clk_dsp figures are about 0.23 ns lower at the slow corner
+and the hclk figures about 0.26 ns higher, since the hclk tree also drives a
+clock gate of the handshake's held access from release 3.1. The views count
+185 clk_dsp port registers where 3.0's counted 217.
 
 Port budgets
 ------------
@@ -356,8 +391,11 @@ map's SRAM read and a cross-die route sit in front of them.
 Resets
 ------
 
-``rst_dsp_n`` is asynchronous and is released through a two-flop
-synchroniser on clk_dsp. ``ahb_hresetn`` must be released synchronously to
+``rst_dsp_n`` is asynchronous and is taken through a two-flop synchroniser
+on clk_dsp. The clk_dsp domain clears on the second clk_dsp edge after the
+fall and leaves reset on the fourth after the rise, and only ``snap_ready``,
+``snap_req_valid`` and ``rpt_valid`` clear at once (specification, Clocks,
+resets and modes). ``ahb_hresetn`` must be released synchronously to
 ``hclk``, as AHB-Lite requires. Either reset may be asserted alone; the
 outcomes are listed in the interface document.
 

@@ -827,9 +827,13 @@ would cost one cycle of the track update (see `Track update budget`_).
 Resets and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ojai_reset_sync`` releases the clk_dsp reset on the tree, and its output
-reaches every reset pin within the period with more than 2 ns to spare
-(recovery). The clk_dsp tree has a mean insertion of about 2.5 ns at the slow
+``ojai_reset_sync`` asserts and releases the clk_dsp reset on the tree, and
+its output reaches every reset pin within the period with more than 2 ns to
+spare (recovery). Through the registers' clear arcs, which the sign-off's
+timing leaves out, the clear reaches the table memories' pins 2.06 ns after
+their hold window at the slow corner and 0.77 ns after it at the fast one,
+and the open register turns their enables off 3.52 ns before the next edge's
+setup (``make clear-timing``, run 39). The clk_dsp tree has a mean insertion of about 2.5 ns at the slow
 corner and 1.1 ns at the fast corner. Port budgets count from that mean, so the
 insertion costs port time only through the derate (Ports). The derate costs 5% of the clock path
 that launch and capture do not share, about 0.2 ns between flops that share

@@ -1408,6 +1408,17 @@ with its checksums, and passes on the main line.
 
 The locked testbench gives its figures unchanged (152, 159, 160 and 46).
 
+The sign-off's second mutant draw (``--only mutants --seed 2``) on release
+3.2's RTL caught 27 of 30 and 18 of 20. Survivors 4 and 17 are release 3.1's
+4 and 16, with the same unit tests, and 110 is 3.1's 107, which the
+``snap_discard`` proof shows equivalent. Survivor 26 holds the scan's
+restart on a drop off, which the locked testbench never reaches; the
+sequencer unit test's model part fails on it (``mutant_rewind_scan`` in
+``sequencer-sim-fails``). Survivor 99 never resets lane 0's ``cal_valid_q``;
+the proof ``lane_cal_reset`` (in ``make mutant-proofs-held``) shows it
+unobservable with the lane's reset through the block's synchroniser, as
+``lane_discard_reset`` does for ``partial_discard``.
+
 These weaknesses of release 3.2's verification are known:
 
 * The drop of prepared gates is exercised on the whole block only by

@@ -3,19 +3,19 @@ ojai_mpt,bench_backlog_gate_cycles,159
 ojai_mpt,bench_gate_cycles,152
 ojai_mpt,bench_reference_gate_cycles,160
 ojai_mpt,bench_update_cycles,46
-ojai_mpt,cell_area_um2,848210
+ojai_mpt,cell_area_um2,855631
 ojai_mpt,core_area_um2,2.87995e+06
 ojai_mpt,die_area_um2,2.90904e+06
 ojai_mpt,excepted_endpoints,746
 ojai_mpt,exceptions,18
-ojai_mpt,hold_slack_ns,0.060088
+ojai_mpt,hold_slack_ns,0.064476
 ojai_mpt,max_delays_ns,47.407
 ojai_mpt,period_ns,7.407
-ojai_mpt,power_mw,33.4329
-ojai_mpt,setup_slack_ns,0.37584
-ojai_mpt,synth_cells,39822
-ojai_mpt,timed_endpoints,28648
-ojai_mpt,wire_length_um,2.82448e+06
+ojai_mpt,power_mw,33.2813
+ojai_mpt,setup_slack_ns,0.453498
+ojai_mpt,synth_cells,40788
+ojai_mpt,timed_endpoints,28673
+ojai_mpt,wire_length_um,2.88541e+06
 ojai_mpt_e4,bench_backlog_gate_cycles,159
 ojai_mpt_e4,bench_gate_cycles,152
 ojai_mpt_e4,bench_reference_gate_cycles,160
