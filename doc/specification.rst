@@ -635,13 +635,12 @@ comes two registers after the synchroniser, on the second or third edge after
 after it rises. Only the port flags ``snap_ready``, ``snap_req_valid`` and
 ``rpt_valid`` clear at once, and each reaches a table memory only through
 three registers or more, so nothing that they change reaches a table before
-its clear. The registers that drive the table memories' enables (the
-sequencer's scan and contexts, the weight former, the calibrator, the filter
-and the host's pending flags) take a copy of the clear from a register and a
-net of their own, so that every enable is off before the next edge. A pulse
-that ``test_mode`` ends before any edge leaves the clear owed, and it is
-applied when ``test_mode`` falls. ``ahb_hresetn`` resets the hclk flops
-directly; AHB-Lite releases it synchronously to hclk. Every crossing between the clocks is the
+its clear. A register beside the clear's (``open``) holds the four table
+memories' enables off from the edge that launches the clear, so the memories
+stay idle while the clear spreads through the domain. A pulse that
+``test_mode`` ends before any edge leaves the clear owed, and it is applied
+when ``test_mode`` falls. ``ahb_hresetn`` resets the hclk flops directly;
+AHB-Lite releases it synchronously to hclk. Every crossing between the clocks is the
 host handshake (request into clk_dsp, acknowledge, busy and the clk_dsp reset
 state into hclk, each through ``ojai_sync``) with held address, data and read
 data.
@@ -828,9 +827,10 @@ Resets and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ojai_reset_sync`` asserts and releases the clk_dsp reset on the tree, and
-its output reaches every reset pin within the period with more than 2 ns to
-spare (recovery). Through the registers' clear arcs, which the sign-off's
-timing leaves out, the clear reaches the table memories' pins 2.06 ns after
+its output reaches every reset pin within the period with 2.56 ns to spare
+at the slow corner (recovery, run 40). Through the registers' clear arcs,
+which static timing leaves out unless asked, the clear reaches the table
+memories' pins 2.06 ns after
 their hold window at the slow corner and 0.77 ns after it at the fast one,
 and the open register turns their enables off 3.52 ns before the next edge's
 setup (``make clear-timing``, run 39). The clk_dsp tree has a mean insertion of about 2.5 ns at the slow
