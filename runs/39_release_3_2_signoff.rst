@@ -80,7 +80,7 @@ The project's own layout checks passed but RC correlation:
   +2.9% and p95 37.7%, global-route estimate mean +3.0% and p95 28.1%,
   against 15%.
 
-The kit's extra DRC rules run on this layout in a run of their own (run 41).
+The kit's extra DRC rules passed on this layout in a run of their own (run 41).
 
 .. image:: ../doc/layout_small.png
    :width: 500

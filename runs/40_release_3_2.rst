@@ -30,7 +30,7 @@ ns, 33.28 mW on the workload run, 40,788 synthesised cells, mutants 30 of 30
 and 19 of 20. The record check held the run to run 39's figures. The
 project's own checks passed but RC correlation, which stays pending, so
 ``make signoff`` ended with its error. The kit's extra DRC rules, which a
-release of this size leaves out, run on the same DEF's layout in run 41.
+release of this size leaves out, passed on the same DEF's layout in run 41.
 
 CI (``.ci/run`` with an empty HOME on a clean clone of 11b06d9, beside this
 run) passed all 72 steps in 15 minutes.

@@ -45,3 +45,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 38_release_3_2_first_signoff,de8d57b,sign-off (whole; --record; SIGNOFF PASS; stage-drift FAIL 0.754 of 0.741 ns; rc_correlation pending),0.433,0.000,0.064,0,0,855633,51654,runs/38_release_3_2_first_signoff.rst
 39_release_3_2_signoff,e3174f9,sign-off (whole; --record; SIGNOFF PASS; rc_correlation pending),0.454,0.000,0.064,0,0,855631,51654,runs/39_release_3_2_signoff.rst
 40_release_3_2,11b06d9,sign-off (whole; --release; SIGNOFF PASS; rc_correlation pending),0.454,0.000,0.064,0,0,855631,51654,runs/40_release_3_2.rst
+41_release_3_2_extra_drc,e3174f9,drc (kit's extra rules on the release 3.2 layout; --only drc; PASS),,,,,0,,,runs/41_release_3_2_extra_drc.rst
