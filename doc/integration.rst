@@ -151,7 +151,8 @@ chip the change means the following.
 * The abstract (``views/ojai_mpt.lef``) is 2.1's, byte for byte.
 * A calibration write of the bank that a pass updates can wait up to 63
   clk_dsp cycles longer, and the AHB slave answers a calibration write after
-  33 wait states at most (2.1: 31) at hclk 50 MHz and clk_dsp 117.5 MHz
+  35 wait states at most (2.1: 33), counting a write right behind another
+  access, at hclk 50 MHz and clk_dsp 117.5 MHz
   (specification, calibration pass). A host bus time-out must allow that.
 * The Liberty views are ``views/e4/ojai_mpt_*.lib`` in release 2.2's commit
   (f3ab2de). Their arcs differ from
@@ -392,11 +393,11 @@ Resets
 ------
 
 ``rst_dsp_n`` is asynchronous and is taken through a two-flop synchroniser
-on clk_dsp. The clk_dsp domain clears on the second clk_dsp edge after the
-fall and leaves reset on the fourth after the rise, and only ``snap_ready``,
-``snap_req_valid`` and ``rpt_valid`` clear at once (specification, Clocks,
-resets and modes). ``ahb_hresetn`` must be released synchronously to
-``hclk``, as AHB-Lite requires. Either reset may be asserted alone; the
+on clk_dsp. The clk_dsp domain clears on the second or third clk_dsp edge
+after the fall and leaves reset on the fourth or fifth after the rise, and
+only ``snap_ready``, ``snap_req_valid`` and ``rpt_valid`` clear at once
+(specification, Clocks, resets and modes). ``ahb_hresetn`` must be released
+synchronously to ``hclk``, as AHB-Lite requires. Either reset may be asserted alone; the
 outcomes are listed in the interface document.
 
 The map's interface logic must be reset by ``rst_dsp_n``, the same reset as
