@@ -550,10 +550,10 @@ Contention and ordering
        fifth edge after ``rst_dsp_n`` rises. An AHB access that is waiting
        ends with ERROR once the reset has been seen in the hclk domain, and so
        does every new access to a register or table until the reset has ended
-       there. After an access that the reset ended, the hclk side again takes
-       3 hclk cycles to see the reset, and a write to track word 0, 1 or 2 in
-       those cycles is taken with OKAY. An access that ends with ERROR may or
-       may not have taken effect
+       there. A write to track word 0, 1 or 2 whose address phase is in the
+       second cycle of the ERROR response of an access that the reset ended,
+       or in the cycle after, may be taken with OKAY, and is then kept. An
+       access that ends with ERROR may or may not have taken effect
    * - ``ahb_hresetn`` alone
      - the slave and the write buffer return to their reset state and
        ``ahb_hreadyout`` is 1 while the reset lasts. An access that was
